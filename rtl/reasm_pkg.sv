@@ -1,0 +1,41 @@
+package reasm_pkg;
+
+  // sizing
+  localparam int FLOWS = 32;
+  localparam int SLICES = 4;
+  localparam int FLOW_W = $clog2(FLOWS);
+  localparam int SLICE_W = $clog2(SLICES);
+  localparam int GFLOW_W = FLOW_W + SLICE_W;
+
+  // beat and ring
+  localparam int DATA_W = 512;
+  localparam int KEEP_W = 64;
+  localparam int LANE_W = 6;
+  localparam int COUNT_W = 7;
+  localparam int RING_ROWS = 8;
+  localparam int ROW_W = $clog2(RING_ROWS);
+  localparam int BANKS = (FLOWS / 16 > 2) ? FLOWS / 16 : 2;
+  localparam int BANK_W = $clog2(BANKS);
+  localparam int MACRO_DEPTH = 128;
+  localparam int MACRO_ADDR_W = 7;
+  localparam int MACRO_W = 64;
+
+  // read-out: nine 8-byte words from the word that holds the read position
+  localparam int READ_WORDS = 9;
+  localparam int READ_W = READ_WORDS * 64;
+  localparam int NOTICE_W = 3;
+
+  // ingress user field: {sop, fin, syn, seq, flow}
+  localparam int S_TUSER_W = 3 + 32 + GFLOW_W;
+  // delivery user field: {fin, seq, flow}
+  localparam int M_TUSER_W = 1 + 32 + GFLOW_W;
+
+  // scan chains of each level
+  localparam int SLICE_CHAINS = 32;
+  localparam int DELIVERY_CHAINS = 16;
+  localparam int TOP_CORE_CHAINS = 8;
+  localparam int TOP_AHB_CHAINS = 2;
+  localparam int TOP_OWN_CHAINS = TOP_CORE_CHAINS + TOP_AHB_CHAINS;
+  localparam int ENGINE_CHAINS = SLICES * SLICE_CHAINS + DELIVERY_CHAINS + TOP_OWN_CHAINS;
+
+endpackage
