@@ -1,0 +1,201 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone before any design work.
+The reviewers worked concrete cases through it, recomputed its budgets, and
+reported only faults they could show. A second review of the fixed plan
+found six more cases. Each row gives the failing case, its severity, the fix
+now in the specification, and the test or run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A SYN at 1,000,040 puts the head at lane 40 of row 1. Lanes 0 to 39
+       were never valid, so nothing is released and every byte beyond the
+       first 472 is dropped.
+     - serious
+     - The syn beat makes the head row current with ``lead`` equal to the
+       head's lane and clears ``current`` on the other rows.
+     - ``open_close``, pipeline model, reference model tests
+   * - R2
+     - With ``m_axis_tready`` low, eight beats fill [S, S+512). The second
+       tree level finds row 0 full from the unread lap and moves the head to
+       S+960, releasing 448 bytes never received.
+     - serious
+     - Rows at or beyond floor64(tail) + 512 count as not full.
+     - ``window``, ``backpressure``, pipeline model
+   * - R3
+     - A flow at line rate with ``seq`` 52 modulo 64 needs beat k read out
+       before beat k+7 reaches P1. With a notice, a read and a consume
+       across two registered boundaries the loop was one cycle too long, so
+       every beat lost its last bytes while the throughput figure still read
+       460.8.
+     - serious
+     - The slice reads on delivery's grant and moves ``tail`` itself, a loop
+       of seven cycles against eight. The workload counts delivered bytes
+       and fails on any beyond-window drop.
+     - ``workload``, message model
+   * - R4
+     - Under last copy wins, a retransmission one cycle behind the original
+       wrote at the edge at which the original was released and reached
+       ``m_axis``. Two cycles behind it was a duplicate.
+     - serious
+     - The head from P4 is bypassed into the write enables of the beat in
+       P3, so a released byte never changes. The bypass from P4 into P1 is
+       removed.
+     - ``overlap_last``, pipeline model
+   * - R5
+     - The platform's Verilog model of the macro has one port and ORs each
+       write into the old word, so a last-copy rewrite reads back wrong.
+     - moderate
+     - The project simulates with its own masked 1R1W model, which returns
+       the old word on a read of the address being written.
+     - ``overlap_last`` on RTL and netlist
+   * - R6
+     - Flow 21's fin chunk waits under backpressure when a syn at 9,000 for
+       index 21 arrives. The new bytes overwrite the ring, and the pending
+       read carries them under the old header.
+     - serious
+     - A flow stays open until its fin has been read out. A syn for an open
+       flow and a segment for a closed flow are rejected, counted and
+       flagged.
+     - ``open_close``, reference model tests
+   * - R7
+     - A bare FIN moves nothing, so its flow never becomes ready and never
+       closes. With ``seq`` taken from a SYN's header, byte ISN was a hole.
+     - serious
+     - ``seq`` is the first payload byte. A segment without payload is one
+       beat with TKEEP zero. A flow is ready when its fin is due, and the
+       fin can leave as a packet without bytes.
+     - ``open_close``, reference model tests
+   * - R8
+     - A core reset alone cleared the core copy of the policy table while
+       the AHB side still read the written value.
+     - serious
+     - The whole table is sent each time either domain leaves reset,
+       ``s_axis_tready`` stays low until it has landed, and a flow keeps
+       the policy it took at its syn.
+     - ``core_reset`` and ``ahb_reset``, each followed by an overlap check
+       under last copy wins
+   * - R9
+     - ``hresetn`` one ``hclk`` after a policy write clears the held data
+       while the core may be capturing it.
+     - serious
+     - Held-data and snapshot registers take no reset. Only the request and
+       acknowledge flops do, so a transfer lands whole or not at all.
+     - ``core_reset`` and ``ahb_reset`` with a reset during a policy write
+       and during a snapshot, crossing check at sign-off
+   * - R10
+     - 26 + 6 + 220 + 6 + 20 um exceeded the 269 um side, and a slice's logic
+       band was 56% full before scan with about half the real flop count.
+     - serious
+     - Slices of 214 x 70 um with a 35 um logic band, an 18 um west strip
+       and a 26 um delivery strip. The outline is derived strip by strip
+       from the synthesized area at RTL freeze.
+     - utilization script, placement run of every level
+   * - R11
+     - A 20 um delivery strip offers about 950 vertical tracks on M3 and M5
+       against about 1,600 nets at its middle cut for a 512-bit rotator and
+       a four-way merge.
+     - serious
+     - The slice reads nine 8-byte words from the word that holds the read
+       position, so delivery shifts by at most seven bytes. The merge runs
+       in two chains that meet at the middle, and the strip is 26 um.
+     - global-route congestion map of delivery
+   * - R12
+     - Flops within 40 ps and macros clocked 40 ps early take the whole
+       80 ps skew limit before OCV, and the 40 ps built at SS is about 22 ps
+       at FF against a macro hold of 50 ps.
+     - serious
+     - Macros sit on the flops' balanced tree. Macro hold is met by a gate
+       after each register where the function has one and by hold buffers,
+       about 1.6% of the slice's cell area, with 5 ps of slack at FF.
+     - skew script at SS and FF, hold-buffer script
+   * - R13
+     - Scaled from a slice's power density, the top's mesh needs about 2.4%
+       of the supply against a share of 2%.
+     - moderate
+     - 2.5% at the top and 0.5% in each partition, with bumps at a pitch of
+       45 um or less for each rail.
+     - ir check at every level
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The notice named one flow. When a slice served two flows in
+       consecutive cycles, a grant issued on the first flow's count met the
+       second flow, and reads were lost.
+     - serious
+     - ``notice_reads`` counts the reads ready over all the slice's flows,
+       and the slice picks the flow at each grant, round-robin.
+     - ``slice_contention``, message model, reference model tests
+   * - S2
+     - Flow 10 used bytes 100 to 299, closed, and was reopened by a bare SYN
+       at 662 (row 2, lane 22). The next beat at 700 met row 2's old word,
+       all ones, so the head skipped the hole from 662 to 699 and released
+       38 stale bytes.
+     - serious
+     - Every accepted syn beat writes the whole bitmap word of the head row
+       (ones below the head's lane, its own payload mask, zeros elsewhere),
+       forwarded like any other bitmap write.
+     - ``open_close`` with reuse of a flow index, pipeline model, reference
+       model tests
+   * - S3
+     - A reordered flow whose hole fills releases 512 bytes at once. Its
+       reads hold back ``tail`` of an in-order flow at line rate, whose
+       beats then reach beyond floor64(tail) + 512 and were dropped because
+       the ingress never waited.
+     - serious
+     - An input queue between P0 and P1 holds such a beat and backpressure
+       reaches ``s_axis``. The window end is floor64(head) + 512 from the
+       head after the earlier beats, so every byte's outcome depends only on
+       arrival order.
+     - ``reorder`` with an in-order flow in the same slice,
+       ``slice_contention``, message model
+   * - S4
+     - Under last copy wins, a retransmission two or three cycles behind the
+       original passed P1 with the head from before the release, and its
+       writes landed on bytes already released.
+     - serious
+     - P3 compares the beat's writes with the flow's latest head (the head
+       flop, or the head that P4 is writing) and suppresses those below it.
+       When a read moves ``tail`` out of a row in the cycle in which P3 sets
+       that row's ``current``, the clear wins.
+     - ``overlap_first`` and ``overlap_last`` at two and three cycles,
+       pipeline model
+   * - S5
+     - A flow at line rate formed one long packet with TLAST only at its
+       end, and delivery granted reads of other slices in between, so their
+       beats landed inside that packet.
+     - serious
+     - TLAST is set on every output beat, and every read leaves as a packet
+       of one beat.
+     - ``slice_contention``, ``workload``
+   * - S6
+     - A core reset in mid-segment left the segment's later beats on
+       ``s_axis``. The first of them was taken as a segment's first beat and
+       its TUSER as a header.
+     - serious
+     - TUSER gains a ``sop`` bit. After a core reset, and after a TLAST beat,
+       beats are discarded until one carries ``sop``.
+     - ``core_reset``, reference model tests

@@ -1,0 +1,811 @@
+Interface of reasm_engine
+=========================
+
+``reasm_engine`` reassembles the TCP segments of one 400GbE port. Segments
+arrive as beats of 64 byte lanes on the ingress stream (``s_axis``). Each
+payload byte is placed by its sequence number in a 512-byte window of its
+flow, and every flow's contiguous prefix is released in order and sent on the
+delivery stream (``m_axis``). The engine holds 128 flows, 32 in each of four
+slices. Overlap policies, counters and flags are reached through an AHB-Lite
+slave on its own clock.
+
+This document gives what is seen at the block's ports and registers. It is
+written so that a testbench can be built from it without the RTL. The
+reference model in ``model/`` follows the same rules.
+
+
+Ports
+-----
+
+The core ports run on ``core_clk`` (1.111 ns). The AHB-Lite ports run on
+``hclk`` (2.5 ns), which is asynchronous to ``core_clk``.
+
+.. list-table:: Clocks and resets
+   :header-rows: 1
+   :widths: 18 8 6 12 56
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 900 MHz.
+   * - ``core_rst_n``
+     - in
+     - 1
+     - none
+     - Core reset, active low. It may change at any time and is
+       synchronized inside.
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB-Lite clock, 400 MHz.
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - AHB reset, active low. It may fall at any time and must rise
+       synchronously to ``hclk``, as AHB-Lite requires.
+
+.. list-table:: Ingress stream (west edge)
+   :header-rows: 1
+   :widths: 18 8 6 12 56
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``core_clk``
+     - Beat valid.
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``core_clk``
+     - Beat accepted when high together with ``s_axis_tvalid``. Driven
+       from a flop.
+   * - ``s_axis_tdata``
+     - in
+     - 512
+     - ``core_clk``
+     - Payload, lane j at bits 8j+7 to 8j.
+   * - ``s_axis_tkeep``
+     - in
+     - 64
+     - ``core_clk``
+     - Bit j set when lane j carries a payload byte.
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``core_clk``
+     - Last beat of a segment.
+   * - ``s_axis_tuser``
+     - in
+     - 42
+     - ``core_clk``
+     - Segment header, see below.
+
+.. list-table:: Delivery stream (east edge)
+   :header-rows: 1
+   :widths: 18 8 6 12 56
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``core_clk``
+     - Beat valid.
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``core_clk``
+     - The receiver takes the beat.
+   * - ``m_axis_tdata``
+     - out
+     - 512
+     - ``core_clk``
+     - Released bytes from lane 0 up, lane j at bits 8j+7 to 8j.
+   * - ``m_axis_tkeep``
+     - out
+     - 64
+     - ``core_clk``
+     - Lanes 0 to n-1 set for a beat of n bytes, zero for a fin beat
+       without bytes.
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``core_clk``
+     - Always 1 while ``m_axis_tvalid`` is high. Every beat is a packet.
+   * - ``m_axis_tuser``
+     - out
+     - 40
+     - ``core_clk``
+     - Packet header, see below.
+
+.. list-table:: AHB-Lite slave (north edge)
+   :header-rows: 1
+   :widths: 18 8 6 12 56
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - ``hclk``
+     - Slave select.
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - ``hclk``
+     - Byte address within the block.
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``hclk``
+     - Transfer type. IDLE and BUSY get OKAY and have no effect.
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``hclk``
+     - Write when high.
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ``hclk``
+     - Transfer size. Only 2 (32 bits) is served.
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``hclk``
+     - Write data, in the data phase.
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``hclk``
+     - Previous transfer complete on the bus.
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - ``hclk``
+     - Low only in the first cycle of an ERROR response.
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``hclk``
+     - Read data.
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``hclk``
+     - 1 for ERROR.
+
+.. list-table:: Test (south edge)
+   :header-rows: 1
+   :widths: 18 8 6 12 56
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - 1 in test mode. 0 in functional mode.
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - Shift enable. 0 in functional mode.
+   * - ``scan_in``
+     - in
+     - 154
+     - see text
+     - Scan chain inputs.
+   * - ``scan_out``
+     - out
+     - 154
+     - see text
+     - Scan chain outputs, undefined in functional mode.
+
+Bits ``32s`` to ``32s+31`` of ``scan_in`` and ``scan_out`` belong to slice
+``s``, bits 128 to 143 to delivery and bits 144 to 151 to the top's core
+domain. These chains shift on ``core_clk``. Bits 152 and 153 are the top's
+``hclk`` chains and shift on ``hclk``. Every clock runs at 10 ns in shift
+mode.
+
+.. list-table:: Port budgets in functional mode
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+   * - ``s_axis_*``
+     - ``core_clk``
+     - 0.444 ns input delay, and 0.444 ns output delay on ``s_axis_tready``
+   * - ``m_axis_*``
+     - ``core_clk``
+     - 0.556 ns output delay, and 0.556 ns input delay on ``m_axis_tready``
+   * - ``ahb_*``
+     - ``hclk``
+     - 1.375 ns input and output delay
+   * - ``scan_*``
+     - shift clock
+     - half the 10 ns period, both directions
+
+
+Ingress stream
+--------------
+
+Segments and beats
+~~~~~~~~~~~~~~~~~~
+
+A segment is one or more beats, from a beat with ``sop`` to a beat with
+``s_axis_tlast``. The header in ``s_axis_tuser`` is read only on the ``sop``
+beat. Later beats of the segment reuse it, and their TUSER is ignored apart
+from ``sop``.
+
+.. list-table:: ``s_axis_tuser``
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 41
+     - ``sop``
+     - First beat of a segment.
+   * - 40
+     - ``fin``
+     - The segment's end closes the flow.
+   * - 39
+     - ``syn``
+     - The segment opens the flow.
+   * - 38:7
+     - ``seq``
+     - Sequence number of the segment's first payload byte. For a SYN this
+       is ISN + 1, since the parser has already counted the SYN's own
+       number.
+   * - 6:0
+     - ``flow``
+     - Flow index. Bits 1:0 select the slice, bits 6:2 the flow within it.
+
+Beat k of a segment (k = 0 on the ``sop`` beat) starts at sequence number
+``seq + 64k`` modulo 2^32, and lane j of that beat carries byte
+``seq + 64k + j``. TKEEP must be contiguous from lane 0 and all ones on every
+beat but the segment's last. A segment without payload (a bare SYN or bare
+FIN) is one beat with TKEEP zero. The block does not check the TKEEP rule. It
+applies each kept lane as the byte that its position gives, and the fin
+offset of a beat that breaks the rule is not specified.
+
+For example, a segment of 100 bytes at seq 1,000,040 is two beats. The first
+starts at 1,000,040 with all 64 lanes kept, and the second starts at
+1,000,104 with lanes 0 to 35 kept and ``s_axis_tlast`` set.
+
+A ``sop`` beat always starts a new segment. A segment that had not seen
+``s_axis_tlast`` ends there, and its fin (carried only by its last beat) is
+lost. After power-up and after every core reset, accepted beats are
+discarded until one carries ``sop``. A beat without ``sop`` that follows a
+beat with ``s_axis_tlast`` is a protocol error: it is discarded, together
+with every beat up to the next ``sop``. Discarded beats are counted nowhere.
+
+Flow control
+~~~~~~~~~~~~
+
+``s_axis_tready`` is high in a cycle only when all of these held in the
+cycle before:
+
+- the core domain is out of reset,
+- the policy table has been loaded into the core since that reset
+  (``CORE_READY`` in ``STATUS``),
+- no slice is holding a beat or has its input queue filled to its limit.
+
+The block never drops an accepted beat for lack of room. A beat is held
+when its accepted bytes reach beyond what the flow's ring can take before
+earlier bytes have been read out (see Hold below). A held beat stops the
+whole ingress, so beats of other flows and slices wait behind it.
+
+A stream of beats of one flow in sequence order, one beat a cycle, is never
+held while ``m_axis_tready`` stays high, whatever the alignment of its
+``seq``. The engine sustains one beat a cycle (460 Gb/s) on such traffic,
+including back-to-back beats of one flow.
+
+
+Flows
+-----
+
+Every flow is closed after a core reset. A flow is opened by an accepted syn
+segment and closed when its fin has been delivered.
+
+Open
+~~~~
+
+A ``sop`` beat with ``syn`` for a closed flow opens it. The flow's head (the
+first byte not yet released) and its read position are set to the beat's
+``seq``. The flow takes its overlap policy from the core copy of the policy
+table, and no fin offset is known. The beat's payload bytes, if any, are then
+handled like those of any other beat. The open is counted in the flows-opened
+counter.
+
+The opening ``seq`` need not be a multiple of 64. A bare SYN at 1,000,040
+opens a flow whose first released byte will be 1,000,040, and the bytes
+1,000,040 to 1,000,511 (472 bytes) are in its window at once.
+
+Rejected segments
+~~~~~~~~~~~~~~~~~
+
+A segment is rejected as a whole in two cases:
+
+- its ``sop`` beat has ``syn`` and the flow is open (counted in the rejected
+  syn counter),
+- its ``sop`` beat has no ``syn`` and the flow is closed (counted in the
+  rejected closed-flow counter).
+
+Every beat of a rejected segment is dropped. Its bytes appear in none of the
+byte counters, and the counter and its flag in ``FLAGS`` count the segment
+once. A syn at seq 9,000 for flow 21 while flow 21 is still open is rejected,
+so the open flow's ring and its pending output are untouched.
+
+Fin and close
+~~~~~~~~~~~~~
+
+The last beat of a segment with ``fin`` sets the flow's fin offset
+F = (beat's start + number of kept lanes) mod 2^32, if the segment was not
+rejected and no fin offset is known yet. A later fin for the same flow is
+ignored. A bare FIN at 6,000,010 sets F = 6,000,010. A fin segment of 10
+bytes at 6,000,000 sets the same F.
+
+The fin is due when the head equals F. The flow then delivers every
+released byte that it still holds, and the last of its packets carries
+``fin``. When no released byte remains, the fin leaves as a packet of its
+own with no bytes. The flow is closed as soon as the slice has read out this
+last packet (counted in the flows-closed counter), and a syn that reaches
+the slice after that opens it again.
+
+A sender that is not consistent may set F below the head, which happens
+when bytes beyond F were accepted before the fin arrived, that is when
+(head - F) mod 2^32 lies between 1 and 2^31 - 1. The flow's next read then
+carries ``fin`` and closes the flow. It takes up to 64 of the released bytes
+still held, and the rest are discarded. Which bytes are lost depends on
+timing, so for such a flow a testbench checks only that the delivered bytes
+are a prefix of the released ones.
+
+A flow without a fin stays open until a core reset. Its index cannot be
+reused before then.
+
+
+Byte outcome
+------------
+
+All sequence arithmetic is modulo 2^32. The outcome of every byte depends
+only on the order in which beats were accepted at ``s_axis``, never on the
+spacing between them or on ``m_axis_tready``.
+
+Window, duplicates and drops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each beat of a flow, let H be the flow's head after every earlier beat
+of that flow has been applied, and let E = floor64(H) + 512, where floor64
+clears the low six bits. Each kept byte b of the beat, with
+d = (b - H) mod 2^32, is classified in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Condition
+     - Class
+     - Effect
+   * - d >= 2^31
+     - duplicate
+     - Dropped. Counted in the duplicate counter.
+   * - d >= (E - H) mod 2^32
+     - beyond the window
+     - Dropped. Counted in the beyond-window counter and flagged.
+   * - F known and (b - F) mod 2^32 < 2^31
+     - beyond the window
+     - As above. No byte at or after the fin offset is taken.
+   * - otherwise
+     - accepted
+     - Counted in the accepted counter and written, subject to the overlap
+       policy.
+
+All bytes of one beat are classified against the same H. The window thus
+always holds 449 to 512 bytes from the head, depending on the head's lane.
+
+.. list-table:: Examples
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Head H
+     - Beat
+     - Outcome
+   * - 1,000,040
+     - 64 bytes at 1,000,480
+     - E = 1,000,512. Bytes 1,000,480 to 1,000,511 are accepted (32) and
+       1,000,512 to 1,000,543 are beyond the window (32).
+   * - 2,000,100
+     - 64 bytes at 2,000,064
+     - 36 duplicates (2,000,064 to 2,000,099) and 28 accepted.
+   * - 4,294,967,200
+     - bytes 383 and 384
+     - E = 4,294,967,168 + 512 = 384 modulo 2^32. Byte 383 is accepted and
+       byte 384 is beyond the window.
+   * - 4,294,967,200
+     - byte 4,294,967,199
+     - Duplicate, one below the head.
+   * - H
+     - byte H + 2^31, byte H + 2^31 - 1
+     - The first is a duplicate and the second is beyond the window.
+
+Overlap policy
+~~~~~~~~~~~~~~
+
+An accepted byte that an earlier beat of the same flow already wrote is an
+overlap. Under policy 0 (first copy wins) the stored byte stays. Under policy
+1 (last copy wins) the new byte replaces it and the byte is also counted in
+the overwritten counter. Overlapping bytes are counted as accepted under
+both policies. A flow keeps the policy it took at its syn until it closes.
+
+Bytes below the head never change, because they are duplicates by the rule
+above. A retransmission therefore changes a byte only while that byte is
+still waiting for a hole below it to fill, whatever the number of cycles
+between the original and the retransmission.
+
+Take a flow with head 2,999,900 and a hole from 2,999,900 to 2,999,999.
+Beat A brings 64 bytes of value 0x61 at 3,000,000, then beat B brings 64
+bytes of 0x62 at the same place. Under policy 0 the flow later releases
+0x61 and the counters show 128 accepted bytes. Under policy 1 it releases
+0x62, with 128 accepted and 64 overwritten. Had the hole been filled between
+A and B, B would be 64 duplicates under either policy.
+
+Release
+~~~~~~~
+
+After a beat is applied, the head moves forward over every byte that is now
+present without a gap. The bytes it passes are released and will be
+delivered. Each beat that moves the head counts once in the notices counter.
+Opening a flow does not count as a release.
+
+Hold
+~~~~
+
+A flow's ring can store bytes up to floor64(R) + 512, where R is the flow's
+read position (the first byte not yet read out towards ``m_axis``). A beat
+with an accepted byte at or beyond that point is held at the slice's input
+until enough bytes have been read out. Hold changes timing only. The beat is
+then applied with the same outcome as if it had not waited.
+
+For example, open a flow at 5,000,000 with ``m_axis_tready`` low and send
+nine beats of 64 bytes in order. The first eight fill 5,000,000 to
+5,000,511 and are released. The ninth, at 5,000,512, is inside the window
+(E = 5,001,024), but it needs R >= 5,000,064. If the first 64 bytes have not
+been read out yet, it is held and ``s_axis_tready`` falls. Once
+``m_axis_tready`` rises and those bytes leave, the ninth beat is applied and
+nothing is lost. A beat at 5,001,024 or
+later in the same situation is beyond the window and is dropped without
+waiting.
+
+A held beat always makes progress when ``m_axis_tready`` is high, because
+the bytes it waits for are released bytes that are read out independently
+of the ingress.
+
+
+Delivery stream
+---------------
+
+Packets
+~~~~~~~
+
+Every ``m_axis`` beat is a packet of its own, with ``m_axis_tlast`` set. A
+beat carries 1 to 64 consecutive released bytes of one flow from lane 0, or
+no bytes and ``fin``.
+
+.. list-table:: ``m_axis_tuser``
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 39
+     - ``fin``
+     - This packet ends the flow. It carries the flow's last bytes or none.
+   * - 38:7
+     - ``seq``
+     - Sequence number of the byte on lane 0. On a packet without bytes, the
+       flow's read position (the fin offset F for a consistent sender).
+   * - 6:0
+     - ``flow``
+     - Flow index, as on ``s_axis``.
+
+``m_axis_tkeep`` has lanes 0 to n-1 set for n bytes. The contents of lanes
+beyond n are not specified. For each flow, packets leave in sequence order
+with no gap and no repeat: each packet's ``seq`` is the previous packet's
+``seq`` plus its byte count. The first packet after an open starts at the
+opening ``seq``.
+
+How a flow's released bytes are cut into packets depends on timing. A
+testbench compares the concatenated bytes of each flow, between its open and
+its fin, with the reference model, and it accepts the fin either on the
+packet with the last bytes or on a packet of its own.
+
+Order
+~~~~~
+
+Only the order within one flow is fixed. Packets of different flows,
+whether in one slice or in different slices, may leave in any order and
+interleave packet by packet. In particular, when two slices both have reads
+ready, which slice's read leaves first is free.
+
+Backpressure
+~~~~~~~~~~~~
+
+The block follows the AXI4-Stream rule on ``m_axis``: once
+``m_axis_tvalid`` is high, the beat stays unchanged until it is taken. No
+packet is lost whatever the pattern of ``m_axis_tready``. While it is low
+the flows keep accepting beats until their rings are full, and then the
+ingress is held.
+
+
+Register map
+------------
+
+The registers sit on ``hclk``. Only 32-bit transfers (``ahb_hsize`` = 2) at
+an aligned address are served. Any other transfer, and any transfer to an
+address not in the table, gets an ERROR response. A write to a read-only
+register is ignored and gets OKAY. OKAY responses have no wait state. ERROR
+takes the standard two cycles, the first with ``ahb_hreadyout`` low.
+Unlisted bits read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 8 14 48
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5245_0100
+     - Constant.
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0
+     - Bit 0 ``SNAPSHOT``: write 1 to take a counter snapshot, reads 0.
+       Bit 1 ``CLEAR``: reads back as written. When the write that sets
+       ``SNAPSHOT`` also has ``CLEAR`` set, the counters and flags restart
+       from zero as the snapshot is taken.
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - live
+     - Bit 0 ``CORE_READY``: the core is out of reset and has loaded the
+       policy table since. Bit 1 ``SNAPSHOT_BUSY``. Bit 2 ``TABLE_BUSY``.
+   * - 0x00C
+     - ``FLAGS``
+     - RO
+     - none
+     - From the last snapshot. Bit s (3:0): beyond-window drop seen in
+       slice s. Bit 4+s: rejected syn seen. Bit 8+s: rejected closed-flow
+       segment seen.
+   * - 0x010 + 4k
+     - ``POLICY0`` to ``POLICY3``
+     - RW
+     - 0
+     - Bit i is the policy of flow 32k + i. 0 first copy wins, 1 last copy
+       wins.
+   * - 0x100 + 0x40s + 4c
+     - ``COUNT``
+     - RO
+     - none
+     - Counter c of slice s from the last snapshot, s = 0 to 3, c = 0 to 8.
+
+The ``COUNT`` addresses are 0x100 to 0x120 for slice 0, 0x140 to 0x160 for
+slice 1, 0x180 to 0x1A0 for slice 2 and 0x1C0 to 0x1E0 for slice 3. All
+other addresses from 0x020 up are unmapped.
+
+.. list-table:: Counters of one slice
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - c
+     - Counter
+     - Counts
+   * - 0
+     - accepted bytes
+     - Bytes classified accepted, overlaps included.
+   * - 1
+     - duplicate bytes
+     - Bytes below the head.
+   * - 2
+     - beyond-window bytes
+     - Bytes at or beyond the window end or the fin offset.
+   * - 3
+     - overwritten bytes
+     - Overlapping bytes replaced under last copy wins.
+   * - 4
+     - notices
+     - Beats that moved a head (releases).
+   * - 5
+     - flows opened
+     - Accepted syn segments.
+   * - 6
+     - flows closed
+     - Fin packets read out.
+   * - 7
+     - rejected syn
+     - Syn segments for an open flow.
+   * - 8
+     - rejected closed
+     - Segments without syn for a closed flow.
+
+Counters are 32 bits wide, wrap, and live in the core domain. Bytes of
+discarded beats and of rejected segments are counted nowhere. The flags are
+sticky: each is set by the first event of its kind and cleared only by a
+core reset or a snapshot with ``CLEAR``.
+
+Snapshot
+~~~~~~~~
+
+``FLAGS`` and ``COUNT`` read a held copy. A write of ``CONTROL`` with
+``SNAPSHOT`` set copies all 36 counters and the flags in one core cycle, so
+the copy is consistent. ``SNAPSHOT_BUSY`` reads 1 in every ``STATUS`` read
+after that write until the copy can be read. While it is 1, reads of
+``FLAGS`` and ``COUNT`` return undefined values. A write that sets
+``SNAPSHOT`` while a snapshot is under way takes one more snapshot after it,
+and that one clears the counters if any write waiting for it had ``CLEAR``
+set.
+
+With ``CLEAR``, the snapshot holds the counts up to the copy and the live
+counters restart from zero after it, so every event is counted exactly once,
+in this snapshot or in the next. An event in the same core cycle as the copy
+may fall in either. The held copy takes no reset, so ``FLAGS`` and ``COUNT``
+are undefined until the first snapshot after power-up, and they keep their
+values through a reset of either domain.
+
+Policy table
+~~~~~~~~~~~~
+
+The ``POLICY`` registers are the AHB copy of the 128-bit table. A write
+updates the copy at once (a read right after it returns the new value), and
+the whole table is then sent to the core copy. ``TABLE_BUSY`` reads 1 in
+every ``STATUS`` read after the write until the core copy holds the written
+value. It also reads 1 during the reload that follows a reset of either
+domain. A write while a transfer is under way is sent by a second transfer
+after it, and ``TABLE_BUSY`` stays 1 until that one is done.
+
+A flow takes its policy from the core copy when its syn beat passes the
+ingress. A syn that arrives while a transfer is under way may take the old
+or the new policy of its flow. A syn accepted after ``TABLE_BUSY`` has read 0
+takes the new one.
+
+
+Resets
+------
+
+Either reset must be held low for at least two cycles of its clock.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset empties every pipeline and queue, closes every flow (without
+delivering what they held), clears the counters and flags and returns the
+core copy of the policy table to all zeros. While it lasts, and until the
+whole table has been loaded again from the AHB copy, ``s_axis_tready`` and
+``m_axis_tvalid`` are low and ``CORE_READY`` reads 0. A beat that was being
+offered on ``m_axis`` when the reset came is withdrawn. The AHB registers,
+the held snapshot and the AHB copy of the table are not touched.
+
+A beat offered on ``s_axis`` in the first cycle after ``core_rst_n`` rises
+is not taken, since ``s_axis_tready`` is still low. After ``s_axis_tready``
+rises, beats up to the first ``sop`` beat are discarded.
+
+On the AHB side, reads of ``FLAGS`` and ``COUNT`` and writes of ``CONTROL``
+get ERROR while the core is in reset. Other registers are served as usual,
+and a ``POLICY`` write is sent to the core once it is out of reset. The AHB
+side sees the reset a few cycles late at both ends, so:
+
+- an access in the first ``hclk`` cycle after ``core_rst_n`` rises gets
+  ERROR, as does every access after ``CORE_READY`` has read 0 while
+  ``core_rst_n`` is still low,
+- every access after ``CORE_READY`` has read 1 is served,
+- in the few cycles between, either response can occur.
+
+AHB reset alone
+~~~~~~~~~~~~~~~
+
+An AHB reset returns ``CONTROL`` and the ``POLICY`` registers to 0 and
+clears ``SNAPSHOT_BUSY``. When it ends, the whole table (now zeros) is sent
+to the core copy, and ``TABLE_BUSY`` reads 1 until it has landed. Open flows keep the policy they took at their syn. Traffic on
+both streams goes on, and the counters, flags and held snapshot keep their
+values. A syn that arrives between the AHB reset and the end of the reload
+may take its old or its new policy.
+
+The registers leave reset two ``hclk`` cycles after ``hresetn`` rises. A
+transfer whose address phase falls in the first or the second ``hclk`` cycle
+after ``hresetn`` rises gets ERROR. From the third cycle on, transfers are
+served. While ``hresetn`` is low, ``ahb_hreadyout`` is high and the block
+expects only IDLE transfers.
+
+Reset during a policy write or a snapshot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every crossing between the domains lands whole or not at all:
+
+- A core reset during a policy transfer leaves the core copy equal to the
+  AHB copy once ``CORE_READY`` reads 1, since the whole table is reloaded.
+- An AHB reset during a policy transfer leaves the core copy all zeros once
+  the reload is done. The transfer in flight either lands whole first or is
+  lost.
+- A core reset during a snapshot lets the snapshot finish after the core
+  leaves reset. The held copy then holds either the counts from before the
+  reset or those counted after it from zero, never a mix.
+- An AHB reset during a snapshot clears ``SNAPSHOT_BUSY``. The held copy
+  holds the old snapshot or the new one, whole, and if the new one was
+  taken with ``CLEAR`` the counters were cleared with it. A new snapshot
+  after the reset gives defined values.
+
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Two beats of one flow write the same byte, at any spacing
+     - Decided by arrival order and the flow's policy (Overlap policy). A
+       byte below the head is never changed.
+   * - A syn for a flow that is still open
+     - Rejected as a whole. The open flow is not touched.
+   * - A segment for a flow after its fin is due but before its fin packet
+       has left ``m_axis``
+     - Races with the close. Each beat is handled as for the open flow
+       (bytes below the head are duplicates) or, if the slice has already
+       read out the fin, as for a closed flow (a ``sop`` beat without
+       ``syn`` is rejected and a syn opens the flow). Later beats of a
+       segment that began before the close are dropped, and whether their
+       bytes appear in the byte counters is free. They never reach a flow
+       opened later. A segment that enters ``s_axis`` after the fin packet
+       has left meets a closed flow.
+   * - A held beat and beats of other slices
+     - The other beats wait. Their outcome does not change.
+   * - Reads of several flows or slices ready together
+     - Order of their packets is free. Each flow's own packets stay in
+       order.
+   * - A ``POLICY`` write and a syn of that flow
+     - Old or new policy while ``TABLE_BUSY`` is 1, new after it reads 0.
+   * - A ``POLICY`` write during a table transfer
+     - Sent by a second transfer. Last value written wins.
+   * - A ``SNAPSHOT`` write while ``SNAPSHOT_BUSY`` is 1
+     - One more snapshot after the one under way.
+   * - A counted event in the cycle of a snapshot copy
+     - Counted once, in this snapshot or the next.
+   * - A read of ``FLAGS`` or ``COUNT`` while ``SNAPSHOT_BUSY`` is 1
+     - Undefined value.
+   * - A write then a read of the same register
+     - The read returns the written value (``SNAPSHOT`` reads 0).

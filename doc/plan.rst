@@ -1,0 +1,734 @@
+gemsbok-tre design specification
+================================
+
+gemsbok-tre is a TCP segment reassembly engine for one 400GbE port, built in
+ASAP7 for a 900 MHz core clock. It takes one 512-bit beat a cycle from the
+parser, places each payload byte by its sequence number in a 512-byte ring of
+its flow, and sends each flow's contiguous prefix, in order, to the
+inspection engine. Four identical slices hold 32 flows each, a delivery
+partition merges what the slices release onto one output stream, and the
+top holds the ingress registers, the steering, the AHB-Lite registers and
+the clock-domain crossings. What is seen at the ports and registers is
+specified in *Interface of reasm_engine*, and this document does not repeat
+it.
+
+.. list-table:: Levels
+   :header-rows: 1
+   :widths: 20 20 40 10 10
+
+   * - Level
+     - Instances
+     - Contents
+     - Cells (estimate)
+     - Macros
+   * - ``reasm_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 32 flow contexts, input queue, merge pipeline, payload and bitmap
+       banks, read-out port
+     - 22,000 each
+     - 18
+   * - ``reasm_delivery``
+     - ``u_delivery``
+     - read-grant arbiter, data merge, byte realigner, skid buffer
+     - 20,000
+     - 0
+   * - ``reasm_engine``
+     - top
+     - T0 and T1, policy table, AHB-Lite slave, counters, crossings, reset
+       synchronizers
+     - 11,000
+     - 0
+
+The slice and delivery are hardened once and placed as blocks, so the top
+sees five partitions. The block totals about 119,000 cells and 72 macros.
+
+
+Slice
+-----
+
+Memories and address mapping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each flow owns a ring of 512 bytes, held as 8 rows of 64 bytes. The byte with
+sequence number b sits at ring offset p = b mod 512, in row p div 64 and
+lane p mod 64. Row r of local flow f is global row G = 8f + r, which is kept
+in bank G mod B at address G div B, with B = max(2, FLOWS / 16) banks. At 32
+flows there are two banks of 128 rows.
+
+A bank is nine ``sram_1r1w_128x64`` macros. Payload macro k holds lanes 8k to
+8k+7 of its row, and its bit write mask is driven from the byte enables. The
+bitmap macro holds one valid bit for each byte of the row. A beat that
+starts at ring offset p touches rows p div 64 and p div 64 + 1, and these
+always fall in different banks, so each macro is written at most once a
+cycle and a beat never waits for a write port. The payload read ports serve
+read-out and the bitmap read ports serve the merge pipeline.
+
+For example, flow 5 with a head at 1,000,040 has p = 104, so the head is in
+row 1 at lane 40. That is global row 41, in bank 1 at address 20. The beat
+from 1,000,040 also writes row 2 (global row 42, bank 0, address 21).
+
+The macro is ``fakeregfile_128x64`` from the PDK's platform (8.36 x 33.6 um,
+218 ps clock to output, 50 ps setup and hold). Its timing model is typical
+only, so every figure that rests on it is an estimate, and we derate its
+output by 10% (240 ps) for planning. The Verilog model that comes with the
+platform has other ports and ORs each write into the old word, so the
+project simulates with its own masked 1R1W model, in which a read of the
+address written in the same cycle returns the old word.
+
+Flow context
+~~~~~~~~~~~~
+
+Each flow keeps its context in flops:
+
+- ``head``, 32 bits, the first byte not yet released,
+- ``tail``, kept as an offset below ``head``, the first byte not yet read
+  out,
+- the overlap policy, ``open``, and the fin offset once it is known,
+- one summary node per row: ``current`` (the row holds bytes of the present
+  lap) and ``lead`` (the number of valid bytes from the row's start, 0 to
+  64).
+
+A row whose ``current`` is clear reads as empty, so no macro is ever cleared.
+When ``tail`` leaves a row, that row's ``current`` is cleared and the row
+becomes the last row of the window. The contexts of 32 flows take about
+4,000 flops. Each flow's context registers sit behind their own
+``clock_gate``, enabled in the cycles in which that flow is written.
+
+Opening a flow
+~~~~~~~~~~~~~~
+
+An accepted syn beat sets ``head`` and ``tail`` to the opening ``seq``,
+takes the policy bit that comes with the beat, clears ``current`` on every
+row and makes the head row current with ``lead`` equal to the head's lane.
+It also writes the whole bitmap word of the head row: ones below the head's
+lane, its own payload mask, and zeros elsewhere. The old word is ignored,
+because it can hold valid bits of a previous flow that used the same index.
+This word is forwarded to the beats behind like any other bitmap write.
+
+With a head at lane 40, the lanes 0 to 39 of the head row count as valid from
+the start, so the row's prefix can reach 64 and release can proceed. Without
+this an unaligned open would leave a hole below the head that never fills.
+
+Input queue and hold
+~~~~~~~~~~~~~~~~~~~~
+
+A short queue sits between P0 and P1. It adds no cycle while it is empty.
+The top keeps sending for up to four cycles after ``in_ready`` falls (the
+``s_axis_tready`` flop, T0 and T1), so the queue lowers ``in_ready`` while it
+holds a beat that must wait or while no more than four entries are free.
+
+P1 compares each beat with the flow's ``tail``. A beat whose accepted bytes
+all lie below floor64(tail) + 512 goes on without a stall. A beat with an
+accepted byte at or beyond that point waits at the head of the queue until
+read-out has moved ``tail`` far enough. The window end that decides which
+bytes are accepted is floor64(head) + 512, taken from the head after every
+earlier beat of the flow. P1 does not yet see the heads that P2 to P4 will
+write, so a beat with a byte at or beyond floor64(tail) + 512 also waits
+while an earlier beat of the same flow is still in P2 to P4. Neither wait
+occurs on a stream in sequence order at line rate, and the outcome of every
+byte is the same with or without them.
+
+Merge pipeline
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - P0
+     - Slice input register at the west edge, then the input queue.
+   * - P1
+     - Flow context read, hold check, duplicate and window masks, ring row
+       and lane, bitmap read addresses to both banks, first rotator levels.
+   * - P2
+     - Bitmap words return and are forwarded from P3 and P4, the beat's mask
+       is merged by policy, each word is reduced to full or not full and
+       its summary bit is formed, payload byte masks, rotator done.
+   * - P3
+     - Writes are compared with the flow's latest head. Bitmap and payload
+       writes, leading-run count of each merged word, summary flops.
+   * - P4
+     - Second tree level: the first row from the head that is not full,
+       clipped at the window end, gives the new ``head``. Ready count
+       update.
+   * - P5
+     - ``notice_reads`` register at the east edge.
+
+The loop that must close in one cycle is in P2: the bitmap macro's output
+(240 ps derated), the forwarding mux, the OR with the beat's mask, the
+64-bit AND reduce and the summary bit. Back-to-back beats of one flow depend
+on it, so it cannot be pipelined.
+
+These bypasses are all that the pipeline has, and the pipeline model checks
+that they are enough:
+
+- The opening state that a syn beat sets (``head``, ``tail``, ``current``,
+  ``lead``) goes to P1 and P2 of the flow's beats behind it.
+- Bitmap words written in P3 and P4 go to P2, because a macro read issued at
+  the end of P1 does not see a write that lands at the end of P3 in the same
+  cycle.
+- ``lead`` and ``current`` from P3 go to P4.
+- The latest head of the flow goes to P3. That is the new head that P4 is
+  writing for the same flow, or else the head flop. Payload, bitmap and
+  summary writes below it are suppressed, and those bytes are counted as
+  duplicates. A byte that has been released therefore never changes,
+  however closely a retransmission follows the beat that released it.
+
+One conflict is settled by rule. When a read moves ``tail`` out of a row in
+the same cycle in which P3 sets that row's ``current``, the clear wins, since
+every byte of the present lap in that row is already below the head.
+
+The second tree level never scans past the window end. Rows at or beyond
+floor64(tail) + 512 count as not full, because a full window would otherwise
+wrap onto rows that still hold unread bytes. From P0 to the notice register
+is six cycles, inside the seven that the requirements allow.
+
+Release and read-out
+~~~~~~~~~~~~~~~~~~~~
+
+A flow is ready when ``head`` is ahead of ``tail``, when its fin is due
+(``head`` equals the fin offset), or when its fin offset lies below ``head``. With A
+bytes available it needs ceil(A / 64) reads, plus one read without bytes
+when the fin is due and nothing is left. ``notice_reads`` gives the sum of
+these over all the slice's flows, saturated at 7, after every grant that the
+slice has seen up to the previous cycle. The notice names no flow. The slice
+picks the flow itself at each grant, round-robin over its ready flows, so a
+change of flow between two grants loses nothing.
+
+In the cycle in which ``rd_grant`` is high, the slice takes min(64, A) bytes
+of the chosen flow from ``tail`` and moves ``tail`` in the same cycle. The
+payload macros are addressed in that cycle, so ``rd_grant`` goes straight
+into the address logic. Two cycles after the grant cycle the slice presents,
+from flops at its east edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Port
+     - Width
+     - Meaning
+   * - ``rd_valid``
+     - 1
+     - A read result. One cycle per grant.
+   * - ``rd_flow``
+     - 5
+     - Local flow index.
+   * - ``rd_seq``
+     - 32
+     - Sequence number of the first byte (the old ``tail``).
+   * - ``rd_bytes``
+     - 7
+     - 0 to 64 bytes.
+   * - ``rd_fin``
+     - 1
+     - The read ends the flow.
+   * - ``rd_data``
+     - 576
+     - Nine consecutive 8-byte ring words from the word that holds
+       ``rd_seq``. Word i is at bits 64i+63 to 64i, byte j of a word at
+       bits 8j+7 to 8j.
+
+Nine words cover any 64 bytes that start inside the first word. Each word
+comes from row p div 64 or the next row, which are in different banks, so
+every payload macro is read at most once. A read carries ``rd_fin`` when the
+fin is due and it leaves no byte available, or when the fin offset lies
+below the head, in which case the flow's next read closes it and counts as
+its only ready read. A read that finds nothing ready
+returns zero bytes without ``rd_fin``, which delivery drops. With a correct
+count this does not happen.
+
+The ring has only eight rows, so the loop from a beat's release to the
+``tail`` seen in P1 sets whether one flow can run at line rate. Take a flow
+whose ``seq`` is 52 modulo 64, sent one beat a cycle. Beat k covers
+[s, s+64) and beat k+7 covers [s+448, s+512), which passes the hold check
+only once ``tail`` has reached s+12, that is once beat k has been read out.
+Counting from beat k in P0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Cycle
+     - Beat k
+     - Loop
+   * - 0
+     - P0
+     -
+   * - 1 to 3
+     - P1, P2, P3
+     -
+   * - 4
+     - P4, new ``head``
+     - ready count updated
+   * - 5
+     -
+     - ``notice_reads`` seen by delivery, grant register loaded
+   * - 6
+     -
+     - ``rd_grant`` high, read, ``tail`` loaded
+   * - 7
+     -
+     - P1 sees the new ``tail`` (beat k+6 is in P1)
+   * - 8
+     -
+     - beat k+7 reaches P1
+
+The loop is seven cycles against eight. We keep the spare cycle as margin,
+so no register may be added to the notice, grant or ``tail`` path.
+
+
+Delivery
+--------
+
+Delivery grants at most one read a cycle over the four slices, round-robin.
+It may grant slice s for the next cycle when ``notice_reads`` of s, less the
+grant that s already has in the current cycle, is at least one. It can
+therefore grant one slice on consecutive cycles without ever granting a
+read that finds nothing.
+
+The read data of the four slices are ANDed with their ``rd_valid`` and
+merged by OR in two chains, one from slices 0 and 1 and one from slices 2
+and 3, which meet at the middle of the strip beside the ``m_axis`` ports.
+The realigner takes 64 bytes from byte ``rd_seq[2:0]`` of the 72 received, a
+shift of at most seven bytes, so the first byte lands on lane 0. It sets
+TKEEP to ``rd_bytes`` lanes, TLAST on every beat, and TUSER to
+{``rd_fin``, ``rd_seq``, ``rd_flow``, slice index}. Every read is one output
+beat, so one beat a cycle in sustains one beat a cycle out.
+
+``m_axis_tready`` goes straight into a flop. Grants stop in the cycle after
+that flop sees it low, so the grants of the two cycles before, and every read
+still on its way, must find room. The skid buffer therefore holds L + 2
+beats, counting the output register, where L is the number of cycles from a
+grant to its beat on ``m_axis``.
+
+
+Top
+---
+
+T0 registers the ``s_axis`` ports at the west edge. ``s_axis_tready`` is a
+flop, high only when the core is out of reset, the policy table has been
+loaded since that reset, and every slice's ``in_ready`` was high in the
+previous cycle. T1 keeps the segment framing: it takes the header from the
+``sop`` beat, counts the beats of the segment to form ``in_seq``, discards
+beats that come without a segment, reads the flow's policy bit from the core
+copy of the table, and drives one copy of the beat to all four slices with
+a valid for each. ``in_syn`` is set only on the ``sop`` beat of a syn
+segment and ``in_fin`` only on the TLAST beat of a fin segment.
+
+The AHB-Lite slave, the AHB copy of the 128-bit policy table and the held
+counter snapshot run on ``hclk``. The nine counters of each slice (32 bits)
+count the slices' registered event outputs in the core domain. Two crossings
+join the domains, each a request and acknowledge pair through ``sync_cell``
+with held data:
+
+- the policy table, sent whole after every ``POLICY`` write and each time
+  either domain leaves reset, with a second transfer for a write that comes
+  during one,
+- the counter snapshot, taken in one core cycle on request.
+
+The held-data and snapshot registers take no reset and only the request and
+acknowledge flops do, so a transfer in flight when either domain is reset
+lands whole or not at all. Every crossing is listed for the sign-off check.
+
+The register flops leave reset through the ``hresetn`` synchronizer, two
+``hclk`` cycles after the port. The flops that form the AHB response take
+``hresetn`` from the port as their synchronous reset instead, which is safe
+because AHB-Lite releases it in step with ``hclk``. They answer ERROR to a
+transfer in those two cycles, so no transfer is accepted by registers that
+are still in reset.
+
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Clock
+     - Period
+     - Use
+   * - ``core_clk``
+     - 1.111 ns
+     - Every level. Setup uncertainty 33 ps, hold 5 ps, 5% OCV.
+   * - ``hclk``
+     - 2.5 ns
+     - Top only (AHB slave, policy table, snapshot). Asynchronous to
+       ``core_clk``.
+   * - shift
+     - 10 ns
+     - Every clock in ``shift`` mode.
+
+``core_rst_n`` is synchronized at the top and then sent down a pipelined
+synchronous reset to the ``core_rst_n`` port of every partition. ``hresetn``
+is synchronized in the AHB domain. Every flop is a plain D flop with a
+synchronous reset or none. A core reset empties every pipeline, closes every
+flow and clears the counters, and the core copy of the table then reloads
+from the AHB copy before ``s_axis_tready`` rises. An AHB reset returns the
+AHB registers to their defaults and reloads the core copy, while open flows
+keep their policy.
+
+
+Scan and clock gating
+---------------------
+
+Every level has ``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out``. In
+RTL the scan outputs of a level's own chains are tied low, and the flow
+stitches the chains after placement, by location. A chain stays inside one
+partition and one clock domain and holds at most 512 flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 20 35
+
+   * - Level
+     - Chains
+     - Top bits
+     - Flops per chain
+   * - ``reasm_slice`` (each)
+     - 32
+     - 32s to 32s+31
+     - about 200 of about 6,500
+   * - ``reasm_delivery``
+     - 16
+     - 128 to 143
+     - up to 512
+   * - top, ``core_clk``
+     - 8
+     - 144 to 151
+     - up to 512
+   * - top, ``hclk``
+     - 2
+     - 152 and 153
+     - up to 512
+
+Clock gates are ``ICGx1`` behind the ``clock_gate`` wrapper, with
+``scan_en`` on the test input, so every gated flop shifts. In ``func`` mode
+``scan_mode`` and ``scan_en`` are 0. In ``shift`` mode ``scan_mode`` is 1,
+``scan_en`` is left free and every clock runs at 10 ns.
+
+
+Floorplan and clocking
+----------------------
+
+Slice outline
+~~~~~~~~~~~~~
+
+The slice's 18 macros stand in one row along a long edge, in lane order from
+west to east, with the two bitmap macros in the middle of the row beside the
+merge logic. The macro pins are on M4 on each macro's west side, so each
+macro gets a 3.4 um gap on that side:
+
+- row length: 18 x (8.36 + 3.4) um = 211.7 um, so the slice is 214 um wide,
+- height: the 33.6 um macro row, a 35 um logic band along the other long
+  edge, and 1.4 um of margin, 70 um in all.
+
+The logic band (214 x 35 = 7,490 um2) holds the input register at the west
+end, the rotator and merge along the band, and the read-out register at the
+east end. The slice's cells come to about 3,700 um2 before scan and repair,
+which is 49% of the band. Scan flops add 0.073 um2 to each of about 6,500
+flops (474 um2), which gives 56%. The rest, up to about 60%, is left for
+repair and the ECO.
+
+Block outline
+~~~~~~~~~~~~~
+
+The partitions are placed as strips from west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Strip
+     - Width
+     - Contents
+   * - West
+     - 18 um
+     - ``s_axis`` ports around the middle of the west edge, T0 and T1,
+       ``core_clk`` and ``core_rst_n``. The AHB slave, counters and
+       crossings in its north end, under the ``ahb_*`` pins on the west half
+       of the north edge.
+   * - Channel
+     - 6 um
+     - Top wires from T1 to the slices.
+   * - Slices
+     - 214 um
+     - Four slices stacked north to south, placed R0, MX, R0, MX, with 6 um
+       channels between them.
+   * - Channel
+     - 6 um
+     - Top wires from the slices to delivery.
+   * - Delivery
+     - 26 um
+     - Full height, ``m_axis`` ports around the middle of the east edge.
+
+This gives 18 + 6 + 214 + 6 + 26 = 270 um across and 4 x 70 + 3 x 6 = 298 um
+down, 80,460 um2 for partitions and channels. The mirrored placement puts
+the macro rows of slices 0 and 1, and of slices 2 and 3, face to face across
+their channel. Every slice takes its ingress on its west edge and drives
+delivery from its east edge, so no data crosses a channel. Channels are
+6 um against the 12 um allowed, and the port buffers sit between each
+partition and the die edge.
+
+The placed area is about 4 x (3,700 + 5,057) um2 for the slices (macros
+included), 3,360 um2 for delivery and 1,850 um2 for the top, the last two
+scaled from the slice's 0.168 um2 per cell. That is 40,200 um2, or 50% of the
+strips. With the scan flops of the slices it is 42,100 um2, or 52%. The
+outline is fixed at RTL freeze from the synthesized area, strip by strip, so
+that starting utilization is 52% and no slice's logic band starts above
+about 60%.
+
+Routing on the strips
+~~~~~~~~~~~~~~~~~~~~~
+
+Partitions route signals on M1 to M6 and the top on M1 to M7. The vertical
+layers are M3 (36 nm pitch), M5 (48 nm) and, at the top, M7 (64 nm).
+
+- West strip. The beat for the two northern slices crosses the cut north of
+  T1: 512 data, 64 keep, 32 sequence and about 10 control nets, some 620 in
+  all. The 18 um strip offers 500 tracks on M3, 375 on M5 and 281 on M7, so
+  the cut is at 54%.
+- Delivery strip. At its middle cut each merge chain carries 576 data bits
+  and about 45 control bits. The 26 um strip offers 722 tracks on M3 and
+  541 on M5, so the cut is at 49%. A realigner of a full 512-bit rotation
+  would not fit, which is why the slice reads whole 8-byte words and
+  delivery shifts by at most seven bytes.
+
+Clock tree
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Figure
+     - Limit
+     - Budget
+   * - Insertion, ``core_clk`` port to any sink
+     - 595 ps
+     - top tree to partition clock pins 245 ps, plus a partition's 280 ps,
+       525 ps with 70 ps spare
+   * - Insertion inside a partition
+     - 350 ps
+     - about 280 ps, 70 ps spare
+   * - Skew within a partition
+     - 80 ps
+     - 40 ps, macros and flops on one balanced tree, at SS and FF
+   * - Skew across the block
+     - 100 ps
+     - top balances its own flops and the five partition pins, counting
+       each partition's insertion, within 60 ps
+
+Two sinks in different partitions can differ by the top's 60 ps plus one
+partition's 40 ps spread, which is exactly 100 ps. The cross-block figure
+therefore has no spare, and the partition trees should come in below 40 ps
+wherever they can. The skew script measures the real sink-to-sink figure at
+SS and FF. The ``hclk`` tree serves only the north-west corner and is short.
+
+The macros are not clocked early. An offset of 40 ps built at SS shrinks to
+about 22 ps at FF while the macro's 50 ps hold does not shrink, and OCV on
+two separate sub-trees takes most of the rest, so it would buy little hold
+and use the whole skew budget. Macro hold is met in the logic instead: every
+macro input is driven through at least one gate after its register where
+the function has one (bank address mux, byte-enable fan-out, last write-data
+mux), and the rest get hold buffers. A slice drives about 830 macro input
+nets (512 shared write data, 128 byte enables, 160 bitmap data, addresses
+and enables, 32 payload addresses and enables). One buffer each, at about
+0.073 um2, is 61 um2, or 1.6% of the slice's cell area against the 10% cap.
+Macro inputs close with at least 5 ps of hold slack at FF, so the ECO's
+10 ps hold uncertainty leaves them alone.
+
+Power grid
+~~~~~~~~~~
+
+Partitions have M1 and M2 rails and M5 and M6 straps, with their supply pins
+on M6. The top has M7 straps and an M8 and M9 mesh, fed from the flip-chip
+bump array that the chip places over the block, at a pitch of 45 um or less
+for each rail. The 18 macros of a slice draw 27 mW at 1.5 mW each, which is
+1.8 W/mm2 over the slice's 0.015 mm2 before its logic is added.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add. The top takes 2.5%, from the bumps to the partition pins,
+and each partition 0.5%, from its pins to its cells. All the block's current
+crosses the top's mesh, while inside a slice no cell is farther than half
+the 70 um height from a strap, which is why the top takes the larger share.
+At 0.63 V the shares are 15.8 mV and 3.2 mV.
+
+
+Partition port budgets
+----------------------
+
+Every partition output is driven straight from a flop at the partition's
+edge, and every partition input goes into logic that ends at a flop inside.
+The budgets count from the mean clock arrival, in ``func`` mode at 1.111 ns
+with 33 ps of setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Ports
+     - Delay outside
+     - Left inside
+   * - partition outputs
+     - 0.80 ns
+     - 1.111 - 0.80 - 0.033 = 0.278 ns for clock to output and port buffers
+   * - partition inputs
+     - 0.50 ns
+     - 1.111 - 0.50 - 0.033 = 0.578 ns to the flop, less its setup
+   * - ``rd_grant`` into the slice
+     - 0.45 ns
+     - 0.628 ns, because the slice moves ``tail`` and addresses the macros in
+       the grant cycle
+
+A path from a flop in one partition to a flop in another then has
+1.111 - 0.033 - 0.278 - 0.578 = 0.222 ns for the top's own wire between
+them (or between T1 and a slice). For ``rd_grant`` it is 0.172 ns, which the
+short hop from the delivery strip across one 6 um channel covers.
+
+The ``m_axis`` ports of delivery are block ports as well. Their outputs keep
+the 0.80 ns budget, which leaves the top 1.111 - 0.556 - 0.033 - 0.278 =
+0.244 ns from the partition pin to the east edge. ``m_axis_tready`` reaches
+the block 0.556 ns after the clock, later than a partition input's 0.50 ns,
+so delivery takes it straight into a flop and its partition budget is the
+block's 0.556 ns plus the top's port buffer.
+
+In ``shift`` mode every port of every level gets half the 10 ns period in
+both directions.
+
+
+ECO readiness
+-------------
+
+For the next stepping the hold uncertainty rises to 10 ps at both corners
+and the data transition limit falls from 80 to 65 ps, with no RTL change,
+the clock tree, macros and pins frozen, and at most 3% of each partition's
+instances added, resized, swapped or moved. At the estimated sizes that is
+about 660 instances in a slice, 600 in delivery and 330 in the top. The base
+layout is built so that this fits:
+
+- hold is repaired with a margin, so the paths that fall below a 10 ps
+  uncertainty are few, and macro inputs already have 5 ps to spare,
+- data nets are repaired towards a transition below 65 ps where a resize
+  does it, so few nets remain above the new limit,
+- whitespace is left in every logic band for the new buffers.
+
+The ECO is a script on the frozen database, with its own sign-off
+configuration, written while the base closes. Setup, the SLVT share, the
+hold-buffer caps and the insertion limits must all still hold after it.
+
+
+Sizing
+------
+
+``FLOWS``, the number of flow contexts per slice, is the main size
+parameter. It may be 16, 32 or 48, and throughput does not depend on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - ``FLOWS``
+     - Banks B
+     - Payload macros
+     - Bitmap macros
+     - Rows used per macro
+   * - 16
+     - 2
+     - 16
+     - 2
+     - 64 of 128
+   * - 32
+     - 2
+     - 16
+     - 2
+     - 128
+   * - 48
+     - 3
+     - 24
+     - 3
+     - 128
+
+A beat always spans two rows, which must sit in different banks, so there
+are never fewer than two banks. At 16 flows each macro is therefore half
+used. The flow contexts scale with ``FLOWS``, and at 48 flows the macro row
+grows to 27 macros, about 318 um, which widens the slice.
+
+Size at first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The cell counts are measured at the first synthesis, and ``FLOWS`` is then
+set to the value that comes nearest the sizes in the first table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 22 22 22
+
+   * - Level
+     - ``FLOWS``
+     - Cells (estimate)
+     - Cells (measured)
+     - Cell area (measured)
+   * - ``reasm_slice``
+     - 32
+     - 22,000
+     - not yet measured
+     - not yet measured
+   * - ``reasm_delivery``
+     - 32
+     - 20,000
+     - not yet measured
+     - not yet measured
+   * - ``reasm_engine`` own logic
+     - 32
+     - 11,000
+     - not yet measured
+     - not yet measured
+
+
+Verification
+------------
+
+The Python reference model applies accepted beats in arrival order and
+gives each flow's released bytes, its fin and the counters. The pipeline
+model checks P1 to P4 cycle by cycle with the bypasses above, and the message
+model checks notices, grants and read-out between a slice and delivery. The
+self-checking testbench is written from *Interface of reasm_engine* by
+an author other than the RTL's. Its runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - Sustained traffic with one flow at line rate and an unaligned
+       ``seq``. Delivered bytes against accepted bytes, no beyond-window
+       drop, and ``FIGURE ingress_gbps`` (512 bits per beat accepted and
+       delivered, over the time from the first to the last accepted beat)
+       at 460 or more. It also gives the activity for power.
+   * - ``reorder``
+     - Segments out of order within a flow, beside in-order flows of the
+       same slice.
+   * - ``overlap_first``, ``overlap_last``
+     - Retransmissions one, two, three and several cycles behind the
+       original under each policy.
+   * - ``window``
+     - Window end, wrap of the sequence number and a full window.
+   * - ``backpressure``
+     - ``m_axis_tready`` patterns and the hold of ``s_axis``.
+   * - ``open_close``
+     - Unaligned open, bare SYN and FIN, syn on an open flow, segments for a
+       closed flow, reuse of a flow index.
+   * - ``core_reset``, ``ahb_reset``
+     - Each reset alone in mid-traffic, during a policy write and during a
+       snapshot, with an access in the first cycle after it.
+   * - ``registers``
+     - The register map and its responses.
+   * - ``slice_contention``
+     - All four slices releasing at once, and reads of several flows of one
+       slice in consecutive cycles.
