@@ -1,0 +1,110 @@
+# gemsbok-tre build: synthesis, simulation, layout, equivalence and sign-off
+
+SHELL := /bin/bash
+LEVELS := reasm_slice reasm_delivery reasm_engine
+
+include tools/tools.mk
+
+.PHONY: all ci sim model signoff early lock-design-bench eqcheck-reasm_slice \
+        $(foreach level,$(LEVELS),synth-$(level) signoff-$(level) early-$(level) checks-$(level))
+
+all: $(foreach level,$(LEVELS),synth-$(level))
+
+# sources of each level, as its design description lists them
+design_files = $(shell python3 -c "import glob, json; design = json.load(open('designs/$(1).json')); \
+	table = design['bench'] if '$(2)' == 'bench' else design; \
+	print(' '.join(name for pattern in table['files'] for name in (sorted(glob.glob(pattern)) or [pattern])))")
+
+# the partitions are black boxes at the top, timed by their views once their layout has written them
+BLACKBOXES_reasm_slice :=
+BLACKBOXES_reasm_delivery :=
+BLACKBOXES_reasm_engine := reasm_slice reasm_delivery
+VIEWS_reasm_engine = $(wildcard build/reasm_slice/views/reasm_slice_ss.lib build/reasm_delivery/views/reasm_delivery_ss.lib)
+
+# synthesis
+define synthesis_rule
+build/$(1)/synth/$(1).v: $$(call design_files,$(1),files) $$(VIEWS_$(1)) designs/$(1).json constraints/$(1).sdc \
+	    tools/synth.tcl tools/tools.mk
+	rm -rf build/$(1)/synth && mkdir -p build/$(1)/synth
+	$$(call synthesize,$(1),build/$(1)/synth,$$(call design_files,$(1),files),$$(BLACKBOXES_$(1)))
+	cat build/$(1)/synth/summary.txt
+
+synth-$(1): build/$(1)/synth/$(1).v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rule,$(level))))
+
+# testbench of the whole engine on the RTL, one run for each entry of the bench
+SIM_SEED ?= 1
+sim:
+	mkdir -p build/sim
+	printf '%s\n' $(call design_files,reasm_engine,files) sim/fakeregfile_128x64.sv \
+	    $(call design_files,reasm_engine,bench) > build/sim/files.f
+	python3 -c "import json; bench = json.load(open('designs/reasm_engine.json'))['bench']; \
+	    print('\n'.join(bench.get('plusargs') or ['']))" > build/sim/runs.txt
+	failed=""; while read -r plusargs; do \
+	    echo "== run $${plusargs:-default}"; \
+	    $(call simulate,build/sim/files.f,reasm_engine_tb,$(SIM_SEED),$$plusargs +period_ns=1.111) \
+	        > build/sim/run.log 2>&1; \
+	    tail -3 build/sim/run.log; \
+	    grep -q 'BENCH PASS' build/sim/run.log && ! grep -q 'BENCH FAIL' build/sim/run.log \
+	        || failed="$$failed $${plusargs:-default}"; \
+	done < build/sim/runs.txt; \
+	if [ -n "$$failed" ]; then echo "failed runs:$$failed"; exit 1; fi
+
+# protocol models
+ifneq ($(wildcard mk/model.mk),)
+include mk/model.mk
+else
+model:
+	@echo "mk/model.mk is missing, so the protocol models cannot run"; exit 1
+endif
+
+# layout of each level
+ifneq ($(wildcard mk/layout.mk),)
+include mk/layout.mk
+endif
+PLACED_DATABASE_reasm_slice = build/reasm_slice/layout/results/asap7/reasm_slice/base/3_3_place_gp.odb
+PLACED_DEF_reasm_slice = build/reasm_slice/layout/reasm_slice_placed.def
+PLACED_NETLIST_reasm_slice = build/reasm_slice/eqcheck_placed.v
+
+# equivalence of the slice's last netlist with its RTL: the placed one once it exists, else the
+# synthesized one
+eqcheck-reasm_slice: build/reasm_slice/synth/reasm_slice.v
+	if [ -s $(PLACED_DATABASE_reasm_slice) ]; then \
+	    $(call netlist_of,$(PLACED_DATABASE_reasm_slice),$(PLACED_NETLIST_reasm_slice)) && \
+	    netlist=$(PLACED_NETLIST_reasm_slice); \
+	else \
+	    echo "no placed slice yet: proving the synthesized netlist"; \
+	    netlist=build/reasm_slice/synth/reasm_slice.v; \
+	fi && \
+	$(call prove,reasm_slice,$$netlist,build/reasm_slice/synth/stages,$(call design_files,reasm_slice,files),,core_clk)
+
+# sign-off of each level: the whole run, the early run (on the placed layout where one exists, else on
+# the synthesized netlist), and the checks of sources, design description and testbench
+early_database = $(if $(wildcard $(PLACED_DEF_$(1))),$(PLACED_DEF_$(1)),build/$(1)/synth/$(1).v)
+define signoff_rules
+signoff-$(1): layout-$(1)
+	signoff run signoff/$(1).toml -j $(THREADS)
+
+early-$(1): synth-$(1)
+	signoff run signoff/$(1).toml -j $(THREADS) --early $$(call early_database,$(1))
+
+checks-$(1):
+	signoff run signoff/$(1).toml -j $(THREADS) --only lock,design,bench --out build/signoff_$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+
+signoff-reasm_engine: signoff-reasm_slice signoff-reasm_delivery
+signoff: signoff-reasm_engine
+early: $(foreach level,$(LEVELS),early-$(level))
+lock-design-bench: $(foreach level,$(LEVELS),checks-$(level))
+
+# continuous integration: every step runs, and any failure fails the whole
+ci:
+	failed=""; \
+	for step in lock-design-bench synth-reasm_slice place-reasm_slice eqcheck-reasm_slice early check-reasm_slice; do \
+	    echo "==== $$step"; \
+	    $(MAKE) -k --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
+	echo "CI PASS"

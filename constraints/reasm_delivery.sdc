@@ -1,0 +1,54 @@
+# reasm_delivery, implementation constraints (ps, fF)
+
+# core clock
+create_clock -name core_clk -period 1111 [get_ports core_clk]
+set_clock_uncertainty -setup 33 [get_clocks core_clk]
+set_clock_uncertainty -hold 5 [get_clocks core_clk]
+
+# shift clock
+# Scan shift runs the same core_clk port at 10 ns. It is a second clock on the port so that the scan
+# ports get their shift budget here, and it never runs together with core_clk.
+create_clock -name core_clk_shift -period 10000 -add [get_ports core_clk]
+set_clock_uncertainty -setup 33 [get_clocks core_clk_shift]
+set_clock_uncertainty -hold 5 [get_clocks core_clk_shift]
+# Functional and shift clocking are the same clock tree in two modes, so no path runs between them.
+set_clock_groups -physically_exclusive -group core_clk -group core_clk_shift
+
+# drivers, loads and transitions
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_max_transition 80 [current_design]
+set_max_transition -clock_path 50 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set shift [at_mean_arrival core_clk_shift]
+
+# notices and read-out of the slices, west edge
+set readout_inputs [get_ports {core_rst_n notice_reads* rd_valid* rd_flow* rd_seq* rd_bytes* rd_fin* rd_data*}]
+set_input_delay {*}$core -max 500 $readout_inputs
+set_input_delay {*}$core -min 0 $readout_inputs
+set_output_delay {*}$core -max 800 [get_ports rd_grant*]
+set_output_delay {*}$core -min 0 [get_ports rd_grant*]
+
+# delivery stream, east edge
+# m_axis_tready comes straight from the block port, whose budget is 556 ps, so it gets 650 ps here:
+# about 90 ps remain for the port buffer and the short wire to this strip.
+set_input_delay {*}$core -max 650 [get_ports m_axis_tready]
+set_input_delay {*}$core -min 0 [get_ports m_axis_tready]
+set stream_outputs [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser*}]
+set_output_delay {*}$core -max 800 $stream_outputs
+set_output_delay {*}$core -min 0 $stream_outputs
+
+# scan, at half the shift period; scan_en stays free so that shift paths are timed and repaired
+set scan_inputs [get_ports {scan_en scan_mode scan_in*}]
+set_input_delay {*}$shift -max 5000 $scan_inputs
+set_input_delay {*}$shift -min 0 $scan_inputs
+set_output_delay {*}$shift -max 5000 [get_ports scan_out*]
+set_output_delay {*}$shift -min 0 [get_ports scan_out*]

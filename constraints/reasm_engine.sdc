@@ -1,0 +1,103 @@
+# reasm_engine, implementation constraints (ps, fF)
+
+# core clock
+create_clock -name core_clk -period 1111 [get_ports core_clk]
+set_clock_uncertainty -setup 33 [get_clocks core_clk]
+set_clock_uncertainty -hold 5 [get_clocks core_clk]
+
+# AHB clock
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_clock_uncertainty -setup 33 [get_clocks hclk]
+set_clock_uncertainty -hold 5 [get_clocks hclk]
+
+# shift clocks
+# Scan shift runs both clock ports at 10 ns. These are second clocks on the ports so that the scan
+# ports get their shift budget here, and they never run together with the functional clocks.
+create_clock -name core_clk_shift -period 10000 -add [get_ports core_clk]
+set_clock_uncertainty -setup 33 [get_clocks core_clk_shift]
+set_clock_uncertainty -hold 5 [get_clocks core_clk_shift]
+create_clock -name hclk_shift -period 10000 -add [get_ports hclk]
+set_clock_uncertainty -setup 33 [get_clocks hclk_shift]
+set_clock_uncertainty -hold 5 [get_clocks hclk_shift]
+# Functional and shift clocking are the same clock trees in two modes, so no path runs between them.
+set_clock_groups -physically_exclusive -group {core_clk hclk} -group {core_clk_shift hclk_shift}
+
+# clock-domain crossings
+# core_clk and hclk are asynchronous. Every crossing is a synchronizer or held data behind one, so each
+# register-to-register path gets one period of its capturing clock, counted without clock latency, and
+# no hold check. Ports keep their own budgets.
+set_max_delay -ignore_clock_latency 2500 -from [all_registers -clock core_clk] -to [all_registers -clock hclk]
+set_max_delay -ignore_clock_latency 1111 -from [all_registers -clock hclk] -to [all_registers -clock core_clk]
+set_false_path -hold -from [all_registers -clock core_clk] -to [all_registers -clock hclk]
+set_false_path -hold -from [all_registers -clock hclk] -to [all_registers -clock core_clk]
+# The same crossings under the shift clocks, which are asynchronous too.
+set_max_delay -ignore_clock_latency 2500 -from [all_registers -clock core_clk_shift] -to [all_registers -clock hclk_shift]
+set_max_delay -ignore_clock_latency 1111 -from [all_registers -clock hclk_shift] -to [all_registers -clock core_clk_shift]
+set_false_path -hold -from [all_registers -clock core_clk_shift] -to [all_registers -clock hclk_shift]
+set_false_path -hold -from [all_registers -clock hclk_shift] -to [all_registers -clock core_clk_shift]
+
+# drivers, loads and transitions
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 8 [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser*}]
+set_max_transition 80 [current_design]
+set_max_transition -clock_path 50 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set ahb [at_mean_arrival hclk]
+set core_shift [at_mean_arrival core_clk_shift]
+set ahb_shift [at_mean_arrival hclk_shift]
+
+# asynchronous resets
+# core_rst_n and hresetn are asserted at any time and reach only their reset synchronizers, so each
+# gets one period of its own clock to them and no hold check.
+set_max_delay -ignore_clock_latency 1111 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency 2500 -from [get_ports hresetn]
+set_false_path -hold -from [get_ports {core_rst_n hresetn}]
+
+# ingress stream, west edge
+set ingress_inputs [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tuser*}]
+set_input_delay {*}$core -max 444 $ingress_inputs
+set_input_delay {*}$core -min 0 $ingress_inputs
+set_output_delay {*}$core -max 444 [get_ports s_axis_tready]
+set_output_delay {*}$core -min 0 [get_ports s_axis_tready]
+
+# delivery stream, east edge
+set_input_delay {*}$core -max 556 [get_ports m_axis_tready]
+set_input_delay {*}$core -min 0 [get_ports m_axis_tready]
+set delivery_outputs [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser*}]
+set_output_delay {*}$core -max 556 $delivery_outputs
+set_output_delay {*}$core -min 0 $delivery_outputs
+
+# AHB-Lite, north edge
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set_input_delay {*}$ahb -max 1375 $ahb_inputs
+set_input_delay {*}$ahb -min 0 $ahb_inputs
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
+set_output_delay {*}$ahb -max 1375 $ahb_outputs
+set_output_delay {*}$ahb -min 0 $ahb_outputs
+
+# scan, at half the shift period; scan_en stays free so that shift paths are timed and repaired
+# Chains 152 and 153 are in the AHB domain, all others in the core domain.
+set core_scan_inputs {scan_en scan_mode}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 152} {incr chain} {
+    lappend core_scan_inputs "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_shift -max 5000 [get_ports $core_scan_inputs]
+set_input_delay {*}$core_shift -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core_shift -max 5000 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_shift -min 0 [get_ports $core_scan_outputs]
+set ahb_scan_inputs [get_ports {scan_en scan_mode scan_in[152] scan_in[153]}]
+set_input_delay {*}$ahb_shift -max 5000 -add_delay $ahb_scan_inputs
+set_input_delay {*}$ahb_shift -min 0 -add_delay $ahb_scan_inputs
+set_output_delay {*}$ahb_shift -max 5000 [get_ports {scan_out[152] scan_out[153]}]
+set_output_delay {*}$ahb_shift -min 0 [get_ports {scan_out[152] scan_out[153]}]

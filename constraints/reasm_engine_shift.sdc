@@ -1,0 +1,67 @@
+# reasm_engine, scan shift mode (ps, fF)
+
+# shift clocks
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 33 [get_clocks core_clk]
+set_clock_uncertainty -hold 5 [get_clocks core_clk]
+create_clock -name hclk -period 10000 [get_ports hclk]
+set_clock_uncertainty -setup 33 [get_clocks hclk]
+set_clock_uncertainty -hold 5 [get_clocks hclk]
+
+# mode
+# Scan mode is set for the whole test; scan_en stays free so that both shift and capture are timed.
+set_case_analysis 1 [get_ports scan_mode]
+
+# clock-domain crossings
+# core_clk and hclk stay asynchronous in shift mode. Every crossing is a synchronizer or held data
+# behind one, so each register-to-register path gets one functional period of its capturing clock,
+# counted without clock latency, and no hold check. Ports keep their own budgets.
+set_max_delay -ignore_clock_latency 2500 -from [all_registers -clock core_clk] -to [all_registers -clock hclk]
+set_max_delay -ignore_clock_latency 1111 -from [all_registers -clock hclk] -to [all_registers -clock core_clk]
+set_false_path -hold -from [all_registers -clock core_clk] -to [all_registers -clock hclk]
+set_false_path -hold -from [all_registers -clock hclk] -to [all_registers -clock core_clk]
+
+# drivers, loads and transitions
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 8 [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser*}]
+set_max_transition 80 [current_design]
+set_max_transition -clock_path 50 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set ahb [at_mean_arrival hclk]
+
+# core-domain ports at half the shift period
+set core_inputs [get_ports {core_rst_n s_axis_tvalid s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tuser* m_axis_tready scan_en scan_mode}]
+set core_outputs [get_ports {s_axis_tready m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser*}]
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 152} {incr chain} {
+    lappend core_scan_inputs "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 5000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_input_delay {*}$core -max 5000 [get_ports $core_scan_inputs]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core -max 5000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+set_output_delay {*}$core -max 5000 [get_ports $core_scan_outputs]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
+
+# AHB-domain ports at half the shift period
+set ahb_inputs [get_ports {hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready scan_in[152] scan_in[153]}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp scan_out[152] scan_out[153]}]
+set_input_delay {*}$ahb -max 5000 $ahb_inputs
+set_input_delay {*}$ahb -min 0 $ahb_inputs
+set_input_delay {*}$ahb -max 5000 -add_delay [get_ports {scan_en scan_mode}]
+set_input_delay {*}$ahb -min 0 -add_delay [get_ports {scan_en scan_mode}]
+set_output_delay {*}$ahb -max 5000 $ahb_outputs
+set_output_delay {*}$ahb -min 0 $ahb_outputs

@@ -1,0 +1,54 @@
+# reasm_slice, functional mode (ps, fF)
+
+# core clock
+create_clock -name core_clk -period 1111 [get_ports core_clk]
+set_clock_uncertainty -setup 33 [get_clocks core_clk]
+set_clock_uncertainty -hold 5 [get_clocks core_clk]
+
+# mode
+# Scan is off in functional mode: the scan flops take their D inputs and the clock gates their enables.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers, loads and transitions
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_max_transition 80 [current_design]
+set_max_transition -clock_path 50 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM macro has a typical view only, so its delays get twice the usual derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# beat from steering, west edge
+set steering_inputs [get_ports {core_rst_n in_valid in_flow* in_seq* in_data* in_keep* in_sop in_syn in_fin in_policy}]
+set_input_delay {*}$core -max 500 $steering_inputs
+set_input_delay {*}$core -min 0 $steering_inputs
+set_output_delay {*}$core -max 800 [get_ports in_ready]
+set_output_delay {*}$core -min 0 [get_ports in_ready]
+
+# release notice and read-out, east edge
+set_input_delay {*}$core -max 450 [get_ports rd_grant]
+set_input_delay {*}$core -min 0 [get_ports rd_grant]
+set readout_outputs [get_ports {notice_reads* rd_valid rd_flow* rd_seq* rd_bytes* rd_fin rd_data*}]
+set_output_delay {*}$core -max 800 $readout_outputs
+set_output_delay {*}$core -min 0 $readout_outputs
+
+# counter events
+set_output_delay {*}$core -max 800 [get_ports ev_*]
+set_output_delay {*}$core -min 0 [get_ports ev_*]
+
+# scan, at half the clock period
+set scan_inputs [get_ports {scan_en scan_mode scan_in*}]
+set_input_delay {*}$core -max 556 $scan_inputs
+set_input_delay {*}$core -min 0 $scan_inputs
+set_output_delay {*}$core -max 556 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
