@@ -1,0 +1,10 @@
+# Layout picture of a placed level: cells, macros and pins, without the power grid
+
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# At 0.15 um a pixel the cells are still drawn one by one.
+save_image -resolution 0.15 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(PICTURE_PNG)

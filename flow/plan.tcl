@@ -1,0 +1,140 @@
+# Floorplan of every level, in um, shared by the make configuration and the hooks
+#
+# Sourced by the hooks; "tclsh flow/plan.tcl LEVEL" prints the die of a level for its config.mk.
+
+namespace eval plan {
+  # ASAP7 placement grid
+  variable site 0.054
+  variable row 0.270
+
+  # Synthesized standard-cell area of each level before scan, um2. The outline is fixed from these.
+  #   slice     7,985 (52,744 cells, 13,549 registers) beside 18 macros of 280.9 um2 (5,057)
+  #   delivery  2,376 (14,003 cells, 4,046 registers)
+  #   top       2,206 (15,084 cells, 4,284 registers)
+  variable slice_cells 7985
+  variable utilization 0.52
+
+  # SRAM macro (fakeregfile_128x64)
+  variable macro_width 8.360
+  variable macro_height 33.600
+  variable macros 18
+
+  # Slice width: the 18 macros stand in one row along the south edge, each with its pin gap on its
+  # west side, 18 x (8.360 + 3.412) = 211.896 um. The width is the next multiple of 0.432 um,
+  # 213.840 um (3960 sites), which leaves 1.944 um east of the last macro.
+  variable slice_width 213.840
+  variable macro_gap 3.412
+  variable macro_pitch 11.772
+
+  # Logic band: from row 128 (34.560 um), 0.960 um above the macros, to the north edge.
+  variable band_bottom 34.560
+
+  # Delivery strip, 800 sites wide, the full height of the slice stack. At 480 sites (25.920 um) its
+  # middle was crossed by 1,355 nets against 1,220 vertical M3 and M5 tracks: the merge chains take
+  # about 620, and the skid buffer (5 entries of 559 bits), spread up and down the narrow strip, the
+  # rest. At 43.200 um it has about 2,050 tracks and the skid buffer sits in 40% less height.
+  variable delivery_width 43.200
+
+  # Top
+  # West strip: ingress ports, T0 and T1, the AHB slave, counters and crossings. T1's beat runs the
+  # height of the stack to all four slices, so with the counter events and scan about 1,000 nets
+  # cross the strip's busiest row. At about 64 vertical M3, M5 and M7 tracks per um that wants
+  # 33 um for 70% use after the router's derating: 76 x 0.432 um.
+  # Channels: 14 x 0.432 um between slices and delivery, and 5.976 um between slices, which keeps
+  # every slice origin on the 0.048 um M4 grid (see slice_height).
+  # Margins for the port buffers: 4.320 um on the south and east, the rest of the last row on the north.
+  variable west_strip 32.832
+  variable channel_x 6.048
+  variable channel_y 5.976
+  variable margin 4.320
+  variable slices 4
+
+  # Partition grid straps: {width spacing pitch offset}, VDD then VSS in each pitch
+  variable m5_straps {0.120 0.072 5.400 0.300}
+  variable m6_straps {0.288 0.096 5.400 0.513}
+}
+
+proc plan::snap_up {value grid} {
+  return [format %.3f [expr {ceil($value / $grid - 1e-6) * $grid}]]
+}
+
+# Slice height: cells and macros at 52% of the slice give (7,985 + 5,057) / 0.52 = 25,081 um2, or
+# 117.29 um over the 213.840 um width. The height is a number of rows that is 4 more than a multiple
+# of 8 (0.024 um off the M4 grid), so a copy placed MX keeps its pins on the top's M4 tracks; the
+# nearest is 436 rows, 117.720 um. The band is then 83.160 um deep, 17,783 um2, and starts 45% full.
+proc plan::slice_height {} {
+  variable slice_cells
+  variable macros
+  variable macro_width
+  variable macro_height
+  variable utilization
+  variable slice_width
+  variable row
+  set target [expr {($slice_cells + $macros * $macro_width * $macro_height) / $utilization / $slice_width}]
+  set rows [expr {round(($target / $row - 4) / 8.0) * 8 + 4}]
+  return [format %.3f [expr {$rows * $row}]]
+}
+
+# slice s counts from the north; orientation R0, MX, R0, MX so that macro rows face across a channel
+proc plan::slice_origin {s} {
+  variable margin
+  variable west_strip
+  variable channel_y
+  variable slices
+  set y [expr {$margin + ($slices - 1 - $s) * ([slice_height] + $channel_y)}]
+  return [list [format %.3f $west_strip] [format %.3f $y]]
+}
+
+proc plan::slice_orient {s} {
+  return [expr {$s % 2 ? "MX" : "R0"}]
+}
+
+proc plan::stack_height {} {
+  variable channel_y
+  variable slices
+  return [expr {$slices * [slice_height] + ($slices - 1) * $channel_y}]
+}
+
+proc plan::delivery_height {} {
+  variable row
+  return [snap_up [stack_height] $row]
+}
+
+proc plan::delivery_origin {} {
+  variable west_strip
+  variable slice_width
+  variable channel_x
+  variable margin
+  return [list [format %.3f [expr {$west_strip + $slice_width + $channel_x}]] [format %.3f $margin]]
+}
+
+# Top die: 32.832 + 213.840 + 6.048 + 43.200 + 4.320 = 300.240 um wide, and 4.320 + 4 x 117.720 +
+# 3 x 5.976 + 4.320 = 497.448 um, 1843 rows (497.610 um), tall. Cells and macros of every level
+# (4 x 13,042 + 2,376 + 2,206 um2) fill 38% of its 149,402 um2: the slices start at 52%, and both
+# strips are sized by their wires, not by their cells.
+proc plan::engine_size {} {
+  variable delivery_width
+  variable margin
+  variable row
+  variable site
+  lassign [delivery_origin] x y
+  set width [snap_up [expr {$x + $delivery_width + $margin}] $site]
+  set height [snap_up [expr {$margin + [stack_height] + $margin}] $row]
+  return [list $width $height]
+}
+
+proc plan::die {level} {
+  variable slice_width
+  variable delivery_width
+  switch $level {
+    reasm_slice { return [list 0 0 $slice_width [slice_height]] }
+    reasm_delivery { return [list 0 0 $delivery_width [delivery_height]] }
+    reasm_engine { return [list 0 0 {*}[engine_size]] }
+  }
+  error "no floorplan for $level"
+}
+
+if {[info exists argv0] && [file tail $argv0] eq "plan.tcl"} {
+  lassign $argv level
+  puts [plan::die $level]
+}

@@ -1,0 +1,29 @@
+export DESIGN_NAME = reasm_slice
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# floorplan: macro row on the south edge, logic band above
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/slice_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_macros.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
+
+# Macros west to east: payload lanes 0 to 31 of both banks, the two bitmap macros, lanes 32 to 63.
+# Payload macro k of a bank holds byte lanes 8k to 8k+7.
+export SLICE_MACRO_ORDER = \
+  *bank?0?.g_macro?0?.* *bank?1?.g_macro?0?.* *bank?0?.g_macro?1?.* *bank?1?.g_macro?1?.* \
+  *bank?0?.g_macro?2?.* *bank?1?.g_macro?2?.* *bank?0?.g_macro?3?.* *bank?1?.g_macro?3?.* \
+  *bank?0?.u_bitmap.* *bank?1?.u_bitmap.* \
+  *bank?0?.g_macro?4?.* *bank?1?.g_macro?4?.* *bank?0?.g_macro?5?.* *bank?1?.g_macro?5?.* \
+  *bank?0?.g_macro?6?.* *bank?1?.g_macro?6?.* *bank?0?.g_macro?7?.* *bank?1?.g_macro?7?.*
+
+# Rows keep 3.5 um from a macro's sides, so the 3.412 um pin gaps hold none, and 0.96 um from its top,
+# so the logic band starts on row 128 (34.56 um).
+export MACRO_ROWS_HALO_X = 3.5
+export MACRO_ROWS_HALO_Y = 0.96
+export MACRO_PLACE_HALO = 0 0
+
+# placement and routing
+export PLACE_DENSITY = 0.65
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+export SCAN_CHAINS = core_clk 0 $(call chain_count,SLICE_CHAINS)

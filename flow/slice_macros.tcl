@@ -1,0 +1,37 @@
+# Slice macros: one row along the south edge in lane order, the two bitmap macros in the middle
+
+source [file join [file dirname [info script]] plan.tcl]
+
+# SLICE_MACRO_ORDER lists one name pattern a macro, west to east.
+set block [ord::get_db_block]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set order $::env(SLICE_MACRO_ORDER)
+if {[llength $order] != [llength $macros]} {
+  error "slice macros: [llength $macros] macros for [llength $order] places"
+}
+
+# Patterns match the names as written in the netlist, without the database's escapes.
+set names {}
+foreach inst $macros {
+  dict set names [string map {\\ {}} [$inst getName]] $inst
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set position 0
+foreach pattern $order {
+  set matches [dict keys $names $pattern]
+  if {[llength $matches] != 1} {
+    error "slice macros: $pattern names [llength $matches] macros"
+  }
+  set inst [dict get $names [lindex $matches 0]]
+  set x [expr {$::plan::macro_gap + $position * $::plan::macro_pitch}]
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $dbu)}] 0
+  $inst setPlacementStatus FIRM
+  incr position
+}
