@@ -1,3 +1,8 @@
+// Reassembly slice: it places each beat's bytes in the ring window of its
+// flow and releases every flow's contiguous prefix for read-out. A beat passes
+// the input register and queue (P0), then P1 to P4 of the merge pipeline.
+// Reads are picked round-robin over the flows and answered two cycles after
+// the grant.
 module reasm_slice
   import reasm_pkg::*;
 (
@@ -43,5 +48,408 @@ module reasm_slice
   input  logic [SLICE_CHAINS-1:0]  scan_in,
   output logic [SLICE_CHAINS-1:0]  scan_out
 );
+
+  // input register and queue
+  logic                 take;
+  logic                 p1_valid;
+  logic [FLOW_W-1:0]    p1_flow;
+  logic [31:0]          p1_seq;
+  logic [DATA_W-1:0]    p1_data;
+  logic [KEEP_W-1:0]    p1_keep;
+  logic [COUNT_W-1:0]   p1_keep_end;
+  logic [COUNT_W-1:0]   p1_keep_count;
+  logic                 p1_sop;
+  logic                 p1_syn;
+  logic                 p1_fin;
+  logic                 p1_policy;
+
+  slice_input_queue u_input (
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .in_valid      (in_valid),
+    .in_flow       (in_flow),
+    .in_seq        (in_seq),
+    .in_data       (in_data),
+    .in_keep       (in_keep),
+    .in_sop        (in_sop),
+    .in_syn        (in_syn),
+    .in_fin        (in_fin),
+    .in_policy     (in_policy),
+    .in_ready      (in_ready),
+    .take          (take),
+    .p1_valid      (p1_valid),
+    .p1_flow       (p1_flow),
+    .p1_seq        (p1_seq),
+    .p1_data       (p1_data),
+    .p1_keep       (p1_keep),
+    .p1_keep_end   (p1_keep_end),
+    .p1_keep_count (p1_keep_count),
+    .p1_sop        (p1_sop),
+    .p1_syn        (p1_syn),
+    .p1_fin        (p1_fin),
+    .p1_policy     (p1_policy)
+  );
+
+  // flow contexts
+  logic [FLOWS-1:0]                              ctx_open;
+  logic [FLOWS-1:0]                              ctx_policy;
+  logic [FLOWS-1:0][31:0]                        ctx_head;
+  logic [FLOWS-1:0][9:0]                         ctx_gap;
+  logic [FLOWS-1:0][9:0]                         ctx_tail;
+  logic [FLOWS-1:0]                              ctx_fin_known;
+  logic [FLOWS-1:0][31:0]                        ctx_fin_seq;
+  logic [FLOWS-1:0]                              ctx_fin_due;
+  logic [FLOWS-1:0]                              ctx_fin_below;
+  logic [FLOWS-1:0][RING_ROWS-1:0]               ctx_current;
+  logic [FLOWS-1:0][RING_ROWS-1:0][COUNT_W-1:0]  ctx_lead;
+
+  logic                 open_write;
+  logic                 fin_write;
+  logic [31:0]          fin_value;
+  logic                 row_a_write;
+  logic                 row_b_write;
+  logic [COUNT_W-1:0]   row_a_lead;
+  logic [COUNT_W-1:0]   row_b_lead;
+  logic                 head_moves;
+  logic [LANE_W-1:0]    head_lane;
+  logic [9:0]           head_reach;
+  logic [31:0]          new_head;
+  logic [9:0]           new_gap;
+  logic                 new_fin_due;
+  logic                 new_fin_below;
+  logic                 read_touch;
+  logic [FLOW_W-1:0]    read_flow;
+  logic [COUNT_W-1:0]   read_bytes;
+  logic [9:0]           read_gap;
+  logic [9:0]           read_tail;
+  logic                 read_leaves_row;
+  logic [ROW_W-1:0]     read_row;
+  logic                 read_close;
+
+  // pipeline stages
+  logic                 p2_valid;
+  logic [FLOW_W-1:0]    p2_flow;
+  logic [9:0]           p2_seq;
+  logic signed [11:0]   p2_head_near;
+  logic [9:0]           p2_head_move;
+  logic                 p2_opening;
+  logic                 p2_policy;
+  logic [DATA_W-1:0]    p2_data;
+  logic [KEEP_W-1:0]    p2_cand;
+  logic [KEEP_W-1:0]    p2_kept;
+  logic [KEEP_W-1:0]    p2_beyond;
+  logic [4:0]           p2_forward_a;
+  logic [4:0]           p2_forward_b;
+  logic [3:0]           p2_tag_a;
+  logic [3:0]           p2_tag_b;
+  logic                 p2_touch_a;
+  logic                 p2_touch_b;
+  logic                 p3_valid;
+  logic [FLOW_W-1:0]    p3_flow;
+  logic [3:0]           p3_tag_a;
+  logic [3:0]           p3_tag_b;
+  logic                 p3_touch_a;
+  logic                 p3_touch_b;
+  logic                 p4_valid;
+  logic [FLOW_W-1:0]    p4_flow;
+  logic [KEEP_W-1:0]    p4_below_lanes;
+  logic [KEEP_W-1:0]    p4_kept;
+  logic [KEEP_W-1:0]    p4_beyond;
+  logic [KEEP_W-1:0]    p4_over;
+
+  // memory ports
+  logic                      bitmap_read;
+  logic [FLOW_W+ROW_W-1:0]   bitmap_read_row_a;
+  logic [FLOW_W+ROW_W-1:0]   bitmap_read_row_b;
+  logic [MACRO_W-1:0]        bitmap_word_a;
+  logic [MACRO_W-1:0]        bitmap_word_b;
+  logic [FLOW_W+ROW_W-1:0]   write_row_a;
+  logic [FLOW_W+ROW_W-1:0]   write_row_b;
+  logic [MACRO_W-1:0]        bitmap_data_a;
+  logic [MACRO_W-1:0]        bitmap_data_b;
+  logic [FLOW_W+ROW_W-1:0]   payload_write_row_a;
+  logic [FLOW_W+ROW_W-1:0]   payload_write_row_b;
+  logic [KEEP_W-1:0]         payload_lanes_a;
+  logic [KEEP_W-1:0]         payload_lanes_b;
+  logic [DATA_W-1:0]         payload_data;
+  logic                      payload_read;
+  logic [FLOW_W+ROW_W-1:0]   payload_row_a;
+  logic [FLOW_W+ROW_W-1:0]   payload_row_b;
+  logic [DATA_W-1:0]         payload_data_a;
+  logic [DATA_W-1:0]         payload_data_b;
+
+  slice_flow_context u_context (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .p1_touch        (p1_valid && (p1_syn || p1_fin)),
+    .p1_flow         (p1_flow),
+    .open_write      (open_write),
+    .open_seq        (p1_seq),
+    .open_policy     (p1_policy),
+    .fin_write       (fin_write),
+    .fin_value       (fin_value),
+    .p3_touch        (p3_valid),
+    .p3_flow         (p3_flow),
+    .row_a_write     (row_a_write),
+    .row_a           (write_row_a[ROW_W-1:0]),
+    .row_a_lead      (row_a_lead),
+    .row_b_write     (row_b_write),
+    .row_b           (write_row_b[ROW_W-1:0]),
+    .row_b_lead      (row_b_lead),
+    .p4_touch        (p4_valid),
+    .p4_flow         (p4_flow),
+    .new_head        (new_head),
+    .new_gap         (new_gap),
+    .new_fin_due     (new_fin_due),
+    .new_fin_below   (new_fin_below),
+    .read_touch      (read_touch),
+    .read_flow       (read_flow),
+    .read_gap        (read_gap),
+    .read_tail       (read_tail),
+    .read_leaves_row (read_leaves_row),
+    .read_row        (read_row),
+    .read_close      (read_close),
+    .open            (ctx_open),
+    .policy          (ctx_policy),
+    .head            (ctx_head),
+    .gap             (ctx_gap),
+    .tail            (ctx_tail),
+    .fin_known       (ctx_fin_known),
+    .fin_seq         (ctx_fin_seq),
+    .fin_due         (ctx_fin_due),
+    .fin_below       (ctx_fin_below),
+    .current         (ctx_current),
+    .lead            (ctx_lead)
+  );
+
+  // P1
+  slice_admit u_admit (
+    .clk                (core_clk),
+    .rst_n              (core_rst_n),
+    .p1_valid           (p1_valid),
+    .p1_flow            (p1_flow),
+    .p1_seq             (p1_seq),
+    .p1_data            (p1_data),
+    .p1_keep            (p1_keep),
+    .p1_keep_end        (p1_keep_end),
+    .p1_keep_count      (p1_keep_count),
+    .p1_sop             (p1_sop),
+    .p1_syn             (p1_syn),
+    .p1_fin             (p1_fin),
+    .p1_policy          (p1_policy),
+    .take               (take),
+    .ctx_open           (ctx_open),
+    .ctx_policy         (ctx_policy),
+    .ctx_head           (ctx_head),
+    .ctx_gap            (ctx_gap),
+    .ctx_tail           (ctx_tail),
+    .ctx_fin_known      (ctx_fin_known),
+    .ctx_fin_seq        (ctx_fin_seq),
+    .open_write         (open_write),
+    .fin_write          (fin_write),
+    .fin_value          (fin_value),
+    .p2_busy            (p2_valid),
+    .p2_flow_ahead      (p2_flow),
+    .p2_tag_a           (p2_tag_a),
+    .p2_tag_b           (p2_tag_b),
+    .p2_touch_a         (p2_touch_a),
+    .p2_touch_b         (p2_touch_b),
+    .p3_busy            (p3_valid),
+    .p3_flow_ahead      (p3_flow),
+    .p3_tag_a           (p3_tag_a),
+    .p3_tag_b           (p3_tag_b),
+    .p3_touch_a         (p3_touch_a),
+    .p3_touch_b         (p3_touch_b),
+    .p4_busy            (p4_valid),
+    .p4_flow_ahead      (p4_flow),
+    .head_moves         (head_moves),
+    .head_lane          (head_lane),
+    .head_reach         (head_reach),
+    .bitmap_read        (bitmap_read),
+    .bitmap_row_a       (bitmap_read_row_a),
+    .bitmap_row_b       (bitmap_read_row_b),
+    .p2_valid           (p2_valid),
+    .p2_flow            (p2_flow),
+    .p2_seq             (p2_seq),
+    .p2_head_near       (p2_head_near),
+    .p2_head_move       (p2_head_move),
+    .p2_opening         (p2_opening),
+    .p2_policy          (p2_policy),
+    .p2_data            (p2_data),
+    .p2_cand            (p2_cand),
+    .p2_kept            (p2_kept),
+    .p2_beyond          (p2_beyond),
+    .p2_forward_a       (p2_forward_a),
+    .p2_forward_b       (p2_forward_b),
+    .ev_opened          (ev_opened),
+    .ev_rejected_syn    (ev_rejected_syn),
+    .ev_rejected_closed (ev_rejected_closed)
+  );
+
+  // P2 and P3
+  slice_merge u_merge (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .p2_valid        (p2_valid),
+    .p2_flow         (p2_flow),
+    .p2_seq          (p2_seq),
+    .p2_head_near    (p2_head_near),
+    .p2_head_move    (p2_head_move),
+    .p2_opening      (p2_opening),
+    .p2_policy       (p2_policy),
+    .p2_data         (p2_data),
+    .p2_cand         (p2_cand),
+    .p2_kept         (p2_kept),
+    .p2_beyond       (p2_beyond),
+    .p2_forward_a    (p2_forward_a),
+    .p2_forward_b    (p2_forward_b),
+    .bitmap_word_a   (bitmap_word_a),
+    .bitmap_word_b   (bitmap_word_b),
+    .ctx_current     (ctx_current),
+    .head_moves      (head_moves),
+    .head_lane       (head_lane),
+    .head_reach      (head_reach),
+    .p2_tag_a        (p2_tag_a),
+    .p2_tag_b        (p2_tag_b),
+    .p2_touch_a      (p2_touch_a),
+    .p2_touch_b      (p2_touch_b),
+    .p3_valid        (p3_valid),
+    .p3_flow         (p3_flow),
+    .p3_tag_a        (p3_tag_a),
+    .p3_tag_b        (p3_tag_b),
+    .p3_touch_a      (p3_touch_a),
+    .p3_touch_b      (p3_touch_b),
+    .write_row_a     (write_row_a),
+    .write_row_b     (write_row_b),
+    .row_a_write     (row_a_write),
+    .row_b_write     (row_b_write),
+    .bitmap_data_a   (bitmap_data_a),
+    .bitmap_data_b   (bitmap_data_b),
+    .row_a_lead      (row_a_lead),
+    .row_b_lead      (row_b_lead),
+    .payload_row_a   (payload_write_row_a),
+    .payload_row_b   (payload_write_row_b),
+    .payload_lanes_a (payload_lanes_a),
+    .payload_lanes_b (payload_lanes_b),
+    .payload_data    (payload_data),
+    .p4_valid        (p4_valid),
+    .p4_flow         (p4_flow),
+    .p4_below_lanes  (p4_below_lanes),
+    .p4_kept         (p4_kept),
+    .p4_beyond       (p4_beyond),
+    .p4_over         (p4_over)
+  );
+
+  // P4
+  slice_release u_release (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .p3_valid       (p3_valid),
+    .p3_flow        (p3_flow),
+    .row_a_write    (row_a_write),
+    .row_a          (write_row_a[ROW_W-1:0]),
+    .row_a_lead     (row_a_lead),
+    .row_b_write    (row_b_write),
+    .row_b          (write_row_b[ROW_W-1:0]),
+    .row_b_lead     (row_b_lead),
+    .p4_valid       (p4_valid),
+    .p4_flow        (p4_flow),
+    .p4_below_lanes (p4_below_lanes),
+    .p4_kept        (p4_kept),
+    .p4_beyond      (p4_beyond),
+    .p4_over        (p4_over),
+    .ctx_head       (ctx_head),
+    .ctx_gap        (ctx_gap),
+    .ctx_tail       (ctx_tail),
+    .ctx_fin_known  (ctx_fin_known),
+    .ctx_fin_seq    (ctx_fin_seq),
+    .ctx_current    (ctx_current),
+    .ctx_lead       (ctx_lead),
+    .read_touch     (read_touch),
+    .read_flow      (read_flow),
+    .read_bytes     (read_bytes),
+    .head_moves     (head_moves),
+    .head_lane      (head_lane),
+    .head_reach     (head_reach),
+    .new_head       (new_head),
+    .new_gap        (new_gap),
+    .new_fin_due    (new_fin_due),
+    .new_fin_below  (new_fin_below),
+    .ev_accepted    (ev_accepted),
+    .ev_duplicate   (ev_duplicate),
+    .ev_beyond      (ev_beyond),
+    .ev_overwritten (ev_overwritten),
+    .ev_notice      (ev_notice)
+  );
+
+  // read-out
+  slice_readout u_readout (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .p4_valid        (p4_valid),
+    .p4_flow         (p4_flow),
+    .new_gap         (new_gap),
+    .new_fin_due     (new_fin_due),
+    .new_fin_below   (new_fin_below),
+    .ctx_open        (ctx_open),
+    .ctx_head        (ctx_head),
+    .ctx_gap         (ctx_gap),
+    .ctx_tail        (ctx_tail),
+    .ctx_fin_due     (ctx_fin_due),
+    .ctx_fin_below   (ctx_fin_below),
+    .read_touch      (read_touch),
+    .read_flow       (read_flow),
+    .read_bytes      (read_bytes),
+    .read_gap        (read_gap),
+    .read_tail       (read_tail),
+    .read_leaves_row (read_leaves_row),
+    .read_row        (read_row),
+    .read_close      (read_close),
+    .payload_read    (payload_read),
+    .payload_row_a   (payload_row_a),
+    .payload_row_b   (payload_row_b),
+    .payload_data_a  (payload_data_a),
+    .payload_data_b  (payload_data_b),
+    .notice_reads    (notice_reads),
+    .rd_grant        (rd_grant),
+    .rd_valid        (rd_valid),
+    .rd_flow         (rd_flow),
+    .rd_seq          (rd_seq),
+    .rd_bytes        (rd_bytes),
+    .rd_fin          (rd_fin),
+    .rd_data         (rd_data),
+    .ev_closed       (ev_closed)
+  );
+
+  // payload and bitmap banks
+  slice_banks u_banks (
+    .clk                 (core_clk),
+    .bitmap_read         (bitmap_read),
+    .bitmap_read_row_a   (bitmap_read_row_a),
+    .bitmap_read_row_b   (bitmap_read_row_b),
+    .bitmap_word_a       (bitmap_word_a),
+    .bitmap_word_b       (bitmap_word_b),
+    .write_row_a         (write_row_a),
+    .write_row_b         (write_row_b),
+    .row_a_write         (row_a_write),
+    .row_b_write         (row_b_write),
+    .bitmap_data_a       (bitmap_data_a),
+    .bitmap_data_b       (bitmap_data_b),
+    .payload_write_row_a (payload_write_row_a),
+    .payload_write_row_b (payload_write_row_b),
+    .payload_lanes_a     (payload_lanes_a),
+    .payload_lanes_b     (payload_lanes_b),
+    .payload_data        (payload_data),
+    .payload_read        (payload_read),
+    .payload_row_a       (payload_row_a),
+    .payload_row_b       (payload_row_b),
+    .payload_data_a      (payload_data_a),
+    .payload_data_b      (payload_data_b)
+  );
+
+  // The scan chains are stitched after placement.
+  assign scan_out = '0;
 
 endmodule

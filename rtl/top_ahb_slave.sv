@@ -1,0 +1,270 @@
+// AHB-Lite slave on hclk: identification, control, status, policy table and
+// the counter snapshot. Transfers answer with zero wait states, or with the
+// two-cycle ERROR response. The policy table and the snapshot cross to the
+// core by four-phase request and acknowledge with held data. The table is
+// sent after every POLICY write and whenever the core is up without it.
+module top_ahb_slave
+  import reasm_pkg::*;
+#(
+  localparam int COUNTERS = 9,
+  localparam int FLAGS_W = 3 * SLICES
+) (
+  input  logic                          hclk,
+  input  logic                          hresetn,
+
+  input  logic                          ahb_hsel,
+  input  logic [11:0]                   ahb_haddr,
+  input  logic [1:0]                    ahb_htrans,
+  input  logic                          ahb_hwrite,
+  input  logic [2:0]                    ahb_hsize,
+  input  logic [31:0]                   ahb_hwdata,
+  input  logic                          ahb_hready,
+  output logic                          ahb_hreadyout,
+  output logic [31:0]                   ahb_hrdata,
+  output logic                          ahb_hresp,
+
+  input  logic                          core_up,
+  input  logic                          core_ready,
+
+  output logic                          table_request,
+  output logic [SLICES*FLOWS-1:0]       table_held,
+  input  logic                          table_acknowledge,
+
+  output logic                          snapshot_request,
+  output logic                          snapshot_clear,
+  input  logic                          snapshot_acknowledge,
+  input  logic [SLICES*COUNTERS*32-1:0] snapshot_counts,
+  input  logic [FLAGS_W-1:0]            snapshot_flags
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h5245_0100;
+  localparam int POLICY_WORDS = SLICES * FLOWS / 32;
+
+  logic        rst_n;
+  logic        core_up_synced;
+  logic        core_ready_synced;
+  logic        table_acknowledged;
+  logic        snapshot_acknowledged;
+
+  logic        transfer;
+  logic        aligned;
+  logic [9:0]  word;
+  logic        hit_id;
+  logic        hit_control;
+  logic        hit_status;
+  logic        hit_flags;
+  logic        hit_policy;
+  logic        hit_count;
+  logic [SLICE_W-1:0] count_slice;
+  logic [3:0]  count_index;
+  logic        core_blocked;
+  logic        error;
+  logic [31:0] read_value;
+  logic [31:0] count_value;
+
+  logic        error_first;
+  logic        error_second;
+  logic        write_control;
+  logic [POLICY_WORDS-1:0] write_policy;
+
+  logic        control_clear;
+  logic [31:0] policy [POLICY_WORDS];
+  logic        snapshot_pending;
+  logic        pending_clear;
+  logic        snapshot_valid;
+  logic        snapshot_readable;
+  logic [31:0] policy_seen [POLICY_WORDS];
+  logic        clear_seen;
+  logic        snapshot_start;
+  logic        snapshot_write;
+  logic        snapshot_busy;
+  logic        table_pending;
+  logic        table_reload;
+  logic        table_start;
+  logic        table_busy;
+
+  // synchronizers
+  sync_cell u_reset_sync (
+    .clk (hclk),
+    .d   (hresetn),
+    .q   (rst_n)
+  );
+
+  sync_cell u_core_up_sync (
+    .clk (hclk),
+    .d   (core_up),
+    .q   (core_up_synced)
+  );
+
+  sync_cell u_core_ready_sync (
+    .clk (hclk),
+    .d   (core_ready),
+    .q   (core_ready_synced)
+  );
+
+  sync_cell u_table_ack_sync (
+    .clk (hclk),
+    .d   (table_acknowledge),
+    .q   (table_acknowledged)
+  );
+
+  sync_cell u_snapshot_ack_sync (
+    .clk (hclk),
+    .d   (snapshot_acknowledge),
+    .q   (snapshot_acknowledged)
+  );
+
+  // address phase decode
+  assign transfer = ahb_hsel && ahb_hready && ahb_htrans[1];
+  assign aligned = ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'b00;
+  assign word = ahb_haddr[11:2];
+  assign hit_id = word == 10'd0;
+  assign hit_control = word == 10'd1;
+  assign hit_status = word == 10'd2;
+  assign hit_flags = word == 10'd3;
+  assign hit_policy = ahb_haddr[11:4] == 8'h01;
+  assign count_slice = ahb_haddr[7:6];
+  assign count_index = ahb_haddr[5:2];
+  assign hit_count = ahb_haddr[11:8] == 4'h1 && count_index < 4'(COUNTERS);
+
+  // core registers answer ERROR while the core is in reset
+  assign core_blocked = !core_up_synced && (ahb_hwrite ? hit_control : (hit_flags || hit_count));
+  assign error = transfer && (!aligned || !(hit_id || hit_control || hit_status || hit_flags || hit_policy || hit_count) || core_blocked);
+
+  // read data
+  always_comb begin
+    count_value = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int c = 0; c < COUNTERS; c++) begin
+        if (count_slice == SLICE_W'(s) && count_index == 4'(c)) begin
+          count_value = snapshot_counts[(s*COUNTERS + c)*32 +: 32];
+        end
+      end
+    end
+  end
+
+  // A read whose address phase meets the data phase of a write sees the
+  // written value, because hrdata is registered at the same edge.
+  always_comb begin
+    for (int k = 0; k < POLICY_WORDS; k++) begin
+      policy_seen[k] = write_policy[k] ? ahb_hwdata : policy[k];
+    end
+  end
+
+  assign clear_seen = write_control ? ahb_hwdata[1] : control_clear;
+
+  // Snapshot data are core registers. They are read only while snapshot_valid
+  // is set and no snapshot is under way, so they stand still.
+  assign snapshot_readable = snapshot_valid && !snapshot_busy;
+
+  always_comb begin
+    read_value = '0;
+    if (hit_id) read_value = ID_VALUE;
+    if (hit_control) read_value = {30'd0, clear_seen, 1'b0};
+    if (hit_status) read_value = {29'd0, table_busy, snapshot_busy, core_ready_synced};
+    if (hit_flags && snapshot_readable) read_value = 32'(snapshot_flags);
+    if (hit_policy) read_value = policy_seen[ahb_haddr[3:2]];
+    if (hit_count && snapshot_readable) read_value = count_value;
+  end
+
+  // Data phase registers take no reset, so that a transfer in the first
+  // cycle after hresetn rises, while rst_n is still low, is answered.
+  always_ff @(posedge hclk) begin
+    error_first <= error;
+    error_second <= error_first;
+    write_control <= transfer && !error && ahb_hwrite && hit_control;
+    for (int k = 0; k < POLICY_WORDS; k++) begin
+      write_policy[k] <= transfer && !error && ahb_hwrite && hit_policy && ahb_haddr[3:2] == 2'(k);
+    end
+    ahb_hrdata <= (transfer && !error && !ahb_hwrite) ? read_value : '0;
+  end
+
+  assign ahb_hreadyout = !error_first;
+  assign ahb_hresp = error_first || error_second;
+
+  // control and policy registers
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      control_clear <= 1'b0;
+      for (int k = 0; k < POLICY_WORDS; k++) begin
+        policy[k] <= '0;
+      end
+    end else begin
+      if (write_control) begin
+        control_clear <= ahb_hwdata[1];
+      end
+      for (int k = 0; k < POLICY_WORDS; k++) begin
+        if (write_policy[k]) begin
+          policy[k] <= ahb_hwdata;
+        end
+      end
+    end
+  end
+
+  // snapshot request
+  assign snapshot_write = write_control && ahb_hwdata[0];
+  assign snapshot_start = snapshot_pending && !snapshot_request && !snapshot_acknowledged;
+  assign snapshot_busy = snapshot_write || snapshot_pending || snapshot_request || snapshot_acknowledged;
+
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      snapshot_pending <= 1'b0;
+      pending_clear <= 1'b0;
+      snapshot_request <= 1'b0;
+      snapshot_valid <= 1'b0;
+    end else begin
+      if (snapshot_write) begin
+        snapshot_pending <= 1'b1;
+        pending_clear <= (pending_clear && !snapshot_start) || ahb_hwdata[1];
+      end else if (snapshot_start) begin
+        snapshot_pending <= 1'b0;
+        pending_clear <= 1'b0;
+      end
+      if (snapshot_start) begin
+        snapshot_request <= 1'b1;
+        snapshot_valid <= 1'b0;
+      end else if (snapshot_request && snapshot_acknowledged) begin
+        snapshot_request <= 1'b0;
+        snapshot_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (snapshot_start) begin
+      snapshot_clear <= pending_clear;
+    end
+  end
+
+  // table transfer, also whenever the core is up without the table
+  assign table_reload = core_up_synced && !core_ready_synced;
+  assign table_start = (table_pending || table_reload) && !table_request && !table_acknowledged;
+  assign table_busy = (|write_policy) || table_pending || table_reload || table_request || table_acknowledged;
+
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      table_pending <= 1'b1;
+      table_request <= 1'b0;
+    end else begin
+      if (|write_policy) begin
+        table_pending <= 1'b1;
+      end else if (table_start) begin
+        table_pending <= 1'b0;
+      end
+      if (table_start) begin
+        table_request <= 1'b1;
+      end else if (table_request && table_acknowledged) begin
+        table_request <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (table_start) begin
+      for (int k = 0; k < POLICY_WORDS; k++) begin
+        table_held[k*32 +: 32] <= policy[k];
+      end
+    end
+  end
+
+endmodule

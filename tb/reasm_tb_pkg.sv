@@ -1,0 +1,1999 @@
+// Stimulus, AHB-Lite master and tests of the reassembly engine testbench
+package reasm_tb_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import reasm_pkg::*;
+  import reasm_model_pkg::*;
+
+  localparam bit [11:0] A_ID = 12'h000;
+  localparam bit [11:0] A_CONTROL = 12'h004;
+  localparam bit [11:0] A_STATUS = 12'h008;
+  localparam bit [11:0] A_FLAGS = 12'h00C;
+  localparam bit [11:0] A_POLICY = 12'h010;
+  localparam bit [11:0] A_COUNT = 12'h100;
+  localparam bit [31:0] ID_VALUE = 32'h5245_0100;
+
+  localparam bit [1:0] T_IDLE = 2'b00;
+  localparam bit [1:0] T_BUSY = 2'b01;
+  localparam bit [1:0] T_NONSEQ = 2'b10;
+
+  // core cycles after a core reset is asserted at the port until both streams must be quiet
+  localparam int RESET_SETTLE = 8;
+
+  localparam int G_CLOSED = 0;
+  localparam int G_OPEN = 1;
+  localparam int G_FIN_SENT = 2;
+
+  typedef struct {
+    logic [DATA_W-1:0] data;
+    logic [KEEP_W-1:0] keep;
+    logic last;
+    logic [S_TUSER_W-1:0] user;
+    int pause;
+  } beat_t;
+
+  typedef struct {
+    bit select;
+    bit write;
+    bit [11:0] addr;
+    bit [2:0] size;
+    bit [1:0] trans;
+    bit [31:0] wdata;
+    bit [31:0] rdata;
+    bit error;
+  } ahb_op_t;
+
+  typedef struct {
+    int g;
+    bit [31:0] seq;
+    int length;
+    bit fin;
+    int version;
+  } chunk_t;
+
+  class reasm_bench;
+    virtual reasm_tb_if vif;
+    reasm_model model;
+    prng rng;
+    string test_name;
+    int unsigned seed;
+    int bench_errors;
+    longint core_cycle;
+    longint watchdog_cycles;
+
+    // ingress driver
+    beat_t ingress_queue[$];
+    bit ingress_offering;
+    int pause_left;
+    int ingress_gap_percent;
+    longint beats_accepted;
+    int cycles_tready_low;
+
+    // m_axis_tready: 0 held high, 1 held low, 2 random runs
+    int ready_mode;
+    int ready_percent;
+    int ready_run;
+
+    bit core_live;
+    bit core_reset_active;
+    int core_reset_cycles;
+    int core_release_cycles;
+
+    // delivery beat waiting for m_axis_tready
+    bit held_valid;
+    logic [DATA_W-1:0] held_data;
+    logic [KEEP_W-1:0] held_keep;
+    logic held_last;
+    logic [M_TUSER_W-1:0] held_user;
+
+    // AHB-Lite master
+    ahb_op_t ahb_ops[$];
+    bit ahb_go;
+    bit ahb_active;
+    int ahb_next;
+    int ahb_in_address;
+    int ahb_in_data;
+    bit ahb_error_first;
+    int ahb_waits;
+    bit hresetn_assert;
+    bit hresetn_release;
+    int hresetn_low_cycles;
+
+    // stimulus state of each flow
+    int gen_state[ALL_FLOWS];
+    bit [31:0] gen_next[ALL_FLOWS];
+    bit [31:0] copy_end[ALL_FLOWS];
+    int data_version;
+    chunk_t chunks[ALL_FLOWS][$];
+    int filler_flows[$];
+    int filler_turn;
+
+    // sums of the snapshots taken during traffic
+    bit snapshots_on;
+    bit snapshots_done;
+    int snapshot_count;
+    bit [31:0] snapshot_flags;
+    bit [31:0] snapshot_total[SLICE_COUNT][COUNTERS];
+
+    function new(virtual reasm_tb_if bus);
+      vif = bus;
+      model = new();
+      bench_errors = 0;
+      core_cycle = 0;
+      watchdog_cycles = 400000;
+      ingress_offering = 0;
+      pause_left = 0;
+      ingress_gap_percent = 0;
+      beats_accepted = 0;
+      cycles_tready_low = 0;
+      ready_mode = 0;
+      ready_percent = 50;
+      ready_run = 0;
+      core_live = 0;
+      core_reset_active = 0;
+      core_reset_cycles = 0;
+      core_release_cycles = 0;
+      held_valid = 0;
+      ahb_go = 0;
+      ahb_active = 0;
+      hresetn_assert = 0;
+      hresetn_release = 0;
+      hresetn_low_cycles = 0;
+      data_version = 0;
+      filler_turn = 0;
+      foreach (gen_state[g]) begin
+        gen_state[g] = G_CLOSED;
+        gen_next[g] = 0;
+        copy_end[g] = 0;
+      end
+      if (!$value$plusargs("test=%s", test_name))
+        test_name = "workload";
+      if (!$value$plusargs("seed=%d", seed))
+        seed = 1;
+      rng = new(64'(seed));
+    endfunction
+
+    function void fail(string text);
+      bench_errors++;
+      if (bench_errors <= 40)
+        $display("[%0.3f ns] BENCH ERROR %s", $realtime, text);
+    endfunction
+
+    // ------------------------------------------------------------------
+    // ingress driver, delivery monitor and watchdog, every core cycle
+
+    task run_core();
+      forever begin
+        @(posedge vif.core_clk);
+        core_cycle++;
+        if (core_cycle == watchdog_cycles) begin
+          $display("[%0.3f ns] BENCH ERROR watchdog: test %s still running after %0d core cycles", $realtime, test_name, watchdog_cycles);
+          model.report_pending();
+          $display("BENCH FAIL");
+          $finish;
+        end
+        core_step();
+      end
+    endtask
+
+    function void core_step();
+      bit in_reset;
+      in_reset = core_reset_active && core_reset_cycles > RESET_SETTLE;
+
+      // ingress handshake
+      if (vif.s_axis_tvalid && vif.s_axis_tready === 1'b1) begin
+        if (in_reset)
+          fail("s_axis beat accepted while the core is in reset");
+        model.accept(vif.s_axis_tdata, vif.s_axis_tkeep, vif.s_axis_tlast, vif.s_axis_tuser, $realtime);
+        beats_accepted++;
+        ingress_offering = 0;
+      end else if (vif.s_axis_tvalid) begin
+        cycles_tready_low++;
+      end
+      if (core_live && !core_reset_active && vif.s_axis_tready !== 1'b0 && vif.s_axis_tready !== 1'b1)
+        fail("s_axis_tready unknown");
+
+      // next ingress beat
+      if (!ingress_offering) begin
+        if (pause_left > 0) begin
+          pause_left--;
+          vif.s_axis_tvalid <= 0;
+        end else if (ingress_gap_percent > 0 && rng.chance(ingress_gap_percent)) begin
+          vif.s_axis_tvalid <= 0;
+        end else if (ingress_queue.size() > 0) begin
+          beat_t beat;
+          beat = ingress_queue.pop_front();
+          if (beat.pause > 0) begin
+            pause_left = beat.pause - 1;
+            vif.s_axis_tvalid <= 0;
+          end else begin
+            vif.s_axis_tdata <= beat.data;
+            vif.s_axis_tkeep <= beat.keep;
+            vif.s_axis_tlast <= beat.last;
+            vif.s_axis_tuser <= beat.user;
+            vif.s_axis_tvalid <= 1;
+            ingress_offering = 1;
+          end
+        end else begin
+          vif.s_axis_tvalid <= 0;
+        end
+      end
+
+      // delivery handshake
+      if (core_live && vif.m_axis_tvalid !== 1'b0 && vif.m_axis_tvalid !== 1'b1)
+        fail("m_axis_tvalid unknown");
+      if (in_reset && vif.m_axis_tvalid === 1'b1)
+        fail("m_axis_tvalid high while the core is in reset");
+      if (held_valid && !core_reset_active) begin
+        if (vif.m_axis_tvalid !== 1'b1)
+          fail("m_axis_tvalid fell before the beat was taken");
+        else if (vif.m_axis_tdata !== held_data || vif.m_axis_tkeep !== held_keep ||
+                 vif.m_axis_tlast !== held_last || vif.m_axis_tuser !== held_user)
+          fail("m_axis beat changed while m_axis_tready was low");
+      end
+      held_valid = 0;
+      if (core_live && vif.m_axis_tvalid === 1'b1) begin
+        logic [DATA_W-1:0] lanes;
+        lanes = '0;
+        for (int lane = 0; lane < KEEP_W; lane++)
+          if (vif.m_axis_tkeep[lane] === 1'b1)
+            lanes[8 * lane +: 8] = 8'hFF;
+        if ($isunknown({vif.m_axis_tkeep, vif.m_axis_tlast, vif.m_axis_tuser}) || $isunknown(vif.m_axis_tdata & lanes))
+          fail($sformatf("m_axis beat with unknown bits: keep %h user %h", vif.m_axis_tkeep, vif.m_axis_tuser));
+        if (vif.m_axis_tready) begin
+          model.deliver(vif.m_axis_tdata, vif.m_axis_tkeep, vif.m_axis_tlast, vif.m_axis_tuser);
+        end else begin
+          held_valid = 1;
+          held_data = vif.m_axis_tdata;
+          held_keep = vif.m_axis_tkeep;
+          held_last = vif.m_axis_tlast;
+          held_user = vif.m_axis_tuser;
+        end
+      end
+
+      // next m_axis_tready, low until the start-up reset has acted
+      if (!core_live)
+        vif.m_axis_tready <= 0;
+      else case (ready_mode)
+        0: vif.m_axis_tready <= 1;
+        1: vif.m_axis_tready <= 0;
+        default: begin
+          if (ready_run == 0) begin
+            ready_run = rng.range(1, 24);
+            vif.m_axis_tready <= rng.chance(ready_percent);
+          end
+          ready_run--;
+        end
+      endcase
+
+      if (core_reset_active)
+        core_reset_cycles++;
+      if (core_release_cycles > 0) begin
+        core_release_cycles--;
+        if (core_release_cycles == 0)
+          core_reset_active = 0;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // AHB-Lite master: runs ahb_ops back to back, each address phase in the
+    // previous transfer's data phase, and keeps the next address through an ERROR
+
+    task run_ahb();
+      forever begin
+        @(posedge vif.hclk);
+        if (hresetn_assert) begin
+          vif.hresetn <= 0;
+          hresetn_assert = 0;
+        end
+        if (hresetn_release) begin
+          vif.hresetn <= 1;
+          hresetn_release = 0;
+        end
+        if (ahb_active) begin
+          ahb_step();
+        end else if (ahb_go) begin
+          ahb_go = 0;
+          ahb_active = 1;
+          ahb_next = 0;
+          ahb_in_address = -1;
+          ahb_in_data = -1;
+          ahb_error_first = 0;
+          ahb_waits = 0;
+          ahb_drive_next();
+        end else if (vif.ahb_hresp === 1'b1 && vif.hresetn === 1'b1 && core_live) begin
+          fail("AHB: HRESP high with no transfer");
+        end
+
+        // HREADYOUT stays high through an AHB reset, once the reset has reached the slave
+        if (vif.hresetn === 1'b0)
+          hresetn_low_cycles++;
+        else
+          hresetn_low_cycles = 0;
+        if (core_live && hresetn_low_cycles > 3 && vif.ahb_hreadyout !== 1'b1)
+          fail("AHB: HREADYOUT low during an AHB reset");
+      end
+    endtask
+
+    function void ahb_drive_next();
+      if (ahb_next < ahb_ops.size()) begin
+        vif.ahb_hsel <= ahb_ops[ahb_next].select;
+        vif.ahb_haddr <= ahb_ops[ahb_next].addr;
+        vif.ahb_htrans <= ahb_ops[ahb_next].trans;
+        vif.ahb_hwrite <= ahb_ops[ahb_next].write;
+        vif.ahb_hsize <= ahb_ops[ahb_next].size;
+        ahb_in_address = ahb_next;
+        ahb_next++;
+      end else begin
+        vif.ahb_hsel <= 0;
+        vif.ahb_htrans <= T_IDLE;
+        vif.ahb_hwrite <= 0;
+        ahb_in_address = -1;
+      end
+    endfunction
+
+    function void ahb_step();
+      bit [11:0] addr;
+      addr = (ahb_in_data >= 0) ? ahb_ops[ahb_in_data].addr : 12'h0;
+      if (vif.ahb_hreadyout === 1'b1) begin
+        if (ahb_in_data >= 0) begin
+          ahb_ops[ahb_in_data].rdata = vif.ahb_hrdata;
+          ahb_ops[ahb_in_data].error = (vif.ahb_hresp === 1'b1);
+          if (vif.ahb_hresp !== 1'b0 && vif.ahb_hresp !== 1'b1)
+            fail($sformatf("AHB %h: HRESP unknown", addr));
+          if (vif.ahb_hresp === 1'b1 && !ahb_error_first)
+            fail($sformatf("AHB %h: ERROR without its first cycle", addr));
+          if (vif.ahb_hresp === 1'b0 && ahb_error_first)
+            fail($sformatf("AHB %h: first ERROR cycle ended with OKAY", addr));
+          if (!ahb_ops[ahb_in_data].write && vif.ahb_hresp === 1'b0 && ahb_ops[ahb_in_data].trans == T_NONSEQ &&
+              ahb_ops[ahb_in_data].select && $isunknown(vif.ahb_hrdata))
+            fail($sformatf("AHB %h: HRDATA unknown", addr));
+        end else if (vif.ahb_hresp === 1'b1) begin
+          fail("AHB: HRESP high outside a data phase");
+        end
+        ahb_error_first = 0;
+        ahb_waits = 0;
+        ahb_in_data = ahb_in_address;
+        if (ahb_in_data >= 0)
+          vif.ahb_hwdata <= ahb_ops[ahb_in_data].wdata;
+        ahb_drive_next();
+        if (ahb_in_data < 0 && ahb_in_address < 0)
+          ahb_active = 0;
+      end else begin
+        if (vif.ahb_hreadyout !== 1'b0)
+          fail("AHB: HREADYOUT unknown");
+        else if (ahb_in_data < 0)
+          fail("AHB: HREADYOUT low with no transfer in its data phase");
+        if (vif.ahb_hresp === 1'b1) begin
+          if (ahb_error_first)
+            fail($sformatf("AHB %h: first ERROR cycle longer than one cycle", addr));
+          ahb_error_first = 1;
+        end else begin
+          ahb_waits++;
+          if (ahb_waits == 1)
+            fail($sformatf("AHB %h: wait state", addr));
+        end
+        if (ahb_waits > 64) begin
+          fail("AHB: transfer never completed");
+          ahb_active = 0;
+          ahb_drive_next();
+        end
+      end
+    endfunction
+
+    function void ahb_add(bit write, bit [11:0] addr, bit [31:0] wdata, bit [2:0] size = 3'd2,
+                          bit [1:0] trans = T_NONSEQ, bit select = 1);
+      ahb_op_t op;
+      op.select = select;
+      op.write = write;
+      op.addr = addr;
+      op.size = size;
+      op.trans = trans;
+      op.wdata = wdata;
+      op.rdata = 0;
+      op.error = 0;
+      ahb_ops.push_back(op);
+    endfunction
+
+    // Starts ahb_ops at the next hclk edge and waits until all are done.
+    task ahb_run();
+      ahb_go = 1;
+      do
+        @(posedge vif.hclk);
+      while (ahb_go || ahb_active);
+    endtask
+
+    task ahb_read(bit [11:0] addr, output bit [31:0] data, output bit error);
+      ahb_ops.delete();
+      ahb_add(0, addr, 0);
+      ahb_run();
+      data = ahb_ops[0].rdata;
+      error = ahb_ops[0].error;
+    endtask
+
+    task ahb_write(bit [11:0] addr, bit [31:0] data, output bit error);
+      ahb_ops.delete();
+      ahb_add(1, addr, data);
+      ahb_run();
+      error = ahb_ops[0].error;
+    endtask
+
+    task expect_read(bit [11:0] addr, bit [31:0] expected, bit [31:0] mask, string what);
+      bit [31:0] data;
+      bit error;
+      ahb_read(addr, data, error);
+      if (error)
+        fail($sformatf("%s: read of %h got ERROR", what, addr));
+      else if ((data & mask) !== (expected & mask))
+        fail($sformatf("%s: read of %h gave %h, expected %h under mask %h", what, addr, data, expected, mask));
+    endtask
+
+    task expect_error(bit write, bit [11:0] addr, bit [2:0] size, string what);
+      ahb_ops.delete();
+      ahb_add(write, addr, 32'hFFFF_FFFF, size);
+      ahb_run();
+      if (!ahb_ops[0].error)
+        fail($sformatf("%s: %s of %h size %0d got OKAY, expected ERROR", what, write ? "write" : "read", addr, size));
+    endtask
+
+    task expect_write_ok(bit [11:0] addr, bit [31:0] data, string what);
+      bit error;
+      ahb_write(addr, data, error);
+      if (error)
+        fail($sformatf("%s: write of %h to %h got ERROR", what, data, addr));
+    endtask
+
+    // With busy_first, the first STATUS read must still show the bits, as it follows the write that set them.
+    task wait_status_clear(bit [31:0] mask, int tries, string what, bit busy_first = 0);
+      bit [31:0] data;
+      bit error;
+      for (int i = 0; i < tries; i++) begin
+        ahb_read(A_STATUS, data, error);
+        if (i == 0 && busy_first && !error && (data & mask) != mask)
+          fail($sformatf("%s: first STATUS read after the write gave %h, busy bits %h not set", what, data, mask));
+        if (!error && (data & mask) == 0)
+          return;
+      end
+      fail($sformatf("%s: STATUS %h still has bits %h set", what, data, mask));
+    endtask
+
+    task wait_core_ready(bit ready, int tries, string what);
+      bit [31:0] data;
+      bit error;
+      for (int i = 0; i < tries; i++) begin
+        ahb_read(A_STATUS, data, error);
+        if (!error && data[0] == ready)
+          return;
+      end
+      fail($sformatf("%s: CORE_READY never read %0d, STATUS %h", what, ready, data));
+    endtask
+
+    // Writes a policy word and waits until the core holds it.
+    task set_policy(int word, bit [31:0] value);
+      for (int i = 0; i < 32; i++)
+        if (model.policy_table[32 * word + i] != value[i])
+          model.policy_unsure[32 * word + i] = 1;
+      expect_write_ok(A_POLICY + 12'(4 * word), value, "policy write");
+      wait_status_clear(32'h4, 200, "policy transfer", 1);
+      for (int i = 0; i < 32; i++) begin
+        model.policy_table[32 * word + i] = value[i];
+        model.policy_unsure[32 * word + i] = 0;
+      end
+    endtask
+
+    // Reads FLAGS and the 36 held counters in one back-to-back sequence.
+    task read_snapshot(output bit [31:0] flags, output bit [31:0] values[SLICE_COUNT][COUNTERS], input string what);
+      ahb_ops.delete();
+      ahb_add(0, A_FLAGS, 0);
+      for (int s = 0; s < SLICE_COUNT; s++)
+        for (int c = 0; c < COUNTERS; c++)
+          ahb_add(0, A_COUNT + 12'(64 * s + 4 * c), 0);
+      ahb_run();
+      if (ahb_ops[0].error)
+        fail($sformatf("%s: FLAGS read got ERROR", what));
+      flags = ahb_ops[0].rdata;
+      for (int s = 0; s < SLICE_COUNT; s++)
+        for (int c = 0; c < COUNTERS; c++) begin
+          if (ahb_ops[1 + COUNTERS * s + c].error)
+            fail($sformatf("%s: COUNT slice %0d %s got ERROR", what, s, counter_name(c)));
+          values[s][c] = ahb_ops[1 + COUNTERS * s + c].rdata;
+        end
+    endtask
+
+    function void compare_counts(bit [31:0] flags, bit [31:0] values[SLICE_COUNT][COUNTERS],
+                                 bit [31:0] expected_flags, bit [31:0] expected[SLICE_COUNT][COUNTERS], string what);
+      if (flags !== expected_flags)
+        fail($sformatf("%s: FLAGS %h, expected %h", what, flags, expected_flags));
+      for (int s = 0; s < SLICE_COUNT; s++)
+        for (int c = 0; c < COUNTERS; c++)
+          if (values[s][c] !== expected[s][c])
+            fail($sformatf("%s: COUNT slice %0d %s = %0d, expected %0d", what, s, counter_name(c), values[s][c], expected[s][c]));
+    endfunction
+
+    // Writes all four policy words back to back, so the later ones wait for a second transfer.
+    task set_policy_table();
+      bit [31:0] value[4];
+      ahb_ops.delete();
+      for (int k = 0; k < 4; k++) begin
+        value[k] = rng.next();
+        for (int i = 0; i < 32; i++)
+          if (model.policy_table[32 * k + i] != value[k][i])
+            model.policy_unsure[32 * k + i] = 1;
+        ahb_add(1, A_POLICY + 12'(4 * k), value[k]);
+      end
+      ahb_run();
+      foreach (ahb_ops[i])
+        if (ahb_ops[i].error)
+          fail("policy table write got ERROR");
+      wait_status_clear(32'h4, 200, "policy table transfer", 1);
+      for (int k = 0; k < 4; k++)
+        for (int i = 0; i < 32; i++) begin
+          model.policy_table[32 * k + i] = value[k][i];
+          model.policy_unsure[32 * k + i] = 0;
+        end
+    endtask
+
+    // Takes a snapshot and compares FLAGS and every counter with the model.
+    task check_counters(bit clear, string what);
+      bit [31:0] expected[SLICE_COUNT][COUNTERS];
+      bit [31:0] expected_flags;
+      bit [31:0] values[SLICE_COUNT][COUNTERS];
+      bit [31:0] flags;
+      expected = model.count;
+      expected_flags = model.flags_word();
+      expect_write_ok(A_CONTROL, clear ? 32'h3 : 32'h1, {what, " snapshot"});
+      wait_status_clear(32'h2, 200, {what, " snapshot"}, 1);
+      read_snapshot(flags, values, what);
+      compare_counts(flags, values, expected_flags, expected, what);
+      if (clear)
+        model.clear_counters();
+    endtask
+
+    // Snapshots with CLEAR at random times while traffic runs; their sum must count every event once.
+    task running_snapshots();
+      bit [31:0] values[SLICE_COUNT][COUNTERS];
+      bit [31:0] flags;
+      snapshot_count = 0;
+      while (snapshots_on) begin
+        wait_core(150 + 50 * (snapshot_count % 9));
+        if (!snapshots_on)
+          break;
+        expect_write_ok(A_CONTROL, 32'h3, "running snapshot");
+        wait_status_clear(32'h2, 200, "running snapshot", 1);
+        read_snapshot(flags, values, "running snapshot");
+        snapshot_flags |= flags;
+        foreach (values[s, c])
+          snapshot_total[s][c] += values[s][c];
+        snapshot_count++;
+      end
+      snapshots_done = 1;
+    endtask
+
+    // ------------------------------------------------------------------
+    // resets
+
+    task core_reset_assert();
+      @(posedge vif.core_clk);
+      vif.core_rst_n <= 0;
+      core_reset_cycles = 0;
+      core_release_cycles = 0;
+      core_reset_active = 1;
+    endtask
+
+    // Releases the core reset; beats and reads from before it are gone.
+    task core_reset_release();
+      @(posedge vif.core_clk);
+      vif.core_rst_n <= 1;
+      model.core_reset();
+      core_release_cycles = 2;
+      foreach (gen_state[g])
+        gen_state[g] = G_CLOSED;
+    endtask
+
+    task start_up();
+      vif.core_rst_n <= 0;
+      vif.hresetn <= 0;
+      vif.s_axis_tvalid <= 0;
+      vif.m_axis_tready <= 0;
+      vif.ahb_hsel <= 0;
+      vif.ahb_htrans <= T_IDLE;
+      vif.ahb_hwrite <= 0;
+      vif.ahb_hsize <= 3'd2;
+      vif.ahb_haddr <= 0;
+      vif.ahb_hwdata <= 0;
+      repeat (24)
+        @(posedge vif.core_clk);
+      vif.core_rst_n <= 1;
+      repeat (3)
+        @(posedge vif.hclk);
+      hresetn_release = 1;
+      repeat (4)
+        @(posedge vif.core_clk);
+      core_live = 1;
+      wait_core_ready(1, 400, "start-up");
+    endtask
+
+    function void finish_test();
+      int total;
+      total = model.errors + bench_errors;
+      $display("test %s: %0d beats in, %0d of them discarded, %0d beats out, %0d bytes out, %0d core cycles, %0d errors",
+               test_name, beats_accepted, model.beats_discarded, model.beats_out, model.bytes_out, core_cycle, total);
+      if (total == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
+      $finish;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // stimulus
+
+    // One segment from seq; lanes past the payload and TUSER of later beats carry noise.
+    function void push_segment(int g, bit [31:0] seq, int length, bit syn, bit fin, int version);
+      int beats;
+      beats = (length + 63) / 64;
+      if (beats == 0)
+        beats = 1;
+      for (int k = 0; k < beats; k++) begin
+        beat_t beat;
+        int lanes;
+        lanes = length - 64 * k;
+        if (lanes > 64)
+          lanes = 64;
+        if (lanes < 0)
+          lanes = 0;
+        for (int w = 0; w < 16; w++)
+          beat.data[32 * w +: 32] = rng.next();
+        for (int lane = 0; lane < lanes; lane++)
+          beat.data[8 * lane +: 8] = payload_byte(g, seq + 32'(64 * k + lane), version);
+        beat.keep = keep_mask(lanes);
+        beat.last = (k == beats - 1);
+        if (k == 0) begin
+          beat.user = {1'b1, fin, syn, seq, 7'(g)};
+        end else begin
+          beat.user = '0;
+          beat.user[31:0] = rng.next();
+          beat.user[S_TUSER_W-2:32] = rng.next();
+        end
+        beat.pause = 0;
+        ingress_queue.push_back(beat);
+      end
+    endfunction
+
+    function void push_pause(int cycles);
+      beat_t beat;
+      beat.data = '0;
+      beat.keep = '0;
+      beat.last = 0;
+      beat.user = '0;
+      beat.pause = cycles;
+      if (cycles > 0)
+        ingress_queue.push_back(beat);
+    endfunction
+
+    // a beat without sop, outside any segment
+    function void push_stray_beat(int g, bit [31:0] seq);
+      beat_t beat;
+      for (int w = 0; w < 16; w++)
+        beat.data[32 * w +: 32] = rng.next();
+      beat.keep = '1;
+      beat.last = 1;
+      beat.user = {3'b000, seq, 7'(g)};
+      beat.pause = 0;
+      ingress_queue.push_back(beat);
+    endfunction
+
+    function void open_flow(int g, bit [31:0] seq, int length);
+      push_segment(g, seq, length, 1, 0, 0);
+      gen_state[g] = G_OPEN;
+      gen_next[g] = seq + 32'(length);
+      copy_end[g] = gen_next[g];
+    endfunction
+
+    function void open_random(int g, int lane, int max_payload, int min_payload = 0);
+      bit [31:0] seq;
+      int length;
+      seq = random_seq(lane);
+      length = rng.range(min_payload, max_payload);
+      open_flow(g, seq, length);
+    endfunction
+
+    function void send_next(int g, int length);
+      push_segment(g, gen_next[g], length, 0, 0, 0);
+      gen_next[g] += 32'(length);
+    endfunction
+
+    function void finish_flow(int g, int length);
+      push_segment(g, gen_next[g], length, 0, 1, 0);
+      gen_next[g] += 32'(length);
+      gen_state[g] = G_FIN_SENT;
+    endfunction
+
+    function bit [31:0] random_seq(int lane);
+      bit [31:0] seq;
+      seq = rng.next();
+      seq[5:0] = 6'(lane);
+      return seq;
+    endfunction
+
+    function int slice_flow(int slice, int index);
+      return 4 * index + slice;
+    endfunction
+
+    // the next total bytes of a flow as chunks in random order, kept per flow
+    function void add_shuffled(int g, int total, int max_chunk, bit fin_last);
+      chunk_t list[$];
+      int offset;
+      offset = 0;
+      while (offset < total) begin
+        chunk_t chunk;
+        chunk.g = g;
+        chunk.seq = gen_next[g] + 32'(offset);
+        chunk.length = rng.range(1, max_chunk);
+        if (offset + chunk.length > total)
+          chunk.length = total - offset;
+        chunk.fin = 0;
+        chunk.version = 0;
+        offset += chunk.length;
+        if (offset == total && fin_last)
+          chunk.fin = 1;
+        list.push_back(chunk);
+      end
+      for (int i = list.size() - 1; i > 0; i--) begin
+        chunk_t t;
+        int j;
+        j = rng.below(i + 1);
+        t = list[i];
+        list[i] = list[j];
+        list[j] = t;
+      end
+      foreach (list[i])
+        chunks[g].push_back(list[i]);
+      gen_next[g] += 32'(total);
+      if (fin_last)
+        gen_state[g] = G_FIN_SENT;
+    endfunction
+
+    // merges the per-flow chunk lists at random, each list in its own order
+    function void push_interleaved();
+      int remaining;
+      remaining = 0;
+      foreach (chunks[g])
+        remaining += chunks[g].size();
+      while (remaining > 0) begin
+        int pick;
+        pick = rng.below(remaining);
+        foreach (chunks[g]) begin
+          if (pick < chunks[g].size()) begin
+            chunk_t chunk;
+            chunk = chunks[g].pop_front();
+            push_segment(chunk.g, chunk.seq, chunk.length, 0, chunk.fin, chunk.version);
+            break;
+          end
+          pick -= chunks[g].size();
+        end
+        remaining--;
+      end
+    endfunction
+
+    // Two copies of a range ahead of a hole, then the hole: the policy picks the bytes.
+    function void push_overlap_probe(int g);
+      bit [31:0] head;
+      head = gen_next[g];
+      push_segment(g, head + 8, 32, 0, 0, ++data_version);
+      push_segment(g, head + 8, 32, 0, 0, ++data_version);
+      push_segment(g, head, 8, 0, 0, 0);
+      gen_next[g] = head + 40;
+    endfunction
+
+    // in-order single-beat segments of other flows
+    function void push_filler(int beats);
+      for (int i = 0; i < beats; i++) begin
+        int g;
+        g = filler_flows[filler_turn % filler_flows.size()];
+        filler_turn++;
+        send_next(g, 64);
+      end
+    endfunction
+
+    // random traffic over open flows: in order, shuffled ranges and copies ahead of the head
+    function void push_random_traffic(int flows[$], int beats, int max_segment, int shuffle_percent, int copy_percent);
+      int target;
+      target = ingress_queue.size() + beats;
+      while (ingress_queue.size() < target) begin
+        int g;
+        int choice;
+        g = flows[rng.below(flows.size())];
+        if (gen_state[g] != G_OPEN)
+          continue;
+        choice = rng.below(100);
+        if (choice < shuffle_percent) begin
+          int total;
+          int chunk;
+          total = rng.range(2, 448);
+          chunk = rng.range(8, 160);
+          add_shuffled(g, total, chunk, 0);
+          push_interleaved();
+        end else if (choice < shuffle_percent + copy_percent) begin
+          int offset;
+          int length;
+          offset = rng.range(0, 200);
+          length = rng.range(1, 200);
+          push_segment(g, gen_next[g] + 32'(offset), length, 0, 0, ++data_version);
+          if (copy_end[g] - gen_next[g] >= 32'h8000_0000 || 32'(offset + length) > copy_end[g] - gen_next[g])
+            copy_end[g] = gen_next[g] + 32'(offset + length);
+        end else begin
+          send_next(g, rng.range(1, max_segment));
+        end
+      end
+    endfunction
+
+    // closes every open flow, with a fin segment past any copy sent ahead
+    function void push_closes(int flows[$]);
+      foreach (flows[i]) begin
+        int g;
+        int length;
+        g = flows[i];
+        if (gen_state[g] != G_OPEN)
+          continue;
+        length = 0;
+        if (copy_end[g] - gen_next[g] < 32'h8000_0000)
+          length = int'(copy_end[g] - gen_next[g]);
+        if (length == 0 && rng.chance(50))
+          length = rng.range(1, 300);
+        finish_flow(g, length);
+      end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // waits
+
+    task wait_core(int cycles);
+      repeat (cycles)
+        @(posedge vif.core_clk);
+    endtask
+
+    task wait_ingress_empty(int timeout_cycles, string what);
+      int waited;
+      waited = 0;
+      while (ingress_queue.size() > 0 || ingress_offering || pause_left > 0) begin
+        @(posedge vif.core_clk);
+        waited++;
+        if (waited > timeout_cycles) begin
+          fail($sformatf("%s: ingress still has %0d beats after %0d cycles", what, ingress_queue.size(), timeout_cycles));
+          return;
+        end
+      end
+    endtask
+
+    // all beats sent and every released byte delivered
+    task wait_quiet(int timeout_cycles, string what);
+      int waited;
+      wait_ingress_empty(timeout_cycles, what);
+      waited = 0;
+      while (!model.quiet()) begin
+        @(posedge vif.core_clk);
+        waited++;
+        if (waited > timeout_cycles) begin
+          fail($sformatf("%s: delivery incomplete after %0d cycles", what, timeout_cycles));
+          model.report_pending();
+          return;
+        end
+      end
+      wait_core(64);
+    endtask
+
+    task wait_all_closed(int flows[$], int timeout_cycles, string what);
+      wait_quiet(timeout_cycles, what);
+      foreach (flows[i]) begin
+        if (model.flows[flows[i]].open)
+          fail($sformatf("%s: flow %0d still open", what, flows[i]));
+        gen_state[flows[i]] = G_CLOSED;
+      end
+    endtask
+
+    function void check_no_beyond(string what);
+      for (int s = 0; s < SLICE_COUNT; s++)
+        if (model.count[s][C_BEYOND] != 0)
+          fail($sformatf("%s: %0d bytes beyond the window in slice %0d", what, model.count[s][C_BEYOND], s));
+    endfunction
+
+    // ------------------------------------------------------------------
+    // test selection
+
+    task run_test();
+      $display("test %s seed %0d", test_name, seed);
+      start_up();
+      case (test_name)
+        "workload": test_workload();
+        "reorder": test_reorder();
+        "overlap_first": test_overlap(0);
+        "overlap_last": test_overlap(1);
+        "window": test_window();
+        "backpressure": test_backpressure();
+        "open_close": test_open_close();
+        "core_reset": test_core_reset();
+        "ahb_reset": test_ahb_reset();
+        "registers": test_registers();
+        "line_rate": test_line_rate();
+        "cases": test_cases();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_test();
+    endtask
+
+    // ------------------------------------------------------------------
+    // 1. sustained workload and the throughput figure
+
+    task test_workload();
+      int flows[$];
+      int line_flow;
+      int target;
+      longint accepted_bytes;
+      longint clean;
+      real span_ns;
+      real gbps;
+
+      if (!$value$plusargs("beats=%d", target))
+        target = 8000;
+      ready_mode = 0;
+      line_flow = 9;
+      for (int g = 0; g < 64; g++)
+        flows.push_back(g);
+
+      foreach (flows[i]) begin
+        int g;
+        g = flows[i];
+        if (g == line_flow)
+          open_flow(g, random_seq(52), 64);
+        else
+          open_random(g, rng.below(64), 199, 1);
+      end
+
+      // in order; the line-rate flow keeps seq mod 64 = 52 on every beat
+      while (ingress_queue.size() < target) begin
+        if (rng.chance(4)) begin
+          repeat (rng.range(1, 3))
+            send_next(line_flow, 8960);
+        end else begin
+          int g;
+          g = flows[rng.below(flows.size())];
+          send_next(g, rng.range(1, 1460));
+        end
+      end
+      foreach (flows[i])
+        finish_flow(flows[i], rng.range(1, 400));
+
+      wait_all_closed(flows, 100000, "workload");
+      check_no_beyond("workload");
+
+      accepted_bytes = 0;
+      for (int s = 0; s < SLICE_COUNT; s++)
+        accepted_bytes += model.count[s][C_ACCEPTED];
+      if (accepted_bytes != model.bytes_out)
+        fail($sformatf("workload: %0d bytes accepted, %0d delivered", accepted_bytes, model.bytes_out));
+      check_counters(1, "workload");
+
+      clean = model.delivered_clean_beats();
+      span_ns = (model.last_beat_time - model.first_beat_time);
+      gbps = (span_ns > 0) ? 512.0 * real'(clean) / span_ns : 0.0;
+      $display("workload: %0d beats accepted, %0d fully delivered, %0.1f ns from first to last, s_axis_tready low for %0d cycles",
+               model.beats_in, clean, span_ns, cycles_tready_low);
+      $display("FIGURE ingress_gbps %0.1f", gbps);
+      if (gbps < 460.0)
+        fail($sformatf("workload: ingress %0.1f Gb/s is below 460", gbps));
+    endtask
+
+    // ------------------------------------------------------------------
+    // 2. reorder within flows
+
+    task test_reorder();
+      int flows[$];
+      int lanes[12] = '{0, 1, 52, 63, 17, 40, 5, 33, 60, 8, 31, 2};
+      ready_mode = 0;
+      for (int i = 0; i < 12; i++)
+        flows.push_back(slice_flow(i % 4, 3 + i / 4));
+
+      foreach (flows[i]) begin
+        if (i == 5)
+          open_flow(flows[i], 32'hFFFF_FEC0 + 32'(lanes[i]), 0);
+        else if (i % 2 == 0)
+          open_flow(flows[i], random_seq(lanes[i]), 0);
+        else
+          open_random(flows[i], lanes[i], 130);
+      end
+
+      // whole windows up to the last byte the window takes, in random order
+      for (int round = 0; round < 10; round++) begin
+        foreach (flows[i]) begin
+          int g;
+          int span;
+          g = flows[i];
+          span = 512 - int'(gen_next[g][5:0]);
+          add_shuffled(g, span, (round % 3 == 0) ? 8 : (round % 3 == 1) ? 64 : 200, 0);
+        end
+        push_interleaved();
+      end
+
+      // far chunk first, then the rest
+      foreach (flows[i]) begin
+        int g;
+        bit [31:0] head;
+        g = flows[i];
+        head = gen_next[g];
+        push_segment(g, head + 384, 64, 0, 0, 0);
+        push_segment(g, head + 1, 383, 0, 0, 0);
+        push_segment(g, head, 1, 0, 0, 0);
+        gen_next[g] = head + 448;
+      end
+
+      // the fin chunk may arrive first
+      foreach (flows[i])
+        add_shuffled(flows[i], rng.range(1, 400), 100, 1);
+      push_interleaved();
+
+      wait_all_closed(flows, 40000, "reorder");
+      check_no_beyond("reorder");
+      check_counters(1, "reorder");
+    endtask
+
+    // ------------------------------------------------------------------
+    // 3 and 4. overlap under each policy, copies one to several cycles apart
+
+    task test_overlap(bit policy);
+      int subjects[$];
+      int spacings[6] = '{1, 2, 3, 4, 6, 9};
+      int turn;
+      ready_mode = 0;
+      if (policy)
+        for (int k = 0; k < 4; k++)
+          set_policy(k, 32'hFFFF_FFFF);
+
+      for (int s = 0; s < 4; s++) begin
+        subjects.push_back(slice_flow(s, 1));
+        subjects.push_back(slice_flow(s, 7));
+        filler_flows.push_back(slice_flow(s, 20));
+      end
+      foreach (subjects[i])
+        open_flow(subjects[i], random_seq(rng.below(64)), 0);
+      foreach (filler_flows[i])
+        open_flow(filler_flows[i], random_seq(rng.below(64)), 64);
+
+      turn = 0;
+      foreach (spacings[k]) begin
+        for (int kind = 0; kind < 6; kind++) begin
+          int g;
+          bit [31:0] head;
+          int gap;
+          g = subjects[turn % subjects.size()];
+          turn++;
+          head = gen_next[g];
+          gap = spacings[k] - 1;
+          case (kind)
+            0: begin
+              // same range twice ahead of a hole
+              push_segment(g, head + 16, 64, 0, 0, ++data_version);
+              push_filler(gap);
+              push_segment(g, head + 16, 64, 0, 0, ++data_version);
+              push_filler(2);
+              push_segment(g, head, 16, 0, 0, 0);
+              gen_next[g] = head + 80;
+            end
+            1: begin
+              // the first copy completes the prefix, the second is a duplicate
+              push_segment(g, head, 64, 0, 0, ++data_version);
+              push_filler(gap);
+              push_segment(g, head, 64, 0, 0, ++data_version);
+              gen_next[g] = head + 64;
+            end
+            2: begin
+              push_segment(g, head, 40, 0, 0, ++data_version);
+              push_filler(gap);
+              push_segment(g, head + 20, 70, 0, 0, ++data_version);
+              gen_next[g] = head + 90;
+            end
+            3: begin
+              // the second copy fills the hole and overlaps the first
+              push_segment(g, head + 10, 40, 0, 0, ++data_version);
+              push_filler(gap);
+              push_segment(g, head, 30, 0, 0, ++data_version);
+              gen_next[g] = head + 50;
+            end
+            4: begin
+              push_segment(g, head + 5, 128, 0, 0, ++data_version);
+              push_filler(gap);
+              push_segment(g, head + 5, 128, 0, 0, ++data_version);
+              push_filler(gap);
+              push_segment(g, head + 37, 63, 0, 0, ++data_version);
+              push_filler(1);
+              push_segment(g, head, 5, 0, 0, 0);
+              gen_next[g] = head + 133;
+            end
+            default: begin
+              // several beats across rows
+              push_segment(g, head + 70, 230, 0, 0, ++data_version);
+              push_filler(gap);
+              push_segment(g, head + 64, 246, 0, 0, ++data_version);
+              push_filler(gap);
+              push_segment(g, head, 70, 0, 0, ++data_version);
+              gen_next[g] = head + 310;
+            end
+          endcase
+        end
+      end
+
+      // copies of bytes released long ago
+      foreach (subjects[i]) begin
+        int g;
+        g = subjects[i];
+        push_segment(g, gen_next[g] - 200, 150, 0, 0, ++data_version);
+      end
+
+      foreach (subjects[i])
+        finish_flow(subjects[i], rng.range(0, 100));
+      foreach (filler_flows[i])
+        finish_flow(filler_flows[i], 0);
+      wait_all_closed(subjects, 40000, "overlap");
+      wait_all_closed(filler_flows, 40000, "overlap");
+      check_no_beyond("overlap");
+      if (policy == 0)
+        for (int s = 0; s < SLICE_COUNT; s++)
+          if (model.count[s][C_OVERWRITTEN] != 0)
+            fail("overlap: bytes overwritten under first copy wins");
+      check_counters(1, "overlap");
+    endtask
+
+    // ------------------------------------------------------------------
+    // 5. window overflow and wrap with the output stopped
+
+    task test_window();
+      int flows[$];
+      int stalled;
+      int f1;
+      int f2;
+      int f3;
+      int f4;
+      bit [31:0] head;
+      bit [31:0] window_end;
+
+      f1 = slice_flow(0, 2);
+      f2 = slice_flow(1, 2);
+      f3 = slice_flow(2, 2);
+      f4 = slice_flow(3, 2);
+
+      // three laps of the ring through the sequence wrap, output stopped
+      ready_mode = 1;
+      open_flow(f1, 32'hFFFF_FE34, 64);
+      send_next(f1, 1500);
+      open_flow(f2, random_seq(0), 0);
+      send_next(f2, 800);
+      open_flow(f3, random_seq(17), 100);
+      send_next(f3, 1000);
+      wait_core(800);
+      if (cycles_tready_low == 0)
+        fail("window: s_axis_tready never fell with the output stopped");
+      if (ingress_queue.size() == 0 && !ingress_offering)
+        fail("window: every beat was taken with the output stopped");
+      stalled = cycles_tready_low;
+      $display("window: s_axis_tready low for %0d cycles, %0d beats waiting", stalled, ingress_queue.size());
+      ready_mode = 0;
+      wait_quiet(20000, "window drain");
+
+      // bytes at or beyond floor64(head) + 512 dropped behind a hole
+      ready_mode = 1;
+      open_flow(f4, random_seq(20), 0);
+      head = gen_next[f4];
+      window_end = {head[31:6], 6'd0} + 512;
+      push_segment(f4, head + 10, int'(window_end - head) + 90, 0, 0, 0);
+      push_segment(f4, head, 10, 0, 0, 0);
+      push_segment(f4, window_end, 100, 0, 0, ++data_version);
+      gen_next[f4] = window_end + 100;
+      send_next(f4, 700);
+      wait_core(600);
+      ready_mode = 0;
+      wait_quiet(20000, "window drop");
+      if (model.count[3][C_BEYOND] != 100)
+        fail($sformatf("window: model counts %0d bytes beyond, expected 100", model.count[3][C_BEYOND]));
+
+      // traffic over all slices with long stops of the output
+      for (int s = 0; s < 4; s++)
+        for (int i = 0; i < 3; i++)
+          flows.push_back(slice_flow(s, 8 + i));
+      foreach (flows[i])
+        open_random(flows[i], rng.below(64), 300);
+      push_random_traffic(flows, 1200, 1460, 15, 0);
+      for (int stretch = 0; stretch < 6; stretch++) begin
+        ready_mode = 1;
+        wait_core(rng.range(200, 500));
+        ready_mode = 2;
+        ready_percent = 60;
+        wait_core(rng.range(50, 200));
+      end
+      ready_mode = 0;
+      flows.push_back(f1);
+      flows.push_back(f2);
+      flows.push_back(f3);
+      flows.push_back(f4);
+      push_closes(flows);
+      wait_all_closed(flows, 40000, "window");
+      check_counters(1, "window");
+    endtask
+
+    // ------------------------------------------------------------------
+    // 6. random output backpressure
+
+    task test_backpressure();
+      int flows[$];
+      int rounds;
+      if (!$value$plusargs("rounds=%d", rounds))
+        rounds = 4;
+      for (int round = 0; round < rounds; round++) begin
+        flows.delete();
+        set_policy_table();
+        while (flows.size() < 32) begin
+          int g;
+          bit taken;
+          g = rng.below(ALL_FLOWS);
+          taken = 0;
+          foreach (flows[i])
+            if (flows[i] == g)
+              taken = 1;
+          if (!taken)
+            flows.push_back(g);
+        end
+        foreach (flows[i])
+          open_random(flows[i], rng.below(64), 200);
+        ready_mode = 2;
+        ready_percent = rng.range(20, 80);
+        ingress_gap_percent = rng.range(0, 20);
+        push_random_traffic(flows, 900, 1000, 15, 15);
+        push_closes(flows);
+
+        // counters read and cleared while the traffic runs
+        snapshot_flags = 0;
+        foreach (snapshot_total[s, c])
+          snapshot_total[s][c] = 0;
+        snapshots_on = 1;
+        snapshots_done = 0;
+        fork
+          running_snapshots();
+        join_none
+        wait_all_closed(flows, 60000, $sformatf("backpressure round %0d", round));
+        snapshots_on = 0;
+        while (!snapshots_done)
+          @(posedge vif.hclk);
+        begin
+          bit [31:0] values[SLICE_COUNT][COUNTERS];
+          bit [31:0] flags;
+          expect_write_ok(A_CONTROL, 32'h3, "last snapshot");
+          wait_status_clear(32'h2, 200, "last snapshot", 1);
+          read_snapshot(flags, values, "last snapshot");
+          snapshot_flags |= flags;
+          foreach (values[s, c])
+            snapshot_total[s][c] += values[s][c];
+          $display("backpressure round %0d: %0d snapshots during traffic", round, snapshot_count);
+          compare_counts(snapshot_flags, snapshot_total, model.flags_word(), model.count,
+                         $sformatf("backpressure round %0d, sum of snapshots", round));
+          model.clear_counters();
+        end
+        check_no_beyond("backpressure");
+      end
+      check_counters(0, "backpressure, after the last clear");
+      ready_mode = 0;
+      ingress_gap_percent = 0;
+    endtask
+
+    // ------------------------------------------------------------------
+    // 7. flow open and close
+
+    task test_open_close();
+      int a;
+      int b;
+      int c;
+      int d;
+      int e;
+      int flows[$];
+      bit [31:0] head;
+      bit [31:0] seq;
+      ready_mode = 0;
+      a = slice_flow(0, 4);
+      b = slice_flow(1, 4);
+      c = slice_flow(2, 4);
+      d = slice_flow(3, 4);
+      e = slice_flow(0, 5);
+
+      // unaligned opening seq, bare SYN then data
+      open_flow(a, random_seq(40), 0);
+      push_pause(20);
+      send_next(a, 1000);
+      // syn with one byte in its row, then beats back to back
+      open_flow(b, random_seq(63), 1);
+      send_next(b, 300);
+      send_next(b, 64);
+      // bare SYN directly followed by data
+      open_flow(c, random_seq(5), 0);
+      send_next(c, 200);
+      open_flow(d, random_seq(0), 150);
+      wait_quiet(4000, "open");
+
+      // syn on an open flow, then ordinary data still taken
+      push_segment(a, random_seq(0), 150, 1, 0, ++data_version);
+      send_next(a, 100);
+      // segment for a flow never opened
+      push_segment(e, random_seq(3), 130, 0, 0, 0);
+      // beat without sop after a segment's last beat
+      push_stray_beat(b, gen_next[b]);
+      send_next(b, 70);
+      wait_quiet(4000, "rejects");
+
+      // bare FIN after all data has left
+      finish_flow(a, 0);
+      // fin on the last beat of a data segment
+      finish_flow(b, 100);
+      // fin segment ahead of a hole, and bytes past the fin offset
+      head = gen_next[c];
+      push_segment(c, head + 100, 100, 0, 1, 0);
+      push_segment(c, head + 150, 110, 0, 0, ++data_version);
+      push_segment(c, head + 100, 100, 0, 1, ++data_version);
+      push_segment(c, head, 100, 0, 0, 0);
+      gen_next[c] = head + 200;
+      gen_state[c] = G_FIN_SENT;
+      // fin offset on a row boundary, five beats
+      finish_flow(d, 320 - int'(gen_next[d][5:0]));
+      flows = '{a, b, c, d};
+      wait_all_closed(flows, 4000, "close");
+
+      // closed flow gets a segment, then the index is reused with stale rows
+      push_segment(a, gen_next[a], 64, 0, 0, 0);
+      seq = gen_next[a] + 32'd1044;
+      seq[5:0] = 6'd20;
+      open_flow(a, seq, 0);
+      head = gen_next[a];
+      push_segment(a, head + 40, 60, 0, 0, 0);
+      push_pause(200);
+      push_segment(a, head + 200, 100, 0, 0, 0);
+      push_segment(a, head + 350, 140, 0, 0, 0);
+      push_pause(200);
+      push_segment(a, head, 40, 0, 0, 0);
+      push_pause(50);
+      push_segment(a, head + 300, 50, 0, 0, 0);
+      push_segment(a, head + 100, 100, 0, 0, 0);
+      gen_next[a] = head + 490;
+      send_next(a, 900);
+
+      // refill b's old rows, close, reopen right behind its old data
+      open_flow(b, gen_next[b] + 32'd7, 0);
+      add_shuffled(b, 448, 64, 0);
+      push_interleaved();
+      wait_quiet(4000, "reuse");
+
+      // SYN and FIN in one segment, with and without payload
+      push_segment(c, random_seq(9), 90, 1, 1, 0);
+      gen_state[c] = G_FIN_SENT;
+      push_segment(d, random_seq(44), 0, 1, 1, 0);
+      gen_state[d] = G_FIN_SENT;
+      finish_flow(a, 0);
+      finish_flow(b, 5);
+      flows = '{a, b, c, d};
+      wait_all_closed(flows, 4000, "syn and fin");
+      check_counters(1, "open and close");
+    endtask
+
+    // ------------------------------------------------------------------
+    // 8. core reset alone
+
+    // ------------------------------------------------------------------
+    // 8. core reset alone
+
+    function void reset_flows(ref int flows[$]);
+      flows.delete();
+      for (int s = 0; s < 4; s++)
+        for (int i = 0; i < 4; i++)
+          flows.push_back(slice_flow(s, 10 + 3 * i));
+      foreach (flows[i])
+        open_random(flows[i], rng.below(64), 100);
+    endfunction
+
+    function int beats_to_next_sop();
+      int count;
+      count = 0;
+      while (count < ingress_queue.size() && !ingress_queue[count].user[S_TUSER_W-1])
+        count++;
+      return count;
+    endfunction
+
+    // Keeps the rest of the segment on s_axis and the segment after it.
+    function void keep_cut_segment();
+      int rest;
+      rest = 0;
+      while (rest < ingress_queue.size() && !ingress_queue[rest].user[S_TUSER_W-1])
+        rest++;
+      $display("core reset: %0d more beats of the cut segment", rest);
+      if (rest < ingress_queue.size()) begin
+        do
+          rest++;
+        while (rest < ingress_queue.size() && !ingress_queue[rest - 1].last);
+      end
+      while (ingress_queue.size() > rest)
+        void'(ingress_queue.pop_back());
+    endfunction
+
+    // Drops the beat on offer and everything queued, for resets that must leave no traffic.
+    function void withdraw_ingress();
+      ingress_queue.delete();
+      ingress_offering = 0;
+      pause_left = 0;
+      vif.s_axis_tvalid <= 0;
+    endfunction
+
+    task test_core_reset();
+      int flows[$];
+      bit [31:0] data;
+      bit error;
+      bit [31:0] value;
+      longint discarded;
+
+      // mid-traffic, in the middle of a segment
+      reset_flows(flows);
+      ready_mode = 2;
+      ready_percent = 70;
+      push_random_traffic(flows, 1200, 1460, 10, 0);
+      // the segment on offer must outlast the reset's way in, so that its tail comes after the reset
+      while (!(beats_accepted > 300 && ingress_offering && !vif.s_axis_tuser[S_TUSER_W-1] && !vif.s_axis_tlast &&
+               beats_to_next_sop() > RESET_SETTLE + 4))
+        @(posedge vif.core_clk);
+      core_reset_assert();
+      keep_cut_segment();
+      discarded = model.beats_discarded;
+
+      // core-domain registers refuse while the reset lasts
+      wait_core_ready(0, 50, "core reset");
+      ahb_read(A_COUNT + 12'h44, data, error);
+      if (!error)
+        fail("core reset: COUNT read during the reset got OKAY");
+      ahb_read(A_FLAGS, data, error);
+      if (!error)
+        fail("core reset: FLAGS read during the reset got OKAY");
+      ahb_write(A_CONTROL, 32'h1, error);
+      if (!error)
+        fail("core reset: CONTROL write during the reset got OKAY");
+      expect_read(A_ID, ID_VALUE, 32'hFFFF_FFFF, "core reset: ID during the reset");
+      expect_read(A_POLICY, 0, 32'hFFFF_FFFF, "core reset: POLICY0 during the reset");
+      wait_core(20);
+      core_reset_release();
+
+      // an access in the first hclk cycle after the release
+      ahb_read(A_COUNT, data, error);
+      if (!error)
+        fail("core reset: COUNT read in the first cycle after the reset got OKAY");
+      wait_core_ready(1, 400, "core reset");
+      ready_mode = 0;
+      wait_quiet(20000, "core reset, cut segment");
+      if (model.beats_discarded == discarded)
+        fail("core reset: no beat of the cut segment came after the reset");
+      check_counters(1, "core reset");
+
+      // a reset right after a policy write
+      reset_flows(flows);
+      push_random_traffic(flows, 300, 1000, 10, 0);
+      wait_core(100);
+      value = rng.next();
+      for (int i = 0; i < 32; i++)
+        model.policy_unsure[32 + i] = 1;
+      expect_write_ok(A_POLICY + 12'd4, value, "core reset: policy write");
+      core_reset_assert();
+      withdraw_ingress();
+      wait_core(30);
+      core_reset_release();
+      wait_core_ready(1, 400, "core reset after a policy write");
+      wait_status_clear(32'h4, 200, "core reset after a policy write");
+      for (int i = 0; i < 32; i++) begin
+        model.policy_table[32 + i] = value[i];
+        model.policy_unsure[32 + i] = 0;
+      end
+      expect_read(A_POLICY + 12'd4, value, 32'hFFFF_FFFF, "core reset: POLICY1 kept");
+      flows.delete();
+      for (int i = 0; i < 32; i += 3)
+        flows.push_back(32 + i);
+      foreach (flows[i])
+        open_random(flows[i], rng.below(64), 0);
+      foreach (flows[i])
+        push_overlap_probe(flows[i]);
+      push_closes(flows);
+      wait_all_closed(flows, 20000, "core reset policy probe");
+
+      // a reset in the address phase of a policy write
+      value = rng.next();
+      for (int i = 0; i < 32; i++)
+        model.policy_unsure[64 + i] = 1;
+      ahb_ops.delete();
+      ahb_add(1, A_POLICY + 12'd8, value);
+      fork
+        ahb_run();
+        begin
+          @(posedge vif.hclk);
+          core_reset_assert();
+        end
+      join
+      wait_core(30);
+      core_reset_release();
+      wait_core_ready(1, 400, "core reset during a policy write");
+      wait_status_clear(32'h4, 200, "core reset during a policy write");
+      for (int i = 0; i < 32; i++) begin
+        model.policy_table[64 + i] = value[i];
+        model.policy_unsure[64 + i] = 0;
+      end
+      flows.delete();
+      for (int i = 1; i < 32; i += 3)
+        flows.push_back(64 + i);
+      foreach (flows[i])
+        open_random(flows[i], rng.below(64), 0);
+      foreach (flows[i])
+        push_overlap_probe(flows[i]);
+      push_closes(flows);
+      wait_all_closed(flows, 20000, "core reset policy probe 2");
+      check_counters(1, "core reset policy");
+
+      // a reset during a snapshot with CLEAR; no traffic until the snapshot has finished
+      reset_flows(flows);
+      push_random_traffic(flows, 300, 1000, 10, 0);
+      wait_core(200);
+      expect_write_ok(A_CONTROL, 32'h3, "core reset: snapshot");
+      core_reset_assert();
+      withdraw_ingress();
+      wait_core(30);
+      core_reset_release();
+      wait_core_ready(1, 400, "core reset during a snapshot");
+      wait_status_clear(32'h6, 200, "core reset during a snapshot");
+      reset_flows(flows);
+      push_random_traffic(flows, 200, 1000, 10, 0);
+      push_closes(flows);
+      wait_all_closed(flows, 20000, "core reset after a snapshot");
+      check_counters(0, "core reset after a snapshot");
+    endtask
+
+    // ------------------------------------------------------------------
+    // 9. AHB reset alone
+
+    // Pulses hresetn; with_access starts ahb_ops in the first cycle after it.
+    task ahb_reset_pulse(int cycles, bit with_access);
+      @(negedge vif.hclk);
+      hresetn_assert = 1;
+      repeat (cycles)
+        @(posedge vif.hclk);
+      @(negedge vif.hclk);
+      hresetn_release = 1;
+      if (with_access) begin
+        ahb_go = 1;
+        do
+          @(posedge vif.hclk);
+        while (ahb_go || ahb_active);
+      end else begin
+        repeat (4)
+          @(posedge vif.hclk);
+      end
+    endtask
+
+    // The AHB copy returns to zero, and the core gets the zeros some time later.
+    function void ahb_reset_policy();
+      foreach (model.policy_table[g])
+        if (model.policy_table[g])
+          model.policy_unsure[g] = 1;
+    endfunction
+
+    task settle_policy_zero(string what);
+      wait_status_clear(32'h4, 200, what);
+      foreach (model.policy_table[g]) begin
+        model.policy_table[g] = 0;
+        model.policy_unsure[g] = 0;
+      end
+    endtask
+
+    task test_ahb_reset();
+      int flows[$];
+      int kept[$];
+      int fresh[$];
+
+      // flows open under both policies, traffic running
+      set_policy(0, 32'hAAAA_AAAA);
+      set_policy(1, 32'hFFFF_0000);
+      expect_write_ok(A_CONTROL, 32'h2, "AHB reset: CLEAR bit");
+      expect_read(A_CONTROL, 32'h2, 32'hFFFF_FFFF, "AHB reset: CLEAR bit");
+      for (int i = 0; i < 8; i++)
+        flows.push_back(i);
+      for (int i = 48; i < 56; i++)
+        flows.push_back(i);
+      foreach (flows[i])
+        open_random(flows[i], rng.below(64), 100);
+      ready_mode = 2;
+      ready_percent = 70;
+      push_random_traffic(flows, 900, 1460, 10, 0);
+      wait_core(400);
+
+      // reset mid-traffic: the first and second cycle after it get ERROR, the third is served
+      ahb_reset_policy();
+      for (int i = 96; i < 128; i++)
+        model.policy_unsure[i] = 1;
+      ahb_ops.delete();
+      ahb_add(0, A_ID, 0);
+      ahb_add(1, A_POLICY + 12'd12, 32'h1234_5678);
+      ahb_add(0, A_POLICY + 12'd12, 0);
+      ahb_reset_pulse(6, 1);
+      if (!ahb_ops[0].error)
+        fail($sformatf("AHB reset: ID read in the first cycle after the reset got OKAY with %h", ahb_ops[0].rdata));
+      if (ahb_ops[1].error || ahb_ops[2].error || ahb_ops[2].rdata != 32'h1234_5678)
+        fail($sformatf("AHB reset: POLICY3 written in the third cycle reads %h", ahb_ops[2].rdata));
+      expect_write_ok(A_POLICY + 12'd12, 0, "AHB reset");
+      for (int k = 0; k < 4; k++)
+        expect_read(A_POLICY + 12'(4 * k), 0, 32'hFFFF_FFFF, "AHB reset: POLICY back to zero");
+      expect_read(A_CONTROL, 0, 32'hFFFF_FFFF, "AHB reset: CONTROL back to zero");
+      settle_policy_zero("AHB reset");
+      wait_quiet(20000, "AHB reset traffic");
+
+      // open flows keep last copy wins, reopened ones take the reloaded zeros
+      kept = '{1, 3, 5, 7, 48, 49, 50};
+      foreach (kept[i])
+        push_overlap_probe(kept[i]);
+      push_closes(flows);
+      wait_all_closed(flows, 20000, "AHB reset kept policy");
+      fresh = '{1, 3, 48, 49};
+      foreach (fresh[i])
+        open_random(fresh[i], rng.below(64), 0);
+      foreach (fresh[i])
+        push_overlap_probe(fresh[i]);
+
+      // last copy wins again through a new table load
+      set_policy(2, 32'h0F0F_0F0F);
+      flows = '{64, 65, 66, 67, 68, 72, 73};
+      foreach (flows[i])
+        open_random(flows[i], rng.below(64), 0);
+      foreach (flows[i])
+        push_overlap_probe(flows[i]);
+      push_closes(flows);
+      push_closes(fresh);
+      wait_all_closed(flows, 20000, "AHB reset new policy");
+      wait_all_closed(fresh, 20000, "AHB reset new policy");
+      check_counters(0, "AHB reset");
+
+      // reset right after a policy write
+      for (int i = 96; i < 128; i++)
+        model.policy_unsure[i] = 1;
+      expect_write_ok(A_POLICY + 12'd12, 32'hFFFF_FFFF, "AHB reset: policy write");
+      ahb_reset_policy();
+      ahb_reset_pulse(3, 0);
+      expect_read(A_POLICY + 12'd12, 0, 32'hFFFF_FFFF, "AHB reset during a policy write");
+      settle_policy_zero("AHB reset during a policy write");
+      flows = '{96, 97, 98, 99, 101, 106};
+      foreach (flows[i])
+        open_random(flows[i], rng.below(64), 0);
+      foreach (flows[i])
+        push_overlap_probe(flows[i]);
+      push_closes(flows);
+      wait_all_closed(flows, 20000, "AHB reset policy probe");
+
+      // reset during a snapshot, traffic going on
+      flows = '{8, 9, 10, 11};
+      foreach (flows[i])
+        open_random(flows[i], rng.below(64), 100);
+      push_random_traffic(flows, 200, 800, 10, 0);
+      wait_core(100);
+      expect_write_ok(A_CONTROL, 32'h1, "AHB reset: snapshot");
+      ahb_ops.delete();
+      ahb_add(0, A_STATUS, 0);
+      ahb_reset_pulse(3, 1);
+      if (!ahb_ops[0].error)
+        fail("AHB reset: STATUS read in the first cycle after the reset got OKAY");
+      expect_read(A_STATUS, 0, 32'h2, "AHB reset: SNAPSHOT_BUSY cleared");
+      push_closes(flows);
+      wait_all_closed(flows, 20000, "AHB reset during a snapshot");
+      check_counters(1, "AHB reset after a snapshot");
+    endtask
+
+    // ------------------------------------------------------------------
+    // 10. register map
+
+    task test_registers();
+      bit [31:0] value;
+      int g;
+      bit [11:0] unmapped[14] = '{12'h020, 12'h024, 12'h040, 12'h0FC, 12'h124, 12'h13C, 12'h164,
+                                  12'h1A4, 12'h1E4, 12'h1FC, 12'h200, 12'h400, 12'h800, 12'hFFC};
+      bit [11:0] unaligned[6] = '{12'h001, 12'h002, 12'h003, 12'h006, 12'h011, 12'h103};
+
+      // reset values
+      expect_read(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+      expect_read(A_CONTROL, 0, 32'hFFFF_FFFF, "CONTROL reset");
+      expect_read(A_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS ready and idle");
+      for (int k = 0; k < 4; k++)
+        expect_read(A_POLICY + 12'(4 * k), 0, 32'hFFFF_FFFF, "POLICY reset");
+
+      // policy words hold what is written
+      for (int k = 0; k < 4; k++) begin
+        for (int i = k; i < 32; i += 5) begin
+          expect_write_ok(A_POLICY + 12'(4 * k), 32'h1 << i, "POLICY walking one");
+          expect_read(A_POLICY + 12'(4 * k), 32'h1 << i, 32'hFFFF_FFFF, "POLICY walking one");
+        end
+        expect_write_ok(A_POLICY + 12'(4 * k), 32'hFFFF_FFFF, "POLICY ones");
+        expect_read(A_POLICY + 12'(4 * k), 32'hFFFF_FFFF, 32'hFFFF_FFFF, "POLICY ones");
+        value = rng.next();
+        expect_write_ok(A_POLICY + 12'(4 * k), value, "POLICY random");
+        expect_read(A_POLICY + 12'(4 * k), value, 32'hFFFF_FFFF, "POLICY random");
+      end
+
+      // writes and reads back to back
+      ahb_ops.delete();
+      for (int k = 0; k < 4; k++) begin
+        ahb_add(1, A_POLICY + 12'(4 * k), 32'h1111_1111 * (k + 1));
+        ahb_add(0, A_POLICY + 12'(4 * k), 0);
+      end
+      ahb_add(0, A_ID, 0);
+      ahb_run();
+      for (int k = 0; k < 4; k++)
+        if (ahb_ops[2 * k + 1].error || ahb_ops[2 * k + 1].rdata != 32'h1111_1111 * (k + 1))
+          fail($sformatf("back to back: POLICY%0d read %h after its write", k, ahb_ops[2 * k + 1].rdata));
+      if (ahb_ops[8].rdata != ID_VALUE)
+        fail("back to back: ID");
+
+      // ERROR in the middle of a sequence, the next address kept through it
+      ahb_ops.delete();
+      ahb_add(1, A_POLICY, 32'hCAFE_0001);
+      ahb_add(0, 12'h020, 0);
+      ahb_add(0, A_POLICY, 0);
+      ahb_add(1, A_POLICY, 32'hCAFE_0002, 3'd0);
+      ahb_add(0, A_POLICY, 0);
+      ahb_add(1, 12'h030, 32'hCAFE_0003);
+      ahb_add(1, 12'h031, 32'hCAFE_0004);
+      ahb_add(0, A_POLICY, 0);
+      ahb_run();
+      if (ahb_ops[0].error || !ahb_ops[1].error || ahb_ops[2].error || ahb_ops[2].rdata != 32'hCAFE_0001)
+        fail("sequence with ERROR: wrong responses around the ERROR");
+      if (!ahb_ops[3].error || ahb_ops[4].rdata != 32'hCAFE_0001)
+        fail("sequence with ERROR: byte write not refused, or it changed POLICY0");
+      if (!ahb_ops[5].error || !ahb_ops[6].error || ahb_ops[7].error || ahb_ops[7].rdata != 32'hCAFE_0001)
+        fail("sequence with ERROR: two ERRORs in a row");
+
+      // IDLE, BUSY and deselected transfers do nothing
+      ahb_ops.delete();
+      ahb_add(1, A_POLICY, 32'h0BAD_0BAD, 3'd2, T_IDLE);
+      ahb_add(1, A_POLICY, 32'h0BAD_0BAD, 3'd2, T_BUSY);
+      ahb_add(1, A_POLICY, 32'h0BAD_0BAD, 3'd2, T_NONSEQ, 0);
+      ahb_add(1, 12'h021, 32'h0BAD_0BAD, 3'd0, T_IDLE);
+      ahb_add(0, A_POLICY, 0);
+      ahb_run();
+      for (int i = 0; i < 4; i++)
+        if (ahb_ops[i].error)
+          fail($sformatf("IDLE, BUSY or deselected transfer %0d got ERROR", i));
+      if (ahb_ops[4].rdata != 32'hCAFE_0001)
+        fail($sformatf("IDLE, BUSY or deselected write changed POLICY0 to %h", ahb_ops[4].rdata));
+
+      // read-only registers ignore writes
+      expect_write_ok(A_ID, 32'h0, "ID write");
+      expect_read(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after write");
+      expect_write_ok(A_STATUS, 32'hFFFF_FFFF, "STATUS write");
+      wait_status_clear(32'h4, 200, "policy transfers");
+      expect_read(A_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS after write");
+
+      // sizes other than a word, unaligned and unmapped addresses
+      for (int size = 0; size < 8; size++) begin
+        if (size == 2)
+          continue;
+        expect_error(0, A_ID, 3'(size), "size");
+        expect_error(1, A_POLICY + 12'd4, 3'(size), "size");
+      end
+      expect_read(A_POLICY + 12'd4, 32'h2222_2222, 32'hFFFF_FFFF, "POLICY1 after refused writes");
+      foreach (unaligned[i]) begin
+        expect_error(0, unaligned[i], 3'd2, "unaligned");
+        expect_error(1, unaligned[i], 3'd2, "unaligned");
+      end
+      foreach (unmapped[i]) begin
+        expect_error(0, unmapped[i], 3'd2, "unmapped");
+        expect_error(1, unmapped[i], 3'd2, "unmapped");
+      end
+      for (int k = 0; k < 4; k++)
+        expect_write_ok(A_POLICY + 12'(4 * k), 0, "POLICY clear");
+      wait_status_clear(32'h4, 200, "POLICY clear");
+
+      // CONTROL: CLEAR reads back, SNAPSHOT reads 0
+      expect_write_ok(A_CONTROL, 32'hFFFF_FFFE, "CONTROL write");
+      expect_read(A_CONTROL, 32'h2, 32'hFFFF_FFFF, "CONTROL CLEAR reads back");
+      expect_write_ok(A_CONTROL, 32'h0, "CONTROL write");
+      expect_read(A_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL cleared");
+
+      // every counter and flag of every slice
+      for (int s = 0; s < 4; s++) begin
+        bit [31:0] head;
+        bit [31:0] window_end;
+        g = slice_flow(s, 30);
+        open_flow(g, random_seq(rng.below(64)), 0);
+        head = gen_next[g];
+        window_end = {head[31:6], 6'd0} + 512;
+        push_segment(g, head + 10, int'(window_end - head) - 10 + 20 * (s + 1), 0, 0, 0);
+        push_segment(g, head, 10, 0, 0, 0);
+        push_segment(g, head, 30 + s, 0, 0, ++data_version);
+        gen_next[g] = window_end;
+        push_segment(g, random_seq(0), 64 * s, 1, 0, 0);
+        push_segment(slice_flow(s, 31), random_seq(0), 70 * s, 0, 0, 0);
+        finish_flow(g, 0);
+      end
+      wait_quiet(8000, "register events");
+      expect_read(A_COUNT, 0, 32'h0, "COUNT single read");
+      expect_read(A_COUNT + 12'h0E0, 0, 32'h0, "COUNT single read");
+      check_counters(0, "registers");
+      expect_read(A_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after a snapshot");
+      expect_write_ok(A_FLAGS, 32'h0, "FLAGS write");
+      expect_write_ok(A_COUNT, 32'h0, "COUNT write");
+      expect_write_ok(A_COUNT + 12'h0E0, 32'h0, "COUNT write");
+
+      // a second SNAPSHOT, with CLEAR, while the first is under way
+      begin
+        bit [31:0] values[SLICE_COUNT][COUNTERS];
+        bit [31:0] flags;
+        ahb_ops.delete();
+        ahb_add(1, A_CONTROL, 32'h1);
+        ahb_add(1, A_CONTROL, 32'h3);
+        ahb_run();
+        if (ahb_ops[0].error || ahb_ops[1].error)
+          fail("two snapshot writes: ERROR");
+        wait_status_clear(32'h2, 200, "two snapshot writes", 1);
+        read_snapshot(flags, values, "two snapshot writes");
+        compare_counts(flags, values, model.flags_word(), model.count, "two snapshot writes");
+        model.clear_counters();
+      end
+      expect_read(A_CONTROL, 32'h2, 32'hFFFF_FFFF, "CONTROL after a clearing snapshot");
+      check_counters(0, "registers, after clear");
+      expect_read(A_FLAGS, 0, 32'hFFFF_FFFF, "FLAGS after clear");
+    endtask
+
+    task test_line_rate();
+      int flows[$];
+      int lanes[4] = '{52, 0, 17, 63};
+      int reordered;
+      int streaming;
+      int held;
+      bit [31:0] head;
+      ready_mode = 0;
+
+      // four flows of slice 1 in turn, eight beats and one beat at a time
+      for (int i = 0; i < 4; i++)
+        flows.push_back(slice_flow(1, 2 + 3 * i));
+      foreach (flows[i])
+        open_flow(flows[i], random_seq(lanes[i]), 64);
+      for (int round = 0; round < 8; round++)
+        foreach (flows[i])
+          send_next(flows[i], 500 + 8 * round);
+      for (int round = 0; round < 32; round++)
+        foreach (flows[i])
+          send_next(flows[i], 64);
+      for (int round = 0; round < 16; round++)
+        send_next(flows[round % 2], 128);
+      push_closes(flows);
+      held = cycles_tready_low;
+      wait_all_closed(flows, 20000, "slice flows in turn");
+      check_no_beyond("slice flows in turn");
+      if (cycles_tready_low != held)
+        fail($sformatf("slice flows in turn: in-order beats held for %0d cycles with m_axis_tready high", cycles_tready_low - held));
+      held = cycles_tready_low;
+
+      // a reordered flow drains while another slice streams
+      reordered = slice_flow(2, 6);
+      streaming = slice_flow(3, 6);
+      open_flow(reordered, random_seq(52), 0);
+      open_flow(streaming, random_seq(52), 64);
+      for (int round = 0; round < 6; round++) begin
+        head = gen_next[reordered];
+        push_segment(reordered, head + 64, 384, 0, 0, 0);
+        repeat (20)
+          send_next(streaming, 64);
+        push_segment(reordered, head, 64, 0, 0, 0);
+        gen_next[reordered] = head + 448;
+        repeat (40)
+          send_next(streaming, 64);
+      end
+      flows = '{reordered, streaming};
+      push_closes(flows);
+      wait_all_closed(flows, 20000, "drain beside line rate");
+      check_no_beyond("drain beside line rate");
+      $display("drain beside line rate: beats held for %0d cycles", cycles_tready_low - held);
+      check_counters(1, "line rate");
+    endtask
+
+    // ------------------------------------------------------------------
+    // 12. directed cases from a file
+
+    function void split_words(string line, ref string words[$]);
+      string word;
+      words.delete();
+      word = "";
+      for (int i = 0; i < line.len(); i++) begin
+        // space, tab, line feed, carriage return
+        if (line[i] == 8'd32 || line[i] == 8'd9 || line[i] == 8'd10 || line[i] == 8'd13) begin
+          if (word.len() > 0)
+            words.push_back(word);
+          word = "";
+        end else begin
+          word = {word, line.substr(i, i)};
+        end
+      end
+      if (word.len() > 0)
+        words.push_back(word);
+    endfunction
+
+    function longint decimal(string word);
+      longint value;
+      value = 0;
+      for (int i = 0; i < word.len(); i++) begin
+        if (word[i] < "0" || word[i] > "9") begin
+          fail($sformatf("cases: %s is not a decimal number", word));
+          return 0;
+        end
+        value = value * 10 + longint'(word[i] - "0");
+      end
+      return value;
+    endfunction
+
+    task test_cases();
+      string path;
+      string line;
+      string command;
+      string where;
+      string words[$];
+      longint a[6];
+      int fd;
+      int line_number;
+      int held_mark;
+      int checks;
+
+      if (!$value$plusargs("cases=%s", path))
+        path = "tests/cases/interface_examples.txt";
+      fd = $fopen(path, "r");
+      if (fd == 0) begin
+        fail($sformatf("cases: cannot open %s", path));
+        return;
+      end
+      ready_mode = 0;
+      line_number = 0;
+      checks = 0;
+      held_mark = cycles_tready_low;
+      while ($fgets(line, fd) != 0) begin
+        line_number++;
+        split_words(line, words);
+        if (words.size() == 0 || words[0].substr(0, 0) == "#")
+          continue;
+        command = words[0];
+        foreach (a[i])
+          a[i] = (i + 1 < words.size()) ? decimal(words[i + 1]) : 0;
+        where = $sformatf("%s line %0d", path, line_number);
+        case (command)
+          "segment": push_segment(int'(a[0]), 32'(a[1]), int'(a[2]), a[3] != 0, a[4] != 0, int'(a[5]));
+          "pause": push_pause(int'(a[0]));
+          "wait": wait_core(int'(a[0]));
+          "ready": ready_mode = int'(a[0]);
+          "policy": set_policy(int'(a[0]), 32'(a[1]));
+          "quiet": wait_quiet(20000, where);
+          "held": begin
+            if (cycles_tready_low == held_mark)
+              fail($sformatf("%s: s_axis_tready never fell", where));
+            held_mark = cycles_tready_low;
+          end
+          "expect": begin
+            if (a[0] < 0 || a[0] >= SLICE_COUNT || a[1] < 0 || a[1] >= COUNTERS)
+              fail($sformatf("%s: no counter %0d of slice %0d", where, a[1], a[0]));
+            else if (model.count[a[0]][a[1]] != 32'(a[2]))
+              fail($sformatf("%s: reference model counts %0d %s in slice %0d, the case expects %0d",
+                             where, model.count[a[0]][a[1]], counter_name(int'(a[1])), a[0], a[2]));
+          end
+          "check": begin
+            check_counters(1, where);
+            checks++;
+          end
+          default: fail($sformatf("%s: unknown command %s", where, command));
+        endcase
+      end
+      $fclose(fd);
+      if (checks == 0)
+        fail($sformatf("cases: %s has no check", path));
+      $display("cases: %0d lines, %0d checks", line_number, checks);
+    endtask
+  endclass
+
+endpackage
