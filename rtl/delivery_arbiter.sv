@@ -2,6 +2,8 @@
 // registered notice, less the grant it has not yet counted (the one on
 // rd_grant now), still shows a read, so one slice can be granted on
 // consecutive cycles. Nothing is granted while the skid buffer has no room.
+// The notices arrive late in the cycle, so granting is a shallow OR of the
+// requests rather than the output of the round-robin search.
 module delivery_arbiter
   import reasm_pkg::*;
 (
@@ -20,10 +22,12 @@ module delivery_arbiter
   logic [SLICE_W-1:0] candidate;
   logic               found;
 
-  // reads not yet granted
-  always_comb begin
+  // reads not yet granted: more than one, or one that the grant in flight has not taken
+  always_comb begin : requests
+    logic [NOTICE_W-1:0] notice;
     for (int s = 0; s < SLICES; s++) begin
-      request[s] = notice_reads[s*NOTICE_W +: NOTICE_W] > NOTICE_W'(rd_grant[s]);
+      notice = notice_reads[s*NOTICE_W +: NOTICE_W];
+      request[s] = notice[NOTICE_W-1:1] != '0 || (notice[0] && !rd_grant[s]);
     end
   end
 
@@ -42,7 +46,7 @@ module delivery_arbiter
     end
   end
 
-  assign granting = found;
+  assign granting = space && (|request);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

@@ -10,6 +10,7 @@ module delivery_skid
 (
   input  logic                   core_clk,
   input  logic                   core_rst_n,
+  input  logic                   scan_en,
 
   input  logic                   granting,
   output logic                   space,
@@ -47,37 +48,28 @@ module delivery_skid
   logic [LEVEL_W-1:0]   outstanding;
   logic                 discard;
   logic                 push;
-  logic                 handshake;
-  logic                 output_free;
   logic                 fifo_empty;
-  logic                 load_from_fifo;
-  logic                 load_direct;
-  logic                 write_fifo;
   logic [KEEP_W-1:0]    head_keep;
   logic [KEEP_W-1:0]    incoming_keep;
   logic [KEEP_W-1:0]    loaded_keep;
 
+  // next state with m_axis_tready low (index 0) and high (index 1)
+  logic [1:0]           output_free;
+  logic [1:0]           load_from_fifo;
+  logic [1:0]           write_fifo;
+  logic [1:0]           valid_next;
+  logic [POINTER_W-1:0] write_pointer_next [2];
+  logic [POINTER_W-1:0] read_pointer_next [2];
+  logic [LEVEL_W-1:0]   fill_next [2];
+  logic [LEVEL_W-1:0]   outstanding_kept [2];
+  logic [LEVEL_W-1:0]   outstanding_next [2];
+  logic                 output_load;
+  logic                 output_clk;
+
   // beats with nothing to carry
   assign discard = beat_valid && beat_bytes == '0 && !beat_fin;
   assign push = beat_valid && !discard;
-
-  assign handshake = m_axis_tvalid && m_axis_tready;
-  assign output_free = !m_axis_tvalid || m_axis_tready;
   assign fifo_empty = fill == '0;
-  assign load_from_fifo = output_free && !fifo_empty;
-  assign load_direct = output_free && fifo_empty && push;
-  assign write_fifo = push && !load_direct;
-
-  // reads in flight
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      outstanding <= '0;
-    end else begin
-      outstanding <= outstanding + LEVEL_W'(granting) - LEVEL_W'(handshake) - LEVEL_W'(discard);
-    end
-  end
-
-  assign space = outstanding < LEVEL_W'(READS_IN_FLIGHT);
 
   // FIFO
   assign incoming = {beat_data, beat_bytes, beat_fin, beat_seq, beat_flow};
@@ -98,24 +90,8 @@ module delivery_skid
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      fill <= '0;
-    end else begin
-      if (write_fifo) begin
-        write_pointer <= (write_pointer == POINTER_W'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-      end
-      if (load_from_fifo) begin
-        read_pointer <= (read_pointer == POINTER_W'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-      end
-      fill <= fill + LEVEL_W'(write_fifo) - LEVEL_W'(load_from_fifo);
-    end
-  end
-
-  // Output register, with TKEEP decoded ahead of the choice. The choice
-  // depends on the FIFO alone and m_axis_tready only enables the load.
+  // Output register contents, with TKEEP decoded ahead of the choice. The
+  // choice depends on the FIFO alone.
   always_comb begin
     for (int lane = 0; lane < KEEP_W; lane++) begin
       head_keep[lane] = head[M_TUSER_W +: COUNT_W] > COUNT_W'(lane);
@@ -126,20 +102,66 @@ module delivery_skid
   assign loaded = fifo_empty ? incoming : head;
   assign loaded_keep = fifo_empty ? incoming_keep : head_keep;
 
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      m_axis_tvalid <= 1'b0;
-    end else if (output_free) begin
-      m_axis_tvalid <= load_from_fifo || push;
+  // m_axis_tready comes late in the cycle, so each control register that
+  // depends on it takes both outcomes from this block and uses m_axis_tready
+  // only as the select of its last multiplexer.
+  always_comb begin
+    for (int ready = 0; ready < 2; ready++) begin
+      output_free[ready] = !m_axis_tvalid || ready != 0;
+      load_from_fifo[ready] = output_free[ready] && !fifo_empty;
+      write_fifo[ready] = push && !(output_free[ready] && fifo_empty);
+      valid_next[ready] = output_free[ready] ? (!fifo_empty || push) : 1'b1;
+
+      write_pointer_next[ready] = write_pointer;
+      if (write_fifo[ready]) begin
+        write_pointer_next[ready] = (write_pointer == POINTER_W'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      read_pointer_next[ready] = read_pointer;
+      if (load_from_fifo[ready]) begin
+        read_pointer_next[ready] = (read_pointer == POINTER_W'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      end
+      fill_next[ready] = fill + LEVEL_W'(write_fifo[ready]) - LEVEL_W'(load_from_fifo[ready]);
+
+      // reads in flight, from grant to handshake or discard, with the late grant added last
+      outstanding_kept[ready] = outstanding - LEVEL_W'(discard) - LEVEL_W'(m_axis_tvalid && ready != 0);
+      outstanding_next[ready] = granting ? outstanding_kept[ready] + 1'b1 : outstanding_kept[ready];
     end
   end
 
+  assign space = outstanding < LEVEL_W'(READS_IN_FLIGHT);
+
   always_ff @(posedge core_clk) begin
-    if (output_free) begin
-      m_axis_tdata <= loaded[ENTRY_W-1 -: DATA_W];
-      m_axis_tuser <= loaded[M_TUSER_W-1:0];
-      m_axis_tkeep <= loaded_keep;
+    if (!core_rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      fill <= '0;
+      outstanding <= '0;
+      m_axis_tvalid <= 1'b0;
+    end else begin
+      write_pointer <= m_axis_tready ? write_pointer_next[1] : write_pointer_next[0];
+      read_pointer <= m_axis_tready ? read_pointer_next[1] : read_pointer_next[0];
+      fill <= m_axis_tready ? fill_next[1] : fill_next[0];
+      outstanding <= m_axis_tready ? outstanding_next[1] : outstanding_next[0];
+      m_axis_tvalid <= m_axis_tready ? valid_next[1] : valid_next[0];
     end
+  end
+
+  // The output data registers load through a clock gate, so that
+  // m_axis_tready meets one gate and the gate's enable rather than the
+  // select of some 600 multiplexers spread along the east edge.
+  assign output_load = !m_axis_tvalid || m_axis_tready;
+
+  clock_gate u_output_gate (
+    .clk         (core_clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    m_axis_tdata <= loaded[ENTRY_W-1 -: DATA_W];
+    m_axis_tkeep <= loaded_keep;
+    m_axis_tuser <= loaded[M_TUSER_W-1:0];
   end
 
   // every read leaves as a packet of one beat

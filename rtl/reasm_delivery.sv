@@ -75,6 +75,7 @@ module reasm_delivery
   delivery_skid u_skid (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
     .granting      (granting),
     .space         (space),
     .beat_valid    (read_valid),

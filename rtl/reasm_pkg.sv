@@ -1,7 +1,7 @@
 package reasm_pkg;
 
   // sizing
-  localparam int FLOWS = 32;
+  localparam int FLOWS = 16;
   localparam int SLICES = 4;
   localparam int FLOW_W = $clog2(FLOWS);
   localparam int SLICE_W = $clog2(SLICES);
@@ -33,7 +33,7 @@ package reasm_pkg;
   // scan chains of each level
   localparam int SLICE_CHAINS = 32;
   localparam int DELIVERY_CHAINS = 16;
-  localparam int TOP_CORE_CHAINS = 8;
+  localparam int TOP_CORE_CHAINS = 10;
   localparam int TOP_AHB_CHAINS = 2;
   localparam int TOP_OWN_CHAINS = TOP_CORE_CHAINS + TOP_AHB_CHAINS;
   localparam int ENGINE_CHAINS = SLICES * SLICE_CHAINS + DELIVERY_CHAINS + TOP_OWN_CHAINS;

@@ -51,13 +51,13 @@ module reasm_slice
 
   // input register and queue
   logic                 take;
+  logic [FLOW_W-1:0]    load_flow;
   logic                 p1_valid;
   logic [FLOW_W-1:0]    p1_flow;
   logic [31:0]          p1_seq;
   logic [DATA_W-1:0]    p1_data;
   logic [KEEP_W-1:0]    p1_keep;
   logic [COUNT_W-1:0]   p1_keep_end;
-  logic [COUNT_W-1:0]   p1_keep_count;
   logic                 p1_sop;
   logic                 p1_syn;
   logic                 p1_fin;
@@ -78,13 +78,13 @@ module reasm_slice
     .in_policy     (in_policy),
     .in_ready      (in_ready),
     .take          (take),
+    .load_flow     (load_flow),
     .p1_valid      (p1_valid),
     .p1_flow       (p1_flow),
     .p1_seq        (p1_seq),
     .p1_data       (p1_data),
     .p1_keep       (p1_keep),
     .p1_keep_end   (p1_keep_end),
-    .p1_keep_count (p1_keep_count),
     .p1_sop        (p1_sop),
     .p1_syn        (p1_syn),
     .p1_fin        (p1_fin),
@@ -93,7 +93,6 @@ module reasm_slice
 
   // flow contexts
   logic [FLOWS-1:0]                              ctx_open;
-  logic [FLOWS-1:0]                              ctx_policy;
   logic [FLOWS-1:0][31:0]                        ctx_head;
   logic [FLOWS-1:0][9:0]                         ctx_gap;
   logic [FLOWS-1:0][9:0]                         ctx_tail;
@@ -105,27 +104,45 @@ module reasm_slice
   logic [FLOWS-1:0][RING_ROWS-1:0][COUNT_W-1:0]  ctx_lead;
 
   logic                 open_write;
+  logic [FLOW_W-1:0]    open_flow;
+  logic [31:0]          open_seq;
+  logic                 open_policy;
   logic                 fin_write;
   logic [31:0]          fin_value;
+  logic [FLOW_W-1:0]    fin_flow;
   logic                 row_a_write;
   logic                 row_b_write;
   logic [COUNT_W-1:0]   row_a_lead;
   logic [COUNT_W-1:0]   row_b_lead;
+  logic [9:0]           head_advance;
+  logic [RING_ROWS:0][9:0] head_advance_at;
+  logic [RING_ROWS:0]   head_first;
   logic                 head_moves;
-  logic [LANE_W-1:0]    head_lane;
-  logic [9:0]           head_reach;
+  logic [7:0]           p3_below_head;
+  logic signed [11:0]   p3_head_near;
+  logic                 chained;
   logic [31:0]          new_head;
   logic [9:0]           new_gap;
   logic                 new_fin_due;
   logic                 new_fin_below;
+  logic                 picked_p3;
+  logic                 picked_p4;
+  logic [FLOW_W+3:0]    reads_total;
+  logic [FLOW_W+3:0]    total_idle;
+  logic [FLOW_W+3:0]    total_read;
   logic                 read_touch;
-  logic [FLOW_W-1:0]    read_flow;
-  logic [COUNT_W-1:0]   read_bytes;
-  logic [9:0]           read_gap;
-  logic [9:0]           read_tail;
-  logic                 read_leaves_row;
-  logic [ROW_W-1:0]     read_row;
-  logic                 read_close;
+  logic [FLOWS-1:0]     read_pick;
+  logic [FLOWS-1:0][COUNT_W-1:0] ctx_read_bytes;
+  logic [FLOWS-1:0][9:0]         ctx_read_gap;
+  logic [FLOWS-1:0][LANE_W-1:0]  ctx_read_tail;
+  logic [FLOWS-1:0]              ctx_next_open;
+  logic [FLOWS-1:0]              ctx_next_policy;
+  logic [FLOWS-1:0][31:0]        ctx_next_head;
+  logic [FLOWS-1:0][9:0]         ctx_next_gap;
+  logic [FLOWS-1:0][LANE_W-1:0]  ctx_next_tail_lane;
+  logic [FLOWS-1:0]              ctx_next_fin_known;
+  logic [FLOWS-1:0][31:0]        ctx_next_fin_seq;
+  logic [FLOWS-1:0]              ctx_read_fin;
 
   // pipeline stages
   logic                 p2_valid;
@@ -139,6 +156,7 @@ module reasm_slice
   logic [KEEP_W-1:0]    p2_cand;
   logic [KEEP_W-1:0]    p2_kept;
   logic [KEEP_W-1:0]    p2_beyond;
+  logic [KEEP_W-1:0]    p2_wrapped;
   logic [4:0]           p2_forward_a;
   logic [4:0]           p2_forward_b;
   logic [3:0]           p2_tag_a;
@@ -152,11 +170,12 @@ module reasm_slice
   logic                 p3_touch_a;
   logic                 p3_touch_b;
   logic                 p4_valid;
-  logic [FLOW_W-1:0]    p4_flow;
+  logic [FLOWS-1:0]     p4_flow_onehot;
   logic [KEEP_W-1:0]    p4_below_lanes;
   logic [KEEP_W-1:0]    p4_kept;
   logic [KEEP_W-1:0]    p4_beyond;
   logic [KEEP_W-1:0]    p4_over;
+  logic [COUNT_W-1:0]   p4_wrapped;
 
   // memory ports
   logic                      bitmap_read;
@@ -183,12 +202,12 @@ module reasm_slice
     .clk             (core_clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
-    .p1_touch        (p1_valid && (p1_syn || p1_fin)),
-    .p1_flow         (p1_flow),
     .open_write      (open_write),
-    .open_seq        (p1_seq),
-    .open_policy     (p1_policy),
+    .open_flow       (open_flow),
+    .open_seq        (open_seq),
+    .open_policy     (open_policy),
     .fin_write       (fin_write),
+    .fin_flow        (fin_flow),
     .fin_value       (fin_value),
     .p3_touch        (p3_valid),
     .p3_flow         (p3_flow),
@@ -199,20 +218,14 @@ module reasm_slice
     .row_b           (write_row_b[ROW_W-1:0]),
     .row_b_lead      (row_b_lead),
     .p4_touch        (p4_valid),
-    .p4_flow         (p4_flow),
+    .p4_flow_onehot        (p4_flow_onehot),
     .new_head        (new_head),
     .new_gap         (new_gap),
     .new_fin_due     (new_fin_due),
     .new_fin_below   (new_fin_below),
     .read_touch      (read_touch),
-    .read_flow       (read_flow),
-    .read_gap        (read_gap),
-    .read_tail       (read_tail),
-    .read_leaves_row (read_leaves_row),
-    .read_row        (read_row),
-    .read_close      (read_close),
+    .read_pick       (read_pick),
     .open            (ctx_open),
-    .policy          (ctx_policy),
     .head            (ctx_head),
     .gap             (ctx_gap),
     .tail            (ctx_tail),
@@ -221,7 +234,18 @@ module reasm_slice
     .fin_due         (ctx_fin_due),
     .fin_below       (ctx_fin_below),
     .current         (ctx_current),
-    .lead            (ctx_lead)
+    .lead            (ctx_lead),
+    .read_bytes      (ctx_read_bytes),
+    .read_gap        (ctx_read_gap),
+    .read_tail       (ctx_read_tail),
+    .read_fin        (ctx_read_fin),
+    .next_open       (ctx_next_open),
+    .next_policy     (ctx_next_policy),
+    .next_head       (ctx_next_head),
+    .next_gap        (ctx_next_gap),
+    .next_tail_lane  (ctx_next_tail_lane),
+    .next_fin_known  (ctx_next_fin_known),
+    .next_fin_seq    (ctx_next_fin_seq)
   );
 
   // P1
@@ -234,22 +258,33 @@ module reasm_slice
     .p1_data            (p1_data),
     .p1_keep            (p1_keep),
     .p1_keep_end        (p1_keep_end),
-    .p1_keep_count      (p1_keep_count),
     .p1_sop             (p1_sop),
     .p1_syn             (p1_syn),
     .p1_fin             (p1_fin),
     .p1_policy          (p1_policy),
     .take               (take),
-    .ctx_open           (ctx_open),
-    .ctx_policy         (ctx_policy),
-    .ctx_head           (ctx_head),
-    .ctx_gap            (ctx_gap),
-    .ctx_tail           (ctx_tail),
-    .ctx_fin_known      (ctx_fin_known),
-    .ctx_fin_seq        (ctx_fin_seq),
+    .load_flow          (load_flow),
+    .ctx_read_fin       (ctx_read_fin),
+    .ctx_read_gap       (ctx_read_gap),
+    .ctx_read_tail      (ctx_read_tail),
+    .ctx_next_open      (ctx_next_open),
+    .ctx_next_policy    (ctx_next_policy),
+    .ctx_next_head      (ctx_next_head),
+    .ctx_next_gap       (ctx_next_gap),
+    .ctx_next_tail_lane (ctx_next_tail_lane),
+    .ctx_next_fin_known (ctx_next_fin_known),
+    .ctx_next_fin_seq   (ctx_next_fin_seq),
+    .new_head           (new_head),
+    .new_gap            (new_gap),
+    .read_touch         (read_touch),
+    .read_pick          (read_pick),
     .open_write         (open_write),
+    .open_flow          (open_flow),
+    .open_seq           (open_seq),
+    .open_policy        (open_policy),
     .fin_write          (fin_write),
     .fin_value          (fin_value),
+    .fin_flow           (fin_flow),
     .p2_busy            (p2_valid),
     .p2_flow_ahead      (p2_flow),
     .p2_tag_a           (p2_tag_a),
@@ -263,10 +298,8 @@ module reasm_slice
     .p3_touch_a         (p3_touch_a),
     .p3_touch_b         (p3_touch_b),
     .p4_busy            (p4_valid),
-    .p4_flow_ahead      (p4_flow),
-    .head_moves         (head_moves),
-    .head_lane          (head_lane),
-    .head_reach         (head_reach),
+    .p4_flow_onehot     (p4_flow_onehot),
+    .head_advance       (head_advance),
     .bitmap_read        (bitmap_read),
     .bitmap_row_a       (bitmap_read_row_a),
     .bitmap_row_b       (bitmap_read_row_b),
@@ -281,6 +314,7 @@ module reasm_slice
     .p2_cand            (p2_cand),
     .p2_kept            (p2_kept),
     .p2_beyond          (p2_beyond),
+    .p2_wrapped         (p2_wrapped),
     .p2_forward_a       (p2_forward_a),
     .p2_forward_b       (p2_forward_b),
     .ev_opened          (ev_opened),
@@ -303,14 +337,20 @@ module reasm_slice
     .p2_cand         (p2_cand),
     .p2_kept         (p2_kept),
     .p2_beyond       (p2_beyond),
+    .p2_wrapped      (p2_wrapped),
     .p2_forward_a    (p2_forward_a),
     .p2_forward_b    (p2_forward_b),
     .bitmap_word_a   (bitmap_word_a),
     .bitmap_word_b   (bitmap_word_b),
     .ctx_current     (ctx_current),
+    .head_advance    (head_advance),
+    .head_advance_at (head_advance_at),
+    .head_first      (head_first),
     .head_moves      (head_moves),
-    .head_lane       (head_lane),
-    .head_reach      (head_reach),
+    .p3_below_head   (p3_below_head),
+    .p3_head_near    (p3_head_near),
+    .chained         (chained),
+    .p1_flow         (p1_flow),
     .p2_tag_a        (p2_tag_a),
     .p2_tag_b        (p2_tag_b),
     .p2_touch_a      (p2_touch_a),
@@ -335,11 +375,12 @@ module reasm_slice
     .payload_lanes_b (payload_lanes_b),
     .payload_data    (payload_data),
     .p4_valid        (p4_valid),
-    .p4_flow         (p4_flow),
+    .p4_flow_onehot        (p4_flow_onehot),
     .p4_below_lanes  (p4_below_lanes),
     .p4_kept         (p4_kept),
     .p4_beyond       (p4_beyond),
-    .p4_over         (p4_over)
+    .p4_over         (p4_over),
+    .p4_wrapped      (p4_wrapped)
   );
 
   // P4
@@ -355,11 +396,13 @@ module reasm_slice
     .row_b          (write_row_b[ROW_W-1:0]),
     .row_b_lead     (row_b_lead),
     .p4_valid       (p4_valid),
-    .p4_flow        (p4_flow),
+    .chained        (chained),
+    .p3_head_near   (p3_head_near),
     .p4_below_lanes (p4_below_lanes),
     .p4_kept        (p4_kept),
     .p4_beyond      (p4_beyond),
     .p4_over        (p4_over),
+    .p4_wrapped     (p4_wrapped),
     .ctx_head       (ctx_head),
     .ctx_gap        (ctx_gap),
     .ctx_tail       (ctx_tail),
@@ -367,16 +410,26 @@ module reasm_slice
     .ctx_fin_seq    (ctx_fin_seq),
     .ctx_current    (ctx_current),
     .ctx_lead       (ctx_lead),
+    .ctx_open       (ctx_open),
+    .ctx_fin_due    (ctx_fin_due),
+    .ctx_fin_below  (ctx_fin_below),
+    .ctx_read_gap   (ctx_read_gap),
+    .ctx_read_fin   (ctx_read_fin),
     .read_touch     (read_touch),
-    .read_flow      (read_flow),
-    .read_bytes     (read_bytes),
+    .picked_p3      (picked_p3),
+    .picked_p4      (picked_p4),
+    .head_advance   (head_advance),
+    .head_advance_at (head_advance_at),
+    .head_first     (head_first),
     .head_moves     (head_moves),
-    .head_lane      (head_lane),
-    .head_reach     (head_reach),
+    .p3_below_head  (p3_below_head),
     .new_head       (new_head),
     .new_gap        (new_gap),
     .new_fin_due    (new_fin_due),
     .new_fin_below  (new_fin_below),
+    .reads_total    (reads_total),
+    .total_idle     (total_idle),
+    .total_read     (total_read),
     .ev_accepted    (ev_accepted),
     .ev_duplicate   (ev_duplicate),
     .ev_beyond      (ev_beyond),
@@ -386,41 +439,39 @@ module reasm_slice
 
   // read-out
   slice_readout u_readout (
-    .clk             (core_clk),
-    .rst_n           (core_rst_n),
-    .p4_valid        (p4_valid),
-    .p4_flow         (p4_flow),
-    .new_gap         (new_gap),
-    .new_fin_due     (new_fin_due),
-    .new_fin_below   (new_fin_below),
-    .ctx_open        (ctx_open),
-    .ctx_head        (ctx_head),
-    .ctx_gap         (ctx_gap),
-    .ctx_tail        (ctx_tail),
-    .ctx_fin_due     (ctx_fin_due),
-    .ctx_fin_below   (ctx_fin_below),
-    .read_touch      (read_touch),
-    .read_flow       (read_flow),
-    .read_bytes      (read_bytes),
-    .read_gap        (read_gap),
-    .read_tail       (read_tail),
-    .read_leaves_row (read_leaves_row),
-    .read_row        (read_row),
-    .read_close      (read_close),
-    .payload_read    (payload_read),
-    .payload_row_a   (payload_row_a),
-    .payload_row_b   (payload_row_b),
-    .payload_data_a  (payload_data_a),
-    .payload_data_b  (payload_data_b),
-    .notice_reads    (notice_reads),
-    .rd_grant        (rd_grant),
-    .rd_valid        (rd_valid),
-    .rd_flow         (rd_flow),
-    .rd_seq          (rd_seq),
-    .rd_bytes        (rd_bytes),
-    .rd_fin          (rd_fin),
-    .rd_data         (rd_data),
-    .ev_closed       (ev_closed)
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .reads_total    (reads_total),
+    .total_idle     (total_idle),
+    .total_read     (total_read),
+    .ctx_open       (ctx_open),
+    .ctx_head       (ctx_head),
+    .ctx_gap        (ctx_gap),
+    .ctx_tail       (ctx_tail),
+    .ctx_fin_due    (ctx_fin_due),
+    .ctx_fin_below  (ctx_fin_below),
+    .ctx_read_bytes (ctx_read_bytes),
+    .ctx_read_fin   (ctx_read_fin),
+    .read_touch     (read_touch),
+    .read_pick      (read_pick),
+    .picked_p3      (picked_p3),
+    .picked_p4      (picked_p4),
+    .p2_flow        (p2_flow),
+    .p3_flow        (p3_flow),
+    .payload_read   (payload_read),
+    .payload_row_a  (payload_row_a),
+    .payload_row_b  (payload_row_b),
+    .payload_data_a (payload_data_a),
+    .payload_data_b (payload_data_b),
+    .notice_reads   (notice_reads),
+    .rd_grant       (rd_grant),
+    .rd_valid       (rd_valid),
+    .rd_flow        (rd_flow),
+    .rd_seq         (rd_seq),
+    .rd_bytes       (rd_bytes),
+    .rd_fin         (rd_fin),
+    .rd_data        (rd_data),
+    .ev_closed      (ev_closed)
   );
 
   // payload and bitmap banks

@@ -22,13 +22,13 @@ module slice_input_queue
   output logic                 in_ready,
 
   input  logic                 take,
+  output logic [FLOW_W-1:0]    load_flow,
   output logic                 p1_valid,
   output logic [FLOW_W-1:0]    p1_flow,
   output logic [31:0]          p1_seq,
   output logic [DATA_W-1:0]    p1_data,
   output logic [KEEP_W-1:0]    p1_keep,
   output logic [COUNT_W-1:0]   p1_keep_end,
-  output logic [COUNT_W-1:0]   p1_keep_count,
   output logic                 p1_sop,
   output logic                 p1_syn,
   output logic                 p1_fin,
@@ -37,72 +37,63 @@ module slice_input_queue
 
   localparam int ENTRIES = 6;
   localparam int PTR_W = 3;
-  localparam int CTRL_W = FLOW_W + 32 + 2 * COUNT_W + 4;
+  localparam int CTRL_W = FLOW_W + 32 + COUNT_W + 4;
   localparam int BEAT_W = CTRL_W + DATA_W + KEEP_W;
 
-  // last kept lane plus one
+  // Last kept lane plus one. Each group of eight lanes gives its own end,
+  // and the highest group with a kept lane picks it, so the ports see only a
+  // few levels of logic. For a legal beat (TKEEP contiguous from lane 0) this
+  // is also the number of kept lanes.
   function automatic logic [COUNT_W-1:0] keep_end(input logic [KEEP_W-1:0] keep);
-    logic [7:0] group_any;
-    logic [2:0] group;
-    logic [2:0] lane;
-    logic [7:0] bits;
+    logic [7:0]                group_any;
+    logic [7:0]                group_top;
+    logic [7:0][COUNT_W-1:0]   group_end;
+    logic [COUNT_W-1:0]        result;
     for (int g = 0; g < 8; g++) begin
       group_any[g] = |keep[8*g +: 8];
-    end
-    if (group_any == 8'd0) begin
-      return '0;
-    end
-    group = 3'd0;
-    for (int g = 0; g < 8; g++) begin
-      if (group_any[g]) begin
-        group = 3'(g);
+      group_end[g] = '0;
+      for (int i = 0; i < 8; i++) begin
+        if (keep[8*g + i]) begin
+          group_end[g] = COUNT_W'(8*g + i + 1);
+        end
       end
     end
-    bits = keep[8*group +: 8];
-    lane = 3'd0;
-    for (int i = 0; i < 8; i++) begin
-      if (bits[i]) begin
-        lane = 3'(i);
-      end
-    end
-    return {1'b0, group, lane} + 7'd1;
-  endfunction
-
-  // number of kept lanes
-  function automatic logic [COUNT_W-1:0] keep_count(input logic [KEEP_W-1:0] keep);
-    logic [3:0] group_count [8];
     for (int g = 0; g < 8; g++) begin
-      group_count[g] = (4'(keep[8*g]) + 4'(keep[8*g + 1])) + (4'(keep[8*g + 2]) + 4'(keep[8*g + 3]))
-                     + (4'(keep[8*g + 4]) + 4'(keep[8*g + 5])) + (4'(keep[8*g + 6]) + 4'(keep[8*g + 7]));
+      group_top[g] = group_any[g] && ((group_any >> (g + 1)) == 8'd0);
     end
-    return (7'(group_count[0]) + 7'(group_count[1])) + (7'(group_count[2]) + 7'(group_count[3]))
-         + (7'(group_count[4]) + 7'(group_count[5])) + (7'(group_count[6]) + 7'(group_count[7]));
+    result = '0;
+    for (int g = 0; g < 8; g++) begin
+      result = result | (group_end[g] & {COUNT_W{group_top[g]}});
+    end
+    return result;
   endfunction
 
   logic [BEAT_W-1:0] in_beat;
 
-  assign in_beat = {in_keep, in_data, in_policy, in_fin, in_syn, in_sop, keep_count(in_keep),
-                    keep_end(in_keep), in_seq, in_flow};
+  assign in_beat = {in_keep, in_data, in_policy, in_fin, in_syn, in_sop, keep_end(in_keep), in_seq, in_flow};
 
   // The payload of the P1 beat is read from its entry, so the hold decision
   // only steers the pointers and the small P1 register.
-  logic [PTR_W-1:0] write_ptr;
-  logic [PTR_W-1:0] read_ptr;
-  logic [PTR_W-1:0] next_ptr;
+  // The read pointer is one-hot, so the next entry is a rotation of it.
+  logic [PTR_W-1:0]   write_ptr;
+  logic [ENTRIES-1:0] read_ptr;
+  logic [ENTRIES-1:0] next_ptr;
   logic [PTR_W-1:0] waiting;
-  logic [PTR_W-1:0] waiting_next;
+  logic [PTR_W-1:0] waiting_in;
   logic             p1_free;
   logic             p1_load;
 
-  assign next_ptr = (read_ptr == PTR_W'(ENTRIES - 1)) ? '0 : read_ptr + 1'b1;
+  // The P1 hold decision comes late, so both outcomes of the count are
+  // ready before it.
+  assign next_ptr = {read_ptr[ENTRIES-2:0], read_ptr[ENTRIES-1]};
   assign p1_free = !p1_valid || take;
   assign p1_load = p1_free && ((waiting != '0) || in_valid);
-  assign waiting_next = waiting + PTR_W'(in_valid) - PTR_W'(p1_load);
+  assign waiting_in = waiting + PTR_W'(in_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
-      read_ptr <= PTR_W'(ENTRIES - 1);
+      read_ptr <= ENTRIES'(1) << (ENTRIES - 1);
       waiting <= '0;
       in_ready <= 1'b0;
       p1_valid <= 1'b0;
@@ -113,8 +104,13 @@ module slice_input_queue
       if (p1_load) begin
         read_ptr <= next_ptr;
       end
-      waiting <= waiting_next;
-      in_ready <= (waiting_next == '0);
+      if (p1_load) begin
+        waiting <= waiting_in - 1'b1;
+        in_ready <= (waiting_in == PTR_W'(1));
+      end else begin
+        waiting <= waiting_in;
+        in_ready <= (waiting_in == '0);
+      end
       if (p1_free) begin
         p1_valid <= p1_load;
       end
@@ -149,25 +145,26 @@ module slice_input_queue
     p1_payload = '0;
     next_ctrl = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (read_ptr == PTR_W'(e)) begin
-        p1_payload = entry[e][BEAT_W-1:CTRL_W];
-      end
-      if (next_ptr == PTR_W'(e)) begin
-        next_ctrl = entry[e][CTRL_W-1:0];
-      end
+      p1_payload = p1_payload | (entry[e][BEAT_W-1:CTRL_W] & {(BEAT_W - CTRL_W){read_ptr[e]}});
+      next_ctrl = next_ctrl | (entry[e][CTRL_W-1:0] & {CTRL_W{next_ptr[e]}});
     end
   end
 
   // P1 register: the beat's control fields
   logic [CTRL_W-1:0] p1_ctrl;
 
+  logic [CTRL_W-1:0] load_ctrl;
+
+  assign load_ctrl = (waiting != '0) ? next_ctrl : in_beat[CTRL_W-1:0];
+  assign load_flow = load_ctrl[FLOW_W-1:0];
+
   always_ff @(posedge clk) begin
     if (p1_load) begin
-      p1_ctrl <= (waiting != '0) ? next_ctrl : in_beat[CTRL_W-1:0];
+      p1_ctrl <= load_ctrl;
     end
   end
 
-  assign {p1_policy, p1_fin, p1_syn, p1_sop, p1_keep_count, p1_keep_end, p1_seq, p1_flow} = p1_ctrl;
+  assign {p1_policy, p1_fin, p1_syn, p1_sop, p1_keep_end, p1_seq, p1_flow} = p1_ctrl;
   assign {p1_keep, p1_data} = p1_payload;
 
 endmodule

@@ -22,6 +22,7 @@ module slice_merge
   input  logic [KEEP_W-1:0]                        p2_cand,
   input  logic [KEEP_W-1:0]                        p2_kept,
   input  logic [KEEP_W-1:0]                        p2_beyond,
+  input  logic [KEEP_W-1:0]                        p2_wrapped,
   input  logic [4:0]                               p2_forward_a,
   input  logic [4:0]                               p2_forward_b,
 
@@ -32,10 +33,17 @@ module slice_merge
   // flow context
   input  logic [FLOWS-1:0][RING_ROWS-1:0]          ctx_current,
 
-  // head that P4 writes in this cycle: its row start plus reach
+  // head move that P4 writes in this cycle, and the P3 beat's head with it
+  input  logic [9:0]                               head_advance,
+  input  logic [RING_ROWS:0][9:0]                  head_advance_at,
+  input  logic [RING_ROWS:0]                       head_first,
   input  logic                                     head_moves,
-  input  logic [LANE_W-1:0]                        head_lane,
-  input  logic [9:0]                               head_reach,
+  input  logic [7:0]                               p3_below_head,
+  output logic signed [11:0]                       p3_head_near,
+  output logic                                     chained,
+
+  // flow of the beat in P1
+  input  logic [FLOW_W-1:0]                        p1_flow,
 
   // stage state for the forwarding selects of P1
   output logic [3:0]                               p2_tag_a,
@@ -68,11 +76,12 @@ module slice_merge
 
   // P4 register
   output logic                                     p4_valid,
-  output logic [FLOW_W-1:0]                        p4_flow,
+  output logic [FLOWS-1:0]                         p4_flow_onehot,
   output logic [KEEP_W-1:0]                        p4_below_lanes,
   output logic [KEEP_W-1:0]                        p4_kept,
   output logic [KEEP_W-1:0]                        p4_beyond,
-  output logic [KEEP_W-1:0]                        p4_over
+  output logic [KEEP_W-1:0]                        p4_over,
+  output logic [COUNT_W-1:0]                       p4_wrapped
 );
 
   // lanes j >= offset belong to the first row of the beat
@@ -169,13 +178,46 @@ module slice_merge
   assign p2_touch_b = p2_valid && ((p2_cand & ~lanes_a2) != '0);
   assign data_pairs = DATA_W'({p2_data, p2_data} << {offset2[2:1], 4'd0} >> DATA_W);
 
-  // head distance for P3, with the moves of P4 in P1 and in this cycle
+  // duplicates past head + 2^31, counted apart
+  logic [COUNT_W-1:0] wrapped_count;
+
+  always_comb begin
+    wrapped_count = '0;
+    for (int j = 0; j < KEEP_W; j++) begin
+      wrapped_count = wrapped_count + COUNT_W'(p2_wrapped[j]);
+    end
+  end
+
+  // Flow matches of P4 with P3 and P2, registered a stage ahead so that no
+  // flow compare sits behind the P4 flow register.
+  logic p4_after_p3;
+  logic p4_after_p2;
+
+  always_ff @(posedge clk) begin
+    p4_after_p3 <= (p2_flow == p3_flow);
+    p4_after_p2 <= (p1_flow == p3_flow);
+  end
+
+  assign chained = p4_valid && p4_after_p3;
+
+  // Head distance for P3, with the moves of P4 in P1 and in this cycle. The
+  // move of this cycle is added for every row that P4 may find, and the row
+  // found picks the sum.
   logic signed [11:0] head_near_p2;
+  logic signed [11:0] head_near_moved;
   logic signed [11:0] head_near_next;
 
   assign head_near_p2 = p2_head_near + signed'(12'(p2_head_move));
-  assign head_near_next = (p4_valid && (p4_flow == p2_flow) && head_moves)
-                        ? (head_near_p2 - 12'(head_lane) + signed'(12'(head_reach))) : head_near_p2;
+
+  always_comb begin
+    head_near_moved = '0;
+    for (int k = 0; k <= RING_ROWS; k++) begin
+      head_near_moved = head_near_moved
+                      | ((head_near_p2 + signed'(12'(head_advance_at[k]))) & {12{head_first[k]}});
+    end
+  end
+
+  assign head_near_next = (p4_valid && p4_after_p2 && head_moves) ? head_near_moved : head_near_p2;
 
   // P3 register
   logic [9:0]        p3_seq;
@@ -184,8 +226,9 @@ module slice_merge
   logic [KEEP_W-1:0] p3_over;
   logic [KEEP_W-1:0] p3_kept;
   logic [KEEP_W-1:0] p3_beyond;
-  logic              p3_full_a;
-  logic              p3_full_b;
+  logic [COUNT_W-1:0] p3_wrapped;
+  logic [COUNT_W-1:0] p3_lead_a;
+  logic [COUNT_W-1:0] p3_lead_b;
   logic signed [11:0] head_near;
 
   always_ff @(posedge clk) begin
@@ -205,29 +248,28 @@ module slice_merge
     p3_over <= over2;
     p3_kept <= p2_kept;
     p3_beyond <= p2_beyond;
+    p3_wrapped <= wrapped_count;
     p3_word_a <= word_a;
     p3_word_b <= word_b;
-    p3_full_a <= &word_a;
-    p3_full_b <= &word_b;
+    p3_lead_a <= (&word_a) ? 7'd64 : {1'b0, first_zero(word_a)};
+    p3_lead_b <= (&word_b) ? 7'd64 : {1'b0, first_zero(word_b)};
     p3_touch_a <= p2_touch_a;
     p3_touch_b <= p2_touch_b;
   end
 
   // Head, in lanes of the beat's two rows (0 to 128). The distance is taken
   // from the head flop in P1 and kept up to date with the moves of P4 in P1,
-  // P2 and P3, so that P3 only adds the reach of the move in its own cycle.
+  // P2 and P3; P4 adds the move of its own cycle and clamps it (below_head).
   // Clamping to -1024 and 128 keeps every result: the head moves by 512 at
   // most in one cycle.
   logic [LANE_W-1:0]  offset3;
-  logic signed [11:0] head_latest;
   logic [7:0]         below_head;
 
   assign offset3 = p3_seq[5:0];
   assign p3_tag_a = p3_seq[9:6];
   assign p3_tag_b = p3_tag_a + 1'b1;
-  assign head_latest = (p4_valid && (p4_flow == p3_flow) && head_moves)
-                     ? (head_near - 12'(head_lane) + signed'(12'(head_reach))) : head_near;
-  assign below_head = head_latest[11] ? 8'd0 : ((head_latest > 12'sd128) ? 8'd128 : 8'(head_latest));
+  assign p3_head_near = head_near;
+  assign below_head = p3_below_head;
 
   // P3 bitmap writes. A row wholly below the head flop is left alone, so
   // that its summary never turns current again once the tail has left it;
@@ -239,8 +281,8 @@ module slice_merge
   assign row_b_write = p3_touch_b && (head_near < 12'sd128);
   assign bitmap_data_a = p3_word_a;
   assign bitmap_data_b = p3_word_b;
-  assign row_a_lead = p3_full_a ? 7'd64 : {1'b0, first_zero(p3_word_a)};
-  assign row_b_lead = p3_full_b ? 7'd64 : {1'b0, first_zero(p3_word_b)};
+  assign row_a_lead = p3_lead_a;
+  assign row_b_lead = p3_lead_b;
 
   // P4 register
   always_ff @(posedge clk) begin
@@ -257,8 +299,13 @@ module slice_merge
   logic [DATA_W-1:0] p4_data;
   logic [KEEP_W-1:0] p4_payload;
 
+  // The P4 flow is also kept one-hot, for the context writes of P4, which
+  // would otherwise decode it behind a register of high fan-out.
+  logic [FLOW_W-1:0] p4_flow;
+
   always_ff @(posedge clk) begin
     p4_flow <= p3_flow;
+    p4_flow_onehot <= FLOWS'(1) << p3_flow;
     p4_offset <= offset3;
     p4_row <= p3_seq[8:6];
     p4_below_head <= below_head;
@@ -266,6 +313,7 @@ module slice_merge
     p4_payload <= p3_payload;
     p4_kept <= p3_kept;
     p4_beyond <= p3_beyond;
+    p4_wrapped <= p3_wrapped;
     p4_over <= p3_over;
     p4_word_a <= p3_word_a;
     p4_word_b <= p3_word_b;

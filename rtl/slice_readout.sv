@@ -1,21 +1,21 @@
 // Read-out of released bytes. The flow for the next grant is picked one
 // cycle ahead, round-robin over the flows with reads ready; on a grant the
 // slice reads up to 64 bytes from its tail, moves the tail at once and
-// returns nine 8-byte words two cycles later. notice_reads counts the reads
-// ready over all flows, with the head that P4 writes and net of the grant of
-// the current cycle, so that a release reaches delivery one cycle after P4.
+// returns nine 8-byte words two cycles later. notice_reads comes from a
+// running count of the reads ready over all flows, which P4 and the reads
+// adjust in the cycle they change a flow, so a release reaches delivery one
+// cycle after P4.
 module slice_readout
   import reasm_pkg::*;
 (
   input  logic                            clk,
   input  logic                            rst_n,
 
-  // head update of P4 in this cycle
-  input  logic                            p4_valid,
-  input  logic [FLOW_W-1:0]               p4_flow,
-  input  logic [9:0]                      new_gap,
-  input  logic                            new_fin_due,
-  input  logic                            new_fin_below,
+  // running count of the reads ready, and its next value from P4 without
+  // and with a read in this cycle
+  output logic [FLOW_W+3:0]               reads_total,
+  input  logic [FLOW_W+3:0]               total_idle,
+  input  logic [FLOW_W+3:0]               total_read,
 
   // flow context
   input  logic [FLOWS-1:0]                ctx_open,
@@ -24,16 +24,18 @@ module slice_readout
   input  logic [FLOWS-1:0][9:0]           ctx_tail,
   input  logic [FLOWS-1:0]                ctx_fin_due,
   input  logic [FLOWS-1:0]                ctx_fin_below,
+  input  logic [FLOWS-1:0][COUNT_W-1:0]   ctx_read_bytes,
+  input  logic [FLOWS-1:0]                ctx_read_fin,
 
-  // context update of the read
+  // read of this cycle
   output logic                            read_touch,
-  output logic [FLOW_W-1:0]               read_flow,
-  output logic [COUNT_W-1:0]              read_bytes,
-  output logic [9:0]                      read_gap,
-  output logic [9:0]                      read_tail,
-  output logic                            read_leaves_row,
-  output logic [ROW_W-1:0]                read_row,
-  output logic                            read_close,
+  output logic [FLOWS-1:0]                read_pick,
+  output logic                            picked_p3,
+  output logic                            picked_p4,
+
+  // flows of P2 and P3, which move to P3 and P4 at the next edge
+  input  logic [FLOW_W-1:0]               p2_flow,
+  input  logic [FLOW_W-1:0]               p3_flow,
 
   // payload reads
   output logic                            payload_read,
@@ -54,167 +56,184 @@ module slice_readout
   output logic                            ev_closed
 );
 
+  localparam int SUM_W = FLOW_W + 4;
 
-  // first flow of a set after a given one, wrapping round to it last
-  function automatic logic [FLOW_W-1:0] next_after(input logic [FLOWS-1:0] ready, input logic [FLOW_W-1:0] last);
-    logic [FLOWS-1:0]  later;
-    logic [FLOWS-1:0]  search;
-    logic [FLOW_W-1:0] choice;
+  // first flow of a set after the one marked in last, wrapping round to it
+  function automatic logic [FLOWS-1:0] next_after(input logic [FLOWS-1:0] ready, input logic [FLOWS-1:0] last);
+    logic [FLOWS-1:0] above;
+    logic [FLOWS-1:0] search;
+    logic [FLOWS-1:0] choice;
     for (int f = 0; f < FLOWS; f++) begin
-      later[f] = ready[f] && (FLOW_W'(f) > last);
+      above[f] = ((last & FLOWS'((1 << f) - 1)) != '0);
     end
-    search = (later != '0) ? later : ready;
-    choice = '0;
-    for (int f = FLOWS - 1; f >= 0; f--) begin
-      if (search[f]) begin
-        choice = FLOW_W'(f);
-      end
+    search = ((ready & above) != '0) ? (ready & above) : ready;
+    for (int f = 0; f < FLOWS; f++) begin
+      choice[f] = search[f] && ((search & FLOWS'((1 << f) - 1)) == '0);
     end
     return choice;
   endfunction
 
-  localparam int SUM_W = FLOW_W + 4;
-
-  function automatic logic [3:0] reads_of(input logic [9:0] gap, input logic fin_due, input logic fin_below);
-    if (fin_below) begin
-      return 4'd1;
-    end
-    if (gap == '0) begin
-      return 4'(fin_due);
-    end
-    return gap[9:6] + 4'(gap[5:0] != '0);
+  function automatic logic [NOTICE_W-1:0] saturate(input logic [SUM_W-1:0] count);
+    return (count > SUM_W'(7)) ? 3'd7 : count[NOTICE_W-1:0];
   endfunction
 
-  // reads ready for each flow, and whether one is left after a read
-  logic [FLOWS-1:0]            ready;
-  logic [FLOWS-1:0]            more;
-  logic [FLOWS-1:0][3:0]       reads;
-  logic [SUM_W-1:0]            total;
+  // flows with a read ready, and with one left after a read
+  logic [FLOWS-1:0] ready;
+  logic [FLOWS-1:0] more;
 
   always_comb begin
     for (int f = 0; f < FLOWS; f++) begin
       ready[f] = ctx_open[f] && ((ctx_gap[f] != '0) || ctx_fin_due[f] || ctx_fin_below[f]);
       more[f] = ctx_open[f] && (ctx_gap[f] > 10'd64) && !ctx_fin_below[f];
-      reads[f] = ctx_open[f] ? reads_of(ctx_gap[f], ctx_fin_due[f], ctx_fin_below[f]) : 4'd0;
     end
   end
 
-  // balanced sum over the flows
-  logic [2*FLOWS-2:0][SUM_W-1:0] partial;
-
-  always_comb begin
-    for (int f = 0; f < FLOWS; f++) begin
-      partial[FLOWS - 1 + f] = SUM_W'(reads[f]);
-    end
-    for (int n = FLOWS - 2; n >= 0; n--) begin
-      partial[n] = partial[2*n + 1] + partial[2*n + 2];
-    end
-  end
-
-  assign total = partial[0];
-
-  // read of the picked flow
+  // picked flow, one-hot
   logic              pick_valid;
+  logic [FLOWS-1:0]  pick;
+  logic [FLOWS-1:0]  last_pick;
   logic [FLOW_W-1:0] pick_flow;
-  logic [FLOW_W-1:0] last_flow;
-  logic [9:0]        gap;
-  logic [9:0]        tail;
-  logic [COUNT_W-1:0] bytes;
-  logic              fin;
   logic              granted;
 
-  assign gap = ctx_gap[pick_flow];
-  assign tail = ctx_tail[pick_flow];
-  assign bytes = (gap > 10'd64) ? 7'd64 : gap[6:0];
-  assign fin = ctx_fin_below[pick_flow] || (ctx_fin_due[pick_flow] && (gap <= 10'd64));
+  always_comb begin
+    pick_flow = '0;
+    for (int f = 0; f < FLOWS; f++) begin
+      pick_flow = pick_flow | (FLOW_W'(f) & {FLOW_W{pick[f]}});
+    end
+  end
+
+  // pick is all zero when no flow is picked, so what is written for one flow
+  // needs only the grant, and only the pick state itself waits for pick_valid.
   assign granted = rd_grant && pick_valid;
+  assign read_touch = rd_grant;
+  assign read_pick = pick;
 
-  assign read_touch = granted;
-  assign read_flow = pick_flow;
-  assign read_bytes = bytes;
-  assign read_gap = gap - 10'(bytes);
-  assign read_tail = tail + 10'(bytes);
-  assign read_leaves_row = ((7'(tail[5:0]) + bytes) > 7'd63);
-  assign read_row = tail[8:6];
-  assign read_close = fin;
+  // the picked flow's read
+  logic [8:3]         tail;
+  logic [COUNT_W-1:0] bytes;
+  logic               fin;
 
-  assign payload_read = granted;
+  always_comb begin
+    tail = '0;
+    bytes = '0;
+    fin = 1'b0;
+    for (int f = 0; f < FLOWS; f++) begin
+      tail = tail | (ctx_tail[f][8:3] & {6{pick[f]}});
+      bytes = bytes | (ctx_read_bytes[f] & {COUNT_W{pick[f]}});
+      fin = fin || (ctx_read_fin[f] && pick[f]);
+    end
+  end
+
+  assign payload_read = rd_grant;
   assign payload_row_a = {pick_flow, tail[8:6]};
   assign payload_row_b = {pick_flow, tail[8:6] + 3'd1};
 
   // next pick, for both outcomes of the grant
-  logic [FLOWS-1:0]  ready_after;
-  logic [FLOW_W-1:0] pick_granted;
-  logic [FLOW_W-1:0] pick_idle;
-  logic [SUM_W-1:0]  total_others;
-  logic [3:0]        reads_moved;
-  logic              read_other;
-  logic [SUM_W-1:0]  total_after;
+  logic [FLOWS-1:0] ready_after;
+  logic [FLOWS-1:0] pick_granted;
+  logic [FLOWS-1:0] pick_idle;
 
-  always_comb begin
-    for (int f = 0; f < FLOWS; f++) begin
-      ready_after[f] = (pick_flow == FLOW_W'(f)) ? more[f] : ready[f];
-    end
-  end
-
-  assign pick_granted = next_after(ready_after, pick_flow);
-  assign pick_idle = next_after(ready, last_flow);
-  // The flow in P4 counts with its new gap and fin state; that gap already
-  // holds a read of the same flow in this cycle.
-  assign total_others = total - SUM_W'(reads[p4_flow]);
-  assign reads_moved = (!ctx_open[p4_flow] || (granted && fin && (pick_flow == p4_flow))) ? 4'd0
-                     : reads_of(new_gap, new_fin_due, new_fin_below);
-  assign read_other = granted && !(p4_valid && (pick_flow == p4_flow));
-  assign total_after = (p4_valid ? (total_others + SUM_W'(reads_moved)) : total) - SUM_W'(read_other);
+  assign ready_after = (ready & ~pick) | (more & pick);
+  assign pick_granted = next_after(ready_after, pick);
+  assign pick_idle = next_after(ready, last_pick);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
-      pick_flow <= '0;
-      last_flow <= '0;
-      notice_reads <= '0;
+      pick <= '0;
+      last_pick <= FLOWS'(1);
+    end else if (granted) begin
+      pick_valid <= (ready_after != '0);
+      pick <= pick_granted;
+      last_pick <= pick;
     end else begin
-      if (granted) begin
-        pick_valid <= (ready_after != '0);
-        pick_flow <= pick_granted;
-        last_flow <= pick_flow;
-      end else begin
-        pick_valid <= (ready != '0);
-        pick_flow <= pick_idle;
-      end
-      notice_reads <= (total_after > SUM_W'(7)) ? 3'd7 : total_after[NOTICE_W-1:0];
+      pick_valid <= (ready != '0);
+      pick <= pick_idle;
     end
   end
 
+  // Whether the next pick is the flow that enters P3 or P4 at the same
+  // edge, so that P3 and P4 learn of a read of their flow without a flow
+  // compare behind the pick register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      picked_p3 <= 1'b0;
+      picked_p4 <= 1'b0;
+    end else if (granted) begin
+      picked_p3 <= pick_granted[p2_flow];
+      picked_p4 <= pick_granted[p3_flow];
+    end else begin
+      picked_p3 <= pick_idle[p2_flow];
+      picked_p4 <= pick_idle[p3_flow];
+    end
+  end
+
+  // running count of the reads ready, kept up to date by P4
+  logic [SUM_W-1:0] total;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      total <= '0;
+      notice_reads <= '0;
+    end else if (granted) begin
+      total <= total_read;
+      notice_reads <= saturate(total_read);
+    end else begin
+      total <= total_idle;
+      notice_reads <= saturate(total_idle);
+    end
+  end
+
+  assign reads_total = total;
+
   // read stage 1: the macros are read
-  logic              read_valid;
-  logic [FLOW_W-1:0] read_flow_1;
-  logic [31:0]       read_head_1;
-  logic [9:0]        read_gap_1;
+  logic               read_valid;
+  logic [FLOWS-1:0]   read_pick_1;
   logic [COUNT_W-1:0] read_bytes_1;
-  logic              read_fin_1;
-  logic [2:0]        read_word_1;
+  logic               read_fin_1;
+  logic [2:0]         read_word_1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       read_bytes_1 <= '0;
       read_fin_1 <= 1'b0;
-      ev_closed <= 1'b0;
     end else begin
       read_valid <= rd_grant;
-      read_bytes_1 <= granted ? bytes : '0;
-      read_fin_1 <= granted && fin;
-      ev_closed <= granted && fin;
+      read_bytes_1 <= bytes;
+      read_fin_1 <= rd_grant && fin;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_flow_1 <= pick_flow;
-    read_head_1 <= ctx_head[pick_flow];
-    read_gap_1 <= gap;
+    read_pick_1 <= pick;
     read_word_1 <= tail[5:3];
   end
+
+  // The read's first byte is the tail before the read. A cycle after the
+  // grant the flow's head less its gap is the tail after it, since P4 moves
+  // head and gap together, and the flow reads at most once a cycle; the
+  // read's bytes then come off too.
+  logic [31:0]       read_head;
+  logic [9:0]        read_gap;
+  logic [FLOW_W-1:0] read_flow;
+  logic [10:0]       read_back;
+
+  always_comb begin
+    read_head = '0;
+    read_gap = '0;
+    read_flow = '0;
+    for (int f = 0; f < FLOWS; f++) begin
+      read_head = read_head | (ctx_head[f] & {32{read_pick_1[f]}});
+      read_gap = read_gap | (ctx_gap[f] & {10{read_pick_1[f]}});
+      read_flow = read_flow | (FLOW_W'(f) & {FLOW_W{read_pick_1[f]}});
+    end
+  end
+
+  assign read_back = 11'(read_gap) + 11'(read_bytes_1);
+
+  // The close event and the fin of the read are the same register.
+  assign ev_closed = read_fin_1;
 
   // read stage 2: the east-edge registers
   logic [2*DATA_W-1:0] rows;
@@ -228,14 +247,14 @@ module slice_readout
       rd_fin <= 1'b0;
     end else begin
       rd_valid <= read_valid;
-      rd_bytes <= read_bytes_1;
+      rd_bytes <= read_valid ? read_bytes_1 : '0;
       rd_fin <= read_fin_1;
     end
   end
 
   always_ff @(posedge clk) begin
-    rd_flow <= read_flow_1;
-    rd_seq <= read_head_1 - 32'(read_gap_1);
+    rd_flow <= read_flow;
+    rd_seq <= read_head - 32'(read_back);
     rd_data <= READ_W'(rows >> {read_word_1, 6'd0});
   end
 

@@ -39,6 +39,7 @@ module top_ahb_slave
 
   localparam logic [31:0] ID_VALUE = 32'h5245_0100;
   localparam int POLICY_WORDS = SLICES * FLOWS / 32;
+  localparam int POLICY_SELECT_W = POLICY_WORDS > 1 ? $clog2(POLICY_WORDS) : 1;
 
   logic        rst_n;
   logic        core_up_synced;
@@ -46,21 +47,10 @@ module top_ahb_slave
   logic        table_acknowledged;
   logic        snapshot_acknowledged;
 
-  logic        transfer;
-  logic        aligned;
-  logic [9:0]  word;
-  logic        hit_id;
-  logic        hit_control;
-  logic        hit_status;
-  logic        hit_flags;
-  logic        hit_policy;
-  logic        hit_count;
-  logic [SLICE_W-1:0] count_slice;
-  logic [3:0]  count_index;
-  logic        core_blocked;
-  logic        error;
-  logic [31:0] read_value;
   logic [31:0] count_value;
+  logic [31:0] policy_seen [POLICY_WORDS];
+  logic        clear_seen;
+  logic        snapshot_readable;
 
   logic        error_first;
   logic        error_second;
@@ -72,9 +62,6 @@ module top_ahb_slave
   logic        snapshot_pending;
   logic        pending_clear;
   logic        snapshot_valid;
-  logic        snapshot_readable;
-  logic [31:0] policy_seen [POLICY_WORDS];
-  logic        clear_seen;
   logic        snapshot_start;
   logic        snapshot_write;
   logic        snapshot_busy;
@@ -114,29 +101,12 @@ module top_ahb_slave
     .q   (snapshot_acknowledged)
   );
 
-  // address phase decode
-  assign transfer = ahb_hsel && ahb_hready && ahb_htrans[1];
-  assign aligned = ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'b00;
-  assign word = ahb_haddr[11:2];
-  assign hit_id = word == 10'd0;
-  assign hit_control = word == 10'd1;
-  assign hit_status = word == 10'd2;
-  assign hit_flags = word == 10'd3;
-  assign hit_policy = ahb_haddr[11:4] == 8'h01;
-  assign count_slice = ahb_haddr[7:6];
-  assign count_index = ahb_haddr[5:2];
-  assign hit_count = ahb_haddr[11:8] == 4'h1 && count_index < 4'(COUNTERS);
-
-  // core registers answer ERROR while the core is in reset
-  assign core_blocked = !core_up_synced && (ahb_hwrite ? hit_control : (hit_flags || hit_count));
-  assign error = transfer && (!aligned || !(hit_id || hit_control || hit_status || hit_flags || hit_policy || hit_count) || core_blocked);
-
-  // read data
+  // counter snapshot by slice and index, ahead of the address
   always_comb begin
     count_value = '0;
     for (int s = 0; s < SLICES; s++) begin
       for (int c = 0; c < COUNTERS; c++) begin
-        if (count_slice == SLICE_W'(s) && count_index == 4'(c)) begin
+        if (ahb_haddr[7:2] == 6'(16 * s + c)) begin
           count_value = snapshot_counts[(s*COUNTERS + c)*32 +: 32];
         end
       end
@@ -157,26 +127,55 @@ module top_ahb_slave
   // is set and no snapshot is under way, so they stand still.
   assign snapshot_readable = snapshot_valid && !snapshot_busy;
 
-  always_comb begin
+  // Address phase, decoded inside the clocked process so that no net depends
+  // on the AHB inputs alone. Verilator 5 did not re-evaluate such a net (the
+  // COUNT decode) when a testbench drove the bus through a virtual interface.
+  // The data phase registers take no reset, so that the transfers of the two
+  // cycles after hresetn rises, while rst_n is still low, get their ERROR.
+  always_ff @(posedge hclk) begin : address_phase
+    logic        transfer;
+    logic        aligned;
+    logic        hit_id;
+    logic        hit_control;
+    logic        hit_status;
+    logic        hit_flags;
+    logic        hit_policy;
+    logic        hit_count;
+    logic        core_blocked;
+    logic        error;
+    logic        served_read;
+    logic [31:0] read_value;
+
+    transfer = ahb_hsel && ahb_hready && ahb_htrans[1];
+    aligned = ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'b00;
+    hit_id = ahb_haddr[11:2] == 10'h000;
+    hit_control = ahb_haddr[11:2] == 10'h001;
+    hit_status = ahb_haddr[11:2] == 10'h002;
+    hit_flags = ahb_haddr[11:2] == 10'h003;
+    hit_policy = ahb_haddr[11:4] == 8'h01 && int'(ahb_haddr[3:2]) < POLICY_WORDS;
+    hit_count = ahb_haddr[11:8] == 4'h1 && ahb_haddr[5:2] < 4'(COUNTERS);
+
+    // core registers answer ERROR while the core is in reset
+    core_blocked = !core_up_synced && (ahb_hwrite ? hit_control : (hit_flags || hit_count));
+    error = transfer && (!rst_n || !aligned || core_blocked ||
+                         !(hit_id || hit_control || hit_status || hit_flags || hit_policy || hit_count));
+    served_read = transfer && !error && !ahb_hwrite;
+
     read_value = '0;
     if (hit_id) read_value = ID_VALUE;
     if (hit_control) read_value = {30'd0, clear_seen, 1'b0};
     if (hit_status) read_value = {29'd0, table_busy, snapshot_busy, core_ready_synced};
     if (hit_flags && snapshot_readable) read_value = 32'(snapshot_flags);
-    if (hit_policy) read_value = policy_seen[ahb_haddr[3:2]];
+    if (hit_policy) read_value = policy_seen[ahb_haddr[POLICY_SELECT_W+1:2]];
     if (hit_count && snapshot_readable) read_value = count_value;
-  end
 
-  // Data phase registers take no reset, so that a transfer in the first
-  // cycle after hresetn rises, while rst_n is still low, is answered.
-  always_ff @(posedge hclk) begin
     error_first <= error;
     error_second <= error_first;
     write_control <= transfer && !error && ahb_hwrite && hit_control;
     for (int k = 0; k < POLICY_WORDS; k++) begin
       write_policy[k] <= transfer && !error && ahb_hwrite && hit_policy && ahb_haddr[3:2] == 2'(k);
     end
-    ahb_hrdata <= (transfer && !error && !ahb_hwrite) ? read_value : '0;
+    ahb_hrdata <= served_read ? read_value : '0;
   end
 
   assign ahb_hreadyout = !error_first;

@@ -1,8 +1,10 @@
 // Event counters and flags of the slices, and their snapshot for the AHB
-// side. Slice events are registered first, then added into 32-bit counters.
-// A snapshot request, synchronized from hclk, copies every counter and flag
-// into the held snapshot in one cycle and is then acknowledged. With the
-// held clear bit the counters restart from the events of that cycle.
+// side. Slice events are registered first. Each 32-bit counter adds in two
+// halves, with the carry out of the low half registered and added into the
+// high half a cycle later, so the true count is {high, low} plus the pending
+// carry at bit 16. A snapshot request, synchronized from hclk, copies every
+// counter (carry included) and flag in one cycle and is then acknowledged.
+// With the held clear bit the counters restart from the events of that cycle.
 module top_counters
   import reasm_pkg::*;
 #(
@@ -29,8 +31,15 @@ module top_counters
   output logic [FLAGS_W-1:0]          snapshot_flags
 );
 
-  logic [COUNT_W-1:0] event_count [SLICES][COUNTERS];
-  logic [31:0]        count [SLICES][COUNTERS];
+  localparam int BYTE_COUNTERS = 4;
+  localparam int PULSE_COUNTERS = COUNTERS - BYTE_COUNTERS;
+
+  logic [COUNT_W-1:0] byte_events [SLICES][BYTE_COUNTERS];
+  logic [PULSE_COUNTERS-1:0] pulse_events [SLICES];
+  logic [15:0]        event_count [SLICES][COUNTERS];
+  logic [15:0]        count_low [SLICES][COUNTERS];
+  logic [15:0]        count_high [SLICES][COUNTERS];
+  logic               carry [SLICES][COUNTERS];
   logic [FLAGS_W-1:0] flags;
   logic [FLAGS_W-1:0] flag_events;
   logic               request;
@@ -49,28 +58,40 @@ module top_counters
   // slice events, registered at the top
   always_ff @(posedge core_clk) begin
     for (int s = 0; s < SLICES; s++) begin
-      event_count[s][0] <= ev_accepted[s*COUNT_W +: COUNT_W];
-      event_count[s][1] <= ev_duplicate[s*COUNT_W +: COUNT_W];
-      event_count[s][2] <= ev_beyond[s*COUNT_W +: COUNT_W];
-      event_count[s][3] <= ev_overwritten[s*COUNT_W +: COUNT_W];
-      event_count[s][4] <= COUNT_W'(ev_notice[s]);
-      event_count[s][5] <= COUNT_W'(ev_opened[s]);
-      event_count[s][6] <= COUNT_W'(ev_closed[s]);
-      event_count[s][7] <= COUNT_W'(ev_rejected_syn[s]);
-      event_count[s][8] <= COUNT_W'(ev_rejected_closed[s]);
+      byte_events[s][0] <= ev_accepted[s*COUNT_W +: COUNT_W];
+      byte_events[s][1] <= ev_duplicate[s*COUNT_W +: COUNT_W];
+      byte_events[s][2] <= ev_beyond[s*COUNT_W +: COUNT_W];
+      byte_events[s][3] <= ev_overwritten[s*COUNT_W +: COUNT_W];
+      pulse_events[s] <= {ev_rejected_closed[s], ev_rejected_syn[s], ev_closed[s], ev_opened[s], ev_notice[s]};
     end
   end
 
-  // counters
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      for (int c = 0; c < BYTE_COUNTERS; c++) begin
+        event_count[s][c] = 16'(byte_events[s][c]);
+      end
+      for (int c = 0; c < PULSE_COUNTERS; c++) begin
+        event_count[s][BYTE_COUNTERS + c] = 16'(pulse_events[s][c]);
+      end
+    end
+  end
+
+  // counters in two halves
   always_ff @(posedge core_clk) begin
     for (int s = 0; s < SLICES; s++) begin
       for (int c = 0; c < COUNTERS; c++) begin
         if (!core_rst_n) begin
-          count[s][c] <= '0;
+          carry[s][c] <= 1'b0;
+          count_low[s][c] <= '0;
+          count_high[s][c] <= '0;
         end else if (restart) begin
-          count[s][c] <= 32'(event_count[s][c]);
+          carry[s][c] <= 1'b0;
+          count_low[s][c] <= event_count[s][c];
+          count_high[s][c] <= '0;
         end else begin
-          count[s][c] <= count[s][c] + 32'(event_count[s][c]);
+          {carry[s][c], count_low[s][c]} <= 17'(count_low[s][c]) + 17'(event_count[s][c]);
+          count_high[s][c] <= count_high[s][c] + 16'(carry[s][c]);
         end
       end
     end
@@ -79,9 +100,9 @@ module top_counters
   // flags: beyond-window drop, rejected syn, rejected closed-flow segment
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      flag_events[s] = event_count[s][2] != '0;
-      flag_events[SLICES + s] = event_count[s][7][0];
-      flag_events[2*SLICES + s] = event_count[s][8][0];
+      flag_events[s] = byte_events[s][2] != '0;
+      flag_events[SLICES + s] = pulse_events[s][3];
+      flag_events[2*SLICES + s] = pulse_events[s][4];
     end
   end
 
@@ -109,7 +130,7 @@ module top_counters
     if (take) begin
       for (int s = 0; s < SLICES; s++) begin
         for (int c = 0; c < COUNTERS; c++) begin
-          snapshot_counts[(s*COUNTERS + c)*32 +: 32] <= count[s][c];
+          snapshot_counts[(s*COUNTERS + c)*32 +: 32] <= {count_high[s][c] + 16'(carry[s][c]), count_low[s][c]};
         end
       end
       snapshot_flags <= flags;

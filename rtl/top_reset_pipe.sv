@@ -16,10 +16,20 @@ module top_reset_pipe #(
     .q   (synced_rst_n)
   );
 
-  // one register per destination, so each can sit next to its partition
   always_ff @(posedge core_clk) begin
     early_rst_n <= synced_rst_n;
-    copy_rst_n <= {COPIES{early_rst_n}};
+  end
+
+  // The copies are equal registers on purpose. Each is placed next to its
+  // partition to cut the reset fan-out, so synthesis must not merge them.
+  for (genvar i = 0; i < COPIES; i++) begin : g_copy
+    logic copy;
+
+    always_ff @(posedge core_clk) begin
+      copy <= early_rst_n;
+    end
+
+    assign copy_rst_n[i] = copy;
   end
 
 endmodule
