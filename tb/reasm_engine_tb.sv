@@ -16,6 +16,10 @@ module reasm_engine_tb;
 
   reasm_tb_if bus ();
 
+  // bus HREADY from the slave that owns the data phase
+  logic ahb_hready;
+  assign ahb_hready = bus.other_owner ? !bus.other_busy : bus.ahb_hreadyout;
+
   reasm_engine dut (
     .core_clk      (bus.core_clk),
     .core_rst_n    (bus.core_rst_n),
@@ -39,8 +43,7 @@ module reasm_engine_tb;
     .ahb_hwrite    (bus.ahb_hwrite),
     .ahb_hsize     (bus.ahb_hsize),
     .ahb_hwdata    (bus.ahb_hwdata),
-    // single slave, so the bus ready is the slave's own
-    .ahb_hready    (bus.ahb_hreadyout),
+    .ahb_hready    (ahb_hready),
     .ahb_hreadyout (bus.ahb_hreadyout),
     .ahb_hrdata    (bus.ahb_hrdata),
     .ahb_hresp     (bus.ahb_hresp),
@@ -84,6 +87,8 @@ module reasm_engine_tb;
     bus.m_axis_tready = 0;
     bus.ahb_hsel = 0;
     bus.ahb_htrans = 2'b00;
+    bus.other_owner = 0;
+    bus.other_busy = 0;
     bench = new(bus);
     fork
       bench.run_core();

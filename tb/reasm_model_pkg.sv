@@ -3,11 +3,21 @@ package reasm_model_pkg;
   timeunit 1ns;
   timeprecision 1ps;
 
+  import reasm_pkg::*;
 
-  localparam int ALL_FLOWS = 128;
-  localparam int SLICE_COUNT = 4;
+  // sizes from the design package
+  localparam int ALL_FLOWS = SLICES * FLOWS;
+  localparam int SLICE_COUNT = SLICES;
+  localparam int POLICY_WORDS = (ALL_FLOWS + 31) / 32;
   localparam int COUNTERS = 9;
   localparam int RING_BYTES = 512;
+
+  // TUSER fields, flow index at the bottom
+  localparam int U_SEQ = GFLOW_W;
+  localparam int S_SYN = GFLOW_W + 32;
+  localparam int S_FIN = GFLOW_W + 33;
+  localparam int S_SOP = GFLOW_W + 34;
+  localparam int M_FIN = GFLOW_W + 32;
 
   localparam int C_ACCEPTED = 0;
   localparam int C_DUPLICATE = 1;
@@ -219,6 +229,13 @@ package reasm_model_pkg;
       return word;
     endfunction
 
+    // A fin offset below the head closes the flow at its next read, and released bytes past that read are lost.
+    function bit below_head(flow_state f);
+      bit [31:0] distance;
+      distance = f.head - f.fin;
+      return f.fin_known && distance != 0 && !distance[31];
+    endfunction
+
     function bit closing(int g);
       flow_state f;
       f = flows[g];
@@ -226,12 +243,13 @@ package reasm_model_pkg;
     endfunction
 
     // one accepted s_axis beat, in arrival order
-    function void accept(bit [511:0] tdata, bit [63:0] tkeep, bit tlast, bit [41:0] tuser, realtime now);
+    function void accept(bit [511:0] tdata, bit [63:0] tkeep, bit tlast, bit [S_TUSER_W-1:0] tuser, realtime now);
       bit sop;
       bit [31:0] in_seq;
       int g;
       int s;
       int n;
+      int end_lane;
       bit in_syn;
       bit in_fin;
       flow_state f;
@@ -248,15 +266,15 @@ package reasm_model_pkg;
         first_beat_time = now;
       last_beat_time = now;
 
-      sop = tuser[41];
+      sop = tuser[S_SOP];
       if (sop) begin
         segment_active = 1;
         discarding = 0;
         segment_rejected = 0;
-        segment_seq = tuser[38:7];
-        segment_flow = int'(tuser[6:0]);
-        segment_syn = tuser[39];
-        segment_fin = tuser[40];
+        segment_seq = tuser[U_SEQ +: 32];
+        segment_flow = int'(tuser[GFLOW_W-1:0]);
+        segment_syn = tuser[S_SYN];
+        segment_fin = tuser[S_FIN];
         segment_beat = 0;
       end else if (discarding || !segment_active) begin
         discarding = 1;
@@ -275,14 +293,18 @@ package reasm_model_pkg;
       in_syn = segment_syn && sop;
       in_fin = segment_fin && tlast;
       n = keep_count(tkeep);
-      if (tkeep != keep_mask(n))
-        fail($sformatf("stimulus: TKEEP %h not contiguous", tkeep));
+      end_lane = 0;
+      for (int lane = 0; lane < 64; lane++)
+        if (tkeep[lane])
+          end_lane = lane + 1;
 
       // open or reject
       if (segment_rejected)
         return;
+      // A beat that races with the close is taken as for the open flow, so its bytes are duplicates
+      // or beyond the fin offset. The other outcome, a closed flow, then shows as a counter mismatch.
       if (closing(g))
-        fail($sformatf("stimulus: beat for flow %0d while its close is in flight", g));
+        $display("[%0.3f ns] flow %0d: beat while the close is in flight, taken as for the open flow", now, g);
       if (sop) begin
         if (in_syn && f.open) begin
           segment_rejected = 1;
@@ -318,10 +340,13 @@ package reasm_model_pkg;
       duplicate = 0;
       beyond = 0;
       overwritten = 0;
-      for (int lane = 0; lane < n; lane++) begin
+      // every kept lane is its own byte, also where TKEEP has gaps
+      for (int lane = 0; lane < 64; lane++) begin
         bit [31:0] b;
         bit [31:0] distance;
         int position;
+        if (!tkeep[lane])
+          continue;
         b = in_seq + 32'(lane);
         distance = b - head_before;
         position = int'(b % RING_BYTES);
@@ -351,7 +376,7 @@ package reasm_model_pkg;
 
       if (in_fin && !f.fin_known) begin
         f.fin_known = 1;
-        f.fin = in_seq + 32'(n);
+        f.fin = in_seq + 32'(end_lane);
         f.fin_strict = 0;
       end
 
@@ -372,11 +397,11 @@ package reasm_model_pkg;
       end
 
       if (n > 0 && accepted == n)
-        clean_beats.push_back('{g: g, incarnation: f.incarnation, end_offset: longint'(in_seq + 32'(n) - f.open_seq)});
+        clean_beats.push_back('{g: g, incarnation: f.incarnation, end_offset: longint'(in_seq + 32'(end_lane) - f.open_seq)});
     endfunction
 
     // one m_axis beat
-    function void deliver(bit [511:0] tdata, bit [63:0] tkeep, bit tlast, bit [39:0] tuser);
+    function void deliver(bit [511:0] tdata, bit [63:0] tkeep, bit tlast, bit [M_TUSER_W-1:0] tuser);
       int g;
       int s;
       int n;
@@ -384,10 +409,10 @@ package reasm_model_pkg;
       bit [31:0] seq;
       flow_state f;
 
-      g = int'(tuser[6:0]);
+      g = int'(tuser[GFLOW_W-1:0]);
       s = g % SLICE_COUNT;
-      seq = tuser[38:7];
-      fin = tuser[39];
+      seq = tuser[U_SEQ +: 32];
+      fin = tuser[M_FIN];
       n = keep_count(tkeep);
       f = flows[g];
       beats_out++;
@@ -427,6 +452,9 @@ package reasm_model_pkg;
       if (fin) begin
         if (!f.fin_known)
           fail($sformatf("output flow %0d seq %h: fin before the fin segment", g, seq));
+        else if (below_head(f))
+          $display("[%0.3f ns] flow %0d: fin offset %h below the head %h, %0d released bytes left undelivered",
+                   $realtime, g, f.fin, f.head, f.pending.size());
         else if (f.tail != f.fin || f.head != f.fin)
           fail($sformatf("output flow %0d seq %h: fin with read end %h, head %h, fin offset %h", g, seq, f.tail, f.head, f.fin));
         f.close_all();
@@ -438,10 +466,12 @@ package reasm_model_pkg;
 
     // every released byte and every due fin has left
     function bit quiet();
-      foreach (flows[g])
+      bit busy;
+      busy = 0;
+      for (int g = 0; g < ALL_FLOWS; g++)
         if (flows[g].open && (flows[g].pending.size() > 0 || closing(g)))
-          return 0;
-      return 1;
+          busy = 1;
+      return !busy;
     endfunction
 
     function void report_pending();

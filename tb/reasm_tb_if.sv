@@ -33,4 +33,8 @@ interface reasm_tb_if;
   logic ahb_hreadyout;
   logic [31:0] ahb_hrdata;
   logic ahb_hresp;
+
+  // a second slave on the bus, which can stretch its own data phase
+  logic other_owner;
+  logic other_busy;
 endinterface

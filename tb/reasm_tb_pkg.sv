@@ -17,6 +17,7 @@ package reasm_tb_pkg;
   localparam bit [1:0] T_IDLE = 2'b00;
   localparam bit [1:0] T_BUSY = 2'b01;
   localparam bit [1:0] T_NONSEQ = 2'b10;
+  localparam bit [1:0] T_SEQ = 2'b11;
 
   // core cycles after a core reset is asserted at the port until both streams must be quiet
   localparam int RESET_SETTLE = 8;
@@ -42,6 +43,7 @@ package reasm_tb_pkg;
     bit [31:0] wdata;
     bit [31:0] rdata;
     bit error;
+    int waits;
   } ahb_op_t;
 
   typedef struct {
@@ -96,6 +98,7 @@ package reasm_tb_pkg;
     int ahb_in_data;
     bit ahb_error_first;
     int ahb_waits;
+    int other_waits_left;
     bit hresetn_assert;
     bit hresetn_release;
     int hresetn_low_cycles;
@@ -105,7 +108,7 @@ package reasm_tb_pkg;
     bit [31:0] gen_next[ALL_FLOWS];
     bit [31:0] copy_end[ALL_FLOWS];
     int data_version;
-    chunk_t chunks[ALL_FLOWS][$];
+    chunk_t chunks[$];
     int filler_flows[$];
     int filler_turn;
 
@@ -137,6 +140,7 @@ package reasm_tb_pkg;
       held_valid = 0;
       ahb_go = 0;
       ahb_active = 0;
+      other_waits_left = 0;
       hresetn_assert = 0;
       hresetn_release = 0;
       hresetn_low_cycles = 0;
@@ -311,7 +315,7 @@ package reasm_tb_pkg;
           hresetn_low_cycles++;
         else
           hresetn_low_cycles = 0;
-        if (core_live && hresetn_low_cycles > 3 && vif.ahb_hreadyout !== 1'b1)
+        if (core_live && hresetn_low_cycles > 3 && !ahb_active && vif.ahb_hreadyout !== 1'b1)
           fail("AHB: HREADYOUT low during an AHB reset");
       end
     endtask
@@ -336,8 +340,23 @@ package reasm_tb_pkg;
     function void ahb_step();
       bit [11:0] addr;
       addr = (ahb_in_data >= 0) ? ahb_ops[ahb_in_data].addr : 12'h0;
-      if (vif.ahb_hreadyout === 1'b1) begin
-        if (ahb_in_data >= 0) begin
+
+      // data phase of the other slave on the bus: ours must stay quiet
+      if (vif.other_owner === 1'b1) begin
+        if (vif.ahb_hreadyout !== 1'b1 || vif.ahb_hresp !== 1'b0)
+          fail($sformatf("AHB: HREADYOUT %b HRESP %b during another slave's data phase", vif.ahb_hreadyout, vif.ahb_hresp));
+        if (other_waits_left > 0) begin
+          other_waits_left--;
+          if (other_waits_left == 0)
+            vif.other_busy <= 0;
+          return;
+        end
+      end
+
+      if ((vif.other_owner === 1'b1) ? (vif.other_busy === 1'b0) : (vif.ahb_hreadyout === 1'b1)) begin
+        if (vif.other_owner === 1'b1) begin
+          // the other slave's transfer ends here
+        end else if (ahb_in_data >= 0) begin
           ahb_ops[ahb_in_data].rdata = vif.ahb_hrdata;
           ahb_ops[ahb_in_data].error = (vif.ahb_hresp === 1'b1);
           if (vif.ahb_hresp !== 1'b0 && vif.ahb_hresp !== 1'b1)
@@ -357,6 +376,17 @@ package reasm_tb_pkg;
         ahb_in_data = ahb_in_address;
         if (ahb_in_data >= 0)
           vif.ahb_hwdata <= ahb_ops[ahb_in_data].wdata;
+
+        // a transfer to the other slave, with its wait states
+        if (ahb_in_data >= 0 && !ahb_ops[ahb_in_data].select && ahb_ops[ahb_in_data].trans == T_NONSEQ) begin
+          vif.other_owner <= 1;
+          vif.other_busy <= (ahb_ops[ahb_in_data].waits > 0);
+          other_waits_left = ahb_ops[ahb_in_data].waits;
+        end else begin
+          vif.other_owner <= 0;
+          vif.other_busy <= 0;
+          other_waits_left = 0;
+        end
         ahb_drive_next();
         if (ahb_in_data < 0 && ahb_in_address < 0)
           ahb_active = 0;
@@ -393,7 +423,14 @@ package reasm_tb_pkg;
       op.wdata = wdata;
       op.rdata = 0;
       op.error = 0;
+      op.waits = 0;
       ahb_ops.push_back(op);
+    endfunction
+
+    // a transfer to another slave of the bus, which stretches its data phase
+    function void ahb_add_other(bit write, int waits, bit [31:0] wdata);
+      ahb_add(write, 12'h000, wdata, 3'd2, T_NONSEQ, 0);
+      ahb_ops[ahb_ops.size() - 1].waits = waits;
     endfunction
 
     // Starts ahb_ops at the next hclk edge and waits until all are done.
@@ -471,12 +508,12 @@ package reasm_tb_pkg;
 
     // Writes a policy word and waits until the core holds it.
     task set_policy(int word, bit [31:0] value);
-      for (int i = 0; i < 32; i++)
+      for (int i = 0; i < 32 && 32 * word + i < ALL_FLOWS; i++)
         if (model.policy_table[32 * word + i] != value[i])
           model.policy_unsure[32 * word + i] = 1;
       expect_write_ok(A_POLICY + 12'(4 * word), value, "policy write");
       wait_status_clear(32'h4, 200, "policy transfer", 1);
-      for (int i = 0; i < 32; i++) begin
+      for (int i = 0; i < 32 && 32 * word + i < ALL_FLOWS; i++) begin
         model.policy_table[32 * word + i] = value[i];
         model.policy_unsure[32 * word + i] = 0;
       end
@@ -511,13 +548,13 @@ package reasm_tb_pkg;
             fail($sformatf("%s: COUNT slice %0d %s = %0d, expected %0d", what, s, counter_name(c), values[s][c], expected[s][c]));
     endfunction
 
-    // Writes all four policy words back to back, so the later ones wait for a second transfer.
+    // Writes every policy word back to back, so the later ones wait for a second transfer.
     task set_policy_table();
-      bit [31:0] value[4];
+      bit [31:0] value[POLICY_WORDS];
       ahb_ops.delete();
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < POLICY_WORDS; k++) begin
         value[k] = rng.next();
-        for (int i = 0; i < 32; i++)
+        for (int i = 0; i < 32 && 32 * k + i < ALL_FLOWS; i++)
           if (model.policy_table[32 * k + i] != value[k][i])
             model.policy_unsure[32 * k + i] = 1;
         ahb_add(1, A_POLICY + 12'(4 * k), value[k]);
@@ -527,8 +564,8 @@ package reasm_tb_pkg;
         if (ahb_ops[i].error)
           fail("policy table write got ERROR");
       wait_status_clear(32'h4, 200, "policy table transfer", 1);
-      for (int k = 0; k < 4; k++)
-        for (int i = 0; i < 32; i++) begin
+      for (int k = 0; k < POLICY_WORDS; k++)
+        for (int i = 0; i < 32 && 32 * k + i < ALL_FLOWS; i++) begin
           model.policy_table[32 * k + i] = value[k][i];
           model.policy_unsure[32 * k + i] = 0;
         end
@@ -650,7 +687,7 @@ package reasm_tb_pkg;
         beat.keep = keep_mask(lanes);
         beat.last = (k == beats - 1);
         if (k == 0) begin
-          beat.user = {1'b1, fin, syn, seq, 7'(g)};
+          beat.user = {1'b1, fin, syn, seq, GFLOW_W'(g)};
         end else begin
           beat.user = '0;
           beat.user[31:0] = rng.next();
@@ -659,6 +696,30 @@ package reasm_tb_pkg;
         beat.pause = 0;
         ingress_queue.push_back(beat);
       end
+    endfunction
+
+    // a segment of one beat whose TKEEP may have gaps
+    function void push_sparse_beat(int g, bit [31:0] seq, bit [63:0] keep, bit fin, int version);
+      beat_t beat;
+      for (int w = 0; w < 16; w++)
+        beat.data[32 * w +: 32] = rng.next();
+      for (int lane = 0; lane < 64; lane++)
+        if (keep[lane])
+          beat.data[8 * lane +: 8] = payload_byte(g, seq + 32'(lane), version);
+      beat.keep = keep;
+      beat.last = 1;
+      beat.user = {1'b1, fin, 1'b0, seq, GFLOW_W'(g)};
+      beat.pause = 0;
+      ingress_queue.push_back(beat);
+    endfunction
+
+    // the first beats of a fin segment, without its last beat
+    function void push_cut_segment(int g, bit [31:0] seq, int length, int beats_kept);
+      int beats;
+      beats = (length + 63) / 64;
+      push_segment(g, seq, length, 0, 1, 0);
+      repeat (beats - beats_kept)
+        void'(ingress_queue.pop_back());
     endfunction
 
     function void push_pause(int cycles);
@@ -679,7 +740,7 @@ package reasm_tb_pkg;
         beat.data[32 * w +: 32] = rng.next();
       beat.keep = '1;
       beat.last = 1;
-      beat.user = {3'b000, seq, 7'(g)};
+      beat.user = {3'b000, seq, GFLOW_W'(g)};
       beat.pause = 0;
       ingress_queue.push_back(beat);
     endfunction
@@ -718,7 +779,20 @@ package reasm_tb_pkg;
     endfunction
 
     function int slice_flow(int slice, int index);
-      return 4 * index + slice;
+      return SLICE_COUNT * index + slice;
+    endfunction
+
+    // the flows of one policy word
+    function void policy_word_unsure(int word);
+      for (int i = 0; i < 32 && 32 * word + i < ALL_FLOWS; i++)
+        model.policy_unsure[32 * word + i] = 1;
+    endfunction
+
+    function void policy_word_settled(int word, bit [31:0] value);
+      for (int i = 0; i < 32 && 32 * word + i < ALL_FLOWS; i++) begin
+        model.policy_table[32 * word + i] = value[i];
+        model.policy_unsure[32 * word + i] = 0;
+      end
     endfunction
 
     // the next total bytes of a flow as chunks in random order, kept per flow
@@ -749,31 +823,26 @@ package reasm_tb_pkg;
         list[j] = t;
       end
       foreach (list[i])
-        chunks[g].push_back(list[i]);
+        chunks.push_back(list[i]);
       gen_next[g] += 32'(total);
       if (fin_last)
         gen_state[g] = G_FIN_SENT;
     endfunction
 
-    // merges the per-flow chunk lists at random, each list in its own order
+    // Sends the waiting chunks at random, each flow's chunks in their own order.
+    // One flat list, because a large array of queues misbehaved in the simulator at 192 flows.
     function void push_interleaved();
-      int remaining;
-      remaining = 0;
-      foreach (chunks[g])
-        remaining += chunks[g].size();
-      while (remaining > 0) begin
-        int pick;
-        pick = rng.below(remaining);
-        foreach (chunks[g]) begin
-          if (pick < chunks[g].size()) begin
-            chunk_t chunk;
-            chunk = chunks[g].pop_front();
-            push_segment(chunk.g, chunk.seq, chunk.length, 0, chunk.fin, chunk.version);
-            break;
-          end
-          pick -= chunks[g].size();
-        end
-        remaining--;
+      while (chunks.size() > 0) begin
+        int g;
+        int first;
+        chunk_t chunk;
+        g = chunks[rng.below(chunks.size())].g;
+        first = 0;
+        while (chunks[first].g != g)
+          first++;
+        chunk = chunks[first];
+        chunks.delete(first);
+        push_segment(chunk.g, chunk.seq, chunk.length, 0, chunk.fin, chunk.version);
       end
     endfunction
 
@@ -939,7 +1008,7 @@ package reasm_tb_pkg;
         target = 8000;
       ready_mode = 0;
       line_flow = 9;
-      for (int g = 0; g < 64; g++)
+      for (int g = 0; g < ALL_FLOWS && g < 64; g++)
         flows.push_back(g);
 
       foreach (flows[i]) begin
@@ -1047,13 +1116,13 @@ package reasm_tb_pkg;
       int turn;
       ready_mode = 0;
       if (policy)
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < POLICY_WORDS; k++)
           set_policy(k, 32'hFFFF_FFFF);
 
-      for (int s = 0; s < 4; s++) begin
+      for (int s = 0; s < SLICE_COUNT; s++) begin
         subjects.push_back(slice_flow(s, 1));
         subjects.push_back(slice_flow(s, 7));
-        filler_flows.push_back(slice_flow(s, 20));
+        filler_flows.push_back(slice_flow(s, FLOWS - 4));
       end
       foreach (subjects[i])
         open_flow(subjects[i], random_seq(rng.below(64)), 0);
@@ -1196,6 +1265,10 @@ package reasm_tb_pkg;
       if (model.count[3][C_BEYOND] != 100)
         fail($sformatf("window: model counts %0d bytes beyond, expected 100", model.count[3][C_BEYOND]));
 
+      // one beat across head + 2^31, beyond the window below it and duplicate from it
+      push_segment(f4, gen_next[f4] + 32'h8000_0000 - 32'd32, 64, 0, 0, ++data_version);
+      push_segment(f2, gen_next[f2] + 32'h8000_0000 - 32'd1, 9, 0, 0, ++data_version);
+
       // traffic over all slices with long stops of the output
       for (int s = 0; s < 4; s++)
         for (int i = 0; i < 3; i++)
@@ -1303,6 +1376,10 @@ package reasm_tb_pkg;
       d = slice_flow(3, 4);
       e = slice_flow(0, 5);
 
+      // beats without sop from power-up are discarded
+      push_stray_beat(a, 32'd1000);
+      push_stray_beat(b, 32'd2000);
+
       // unaligned opening seq, bare SYN then data
       open_flow(a, random_seq(40), 0);
       push_pause(20);
@@ -1325,6 +1402,15 @@ package reasm_tb_pkg;
       // beat without sop after a segment's last beat
       push_stray_beat(b, gen_next[b]);
       send_next(b, 70);
+
+      // a sop cuts a fin segment short, so its fin is lost and the next beat starts afresh
+      head = gen_next[b];
+      push_cut_segment(b, head, 250, 1);
+      push_segment(c, gen_next[c], 100, 0, 0, 0);
+      gen_next[c] += 100;
+      push_cut_segment(b, head + 64, 300, 2);
+      gen_next[b] = head + 192;
+      send_next(b, 30);
       wait_quiet(4000, "rejects");
 
       // bare FIN after all data has left
@@ -1377,6 +1463,35 @@ package reasm_tb_pkg;
       finish_flow(b, 5);
       flows = '{a, b, c, d};
       wait_all_closed(flows, 4000, "syn and fin");
+
+      // TKEEP with gaps: each kept lane is its byte, and a fin beat ends after its last kept lane
+      open_flow(c, random_seq(30), 0);
+      head = gen_next[c];
+      push_sparse_beat(c, head + 64, 64'hF0F0_0000_FFFF_000F, 0, ++data_version);
+      push_sparse_beat(c, head + 128, 64'h0000_0000_0000_0203, 1, 0);
+      push_segment(c, head, 64, 0, 0, 0);
+      push_segment(c, head + 64, 74, 0, 0, 0);
+      gen_next[c] = head + 138;
+      gen_state[c] = G_FIN_SENT;
+      flows = '{c};
+      wait_all_closed(flows, 4000, "TKEEP with gaps");
+
+      // fin offsets below the head: one flow still holds released bytes, the other has sent them all
+      ready_mode = 1;
+      open_flow(e, random_seq(12), 0);
+      send_next(e, 440);
+      push_segment(e, gen_next[e] - 32'd100, 0, 0, 1, 0);
+      gen_state[e] = G_FIN_SENT;
+      wait_ingress_empty(4000, "fin below the head");
+      wait_core(50);
+      ready_mode = 0;
+      open_flow(b, random_seq(40), 0);
+      send_next(b, 100);
+      wait_quiet(4000, "fin below the head");
+      push_segment(b, gen_next[b] - 32'd30, 0, 0, 1, 0);
+      gen_state[b] = G_FIN_SENT;
+      flows = '{b, e};
+      wait_all_closed(flows, 4000, "fin below the head");
       check_counters(1, "open and close");
     endtask
 
@@ -1388,9 +1503,9 @@ package reasm_tb_pkg;
 
     function void reset_flows(ref int flows[$]);
       flows.delete();
-      for (int s = 0; s < 4; s++)
+      for (int s = 0; s < SLICE_COUNT; s++)
         for (int i = 0; i < 4; i++)
-          flows.push_back(slice_flow(s, 10 + 3 * i));
+          flows.push_back(slice_flow(s, 6 + 3 * i));
       foreach (flows[i])
         open_random(flows[i], rng.below(64), 100);
     endfunction
@@ -1429,16 +1544,24 @@ package reasm_tb_pkg;
 
     task test_core_reset();
       int flows[$];
+      bit [31:0] flags_before;
+      bit [31:0] flags_after;
+      bit [31:0] counts_before[SLICE_COUNT][COUNTERS];
+      bit [31:0] counts_after[SLICE_COUNT][COUNTERS];
       bit [31:0] data;
       bit error;
       bit [31:0] value;
       longint discarded;
 
-      // mid-traffic, in the middle of a segment
+      // mid-traffic, in the middle of a segment, with a snapshot taken before
       reset_flows(flows);
       ready_mode = 2;
       ready_percent = 70;
       push_random_traffic(flows, 1200, 1460, 10, 0);
+      wait_core(100);
+      expect_write_ok(A_CONTROL, 32'h1, "core reset: snapshot before");
+      wait_status_clear(32'h2, 200, "core reset: snapshot before", 1);
+      read_snapshot(flags_before, counts_before, "core reset: snapshot before");
       // the segment on offer must outlast the reset's way in, so that its tail comes after the reset
       while (!(beats_accepted > 300 && ingress_offering && !vif.s_axis_tuser[S_TUSER_W-1] && !vif.s_axis_tlast &&
                beats_to_next_sop() > RESET_SETTLE + 4))
@@ -1446,6 +1569,11 @@ package reasm_tb_pkg;
       core_reset_assert();
       keep_cut_segment();
       discarded = model.beats_discarded;
+
+      // an access in the first hclk cycle after the fall is still served
+      ahb_read(A_COUNT, data, error);
+      if (error || data != counts_before[0][0])
+        fail($sformatf("core reset: COUNT read in the first cycle after the fall gave %h, error %0d", data, error));
 
       // core-domain registers refuse while the reset lasts
       wait_core_ready(0, 50, "core reset");
@@ -1468,6 +1596,10 @@ package reasm_tb_pkg;
       if (!error)
         fail("core reset: COUNT read in the first cycle after the reset got OKAY");
       wait_core_ready(1, 400, "core reset");
+
+      // the snapshot from before the reset is still held
+      read_snapshot(flags_after, counts_after, "core reset: snapshot kept");
+      compare_counts(flags_after, counts_after, flags_before, counts_before, "core reset: snapshot kept");
       ready_mode = 0;
       wait_quiet(20000, "core reset, cut segment");
       if (model.beats_discarded == discarded)
@@ -1479,8 +1611,7 @@ package reasm_tb_pkg;
       push_random_traffic(flows, 300, 1000, 10, 0);
       wait_core(100);
       value = rng.next();
-      for (int i = 0; i < 32; i++)
-        model.policy_unsure[32 + i] = 1;
+      policy_word_unsure(1);
       expect_write_ok(A_POLICY + 12'd4, value, "core reset: policy write");
       core_reset_assert();
       withdraw_ingress();
@@ -1488,10 +1619,7 @@ package reasm_tb_pkg;
       core_reset_release();
       wait_core_ready(1, 400, "core reset after a policy write");
       wait_status_clear(32'h4, 200, "core reset after a policy write");
-      for (int i = 0; i < 32; i++) begin
-        model.policy_table[32 + i] = value[i];
-        model.policy_unsure[32 + i] = 0;
-      end
+      policy_word_settled(1, value);
       expect_read(A_POLICY + 12'd4, value, 32'hFFFF_FFFF, "core reset: POLICY1 kept");
       flows.delete();
       for (int i = 0; i < 32; i += 3)
@@ -1505,10 +1633,9 @@ package reasm_tb_pkg;
 
       // a reset in the address phase of a policy write
       value = rng.next();
-      for (int i = 0; i < 32; i++)
-        model.policy_unsure[64 + i] = 1;
+      policy_word_unsure(0);
       ahb_ops.delete();
-      ahb_add(1, A_POLICY + 12'd8, value);
+      ahb_add(1, A_POLICY, value);
       fork
         ahb_run();
         begin
@@ -1520,13 +1647,11 @@ package reasm_tb_pkg;
       core_reset_release();
       wait_core_ready(1, 400, "core reset during a policy write");
       wait_status_clear(32'h4, 200, "core reset during a policy write");
-      for (int i = 0; i < 32; i++) begin
-        model.policy_table[64 + i] = value[i];
-        model.policy_unsure[64 + i] = 0;
-      end
+      policy_word_settled(0, value);
+      expect_read(A_POLICY, value, 32'hFFFF_FFFF, "core reset: POLICY0 kept");
       flows.delete();
       for (int i = 1; i < 32; i += 3)
-        flows.push_back(64 + i);
+        flows.push_back(i);
       foreach (flows[i])
         open_random(flows[i], rng.below(64), 0);
       foreach (flows[i])
@@ -1594,6 +1719,8 @@ package reasm_tb_pkg;
       int flows[$];
       int kept[$];
       int fresh[$];
+      int last_word;
+      int probe_offsets[6] = '{0, 1, 2, 3, 5, 10};
 
       // flows open under both policies, traffic running
       set_policy(0, 32'hAAAA_AAAA);
@@ -1611,21 +1738,79 @@ package reasm_tb_pkg;
       push_random_traffic(flows, 900, 1460, 10, 0);
       wait_core(400);
 
-      // reset mid-traffic: the first and second cycle after it get ERROR, the third is served
+      // a snapshot before the reset, which then reads as zeros
+      expect_write_ok(A_CONTROL, 32'h1, "AHB reset: snapshot before");
+      wait_status_clear(32'h2, 200, "AHB reset: snapshot before", 1);
+
+      // transfers while hresetn is low: NONSEQ gets ERROR, IDLE and BUSY get OKAY
       ahb_reset_policy();
-      for (int i = 96; i < 128; i++)
-        model.policy_unsure[i] = 1;
+      @(negedge vif.hclk);
+      hresetn_assert = 1;
+      repeat (3)
+        @(posedge vif.hclk);
+      ahb_ops.delete();
+      ahb_add(0, A_ID, 0, 3'd2, T_IDLE);
+      ahb_add(0, A_ID, 0);
+      ahb_add(1, A_POLICY, 32'h0000_3C3C);
+      ahb_add(0, A_POLICY, 0, 3'd2, T_BUSY);
+      ahb_add(0, A_FLAGS, 0);
+      ahb_run();
+      if (ahb_ops[0].error || ahb_ops[3].error)
+        fail("AHB reset: IDLE or BUSY during the reset got ERROR");
+      if (!ahb_ops[1].error || !ahb_ops[2].error || !ahb_ops[4].error)
+        fail("AHB reset: a transfer during the reset got OKAY");
+      @(negedge vif.hclk);
+      hresetn_release = 1;
+      repeat (4)
+        @(posedge vif.hclk);
+      expect_read(A_POLICY, 0, 32'hFFFF_FFFF, "AHB reset: POLICY0 after a write during the reset");
+      expect_read(A_FLAGS, 0, 32'hFFFF_FFFF, "AHB reset: FLAGS until the next snapshot");
+      for (int c = 0; c < COUNTERS; c++)
+        expect_read(A_COUNT + 12'(4 * c), 0, 32'hFFFF_FFFF, "AHB reset: COUNT until the next snapshot");
+
+      // reset mid-traffic: the first and second cycle after it get ERROR, the third is served
+      last_word = POLICY_WORDS - 1;
+      ahb_reset_policy();
+      policy_word_unsure(last_word);
       ahb_ops.delete();
       ahb_add(0, A_ID, 0);
-      ahb_add(1, A_POLICY + 12'd12, 32'h1234_5678);
-      ahb_add(0, A_POLICY + 12'd12, 0);
+      ahb_add(1, A_POLICY + 12'(4 * last_word), 32'h1234_5678);
+      ahb_add(0, A_POLICY + 12'(4 * last_word), 0);
       ahb_reset_pulse(6, 1);
       if (!ahb_ops[0].error)
         fail($sformatf("AHB reset: ID read in the first cycle after the reset got OKAY with %h", ahb_ops[0].rdata));
       if (ahb_ops[1].error || ahb_ops[2].error || ahb_ops[2].rdata != 32'h1234_5678)
-        fail($sformatf("AHB reset: POLICY3 written in the third cycle reads %h", ahb_ops[2].rdata));
-      expect_write_ok(A_POLICY + 12'd12, 0, "AHB reset");
-      for (int k = 0; k < 4; k++)
+        fail($sformatf("AHB reset: POLICY%0d written in the third cycle reads %h", last_word, ahb_ops[2].rdata));
+
+      // an address phase in the second cycle only, behind an IDLE
+      ahb_reset_policy();
+      ahb_ops.delete();
+      ahb_add(0, A_ID, 0, 3'd2, T_IDLE);
+      ahb_add(1, A_POLICY, 32'h0000_5A5A);
+      ahb_add(0, A_POLICY, 0);
+      ahb_reset_pulse(4, 1);
+      if (!ahb_ops[1].error)
+        fail("AHB reset: POLICY0 write in the second cycle after the reset got OKAY");
+      if (ahb_ops[2].error || ahb_ops[2].rdata != 0)
+        fail($sformatf("AHB reset: POLICY0 reads %h after a refused write in the second cycle", ahb_ops[2].rdata));
+      ahb_ops.delete();
+      ahb_add(0, A_ID, 0, 3'd2, T_IDLE);
+      ahb_add(0, A_STATUS, 0);
+      ahb_reset_pulse(2, 1);
+      if (!ahb_ops[1].error)
+        fail("AHB reset: STATUS read in the second cycle after the reset got OKAY");
+
+      // and the third cycle is served
+      ahb_ops.delete();
+      ahb_add(0, A_ID, 0, 3'd2, T_IDLE);
+      ahb_add(0, A_ID, 0, 3'd2, T_IDLE);
+      ahb_add(0, A_ID, 0);
+      ahb_reset_pulse(3, 1);
+      if (ahb_ops[2].error || ahb_ops[2].rdata != ID_VALUE)
+        fail($sformatf("AHB reset: ID read in the third cycle after the reset gave %h, error %0d", ahb_ops[2].rdata, ahb_ops[2].error));
+
+      expect_write_ok(A_POLICY + 12'(4 * last_word), 0, "AHB reset");
+      for (int k = 0; k < POLICY_WORDS; k++)
         expect_read(A_POLICY + 12'(4 * k), 0, 32'hFFFF_FFFF, "AHB reset: POLICY back to zero");
       expect_read(A_CONTROL, 0, 32'hFFFF_FFFF, "AHB reset: CONTROL back to zero");
       settle_policy_zero("AHB reset");
@@ -1644,8 +1829,8 @@ package reasm_tb_pkg;
         push_overlap_probe(fresh[i]);
 
       // last copy wins again through a new table load
-      set_policy(2, 32'h0F0F_0F0F);
-      flows = '{64, 65, 66, 67, 68, 72, 73};
+      set_policy(1, 32'h0000_0F0F);
+      flows = '{32, 33, 34, 35, 36, 40, 41};
       foreach (flows[i])
         open_random(flows[i], rng.below(64), 0);
       foreach (flows[i])
@@ -1657,14 +1842,15 @@ package reasm_tb_pkg;
       check_counters(0, "AHB reset");
 
       // reset right after a policy write
-      for (int i = 96; i < 128; i++)
-        model.policy_unsure[i] = 1;
-      expect_write_ok(A_POLICY + 12'd12, 32'hFFFF_FFFF, "AHB reset: policy write");
+      policy_word_unsure(last_word);
+      expect_write_ok(A_POLICY + 12'(4 * last_word), 32'hFFFF_FFFF, "AHB reset: policy write");
       ahb_reset_policy();
       ahb_reset_pulse(3, 0);
-      expect_read(A_POLICY + 12'd12, 0, 32'hFFFF_FFFF, "AHB reset during a policy write");
+      expect_read(A_POLICY + 12'(4 * last_word), 0, 32'hFFFF_FFFF, "AHB reset during a policy write");
       settle_policy_zero("AHB reset during a policy write");
-      flows = '{96, 97, 98, 99, 101, 106};
+      flows.delete();
+      foreach (probe_offsets[i])
+        flows.push_back(32 * last_word + probe_offsets[i]);
       foreach (flows[i])
         open_random(flows[i], rng.below(64), 0);
       foreach (flows[i])
@@ -1696,19 +1882,28 @@ package reasm_tb_pkg;
     task test_registers();
       bit [31:0] value;
       int g;
-      bit [11:0] unmapped[14] = '{12'h020, 12'h024, 12'h040, 12'h0FC, 12'h124, 12'h13C, 12'h164,
-                                  12'h1A4, 12'h1E4, 12'h1FC, 12'h200, 12'h400, 12'h800, 12'hFFC};
+      bit [11:0] unmapped[$] = '{12'h040, 12'h0F0, 12'h0FC, 12'h124, 12'h13C, 12'h164,
+                                 12'h1A4, 12'h1E4, 12'h1FC, 12'h200, 12'h400, 12'h800, 12'hFFC};
       bit [11:0] unaligned[6] = '{12'h001, 12'h002, 12'h003, 12'h006, 12'h011, 12'h103};
+      bit [31:0] writes[$];
 
-      // reset values
+      // the policy words end with the flows, so 0x018 and 0x01C are unmapped at 64 flows
+      for (bit [11:0] address = 12'h018; address <= 12'h024; address += 12'h4)
+        if (address >= A_POLICY + 12'(4 * POLICY_WORDS))
+          unmapped.push_front(address);
+
+      // reset values, and FLAGS and COUNT read 0 before the first snapshot
       expect_read(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+      expect_read(A_FLAGS, 0, 32'hFFFF_FFFF, "FLAGS before the first snapshot");
+      for (int s = 0; s < SLICE_COUNT; s++)
+        expect_read(A_COUNT + 12'(64 * s + 4 * s), 0, 32'hFFFF_FFFF, "COUNT before the first snapshot");
       expect_read(A_CONTROL, 0, 32'hFFFF_FFFF, "CONTROL reset");
       expect_read(A_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS ready and idle");
-      for (int k = 0; k < 4; k++)
+      for (int k = 0; k < POLICY_WORDS; k++)
         expect_read(A_POLICY + 12'(4 * k), 0, 32'hFFFF_FFFF, "POLICY reset");
 
       // policy words hold what is written
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < POLICY_WORDS; k++) begin
         for (int i = k; i < 32; i += 5) begin
           expect_write_ok(A_POLICY + 12'(4 * k), 32'h1 << i, "POLICY walking one");
           expect_read(A_POLICY + 12'(4 * k), 32'h1 << i, 32'hFFFF_FFFF, "POLICY walking one");
@@ -1722,27 +1917,27 @@ package reasm_tb_pkg;
 
       // writes and reads back to back
       ahb_ops.delete();
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < POLICY_WORDS; k++) begin
         ahb_add(1, A_POLICY + 12'(4 * k), 32'h1111_1111 * (k + 1));
         ahb_add(0, A_POLICY + 12'(4 * k), 0);
       end
       ahb_add(0, A_ID, 0);
       ahb_run();
-      for (int k = 0; k < 4; k++)
+      for (int k = 0; k < POLICY_WORDS; k++)
         if (ahb_ops[2 * k + 1].error || ahb_ops[2 * k + 1].rdata != 32'h1111_1111 * (k + 1))
           fail($sformatf("back to back: POLICY%0d read %h after its write", k, ahb_ops[2 * k + 1].rdata));
-      if (ahb_ops[8].rdata != ID_VALUE)
+      if (ahb_ops[2 * POLICY_WORDS].rdata != ID_VALUE)
         fail("back to back: ID");
 
       // ERROR in the middle of a sequence, the next address kept through it
       ahb_ops.delete();
       ahb_add(1, A_POLICY, 32'hCAFE_0001);
-      ahb_add(0, 12'h020, 0);
+      ahb_add(0, 12'h0F0, 0);
       ahb_add(0, A_POLICY, 0);
       ahb_add(1, A_POLICY, 32'hCAFE_0002, 3'd0);
       ahb_add(0, A_POLICY, 0);
-      ahb_add(1, 12'h030, 32'hCAFE_0003);
-      ahb_add(1, 12'h031, 32'hCAFE_0004);
+      ahb_add(1, 12'h0F4, 32'hCAFE_0003);
+      ahb_add(1, 12'h0F5, 32'hCAFE_0004);
       ahb_add(0, A_POLICY, 0);
       ahb_run();
       if (ahb_ops[0].error || !ahb_ops[1].error || ahb_ops[2].error || ahb_ops[2].rdata != 32'hCAFE_0001)
@@ -1751,6 +1946,23 @@ package reasm_tb_pkg;
         fail("sequence with ERROR: byte write not refused, or it changed POLICY0");
       if (!ahb_ops[5].error || !ahb_ops[6].error || ahb_ops[7].error || ahb_ops[7].rdata != 32'hCAFE_0001)
         fail("sequence with ERROR: two ERRORs in a row");
+
+      // an incrementing burst, SEQ transfers served like NONSEQ, with a BUSY inside
+      ahb_ops.delete();
+      ahb_add(1, A_POLICY, 32'h7007_0001);
+      ahb_add(1, A_POLICY + 12'd4, 32'h7007_0002, 3'd2, T_SEQ);
+      ahb_add(0, A_POLICY, 0);
+      ahb_add(0, A_POLICY + 12'd4, 0, 3'd2, T_BUSY);
+      ahb_add(0, A_POLICY + 12'd4, 0, 3'd2, T_SEQ);
+      ahb_run();
+      if (ahb_ops[0].error || ahb_ops[1].error || ahb_ops[2].rdata != 32'h7007_0001 || ahb_ops[4].error || ahb_ops[4].rdata != 32'h7007_0002)
+        fail($sformatf("burst: POLICY0 and POLICY1 read %h and %h", ahb_ops[2].rdata, ahb_ops[4].rdata));
+      if (ahb_ops[3].error)
+        fail("burst: BUSY got ERROR");
+      ahb_ops.delete();
+      for (int k = 0; k < POLICY_WORDS; k++)
+        ahb_add(1, A_POLICY + 12'(4 * k), (k == 0) ? 32'hCAFE_0001 : 32'h1111_1111 * (k + 1), 3'd2, (k == 0) ? T_NONSEQ : T_SEQ);
+      ahb_run();
 
       // IDLE, BUSY and deselected transfers do nothing
       ahb_ops.delete();
@@ -1789,7 +2001,33 @@ package reasm_tb_pkg;
         expect_error(0, unmapped[i], 3'd2, "unmapped");
         expect_error(1, unmapped[i], 3'd2, "unmapped");
       end
-      for (int k = 0; k < 4; k++)
+
+      // wait states of another slave hold our address phase, and its write data is not ours
+      ahb_ops.delete();
+      ahb_add_other(1, 3, 32'h0BAD_0001);
+      ahb_add(1, A_POLICY, 32'h5EED_0001);
+      ahb_add_other(1, 2, 32'h0BAD_0002);
+      ahb_add(0, A_POLICY, 0);
+      ahb_add_other(0, 1, 0);
+      ahb_add(0, 12'h0F0, 0);
+      ahb_add_other(1, 2, 32'h0BAD_0003);
+      ahb_add(1, A_POLICY, 32'h0BAD_0004, 3'd0);
+      ahb_add_other(0, 4, 0);
+      ahb_add(0, A_POLICY, 0);
+      ahb_add(1, A_POLICY + 12'd4, 32'h5EED_0002);
+      ahb_add_other(1, 2, 32'h0BAD_0005);
+      ahb_add(0, A_POLICY + 12'd4, 0);
+      ahb_run();
+      if (ahb_ops[1].error || ahb_ops[3].error || ahb_ops[3].rdata != 32'h5EED_0001)
+        fail($sformatf("other slave's wait states: POLICY0 reads %h after its write", ahb_ops[3].rdata));
+      if (!ahb_ops[5].error || !ahb_ops[7].error)
+        fail("other slave's wait states: unmapped read or byte write not refused");
+      if (ahb_ops[9].error || ahb_ops[9].rdata != 32'h5EED_0001)
+        fail($sformatf("other slave's wait states: POLICY0 reads %h after a refused write", ahb_ops[9].rdata));
+      if (ahb_ops[10].error || ahb_ops[12].error || ahb_ops[12].rdata != 32'h5EED_0002)
+        fail($sformatf("other slave's wait states: POLICY1 reads %h after its write", ahb_ops[12].rdata));
+
+      for (int k = 0; k < POLICY_WORDS; k++)
         expect_write_ok(A_POLICY + 12'(4 * k), 0, "POLICY clear");
       wait_status_clear(32'h4, 200, "POLICY clear");
 
@@ -1803,7 +2041,7 @@ package reasm_tb_pkg;
       for (int s = 0; s < 4; s++) begin
         bit [31:0] head;
         bit [31:0] window_end;
-        g = slice_flow(s, 30);
+        g = slice_flow(s, FLOWS - 2);
         open_flow(g, random_seq(rng.below(64)), 0);
         head = gen_next[g];
         window_end = {head[31:6], 6'd0} + 512;
@@ -1812,7 +2050,7 @@ package reasm_tb_pkg;
         push_segment(g, head, 30 + s, 0, 0, ++data_version);
         gen_next[g] = window_end;
         push_segment(g, random_seq(0), 64 * s, 1, 0, 0);
-        push_segment(slice_flow(s, 31), random_seq(0), 70 * s, 0, 0, 0);
+        push_segment(slice_flow(s, FLOWS - 1), random_seq(0), 70 * s, 0, 0, 0);
         finish_flow(g, 0);
       end
       wait_quiet(8000, "register events");
@@ -1823,6 +2061,23 @@ package reasm_tb_pkg;
       expect_write_ok(A_FLAGS, 32'h0, "FLAGS write");
       expect_write_ok(A_COUNT, 32'h0, "COUNT write");
       expect_write_ok(A_COUNT + 12'h0E0, 32'h0, "COUNT write");
+
+      // COUNT and STATUS right behind a SNAPSHOT or POLICY write see the busy state
+      ahb_ops.delete();
+      ahb_add(1, A_CONTROL, 32'h1);
+      ahb_add(0, A_COUNT, 0);
+      ahb_add(0, A_STATUS, 0);
+      ahb_add(1, A_POLICY, 32'h0);
+      ahb_add(0, A_STATUS, 0);
+      ahb_run();
+      if (ahb_ops[2].error || !ahb_ops[2].rdata[1])
+        fail($sformatf("STATUS right behind a SNAPSHOT write reads %h", ahb_ops[2].rdata));
+      else if (ahb_ops[1].error || ahb_ops[1].rdata != 0)
+        fail($sformatf("COUNT while SNAPSHOT_BUSY reads %h", ahb_ops[1].rdata));
+      if (ahb_ops[4].error || !ahb_ops[4].rdata[2])
+        fail($sformatf("STATUS right behind a POLICY write reads %h", ahb_ops[4].rdata));
+      wait_status_clear(32'h6, 200, "snapshot and policy behind each other");
+      check_counters(0, "registers, second snapshot");
 
       // a second SNAPSHOT, with CLEAR, while the first is under way
       begin
@@ -1842,6 +2097,56 @@ package reasm_tb_pkg;
       expect_read(A_CONTROL, 32'h2, 32'hFFFF_FFFF, "CONTROL after a clearing snapshot");
       check_counters(0, "registers, after clear");
       expect_read(A_FLAGS, 0, 32'hFFFF_FFFF, "FLAGS after clear");
+
+      // SNAPSHOT with CLEAR, then one without: the second copy holds the cleared counters
+      registers_events(2);
+      writes = '{32'h3, 32'h1};
+      snapshot_pair(writes, 1, "CLEAR then SNAPSHOT");
+      check_counters(0, "after CLEAR then SNAPSHOT");
+
+      // a later write without CLEAR keeps the CLEAR of the snapshot that waits
+      registers_events(3);
+      writes = '{32'h1, 32'h3, 32'h1};
+      snapshot_pair(writes, 0, "SNAPSHOT, CLEAR, SNAPSHOT");
+      check_counters(0, "after SNAPSHOT, CLEAR, SNAPSHOT");
+    endtask
+
+    // a few counted events in one slice: opens, drops beyond the window and a rejected syn
+    task registers_events(int slice);
+      int g;
+      bit [31:0] head;
+      g = slice_flow(slice, FLOWS - 3);
+      open_flow(g, random_seq(rng.below(64)), 0);
+      head = gen_next[g];
+      push_segment(g, head + 200, 400, 0, 0, 0);
+      push_segment(g, random_seq(5), 10, 1, 0, 0);
+      push_segment(g, head, 200, 0, 0, 0);
+      gen_next[g] = {head[31:6], 6'd0} + 512;
+      finish_flow(g, 0);
+      wait_quiet(8000, "register events");
+    endtask
+
+    // SNAPSHOT writes back to back; the held copy is the counts before the writes, or zero when the first cleared
+    task snapshot_pair(bit [31:0] writes[$], bit first_clears, string what);
+      bit [31:0] values[SLICE_COUNT][COUNTERS];
+      bit [31:0] flags;
+      bit [31:0] zero[SLICE_COUNT][COUNTERS];
+      ahb_ops.delete();
+      foreach (writes[i])
+        ahb_add(1, A_CONTROL, writes[i]);
+      ahb_run();
+      foreach (ahb_ops[i])
+        if (ahb_ops[i].error)
+          fail($sformatf("%s: CONTROL write got ERROR", what));
+      wait_status_clear(32'h2, 200, what, 1);
+      read_snapshot(flags, values, what);
+      foreach (zero[s, c])
+        zero[s][c] = 0;
+      if (first_clears)
+        compare_counts(flags, values, 0, zero, what);
+      else
+        compare_counts(flags, values, model.flags_word(), model.count, what);
+      model.clear_counters();
     endtask
 
     task test_line_rate();
@@ -1931,8 +2236,50 @@ package reasm_tb_pkg;
       return value;
     endfunction
 
+    // Replays the case files named in the list, one a line, or the single file given by +cases.
     task test_cases();
+      string list_path;
       string path;
+      string line;
+      string words[$];
+      string files[$];
+      int fd;
+
+      if ($value$plusargs("cases=%s", path)) begin
+        files.push_back(path);
+      end else begin
+        if (!$value$plusargs("case_list=%s", list_path))
+          list_path = "tests/cases/index.txt";
+        fd = $fopen(list_path, "r");
+        if (fd == 0) begin
+          fail($sformatf("cases: cannot open %s", list_path));
+          return;
+        end
+        while ($fgets(line, fd) != 0) begin
+          split_words(line, words);
+          if (words.size() > 0 && words[0].substr(0, 0) != "#")
+            files.push_back({"tests/cases/", words[0]});
+        end
+        $fclose(fd);
+      end
+      if (files.size() == 0)
+        fail("cases: no case file");
+      // a core reset between files, so that every file starts with closed flows and cleared counters
+      foreach (files[i]) begin
+        if (i > 0) begin
+          ready_mode = 0;
+          wait_quiet(20000, files[i - 1]);
+          core_reset_assert();
+          wait_core(12);
+          core_reset_release();
+          wait_core_ready(1, 400, {"core reset before ", files[i]});
+        end
+        ready_mode = 0;
+        replay_case_file(files[i]);
+      end
+    endtask
+
+    task replay_case_file(string path);
       string line;
       string command;
       string where;
@@ -1943,8 +2290,6 @@ package reasm_tb_pkg;
       int held_mark;
       int checks;
 
-      if (!$value$plusargs("cases=%s", path))
-        path = "tests/cases/interface_examples.txt";
       fd = $fopen(path, "r");
       if (fd == 0) begin
         fail($sformatf("cases: cannot open %s", path));
