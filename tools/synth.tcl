@@ -24,6 +24,11 @@ set_design_rules -same_polarity
 # constraints
 read_sdc -read_dir /opt/signoff constraints/$level.sdc
 
+# Sign-off counts port budgets from the registers' mean clock arrival, so the clocks are taken as ideal
+# at the registers. Without a given latency gatesyn charges its estimate of the tree's depth to every
+# output port and credits it to every input port, which moves about 0.2 ns from outputs to inputs.
+set_clock_latency 0 [all_clocks]
+
 # Clock gates whose enable is constant would otherwise be removed.
 set gates [get_cells -hierarchical -quiet *u_icg]
 if {[llength $gates]} {

@@ -24,8 +24,8 @@ MACRO_LIBS := $(KIT_LIB_DIR)/fakeregfile_128x64.lib
 # and scan flops and clock gates come only from the source or from scan insertion.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 
-# synthesis of one level: $(call synthesize,LEVEL,OUT_DIR,FILES,BLACKBOXES)
-synthesize = SYNTH_LIBS="$(SYNTH_LIBS) $(MACRO_LIBS) $(wildcard $(foreach box,$(4),build/$(box)/views/$(box)_ss.lib))" \
+# synthesis of one level: $(call synthesize,LEVEL,OUT_DIR,FILES,BLACKBOXES,VIEWS)
+synthesize = SYNTH_LIBS="$(SYNTH_LIBS) $(MACRO_LIBS) $(5)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_FILES="$(3)" SYNTH_BLACKBOXES="$(4)" SYNTH_THREADS=$(THREADS) \
 	$(SYNTH) tools/synth.tcl $(1) $(2) > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }; \
 	grep -h 'FLOW-040' $(2)/synth.log | sed 's/^Note: \[FLOW-040\] /estimate /' >> $(2)/summary.txt
