@@ -5,7 +5,7 @@ LEVELS := reasm_slice reasm_delivery reasm_engine
 
 include tools/tools.mk
 
-.PHONY: all ci sim model signoff early lock-design-bench eqcheck-reasm_slice \
+.PHONY: all ci sim model signoff early lock-design-bench equiv-reasm_slice \
         $(foreach level,$(LEVELS),synth-$(level) signoff-$(level) early-$(level) checks-$(level))
 
 all: $(foreach level,$(LEVELS),synth-$(level))
@@ -19,14 +19,17 @@ design_files = $(shell python3 -c "import glob, json; design = json.load(open('d
 BLACKBOXES_reasm_slice :=
 BLACKBOXES_reasm_delivery :=
 BLACKBOXES_reasm_engine := reasm_slice reasm_delivery
-VIEWS_reasm_engine = $(wildcard build/reasm_slice/views/reasm_slice_ss.lib build/reasm_delivery/views/reasm_delivery_ss.lib)
+# A partition's slow view serves only while it is newer than the partition's netlist, because an older
+# view can have other ports.
+current_view = $(shell test build/$(1)/views/$(1)_ss.lib -nt build/$(1)/synth/$(1).v && echo build/$(1)/views/$(1)_ss.lib)
+VIEWS_reasm_engine = $(call current_view,reasm_slice) $(call current_view,reasm_delivery)
 
 # synthesis
 define synthesis_rule
 build/$(1)/synth/$(1).v: $$(call design_files,$(1),files) $$(VIEWS_$(1)) designs/$(1).json constraints/$(1).sdc \
 	    tools/synth.tcl tools/tools.mk
 	rm -rf build/$(1)/synth && mkdir -p build/$(1)/synth
-	$$(call synthesize,$(1),build/$(1)/synth,$$(call design_files,$(1),files),$$(BLACKBOXES_$(1)))
+	$$(call synthesize,$(1),build/$(1)/synth,$$(call design_files,$(1),files),$$(BLACKBOXES_$(1)),$$(VIEWS_$(1)))
 	cat build/$(1)/synth/summary.txt
 
 synth-$(1): build/$(1)/synth/$(1).v
@@ -65,11 +68,11 @@ include mk/layout.mk
 endif
 PLACED_DATABASE_reasm_slice = build/reasm_slice/layout/results/asap7/reasm_slice/base/3_3_place_gp.odb
 PLACED_DEF_reasm_slice = build/reasm_slice/layout/reasm_slice_placed.def
-PLACED_NETLIST_reasm_slice = build/reasm_slice/eqcheck_placed.v
+PLACED_NETLIST_reasm_slice = build/reasm_slice/equiv_placed.v
 
 # equivalence of the slice's last netlist with its RTL: the placed one once it exists, else the
 # synthesized one
-eqcheck-reasm_slice: build/reasm_slice/synth/reasm_slice.v
+equiv-reasm_slice: build/reasm_slice/synth/reasm_slice.v
 	if [ -s $(PLACED_DATABASE_reasm_slice) ]; then \
 	    $(call netlist_of,$(PLACED_DATABASE_reasm_slice),$(PLACED_NETLIST_reasm_slice)) && \
 	    netlist=$(PLACED_NETLIST_reasm_slice); \
@@ -78,6 +81,11 @@ eqcheck-reasm_slice: build/reasm_slice/synth/reasm_slice.v
 	    netlist=build/reasm_slice/synth/reasm_slice.v; \
 	fi && \
 	$(call prove,reasm_slice,$$netlist,build/reasm_slice/synth/stages,$(call design_files,reasm_slice,files),,core_clk)
+
+# checks of each level in CI
+CHECKS_reasm_slice := lock,design,bench
+CHECKS_reasm_delivery := lock,design,bench
+CHECKS_reasm_engine := lock,design,bench
 
 # sign-off of each level: the whole run, the early run (on the placed layout where one exists, else on
 # the synthesized netlist), and the checks of sources, design description and testbench
@@ -90,7 +98,7 @@ early-$(1): synth-$(1)
 	signoff run signoff/$(1).toml -j $(THREADS) --early $$(call early_database,$(1))
 
 checks-$(1):
-	signoff run signoff/$(1).toml -j $(THREADS) --only lock,design,bench --out build/signoff_$(1)
+	signoff run signoff/$(1).toml -j $(THREADS) --only $(CHECKS_$(1)) --out build/signoff_$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
@@ -100,11 +108,13 @@ early: $(foreach level,$(LEVELS),early-$(level))
 lock-design-bench: $(foreach level,$(LEVELS),checks-$(level))
 
 # continuous integration: every step runs, and any failure fails the whole
+# The three levels' sign-off runs go side by side, because much of each runs one process at a time.
 ci:
 	failed=""; \
-	for step in lock-design-bench synth-reasm_slice place-reasm_slice eqcheck-reasm_slice early check-reasm_slice; do \
+	for step in lock-design-bench synth-reasm_slice place-reasm_slice equiv-reasm_slice early check-reasm_slice; do \
 	    echo "==== $$step"; \
-	    $(MAKE) -k --no-print-directory $$step || failed="$$failed $$step"; \
+	    $(MAKE) -k -j3 --output-sync=target --no-print-directory LAYOUT_THREADS=$(THREADS) $$step \
+	        || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
 	echo "CI PASS"

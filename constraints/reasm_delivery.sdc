@@ -30,6 +30,17 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set shift [at_mean_arrival core_clk_shift]
 
+# port budgets
+# Budgets count from the mean clock arrival at the registers, as sign-off times them. On a path between
+# two partitions the driver's share (period less uncertainty less output delay), the top's wire and
+# the receiver's share (period less uncertainty less input delay) add up to 1111 - 33 = 1078 ps:
+#   read-out and notices from the slices  278 + 222 + 578
+#   rd_grant to the slices                278 + 172 + 628
+#   m_axis outputs                        278 + 244 in the top + 556 outside the block
+#   m_axis_tready                         556 outside + 94 in the top + 428
+# The 278 ps of an output hold clock-to-output and the port buffer of an edge register (about 100 ps
+# at SS) and its skew against the mean. The top's share also covers the skew between partitions.
+
 # notices and read-out of the slices, west edge
 set readout_inputs [get_ports {core_rst_n notice_reads* rd_valid* rd_flow* rd_seq* rd_bytes* rd_fin* rd_data*}]
 set_input_delay {*}$core -max 500 $readout_inputs
@@ -38,8 +49,8 @@ set_output_delay {*}$core -max 800 [get_ports rd_grant*]
 set_output_delay {*}$core -min 0 [get_ports rd_grant*]
 
 # delivery stream, east edge
-# m_axis_tready comes straight from the block port, whose budget is 556 ps, so it gets 650 ps here:
-# about 90 ps remain for the port buffer and the short wire to this strip.
+# m_axis_tready comes straight from the block port (556 ps). The top's input buffer and its wire to
+# this strip take up to 94 ps, so the port is given 650 ps.
 set_input_delay {*}$core -max 650 [get_ports m_axis_tready]
 set_input_delay {*}$core -min 0 [get_ports m_axis_tready]
 set stream_outputs [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser*}]

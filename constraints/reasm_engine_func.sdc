@@ -42,8 +42,14 @@ set core [at_mean_arrival core_clk]
 set ahb [at_mean_arrival hclk]
 
 # asynchronous resets
-# core_rst_n and hresetn are asserted at any time and reach only their reset synchronizers, so each
-# gets one period of its own clock to them and no hold check.
+# core_rst_n and hresetn reach only the first stage of their synchronizers. A zero input delay on the
+# synchronizer's own clock makes that stage a timed endpoint.
+set_input_delay {*}$core -max 0 [get_ports core_rst_n]
+set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+set_input_delay {*}$ahb -max 0 [get_ports hresetn]
+set_input_delay {*}$ahb -min 0 [get_ports hresetn]
+# Either reset is asserted at any time, so its path gets one period of its own clock without clock
+# latency, and the synchronizer takes up any arrival, so there is no hold check.
 set_max_delay -ignore_clock_latency 1111 -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 2500 -from [get_ports hresetn]
 set_false_path -hold -from [get_ports {core_rst_n hresetn}]
@@ -71,19 +77,33 @@ set_output_delay {*}$ahb -max 1375 $ahb_outputs
 set_output_delay {*}$ahb -min 0 $ahb_outputs
 
 # scan, at half the period of each chain's clock
-# Chains 152 and 153 are in the AHB domain, all others in the core domain.
-set core_scan_inputs {scan_en scan_mode}
+# Chains follow the package's counts: four slices of 32 and delivery's 16 (bits 0 to 143), then the
+# top's 10 core-domain chains (144 to 153) and its 2 hclk-domain chains (154 and 155).
+set slice_chains 32
+set delivery_chains 16
+set top_core_chains 10
+set top_ahb_chains 2
+set core_chain_count [expr {4 * $slice_chains + $delivery_chains + $top_core_chains}]
+set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 152} {incr chain} {
+for {set chain 0} {$chain < $core_chain_count} {incr chain} {
     lappend core_scan_inputs "scan_in\[$chain\]"
     lappend core_scan_outputs "scan_out\[$chain\]"
 }
-set_input_delay {*}$core -max 556 [get_ports $core_scan_inputs]
-set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
+set ahb_scan_inputs {}
+set ahb_scan_outputs {}
+for {set chain $core_chain_count} {$chain < $core_chain_count + $top_ahb_chains} {incr chain} {
+    lappend ahb_scan_inputs "scan_in\[$chain\]"
+    lappend ahb_scan_outputs "scan_out\[$chain\]"
+}
+set scan_controls {scan_en scan_mode}
+set_input_delay {*}$core -max 556 [get_ports [concat $scan_controls $core_scan_inputs]]
+set_input_delay {*}$core -min 0 [get_ports [concat $scan_controls $core_scan_inputs]]
 set_output_delay {*}$core -max 556 [get_ports $core_scan_outputs]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
-set ahb_scan_inputs [get_ports {scan_en scan_mode scan_in[152] scan_in[153]}]
-set_input_delay {*}$ahb -max 1250 -add_delay $ahb_scan_inputs
-set_input_delay {*}$ahb -min 0 -add_delay $ahb_scan_inputs
-set_output_delay {*}$ahb -max 1250 [get_ports {scan_out[152] scan_out[153]}]
-set_output_delay {*}$ahb -min 0 [get_ports {scan_out[152] scan_out[153]}]
+set_input_delay {*}$ahb -max 1250 [get_ports $ahb_scan_inputs]
+set_input_delay {*}$ahb -min 0 [get_ports $ahb_scan_inputs]
+set_input_delay {*}$ahb -max 1250 -add_delay [get_ports $scan_controls]
+set_input_delay {*}$ahb -min 0 -add_delay [get_ports $scan_controls]
+set_output_delay {*}$ahb -max 1250 [get_ports $ahb_scan_outputs]
+set_output_delay {*}$ahb -min 0 [get_ports $ahb_scan_outputs]

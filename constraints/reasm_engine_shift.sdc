@@ -38,15 +38,30 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ahb [at_mean_arrival hclk]
 
-# core-domain ports at half the shift period
-set core_inputs [get_ports {core_rst_n s_axis_tvalid s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tuser* m_axis_tready scan_en scan_mode}]
-set core_outputs [get_ports {s_axis_tready m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser*}]
+# scan chains by domain
+# Chains follow the package's counts: four slices of 32 and delivery's 16 (bits 0 to 143), then the
+# top's 10 core-domain chains (144 to 153) and its 2 hclk-domain chains (154 and 155).
+set slice_chains 32
+set delivery_chains 16
+set top_core_chains 10
+set top_ahb_chains 2
+set core_chain_count [expr {4 * $slice_chains + $delivery_chains + $top_core_chains}]
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 152} {incr chain} {
+for {set chain 0} {$chain < $core_chain_count} {incr chain} {
     lappend core_scan_inputs "scan_in\[$chain\]"
     lappend core_scan_outputs "scan_out\[$chain\]"
 }
+set ahb_scan_inputs {}
+set ahb_scan_outputs {}
+for {set chain $core_chain_count} {$chain < $core_chain_count + $top_ahb_chains} {incr chain} {
+    lappend ahb_scan_inputs "scan_in\[$chain\]"
+    lappend ahb_scan_outputs "scan_out\[$chain\]"
+}
+
+# core-domain ports at half the shift period
+set core_inputs [get_ports {core_rst_n s_axis_tvalid s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tuser* m_axis_tready scan_en scan_mode}]
+set core_outputs [get_ports {s_axis_tready m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser*}]
 set_input_delay {*}$core -max 5000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_input_delay {*}$core -max 5000 [get_ports $core_scan_inputs]
@@ -57,8 +72,8 @@ set_output_delay {*}$core -max 5000 [get_ports $core_scan_outputs]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
 
 # AHB-domain ports at half the shift period
-set ahb_inputs [get_ports {hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready scan_in[152] scan_in[153]}]
-set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp scan_out[152] scan_out[153]}]
+set ahb_inputs [get_ports [concat {hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready} $ahb_scan_inputs]]
+set ahb_outputs [get_ports [concat {ahb_hreadyout ahb_hrdata* ahb_hresp} $ahb_scan_outputs]]
 set_input_delay {*}$ahb -max 5000 $ahb_inputs
 set_input_delay {*}$ahb -min 0 $ahb_inputs
 set_input_delay {*}$ahb -max 5000 -add_delay [get_ports {scan_en scan_mode}]

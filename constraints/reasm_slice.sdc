@@ -33,6 +33,17 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set shift [at_mean_arrival core_clk_shift]
 
+# port budgets
+# Budgets count from the mean clock arrival at the registers, as sign-off times them. On a path between
+# two partitions the driver's share (period less uncertainty less output delay), the top's wire and
+# the receiver's share (period less uncertainty less input delay) add up to 1111 - 33 = 1078 ps:
+#   read-out and notices to delivery     278 + 222 + 578
+#   rd_grant from delivery               278 + 172 + 628
+#   beat from the top's T1 registers     500 in the top + 578
+#   in_ready and ev_* to the top         278 + 800 in the top
+# The 278 ps of an output hold clock-to-output and the port buffer of an edge register (about 100 ps
+# at SS) and its skew against the mean. The top's share also covers the skew between partitions.
+
 # beat from steering, west edge
 set steering_inputs [get_ports {core_rst_n in_valid in_flow* in_seq* in_data* in_keep* in_sop in_syn in_fin in_policy}]
 set_input_delay {*}$core -max 500 $steering_inputs
