@@ -4,8 +4,11 @@ Design review
 The plan was reviewed against the requirements alone before any design work.
 The reviewers worked concrete cases through it, recomputed its budgets, and
 reported only faults they could show. A second review of the fixed plan
-found six more cases. Each row gives the failing case, its severity, the fix
-now in the specification, and the test or run that covers it.
+found six more cases, and the changes to the architecture since then were
+reviewed in the same way. Each row gives the failing case, its severity, the
+fix now in the specification, and the test or run that covers it. Testbench
+runs are named by their ``+test`` name. Whether a run passes today is kept
+in the run records and the sign-off list of open items, not here.
 
 First review
 ------------
@@ -44,7 +47,7 @@ First review
      - The slice reads on delivery's grant and moves ``tail`` itself, a loop
        of seven cycles against eight. The workload counts delivered bytes
        and fails on any beyond-window drop.
-     - ``workload``, message model
+     - ``workload``, ``line_rate``, message model
    * - R4
      - Under last copy wins, a retransmission one cycle behind the original
        wrote at the edge at which the original was released and reached
@@ -60,7 +63,7 @@ First review
      - moderate
      - The project simulates with its own masked 1R1W model, which returns
        the old word on a read of the address being written.
-     - ``overlap_last`` on RTL and netlist
+     - ``overlap_last`` on RTL and on the netlists in sign-off
    * - R6
      - Flow 21's fin chunk waits under backpressure when a syn at 9,000 for
        index 21 arrives. The new bytes overwrite the ring, and the pending
@@ -85,7 +88,7 @@ First review
      - The whole table is sent each time either domain leaves reset,
        ``s_axis_tready`` stays low until it has landed, and a flow keeps
        the policy it took at its syn.
-     - ``core_reset`` and ``ahb_reset``, each followed by an overlap check
+     - ``core_reset`` and ``ahb_reset``, each followed by overlap probes
        under last copy wins
    * - R9
      - ``hresetn`` one ``hclk`` after a policy write clears the held data
@@ -94,15 +97,16 @@ First review
      - Held-data and snapshot registers take no reset. Only the request and
        acknowledge flops do, so a transfer lands whole or not at all.
      - ``core_reset`` and ``ahb_reset`` with a reset during a policy write
-       and during a snapshot, crossing check at sign-off
+       and during a snapshot, the sign-off crossing check
    * - R10
      - 26 + 6 + 220 + 6 + 20 um exceeded the 269 um side, and a slice's logic
        band was 56% full before scan with about half the real flop count.
      - serious
-     - Slices of 214 x 70 um with a 35 um logic band, an 18 um west strip
-       and a 26 um delivery strip. The outline is derived strip by strip
-       from the synthesized area at RTL freeze.
-     - utilization script, placement run of every level
+     - The outline is derived strip by strip from the synthesized area at
+       52% starting utilization. After run 01 the slice height follows its
+       measured area, and the strips are 32.8 um (west) and 43.2 um
+       (delivery).
+     - run 01, the floorplan check in CI
    * - R11
      - A 20 um delivery strip offers about 950 vertical tracks on M3 and M5
        against about 1,600 nets at its middle cut for a 512-bit rotator and
@@ -110,8 +114,9 @@ First review
      - serious
      - The slice reads nine 8-byte words from the word that holds the read
        position, so delivery shifts by at most seven bytes. The merge runs
-       in two chains that meet at the middle, and the strip is 26 um.
-     - global-route congestion map of delivery
+       in two chains that meet at the middle. The strip of 26 um still
+       overflowed in run 01 and is now 43.2 um.
+     - run 01 (global route of delivery)
    * - R12
      - Flops within 40 ps and macros clocked 40 ps early take the whole
        80 ps skew limit before OCV, and the 40 ps built at SS is about 22 ps
@@ -119,15 +124,16 @@ First review
      - serious
      - Macros sit on the flops' balanced tree. Macro hold is met by a gate
        after each register where the function has one and by hold buffers,
-       about 1.6% of the slice's cell area, with 5 ps of slack at FF.
-     - skew script at SS and FF, hold-buffer script
+       about 1% of the slice's cell area, with 5 ps of slack at FF.
+     - sign-off hold at FF. No skew or hold-buffer script exists yet, and no
+       run has reached the clock tree.
    * - R13
      - Scaled from a slice's power density, the top's mesh needs about 2.4%
        of the supply against a share of 2%.
      - moderate
      - 2.5% at the top and 0.5% in each partition, with bumps at a pitch of
        45 um or less for each rail.
-     - ir check at every level
+     - sign-off ir check at every level, which no run has reached yet
 
 Second review
 -------------
@@ -148,7 +154,7 @@ Second review
      - serious
      - ``notice_reads`` counts the reads ready over all the slice's flows,
        and the slice picks the flow at each grant, round-robin.
-     - ``slice_contention``, message model, reference model tests
+     - ``line_rate``, message model, reference model tests
    * - S2
      - Flow 10 used bytes 100 to 299, closed, and was reopened by a bare SYN
        at 662 (row 2, lane 22). The next beat at 700 met row 2's old word,
@@ -170,17 +176,17 @@ Second review
        reaches ``s_axis``. The window end is floor64(head) + 512 from the
        head after the earlier beats, so every byte's outcome depends only on
        arrival order.
-     - ``reorder`` with an in-order flow in the same slice,
-       ``slice_contention``, message model
+     - ``reorder``, ``line_rate``, message model, reference model tests
    * - S4
      - Under last copy wins, a retransmission two or three cycles behind the
        original passed P1 with the head from before the release, and its
        writes landed on bytes already released.
      - serious
-     - P3 compares the beat's writes with the flow's latest head (the head
-       flop, or the head that P4 is writing) and suppresses those below it.
-       When a read moves ``tail`` out of a row in the cycle in which P3 sets
-       that row's ``current``, the clear wins.
+     - P3 finds the flow's latest head (the head flop, or the head that P4
+       is writing), and the payload write in P4 clears every lane below it.
+       Bitmap and summary writes in P3 leave rows wholly below the head flop
+       alone. When a read moves ``tail`` out of a row in the cycle in which
+       P3 sets that row's ``current``, the clear wins.
      - ``overlap_first`` and ``overlap_last`` at two and three cycles,
        pipeline model
    * - S5
@@ -190,7 +196,7 @@ Second review
      - serious
      - TLAST is set on every output beat, and every read leaves as a packet
        of one beat.
-     - ``slice_contention``, ``workload``
+     - ``line_rate``, ``workload``
    * - S6
      - A core reset in mid-segment left the segment's later beats on
        ``s_axis``. The first of them was taken as a segment's first beat and
@@ -198,4 +204,58 @@ Second review
      - serious
      - TUSER gains a ``sop`` bit. After a core reset, and after a TLAST beat,
        beats are discarded until one carries ``sop``.
-     - ``core_reset``, reference model tests
+     - ``core_reset``, ``open_close``, reference model tests
+
+Review of the changes
+---------------------
+
+Three changes to the architecture came after the plan. For each, the review
+looked for the faults listed. Where none could be shown, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Change
+     - Covered by
+   * - C1
+     - None shown. Looked for: a field still sized for 128 flows (a 7-bit
+       flow index, a 128-bit table, ``POLICY2`` and ``POLICY3``) that would
+       alias flows 32 to 63 or steer them to the wrong slice, the two rows
+       of a beat falling in one bank (rows 7 and 0 of a flow are global rows
+       8f + 7 and 8f, one odd and one even), and addresses beyond 63 in a
+       bank.
+     - none
+     - ``FLOWS`` = 16, 64 flows. Two banks and 18 macros a slice remain,
+       each bank using 64 of its 128 rows, and every width follows from the
+       RTL package. 0x018 and 0x01C are unmapped.
+     - ``workload`` (all 64 flows), ``registers`` (``POLICY0`` and
+       ``POLICY1``), reference model tests (field layout, every flow index,
+       0x018 and 0x01C)
+   * - C2
+     - None shown. Looked for: the top's 222 ps and 172 ps wire shares and
+       the 244 ps to the east edge stretched by the wider strips, a channel
+       beyond 12 um, and a port budget that the new strip widths change.
+       Every hop between partitions still crosses one channel only.
+     - none
+     - West strip 32.8 um and delivery strip 43.2 um, from the nets that
+       cross their busiest cut in run 01.
+     - run 01 (top placement at +39 ps on the placed partition views), the
+       floorplan check in CI. No global route of the 43.2 um strip has a
+       run record yet.
+   * - C3
+     - None shown. Looked for: the queue overflowing from the four beats
+       that the top sends after ``in_ready`` falls (one held and five
+       behind it fit in six entries), a held beat that waits for itself
+       (a hold needs floor64(tail) < floor64(head), so released bytes are
+       there to read once ``m_axis_tready`` is high), a held beat meeting a closed flow (with the fin due
+       or below the head no byte is accepted, so no beat is held), and an
+       outcome that depends on the hold.
+     - none
+     - An input queue between P0 and P1 holds a beat whose accepted bytes
+       reach floor64(tail) + 512, and backpressure reaches ``s_axis``.
+     - message model, ``backpressure``, ``line_rate``, ``workload``,
+       ``core_reset``

@@ -5,7 +5,7 @@ Interface of reasm_engine
 arrive as beats of 64 byte lanes on the ingress stream (``s_axis``). Each
 payload byte is placed by its sequence number in a 512-byte window of its
 flow, and every flow's contiguous prefix is released in order and sent on the
-delivery stream (``m_axis``). The engine holds 128 flows, 32 in each of four
+delivery stream (``m_axis``). The engine holds 64 flows, 16 in each of four
 slices. Overlap policies, counters and flags are reached through an AHB-Lite
 slave on its own clock.
 
@@ -89,7 +89,7 @@ The core ports run on ``core_clk`` (1.111 ns). The AHB-Lite ports run on
      - Last beat of a segment.
    * - ``s_axis_tuser``
      - in
-     - 42
+     - 41
      - ``core_clk``
      - Segment header, see below.
 
@@ -130,7 +130,7 @@ The core ports run on ``core_clk`` (1.111 ns). The AHB-Lite ports run on
      - Always 1 while ``m_axis_tvalid`` is high. Every beat is a packet.
    * - ``m_axis_tuser``
      - out
-     - 40
+     - 39
      - ``core_clk``
      - Packet header, see below.
 
@@ -215,18 +215,18 @@ The core ports run on ``core_clk`` (1.111 ns). The AHB-Lite ports run on
      - Shift enable. 0 in functional mode.
    * - ``scan_in``
      - in
-     - 154
+     - 156
      - see text
      - Scan chain inputs.
    * - ``scan_out``
      - out
-     - 154
+     - 156
      - see text
      - Scan chain outputs, undefined in functional mode.
 
 Bits ``32s`` to ``32s+31`` of ``scan_in`` and ``scan_out`` belong to slice
-``s``, bits 128 to 143 to delivery and bits 144 to 151 to the top's core
-domain. These chains shift on ``core_clk``. Bits 152 and 153 are the top's
+``s``, bits 128 to 143 to delivery and bits 144 to 153 to the top's core
+domain. These chains shift on ``core_clk``. Bits 154 and 155 are the top's
 ``hclk`` chains and shift on ``hclk``. Every clock runs at 10 ns in shift
 mode.
 
@@ -269,31 +269,30 @@ from ``sop``.
    * - Bits
      - Field
      - Meaning
-   * - 41
+   * - 40
      - ``sop``
      - First beat of a segment.
-   * - 40
+   * - 39
      - ``fin``
      - The segment's end closes the flow.
-   * - 39
+   * - 38
      - ``syn``
      - The segment opens the flow.
-   * - 38:7
+   * - 37:6
      - ``seq``
      - Sequence number of the segment's first payload byte. For a SYN this
        is ISN + 1, since the parser has already counted the SYN's own
        number.
-   * - 6:0
+   * - 5:0
      - ``flow``
-     - Flow index. Bits 1:0 select the slice, bits 6:2 the flow within it.
+     - Flow index. Bits 1:0 select the slice, bits 5:2 the flow within it.
 
 Beat k of a segment (k = 0 on the ``sop`` beat) starts at sequence number
 ``seq + 64k`` modulo 2^32, and lane j of that beat carries byte
 ``seq + 64k + j``. TKEEP must be contiguous from lane 0 and all ones on every
 beat but the segment's last. A segment without payload (a bare SYN or bare
 FIN) is one beat with TKEEP zero. The block does not check the TKEEP rule. It
-applies each kept lane as the byte that its position gives, and the fin
-offset of a beat that breaks the rule is not specified.
+applies each kept lane as the byte that its position gives.
 
 For example, a segment of 100 bytes at seq 1,000,040 is two beats. The first
 starts at 1,000,040 with all 64 lanes kept, and the second starts at
@@ -367,10 +366,12 @@ Fin and close
 ~~~~~~~~~~~~~
 
 The last beat of a segment with ``fin`` sets the flow's fin offset
-F = (beat's start + number of kept lanes) mod 2^32, if the segment was not
-rejected and no fin offset is known yet. A later fin for the same flow is
-ignored. A bare FIN at 6,000,010 sets F = 6,000,010. A fin segment of 10
-bytes at 6,000,000 sets the same F.
+F = (beat's start + last kept lane + 1) mod 2^32, or the beat's start when
+no lane is kept, if the segment was not rejected and no fin offset is known
+yet. For a contiguous TKEEP this is the beat's start plus its number of kept
+lanes. A later fin for the same flow is ignored. A bare FIN at 6,000,010
+sets F = 6,000,010. A fin segment of 10 bytes at 6,000,000 sets the same F,
+and so does a last beat at 6,000,000 that keeps lanes 0, 1 and 9 only.
 
 The fin is due when the head equals F. The flow then delivers every
 released byte that it still holds, and the last of its packets carries
@@ -525,14 +526,14 @@ no bytes and ``fin``.
    * - Bits
      - Field
      - Meaning
-   * - 39
+   * - 38
      - ``fin``
      - This packet ends the flow. It carries the flow's last bytes or none.
-   * - 38:7
+   * - 37:6
      - ``seq``
      - Sequence number of the byte on lane 0. On a packet without bytes, the
        flow's read position (the fin offset F for a consistent sender).
-   * - 6:0
+   * - 5:0
      - ``flow``
      - Flow index, as on ``s_axis``.
 
@@ -570,10 +571,10 @@ Register map
 
 The registers sit on ``hclk``. Only 32-bit transfers (``ahb_hsize`` = 2) at
 an aligned address are served. Any other transfer, and any transfer to an
-address not in the table, gets an ERROR response. A write to a read-only
-register is ignored and gets OKAY. OKAY responses have no wait state. ERROR
-takes the standard two cycles, the first with ``ahb_hreadyout`` low.
-Unlisted bits read 0 and ignore writes.
+address not in the table, gets an ERROR response, as do the transfers that
+*Resets* names. A write to a read-only register is ignored and gets OKAY.
+OKAY responses have no wait state. ERROR takes the standard two cycles, the
+first with ``ahb_hreadyout`` low. Unlisted bits read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -594,9 +595,9 @@ Unlisted bits read 0 and ignore writes.
      - RW
      - 0
      - Bit 0 ``SNAPSHOT``: write 1 to take a counter snapshot, reads 0.
-       Bit 1 ``CLEAR``: reads back as written. When the write that sets
-       ``SNAPSHOT`` also has ``CLEAR`` set, the counters and flags restart
-       from zero as the snapshot is taken.
+       Bit 1 ``CLEAR``: stored, and reads back as written. When the write
+       that sets ``SNAPSHOT`` also has ``CLEAR`` set, the counters and flags
+       restart from zero as the snapshot is taken.
    * - 0x008
      - ``STATUS``
      - RO
@@ -611,11 +612,11 @@ Unlisted bits read 0 and ignore writes.
        slice s. Bit 4+s: rejected syn seen. Bit 8+s: rejected closed-flow
        segment seen.
    * - 0x010 + 4k
-     - ``POLICY0`` to ``POLICY3``
+     - ``POLICY0``, ``POLICY1``
      - RW
      - 0
-     - Bit i is the policy of flow 32k + i. 0 first copy wins, 1 last copy
-       wins.
+     - Bit i is the policy of flow 32k + i, k = 0 or 1. 0 first copy wins, 1
+       last copy wins.
    * - 0x100 + 0x40s + 4c
      - ``COUNT``
      - RO
@@ -623,8 +624,9 @@ Unlisted bits read 0 and ignore writes.
      - Counter c of slice s from the last snapshot, s = 0 to 3, c = 0 to 8.
 
 The ``COUNT`` addresses are 0x100 to 0x120 for slice 0, 0x140 to 0x160 for
-slice 1, 0x180 to 0x1A0 for slice 2 and 0x1C0 to 0x1E0 for slice 3. All
-other addresses from 0x020 up are unmapped.
+slice 1, 0x180 to 0x1A0 for slice 2 and 0x1C0 to 0x1E0 for slice 3. The
+addresses 0x018 and 0x01C, and every other address from 0x020 up, are
+unmapped.
 
 .. list-table:: Counters of one slice
    :header-rows: 1
@@ -672,27 +674,34 @@ Snapshot
 ``FLAGS`` and ``COUNT`` read a held copy. A write of ``CONTROL`` with
 ``SNAPSHOT`` set copies all 36 counters and the flags in one core cycle, so
 the copy is consistent. ``SNAPSHOT_BUSY`` reads 1 in every ``STATUS`` read
-after that write until the copy can be read. While it is 1, reads of
-``FLAGS`` and ``COUNT`` return undefined values. A write that sets
-``SNAPSHOT`` while a snapshot is under way takes one more snapshot after it,
-and that one clears the counters if any write waiting for it had ``CLEAR``
-set.
+after that write until the copy can be read, including a read whose address
+phase falls in the write's data phase. While it is 1, ``FLAGS`` and
+``COUNT`` read 0.
+
+A write that sets ``SNAPSHOT`` while a snapshot is under way is queued as one
+more snapshot, taken after the one under way. Further such writes before it
+starts join it, so there is at most one queued snapshot, and it clears the
+counters if any of the writes that wait for it had ``CLEAR`` set.
 
 With ``CLEAR``, the snapshot holds the counts up to the copy and the live
 counters restart from zero after it, so every event is counted exactly once,
 in this snapshot or in the next. An event in the same core cycle as the copy
-may fall in either. The held copy takes no reset, so ``FLAGS`` and ``COUNT``
-are undefined until the first snapshot after power-up, and they keep their
-values through a reset of either domain.
+may fall in either.
+
+``FLAGS`` and ``COUNT`` read 0 after an AHB reset (power-up included) until
+a snapshot has been taken. A snapshot taken before a core reset stays
+readable after it, although reads of ``FLAGS`` and ``COUNT`` get ERROR while
+the core is in reset.
 
 Policy table
 ~~~~~~~~~~~~
 
-The ``POLICY`` registers are the AHB copy of the 128-bit table. A write
+The ``POLICY`` registers are the AHB copy of the 64-bit table. A write
 updates the copy at once (a read right after it returns the new value), and
 the whole table is then sent to the core copy. ``TABLE_BUSY`` reads 1 in
 every ``STATUS`` read after the write until the core copy holds the written
-value. It also reads 1 during the reload that follows a reset of either
+value, starting with a read whose address phase falls in the write's data
+phase. It also reads 1 during the reload that follows a reset of either
 domain. A write while a transfer is under way is sent by a second transfer
 after it, and ``TABLE_BUSY`` stays 1 until that one is done.
 
@@ -718,36 +727,47 @@ whole table has been loaded again from the AHB copy, ``s_axis_tready`` and
 offered on ``m_axis`` when the reset came is withdrawn. The AHB registers,
 the held snapshot and the AHB copy of the table are not touched.
 
-A beat offered on ``s_axis`` in the first cycle after ``core_rst_n`` rises
-is not taken, since ``s_axis_tready`` is still low. After ``s_axis_tready``
-rises, beats up to the first ``sop`` beat are discarded.
+The reset passes a synchronizer and a pipeline, so it reaches the core logic
+about four ``core_clk`` cycles after ``core_rst_n`` falls.
+``s_axis_tready`` falls one cycle before that. Beats taken in the cycles
+between the fall of ``core_rst_n`` and the fall of ``s_axis_tready`` are
+lost with the reset and counted nowhere. A beat offered on ``s_axis`` in the
+first cycle after ``core_rst_n`` rises is not taken, since
+``s_axis_tready`` is still low. After ``s_axis_tready`` rises, beats up to
+the first ``sop`` beat are discarded.
 
 On the AHB side, reads of ``FLAGS`` and ``COUNT`` and writes of ``CONTROL``
 get ERROR while the core is in reset. Other registers are served as usual,
 and a ``POLICY`` write is sent to the core once it is out of reset. The AHB
-side sees the reset a few cycles late at both ends, so:
+side sees both edges of ``core_rst_n`` about four ``core_clk`` plus two
+``hclk`` cycles late (about 10 ns), and ``CORE_READY`` follows as late or
+later. So, for a reset held longer than that:
 
 - an access in the first ``hclk`` cycle after ``core_rst_n`` rises gets
   ERROR, as does every access after ``CORE_READY`` has read 0 while
   ``core_rst_n`` is still low,
+- an access in the first ``hclk`` cycle after ``core_rst_n`` falls is
+  served as before the reset,
 - every access after ``CORE_READY`` has read 1 is served,
-- in the few cycles between, either response can occur.
+- within that lag of either edge, either response can occur.
 
 AHB reset alone
 ~~~~~~~~~~~~~~~
 
 An AHB reset returns ``CONTROL`` and the ``POLICY`` registers to 0 and
-clears ``SNAPSHOT_BUSY``. When it ends, the whole table (now zeros) is sent
-to the core copy, and ``TABLE_BUSY`` reads 1 until it has landed. Open flows keep the policy they took at their syn. Traffic on
-both streams goes on, and the counters, flags and held snapshot keep their
-values. A syn that arrives between the AHB reset and the end of the reload
-may take its old or its new policy.
+clears ``SNAPSHOT_BUSY``. ``FLAGS`` and ``COUNT`` read 0 from then until the
+next snapshot. When the reset ends, the whole table (now zeros) is sent to
+the core copy, and ``TABLE_BUSY`` reads 1 until it has landed. Open flows
+keep the policy they took at their syn. Traffic on both streams goes on, and
+the live counters and flags in the core keep counting. A syn that arrives
+between the AHB reset and the end of the reload may take its old or its new
+policy.
 
 The registers leave reset two ``hclk`` cycles after ``hresetn`` rises. A
-transfer whose address phase falls in the first or the second ``hclk`` cycle
-after ``hresetn`` rises gets ERROR. From the third cycle on, transfers are
-served. While ``hresetn`` is low, ``ahb_hreadyout`` is high and the block
-expects only IDLE transfers.
+NONSEQ or SEQ transfer while ``hresetn`` is low, or whose address phase falls
+in the first or the second ``hclk`` cycle after ``hresetn`` rises, gets
+ERROR. From the third cycle on, transfers are served. IDLE and BUSY
+transfers get OKAY throughout.
 
 Reset during a policy write or a snapshot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -762,10 +782,10 @@ Every crossing between the domains lands whole or not at all:
 - A core reset during a snapshot lets the snapshot finish after the core
   leaves reset. The held copy then holds either the counts from before the
   reset or those counted after it from zero, never a mix.
-- An AHB reset during a snapshot clears ``SNAPSHOT_BUSY``. The held copy
-  holds the old snapshot or the new one, whole, and if the new one was
-  taken with ``CLEAR`` the counters were cleared with it. A new snapshot
-  after the reset gives defined values.
+- An AHB reset during a snapshot clears ``SNAPSHOT_BUSY``, and ``FLAGS``
+  and ``COUNT`` read 0 until the next snapshot. If the snapshot in flight
+  was taken with ``CLEAR``, the counters may have been cleared by it, and
+  the counts up to it are then lost. The next snapshot is whole.
 
 
 Where requests meet
@@ -802,10 +822,13 @@ Where requests meet
    * - A ``POLICY`` write during a table transfer
      - Sent by a second transfer. Last value written wins.
    * - A ``SNAPSHOT`` write while ``SNAPSHOT_BUSY`` is 1
-     - One more snapshot after the one under way.
+     - One more snapshot after the one under way. Several such writes make
+       one snapshot, with ``CLEAR`` if any of them had it.
    * - A counted event in the cycle of a snapshot copy
      - Counted once, in this snapshot or the next.
    * - A read of ``FLAGS`` or ``COUNT`` while ``SNAPSHOT_BUSY`` is 1
-     - Undefined value.
+     - Reads 0.
    * - A write then a read of the same register
      - The read returns the written value (``SNAPSHOT`` reads 0).
+   * - A ``POLICY`` or ``SNAPSHOT`` write then at once a ``STATUS`` read
+     - ``TABLE_BUSY`` or ``SNAPSHOT_BUSY`` already reads 1.

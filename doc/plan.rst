@@ -5,42 +5,48 @@ gemsbok-tre is a TCP segment reassembly engine for one 400GbE port, built in
 ASAP7 for a 900 MHz core clock. It takes one 512-bit beat a cycle from the
 parser, places each payload byte by its sequence number in a 512-byte ring of
 its flow, and sends each flow's contiguous prefix, in order, to the
-inspection engine. Four identical slices hold 32 flows each, a delivery
-partition merges what the slices release onto one output stream, and the
-top holds the ingress registers, the steering, the AHB-Lite registers and
-the clock-domain crossings. What is seen at the ports and registers is
-specified in *Interface of reasm_engine*, and this document does not repeat
-it.
+inspection engine. Four identical slices hold 16 flows each (64 flows in
+all), a delivery partition merges what the slices release onto one output
+stream, and the top holds the ingress registers, the steering, the AHB-Lite
+registers and the clock-domain crossings. What is seen at the ports and
+registers is specified in *Interface of reasm_engine*, and this document does
+not repeat it.
 
 .. list-table:: Levels
    :header-rows: 1
-   :widths: 20 20 40 10 10
+   :widths: 16 16 36 12 12 8
 
    * - Level
      - Instances
      - Contents
-     - Cells (estimate)
+     - Cells (requirements' estimate)
+     - Cells (synthesized)
      - Macros
    * - ``reasm_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 32 flow contexts, input queue, merge pipeline, payload and bitmap
+     - 16 flow contexts, input queue, merge pipeline, payload and bitmap
        banks, read-out port
      - 22,000 each
+     - 40,953 each
      - 18
    * - ``reasm_delivery``
      - ``u_delivery``
      - read-grant arbiter, data merge, byte realigner, skid buffer
      - 20,000
+     - 13,467
      - 0
    * - ``reasm_engine``
      - top
      - T0 and T1, policy table, AHB-Lite slave, counters, crossings, reset
        synchronizers
      - 11,000
+     - about 13,800
      - 0
 
 The slice and delivery are hardened once and placed as blocks, so the top
-sees five partitions. The block totals about 119,000 cells and 72 macros.
+sees five partitions. The block comes to about 191,000 cells and 72 macros,
+against the requirements' estimate of 119,000 cells. *Size at first
+synthesis* below gives the counts and how ``FLOWS`` was chosen from them.
 
 
 Slice
@@ -52,8 +58,7 @@ Memories and address mapping
 Each flow owns a ring of 512 bytes, held as 8 rows of 64 bytes. The byte with
 sequence number b sits at ring offset p = b mod 512, in row p div 64 and
 lane p mod 64. Row r of local flow f is global row G = 8f + r, which is kept
-in bank G mod B at address G div B, with B = max(2, FLOWS / 16) banks. At 32
-flows there are two banks of 128 rows.
+in bank G mod B at address G div B, with B = max(2, FLOWS / 16) banks.
 
 A bank is nine ``sram_1r1w_128x64`` macros. Payload macro k holds lanes 8k to
 8k+7 of its row, and its bit write mask is driven from the byte enables. The
@@ -62,6 +67,12 @@ starts at ring offset p touches rows p div 64 and p div 64 + 1, and these
 always fall in different banks, so each macro is written at most once a
 cycle and a beat never waits for a write port. The payload read ports serve
 read-out and the bitmap read ports serve the merge pipeline.
+
+At 16 flows the slice has 128 global rows. Two banks are still needed,
+because a beat always covers two rows that must sit in different banks, so
+each bank uses 64 of its 128 addresses and the slice keeps 18 macros. The
+requirements' rule of eight payload macros per 16 flows therefore does not
+hold at 16 flows (it holds at 32 and 48 flows, see *Sizing*).
 
 For example, flow 5 with a head at 1,000,040 has p = 104, so the head is in
 row 1 at lane 40. That is global row 41, in bank 1 at address 20. The beat
@@ -90,9 +101,11 @@ Each flow keeps its context in flops:
 
 A row whose ``current`` is clear reads as empty, so no macro is ever cleared.
 When ``tail`` leaves a row, that row's ``current`` is cleared and the row
-becomes the last row of the window. The contexts of 32 flows take about
-4,000 flops. Each flow's context registers sit behind their own
-``clock_gate``, enabled in the cycles in which that flow is written.
+becomes the last row of the window. Each flow also works out from its own
+flops what a read of it would take, so that a grant only selects the flow.
+Going from 32 to 16 flows took about 3,700 registers out of the slice, so
+16 contexts with their read-out state take about that many. Each flow's context registers sit behind their
+own ``clock_gate``, enabled in the cycles in which that flow is written.
 
 Opening a flow
 ~~~~~~~~~~~~~~
@@ -105,6 +118,12 @@ lane, its own payload mask, and zeros elsewhere. The old word is ignored,
 because it can hold valid bits of a previous flow that used the same index.
 This word is forwarded to the beats behind like any other bitmap write.
 
+The syn waits in P1 until no earlier beat of its flow is in P2 to P4, and
+then writes its opening state into the context at the end of P1. The head
+row turns current when the syn writes that row's word in P3, before any
+later beat of the flow can look at the summary instead of the forwarded
+word.
+
 With a head at lane 40, the lanes 0 to 39 of the head row count as valid from
 the start, so the row's prefix can reach 64 and release can proceed. Without
 this an unaligned open would leave a hole below the head that never fills.
@@ -112,10 +131,12 @@ this an unaligned open would leave a hole below the head that never fills.
 Input queue and hold
 ~~~~~~~~~~~~~~~~~~~~
 
-A short queue sits between P0 and P1. It adds no cycle while it is empty.
-The top keeps sending for up to four cycles after ``in_ready`` falls (the
-``s_axis_tready`` flop, T0 and T1), so the queue lowers ``in_ready`` while it
-holds a beat that must wait or while no more than four entries are free.
+The slice's input register (P0) feeds a queue of six entries. A beat goes
+straight on to P1 while nothing waits, so the queue adds no cycle. The top
+keeps sending for up to four cycles after ``in_ready`` falls (the
+``s_axis_tready`` flop, T0 and T1), so ``in_ready`` falls as soon as one beat
+waits in P1, and the five entries behind it take the beats still on their
+way.
 
 P1 compares each beat with the flow's ``tail``. A beat whose accepted bytes
 all lie below floor64(tail) + 512 goes on without a stall. A beat with an
@@ -140,19 +161,22 @@ Merge pipeline
    * - P0
      - Slice input register at the west edge, then the input queue.
    * - P1
-     - Flow context read, hold check, duplicate and window masks, ring row
-       and lane, bitmap read addresses to both banks, first rotator levels.
+     - Flow context, read a cycle ahead. Segment admission, hold check,
+       duplicate and window masks, ring row and lane, bitmap read addresses
+       to both banks, first rotator levels. An opening syn writes its state
+       into the context at the end of P1.
    * - P2
      - Bitmap words return and are forwarded from P3 and P4, the beat's mask
        is merged by policy, each word is reduced to full or not full and
        its summary bit is formed, payload byte masks, rotator done.
    * - P3
-     - Writes are compared with the flow's latest head. Bitmap and payload
-       writes, leading-run count of each merged word, summary flops.
+     - Bitmap and summary writes, except to rows wholly below the head flop.
+       Leading-run count of each merged word. The flow's latest head is
+       found for P4.
    * - P4
-     - Second tree level: the first row from the head that is not full,
-       clipped at the window end, gives the new ``head``. Ready count
-       update.
+     - Payload write, with every lane below the latest head cleared. Second
+       tree level: the first row from the head that is not full, clipped at
+       the window end, gives the new ``head``. Ready count update.
    * - P5
      - ``notice_reads`` register at the east edge.
 
@@ -161,20 +185,35 @@ The loop that must close in one cycle is in P2: the bitmap macro's output
 64-bit AND reduce and the summary bit. Back-to-back beats of one flow depend
 on it, so it cannot be pipelined.
 
-These bypasses are all that the pipeline has, and the pipeline model checks
-that they are enough:
+P1 starts from registers. The context of the beat that P1 loads next is read
+a cycle ahead, and every context write that lands at that edge is merged
+into it: the head and fin state from P4, the ``tail`` and row clears of a
+read, and the opening state or fin offset that P1 itself decides for the
+same flow. P1 therefore sees the flow as every beat that has left P4 and
+every read so far have left it.
 
-- The opening state that a syn beat sets (``head``, ``tail``, ``current``,
-  ``lead``) goes to P1 and P2 of the flow's beats behind it.
+The pipeline's bypasses are these, and the pipeline model checks that they
+are enough:
+
+- Context writes of the current cycle into the context that P1 reads a
+  cycle ahead, as above. The beats of a flow behind an opening syn get the
+  opening state this way, because the syn writes it at the end of P1.
 - Bitmap words written in P3 and P4 go to P2, because a macro read issued at
   the end of P1 does not see a write that lands at the end of P3 in the same
   cycle.
 - ``lead`` and ``current`` from P3 go to P4.
-- The latest head of the flow goes to P3. That is the new head that P4 is
-  writing for the same flow, or else the head flop. Payload, bitmap and
-  summary writes below it are suppressed, and those bytes are counted as
-  duplicates. A byte that has been released therefore never changes,
-  however closely a retransmission follows the beat that released it.
+- P3 finds the flow's latest head, which is the head that P4 writes in the
+  same cycle for the same flow, or else the head flop. The payload write
+  one cycle later, in P4, clears every lane below it, and those bytes are
+  counted as duplicates. A byte that has been released therefore never
+  changes, however closely a retransmission follows the beat that released
+  it.
+
+The bitmap and summary writes of P3 are compared with the head flop only. A
+row that the head of the same cycle passes is never looked at again in this
+lap, so a late bit in it does no harm, and leaving rows wholly below the
+head flop alone keeps their summaries from turning current again after the
+``tail`` has left them.
 
 One conflict is settled by rule. When a read moves ``tail`` out of a row in
 the same cycle in which P3 sets that row's ``current``, the clear wins, since
@@ -189,13 +228,14 @@ Release and read-out
 ~~~~~~~~~~~~~~~~~~~~
 
 A flow is ready when ``head`` is ahead of ``tail``, when its fin is due
-(``head`` equals the fin offset), or when its fin offset lies below ``head``. With A
-bytes available it needs ceil(A / 64) reads, plus one read without bytes
-when the fin is due and nothing is left. ``notice_reads`` gives the sum of
-these over all the slice's flows, saturated at 7, after every grant that the
-slice has seen up to the previous cycle. The notice names no flow. The slice
-picks the flow itself at each grant, round-robin over its ready flows, so a
-change of flow between two grants loses nothing.
+(``head`` equals the fin offset), or when its fin offset lies below
+``head``. With A bytes available it needs ceil(A / 64) reads, plus one read
+without bytes when the fin is due and nothing is left. ``notice_reads``
+gives the sum of these over all the slice's flows, saturated at 7, after
+every grant that the slice has seen up to the previous cycle. The notice
+names no flow. The slice picks the flow for the next grant one cycle ahead,
+round-robin over its ready flows, so a change of flow between two grants
+loses nothing.
 
 In the cycle in which ``rd_grant`` is high, the slice takes min(64, A) bytes
 of the chosen flow from ``tail`` and moves ``tail`` in the same cycle. The
@@ -214,7 +254,7 @@ from flops at its east edge:
      - 1
      - A read result. One cycle per grant.
    * - ``rd_flow``
-     - 5
+     - 4
      - Local flow index.
    * - ``rd_seq``
      - 32
@@ -236,9 +276,9 @@ comes from row p div 64 or the next row, which are in different banks, so
 every payload macro is read at most once. A read carries ``rd_fin`` when the
 fin is due and it leaves no byte available, or when the fin offset lies
 below the head, in which case the flow's next read closes it and counts as
-its only ready read. A read that finds nothing ready
-returns zero bytes without ``rd_fin``, which delivery drops. With a correct
-count this does not happen.
+its only ready read. A read that finds nothing ready returns zero bytes
+without ``rd_fin``, which delivery drops. With a correct count this does not
+happen.
 
 The ring has only eight rows, so the loop from a beat's release to the
 ``tail`` seen in P1 sets whether one flow can run at line rate. Take a flow
@@ -261,7 +301,7 @@ Counting from beat k in P0:
      - P1, P2, P3
      -
    * - 4
-     - P4, new ``head``
+     - P4, new ``head``, payload written
      - ready count updated
    * - 5
      -
@@ -277,7 +317,9 @@ Counting from beat k in P0:
      - beat k+7 reaches P1
 
 The loop is seven cycles against eight. We keep the spare cycle as margin,
-so no register may be added to the notice, grant or ``tail`` path.
+so no register may be added to the notice, grant or ``tail`` path. The
+payload of beat k is written at the end of cycle 4, two cycles before the
+read that takes it.
 
 
 Delivery
@@ -311,34 +353,45 @@ Top
 T0 registers the ``s_axis`` ports at the west edge. ``s_axis_tready`` is a
 flop, high only when the core is out of reset, the policy table has been
 loaded since that reset, and every slice's ``in_ready`` was high in the
-previous cycle. T1 keeps the segment framing: it takes the header from the
-``sop`` beat, counts the beats of the segment to form ``in_seq``, discards
-beats that come without a segment, reads the flow's policy bit from the core
-copy of the table, and drives one copy of the beat to all four slices with
-a valid for each. ``in_syn`` is set only on the ``sop`` beat of a syn
-segment and ``in_fin`` only on the TLAST beat of a fin segment.
+previous cycle. It takes the core reset one cycle ahead of T0, so that no
+beat is accepted at the edge that clears T0. T1 keeps the segment framing:
+it takes the header from the ``sop`` beat, counts the beats of the segment
+to form ``in_seq``, discards beats that come without a segment, reads the
+flow's policy bit from the core copy of the table, and drives one copy of
+the beat to all four slices with a valid for each. ``in_syn`` is set only on
+the ``sop`` beat of a syn segment and ``in_fin`` only on the TLAST beat of a
+fin segment.
 
-The AHB-Lite slave, the AHB copy of the 128-bit policy table and the held
+The AHB-Lite slave, the AHB copy of the 64-bit policy table and the held
 counter snapshot run on ``hclk``. The nine counters of each slice (32 bits)
 count the slices' registered event outputs in the core domain. Two crossings
-join the domains, each a request and acknowledge pair through ``sync_cell``
-with held data:
+join the domains, each a four-phase request and acknowledge pair through
+``sync_cell`` with held data:
 
-- the policy table, sent whole after every ``POLICY`` write and each time
-  either domain leaves reset, with a second transfer for a write that comes
-  during one,
-- the counter snapshot, taken in one core cycle on request.
+- the policy table, sent whole after every ``POLICY`` write and whenever the
+  core is out of reset without it, with a second transfer for a write that
+  comes during one,
+- the counter snapshot, taken in one core cycle on request. A ``SNAPSHOT``
+  write during a snapshot leaves one more pending, whose ``CLEAR`` is the OR
+  of the writes that wait for it.
 
 The held-data and snapshot registers take no reset and only the request and
 acknowledge flops do, so a transfer in flight when either domain is reset
-lands whole or not at all. Every crossing is listed for the sign-off check.
+lands whole or not at all. The AHB side's flag that a snapshot is readable
+does take the AHB reset, so ``FLAGS`` and ``COUNT`` read 0 after it until a
+new snapshot. Every crossing is listed for the sign-off check.
+
+The AHB side learns of a core reset through the status copy of the core
+reset and a ``hclk`` synchronizer, about four ``core_clk`` plus two ``hclk``
+cycles after the port in both directions. ``CORE_READY`` comes back from the
+core once the table has landed, through the same kind of synchronizer.
 
 The register flops leave reset through the ``hresetn`` synchronizer, two
-``hclk`` cycles after the port. The flops that form the AHB response take
-``hresetn`` from the port as their synchronous reset instead, which is safe
-because AHB-Lite releases it in step with ``hclk``. They answer ERROR to a
-transfer in those two cycles, so no transfer is accepted by registers that
-are still in reset.
+``hclk`` cycles after the port. The flops that form the AHB response take no
+reset, and the decode answers ERROR to every NONSEQ or SEQ transfer while
+the synchronized reset is low. That covers the time ``hresetn`` is low and
+the first two cycles after it rises, so no transfer is accepted by
+registers that are still in reset.
 
 
 Clocks and resets
@@ -363,8 +416,9 @@ Clocks and resets
      - Every clock in ``shift`` mode.
 
 ``core_rst_n`` is synchronized at the top and then sent down a pipelined
-synchronous reset to the ``core_rst_n`` port of every partition. ``hresetn``
-is synchronized in the AHB domain. Every flop is a plain D flop with a
+synchronous reset to the ``core_rst_n`` port of every partition, to T0 and
+T1, and to the status logic, one register copy for each. ``hresetn`` is
+synchronized in the AHB domain. Every flop is a plain D flop with a
 synchronous reset or none. A core reset empties every pipeline, closes every
 flow and clears the counters, and the core copy of the table then reloads
 from the AHB copy before ``s_axis_tready`` rises. An AHB reset returns the
@@ -391,28 +445,36 @@ partition and one clock domain and holds at most 512 flops.
    * - ``reasm_slice`` (each)
      - 32
      - 32s to 32s+31
-     - about 200 of about 6,500
+     - about 310 of about 9,800
    * - ``reasm_delivery``
      - 16
      - 128 to 143
-     - up to 512
+     - about 250 of about 4,000
    * - top, ``core_clk``
-     - 8
-     - 144 to 151
+     - 10
+     - 144 to 153
      - up to 512
    * - top, ``hclk``
      - 2
-     - 152 and 153
+     - 154 and 155
      - up to 512
 
-Clock gates are ``ICGx1`` behind the ``clock_gate`` wrapper, with
-``scan_en`` on the test input, so every gated flop shifts. In ``func`` mode
-``scan_mode`` and ``scan_en`` are 0. In ``shift`` mode ``scan_mode`` is 1,
-``scan_en`` is left free and every clock runs at 10 ns.
+The flop counts are those of the first synthesis at 16 flows. Clock gates
+are ``ICGx1`` behind the ``clock_gate`` wrapper, with ``scan_en`` on the
+test input, so every gated flop shifts. In ``func`` mode ``scan_mode`` and
+``scan_en`` are 0. In ``shift`` mode ``scan_mode`` is 1, ``scan_en`` is left
+free and every clock runs at 10 ns.
 
 
 Floorplan and clocking
 ----------------------
+
+The outline of the plan does not hold. It was drawn for slices of about
+3,700 um2 of cells and strips sized from a count of the nets that cross
+them, and the first placement (run 01, at 32 flows) showed both to be short.
+The outline at 16 flows is therefore derived by the layout scripts from the
+synthesized areas at 52% starting utilization, strip by strip as described
+here, and its final figures are in the README and the run records.
 
 Slice outline
 ~~~~~~~~~~~~~
@@ -420,18 +482,12 @@ Slice outline
 The slice's 18 macros stand in one row along a long edge, in lane order from
 west to east, with the two bitmap macros in the middle of the row beside the
 merge logic. The macro pins are on M4 on each macro's west side, so each
-macro gets a 3.4 um gap on that side:
-
-- row length: 18 x (8.36 + 3.4) um = 211.7 um, so the slice is 214 um wide,
-- height: the 33.6 um macro row, a 35 um logic band along the other long
-  edge, and 1.4 um of margin, 70 um in all.
-
-The logic band (214 x 35 = 7,490 um2) holds the input register at the west
-end, the rotator and merge along the band, and the read-out register at the
-east end. The slice's cells come to about 3,700 um2 before scan and repair,
-which is 49% of the band. Scan flops add 0.073 um2 to each of about 6,500
-flops (474 um2), which gives 56%. The rest, up to about 60%, is left for
-repair and the ECO.
+macro gets a gap of about 3.4 um on that side. The row sets the slice's
+width at about 214 um (18 x (8.36 + 3.4) um plus margin). The height is the
+slice's synthesized cell area plus its 5,057 um2 of macros, divided by 0.52
+and by that width. The logic band runs along the other long edge and holds
+the input register at the west end, the rotator and merge along the band,
+and the read-out register at the east end.
 
 Block outline
 ~~~~~~~~~~~~~
@@ -440,62 +496,56 @@ The partitions are placed as strips from west to east:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 66
+   :widths: 22 16 62
 
    * - Strip
      - Width
      - Contents
    * - West
-     - 18 um
+     - 32.8 um (plan 18 um)
      - ``s_axis`` ports around the middle of the west edge, T0 and T1,
        ``core_clk`` and ``core_rst_n``. The AHB slave, counters and
        crossings in its north end, under the ``ahb_*`` pins on the west half
        of the north edge.
    * - Channel
-     - 6 um
+     - about 6 um
      - Top wires from T1 to the slices.
    * - Slices
-     - 214 um
-     - Four slices stacked north to south, placed R0, MX, R0, MX, with 6 um
-       channels between them.
+     - about 214 um
+     - Four slices stacked north to south, placed R0, MX, R0, MX, with
+       channels of about 6 um between them.
    * - Channel
-     - 6 um
+     - about 6 um
      - Top wires from the slices to delivery.
    * - Delivery
-     - 26 um
+     - 43.2 um (plan 26 um)
      - Full height, ``m_axis`` ports around the middle of the east edge.
 
-This gives 18 + 6 + 214 + 6 + 26 = 270 um across and 4 x 70 + 3 x 6 = 298 um
-down, 80,460 um2 for partitions and channels. The mirrored placement puts
-the macro rows of slices 0 and 1, and of slices 2 and 3, face to face across
-their channel. Every slice takes its ingress on its west edge and drives
-delivery from its east edge, so no data crosses a channel. Channels are
-6 um against the 12 um allowed, and the port buffers sit between each
-partition and the die edge.
-
-The placed area is about 4 x (3,700 + 5,057) um2 for the slices (macros
-included), 3,360 um2 for delivery and 1,850 um2 for the top, the last two
-scaled from the slice's 0.168 um2 per cell. That is 40,200 um2, or 50% of the
-strips. With the scan flops of the slices it is 42,100 um2, or 52%. The
-outline is fixed at RTL freeze from the synthesized area, strip by strip, so
-that starting utilization is 52% and no slice's logic band starts above
-about 60%.
+The mirrored placement puts the macro rows of slices 0 and 1, and of slices
+2 and 3, face to face across their channel. Every slice takes its ingress on
+its west edge and drives delivery from its east edge, so no data crosses a
+channel. Channels are kept well inside the 12 um allowed, and the port
+buffers sit between each partition and the die edge.
 
 Routing on the strips
 ~~~~~~~~~~~~~~~~~~~~~
 
 Partitions route signals on M1 to M6 and the top on M1 to M7. The vertical
-layers are M3 (36 nm pitch), M5 (48 nm) and, at the top, M7 (64 nm).
+layers are M3 (36 nm pitch), M5 (48 nm) and, at the top, M7 (64 nm). The
+plan sized both strips by counting the nets at their busiest cut, and run 01
+found more:
 
-- West strip. The beat for the two northern slices crosses the cut north of
-  T1: 512 data, 64 keep, 32 sequence and about 10 control nets, some 620 in
-  all. The 18 um strip offers 500 tracks on M3, 375 on M5 and 281 on M7, so
-  the cut is at 54%.
-- Delivery strip. At its middle cut each merge chain carries 576 data bits
-  and about 45 control bits. The 26 um strip offers 722 tracks on M3 and
-  541 on M5, so the cut is at 49%. A realigner of a full 512-bit rotation
-  would not fit, which is why the slice reads whole 8-byte words and
-  delivery shifts by at most seven bytes.
+- Delivery strip. At 26 um its middle was crossed by 1,355 nets against
+  about 1,220 vertical tracks, and its first global route overflowed. The
+  merge chains take about 620 of those nets, and the skid buffer, spread up
+  and down the narrow strip, the rest. At 43.2 um the strip has about 2,050
+  tracks. A realigner of a full 512-bit rotation would not fit even so,
+  which is why the slice reads whole 8-byte words and delivery shifts by at
+  most seven bytes.
+- West strip. The beat from T1 runs the height of the slice stack to all
+  four slices, and with the counter events and scan about 1,000 nets cross
+  the strip's busiest row, where the plan counted some 620. The strip was
+  widened from 18 to 32.8 um.
 
 Clock tree
 ~~~~~~~~~~
@@ -537,9 +587,9 @@ the function has one (bank address mux, byte-enable fan-out, last write-data
 mux), and the rest get hold buffers. A slice drives about 830 macro input
 nets (512 shared write data, 128 byte enables, 160 bitmap data, addresses
 and enables, 32 payload addresses and enables). One buffer each, at about
-0.073 um2, is 61 um2, or 1.6% of the slice's cell area against the 10% cap.
-Macro inputs close with at least 5 ps of hold slack at FF, so the ECO's
-10 ps hold uncertainty leaves them alone.
+0.073 um2, is 61 um2, or about 1% of the slice's 6,266 um2 of cells against
+the 10% cap. Macro inputs close with at least 5 ps of hold slack at FF, so
+the ECO's 10 ps hold uncertainty leaves them alone.
 
 Power grid
 ~~~~~~~~~~
@@ -547,14 +597,13 @@ Power grid
 Partitions have M1 and M2 rails and M5 and M6 straps, with their supply pins
 on M6. The top has M7 straps and an M8 and M9 mesh, fed from the flip-chip
 bump array that the chip places over the block, at a pitch of 45 um or less
-for each rail. The 18 macros of a slice draw 27 mW at 1.5 mW each, which is
-1.8 W/mm2 over the slice's 0.015 mm2 before its logic is added.
+for each rail. The 18 macros of a slice draw 27 mW at 1.5 mW each.
 
 The static drop limit of 3% per rail is shared between the levels, because
 their drops add. The top takes 2.5%, from the bumps to the partition pins,
 and each partition 0.5%, from its pins to its cells. All the block's current
-crosses the top's mesh, while inside a slice no cell is farther than half
-the 70 um height from a strap, which is why the top takes the larger share.
+crosses the top's mesh, while inside a slice no cell is farther than half the
+slice's height from a strap, which is why the top takes the larger share.
 At 0.63 V the shares are 15.8 mV and 3.2 mV.
 
 
@@ -563,41 +612,60 @@ Partition port budgets
 
 Every partition output is driven straight from a flop at the partition's
 edge, and every partition input goes into logic that ends at a flop inside.
-The budgets count from the mean clock arrival, in ``func`` mode at 1.111 ns
-with 33 ps of setup uncertainty:
+The budgets count from the mean clock arrival, in ``func`` mode at 1.111 ns.
+On a path from a flop in one partition to a flop in another, the driver's
+share, the top's wire and the receiver's share add up to the period less the
+33 ps of setup uncertainty, 1,078 ps:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 18 48
+   :widths: 34 16 16 34
 
-   * - Ports
-     - Delay outside
-     - Left inside
-   * - partition outputs
-     - 0.80 ns
-     - 1.111 - 0.80 - 0.033 = 0.278 ns for clock to output and port buffers
-   * - partition inputs
-     - 0.50 ns
-     - 1.111 - 0.50 - 0.033 = 0.578 ns to the flop, less its setup
-   * - ``rd_grant`` into the slice
-     - 0.45 ns
-     - 0.628 ns, because the slice moves ``tail`` and addresses the macros in
-       the grant cycle
+   * - Path
+     - Driver
+     - Top
+     - Receiver
+   * - notices and read-out, slice to delivery
+     - 278 ps (output delay 800)
+     - 222 ps
+     - 578 ps (input delay 500)
+   * - ``rd_grant``, delivery to slice
+     - 278 ps (output delay 800)
+     - 172 ps
+     - 628 ps (input delay 450)
+   * - beat, T1 to slice
+     - 500 ps in the top
+     -
+     - 578 ps (input delay 500)
+   * - ``in_ready`` and ``ev_*``, slice to top
+     - 278 ps (output delay 800)
+     - 800 ps in the top
+     -
+   * - ``m_axis`` outputs, delivery to the block port
+     - 278 ps (output delay 800)
+     - 244 ps
+     - 556 ps outside the block
+   * - ``m_axis_tready``, block port to delivery
+     - 556 ps outside the block
+     - 94 ps
+     - 428 ps (input delay 650)
 
-A path from a flop in one partition to a flop in another then has
-1.111 - 0.033 - 0.278 - 0.578 = 0.222 ns for the top's own wire between
-them (or between T1 and a slice). For ``rd_grant`` it is 0.172 ns, which the
-short hop from the delivery strip across one 6 um channel covers.
+The 278 ps of a partition output hold the clock-to-output of its edge flop
+and the port buffer (about 100 ps at SS) and its skew against the mean. The
+top's share also covers the skew between partitions. ``rd_grant`` gets the
+smaller input delay because the slice moves ``tail`` and addresses the
+macros in the grant cycle, and its 172 ps in the top are enough for the hop
+from the delivery strip across one channel. ``m_axis_tready`` reaches the
+block 0.556 ns after the clock, later than a partition input's 0.50 ns. The
+top's input buffer and wire to the delivery strip take up to 94 ps, so
+delivery sees it at 650 ps and takes it straight into a flop.
 
-The ``m_axis`` ports of delivery are block ports as well. Their outputs keep
-the 0.80 ns budget, which leaves the top 1.111 - 0.556 - 0.033 - 0.278 =
-0.244 ns from the partition pin to the east edge. ``m_axis_tready`` reaches
-the block 0.556 ns after the clock, later than a partition input's 0.50 ns,
-so delivery takes it straight into a flop and its partition budget is the
-block's 0.556 ns plus the top's port buffer.
-
-In ``shift`` mode every port of every level gets half the 10 ns period in
-both directions.
+The block's own ports keep the requirements' budgets: ``s_axis`` 0.444 ns in
+and out, ``m_axis`` 0.556 ns in and out, and ``ahb_*`` 1.375 ns on ``hclk``.
+``core_rst_n`` and ``hresetn`` reach only the first stage of their
+synchronizers and get one period of their own clock. In ``shift`` mode every
+scan port of every level gets half the 10 ns period in both directions, and
+``scan_en`` is left free so that shift paths are timed and repaired.
 
 
 ECO readiness
@@ -606,9 +674,9 @@ ECO readiness
 For the next stepping the hold uncertainty rises to 10 ps at both corners
 and the data transition limit falls from 80 to 65 ps, with no RTL change,
 the clock tree, macros and pins frozen, and at most 3% of each partition's
-instances added, resized, swapped or moved. At the estimated sizes that is
-about 660 instances in a slice, 600 in delivery and 330 in the top. The base
-layout is built so that this fits:
+instances added, resized, swapped or moved. At the synthesized counts that
+is about 1,230 instances in a slice, 400 in delivery and 410 in the top. The
+base layout is built so that this fits:
 
 - hold is repaired with a margin, so the paths that fall below a 10 ps
   uncertainty are few, and macro inputs already have 5 ps to spare,
@@ -626,6 +694,8 @@ Sizing
 
 ``FLOWS``, the number of flow contexts per slice, is the main size
 parameter. It may be 16, 32 or 48, and throughput does not depend on it.
+Every width that depends on it (the flow index, the user fields, the policy
+table and its registers) follows from ``FLOWS`` in the RTL package.
 
 .. list-table::
    :header-rows: 1
@@ -653,51 +723,76 @@ parameter. It may be 16, 32 or 48, and throughput does not depend on it.
      - 128
 
 A beat always spans two rows, which must sit in different banks, so there
-are never fewer than two banks. At 16 flows each macro is therefore half
-used. The flow contexts scale with ``FLOWS``, and at 48 flows the macro row
-grows to 27 macros, about 318 um, which widens the slice.
+are never fewer than two banks, and at 16 flows each macro is half used. At
+48 flows the macro row grows to 27 macros, about 318 um, which widens the
+slice.
 
 Size at first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The cell counts are measured at the first synthesis, and ``FLOWS`` is then
-set to the value that comes nearest the sizes in the first table.
+set to the value that comes nearest the requirements' size. The counts below
+come from the project's synthesis at the slow corner with every register
+kept.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 22 22 22
+   :widths: 22 10 16 16 16 20
 
    * - Level
      - ``FLOWS``
      - Cells (estimate)
-     - Cells (measured)
-     - Cell area (measured)
+     - Cells
+     - Registers
+     - Cell area (um2)
    * - ``reasm_slice``
      - 32
      - 22,000
-     - not yet measured
-     - not yet measured
+     - 52,726
+     - 13,549
+     - 8,089
    * - ``reasm_delivery``
      - 32
      - 20,000
-     - not yet measured
-     - not yet measured
+     - 14,003
+     - 4,046
+     - 2,376
    * - ``reasm_engine`` own logic
      - 32
      - 11,000
-     - not yet measured
-     - not yet measured
+     - 15,084
+     - 4,284
+     - 2,206
+   * - ``reasm_slice``
+     - 16
+     - 22,000
+     - 37,691
+     - 9,848
+     - 5,859
+
+At 32 flows the block came to about 240,000 cells against the 119,000 of the
+requirements (run 01, *First placement of every level*). Most of the slice's registers carry the 512-bit beat
+through the input queue and P1 to P4, so the count falls slowly with
+``FLOWS``. At 16 flows the slice was 37,691 cells and the block about
+180,000, which comes nearest, so ``FLOWS`` is 16.
+
+The timing fixes that followed in the RTL (a shallow grant-to-notice count,
+a shallow outstanding-read count in delivery, and the TKEEP count moved
+ahead of the P1 register) brought the slice to 40,953 cells (6,266 um2),
+delivery to 13,467 and the top's own logic to about 13,800. These are the
+figures in the levels table above.
 
 
 Verification
 ------------
 
 The Python reference model applies accepted beats in arrival order and
-gives each flow's released bytes, its fin and the counters. The pipeline
-model checks P1 to P4 cycle by cycle with the bypasses above, and the message
-model checks notices, grants and read-out between a slice and delivery. The
-self-checking testbench is written from *Interface of reasm_engine* by
-an author other than the RTL's. Its runs:
+gives each flow's released bytes, its fin and the counters, and its own
+tests check the worked examples of this document and of *Interface of
+reasm_engine*. The pipeline model checks P1 to P4 cycle by cycle with the
+bypasses above, and the message model checks notices, grants and read-out
+between a slice and delivery. The self-checking testbench is written from
+*Interface of reasm_engine* by an author other than the RTL's. Its runs:
 
 .. list-table::
    :header-rows: 1
@@ -706,29 +801,32 @@ an author other than the RTL's. Its runs:
    * - Run
      - Checks
    * - ``workload``
-     - Sustained traffic with one flow at line rate and an unaligned
-       ``seq``. Delivered bytes against accepted bytes, no beyond-window
-       drop, and ``FIGURE ingress_gbps`` (512 bits per beat accepted and
-       delivered, over the time from the first to the last accepted beat)
-       at 460 or more. It also gives the activity for power.
+     - Sustained traffic over 64 flows with one flow at line rate and an
+       unaligned ``seq``. Delivered bytes against accepted bytes, no
+       beyond-window drop, and ``FIGURE ingress_gbps`` (512 bits per beat
+       accepted and delivered, over the time from the first to the last
+       accepted beat) at 460 or more. It also gives the activity for power.
    * - ``reorder``
-     - Segments out of order within a flow, beside in-order flows of the
-       same slice.
+     - Segments out of order within flows of every slice, across the
+       sequence wrap, with the far chunk and the fin chunk first.
    * - ``overlap_first``, ``overlap_last``
-     - Retransmissions one, two, three and several cycles behind the
+     - Retransmissions one, two, three, four, six and nine cycles behind the
        original under each policy.
    * - ``window``
-     - Window end, wrap of the sequence number and a full window.
+     - Window end, wrap of the sequence number, a full window with the
+       output stopped, and a beat across head + 2^31.
    * - ``backpressure``
-     - ``m_axis_tready`` patterns and the hold of ``s_axis``.
+     - Random ``m_axis_tready`` patterns and the hold of ``s_axis``, with
+       counters read and cleared while traffic runs.
    * - ``open_close``
      - Unaligned open, bare SYN and FIN, syn on an open flow, segments for a
-       closed flow, reuse of a flow index.
+       closed flow, reuse of a flow index, fin offsets below the head.
    * - ``core_reset``, ``ahb_reset``
      - Each reset alone in mid-traffic, during a policy write and during a
        snapshot, with an access in the first cycle after it.
    * - ``registers``
-     - The register map and its responses.
-   * - ``slice_contention``
-     - All four slices releasing at once, and reads of several flows of one
-       slice in consecutive cycles.
+     - The register map and its responses, back-to-back and queued
+       snapshots.
+   * - ``line_rate``
+     - Flows of one slice in turn at one beat a cycle, and a reordered flow
+       that drains while another slice streams.

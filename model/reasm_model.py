@@ -5,12 +5,28 @@ from __future__ import annotations
 import sys
 from dataclasses import dataclass, field
 
+# sizing, as in the RTL package
+SLICES = 4
+FLOWS = 16
+SLICE_BITS = (SLICES - 1).bit_length()
+FLOW_BITS = SLICE_BITS + (FLOWS - 1).bit_length()
+ALL_FLOWS = SLICES * FLOWS
+POLICY_WORDS = ALL_FLOWS // 32
+
+# s_axis_tuser {sop, fin, syn, seq, flow} and m_axis_tuser {fin, seq, flow}
+SEQ_LSB = FLOW_BITS
+SYN_BIT = FLOW_BITS + 32
+FIN_BIT = FLOW_BITS + 33
+SOP_BIT = FLOW_BITS + 34
+S_TUSER_BITS = FLOW_BITS + 35
+M_FIN_BIT = FLOW_BITS + 32
+M_TUSER_BITS = FLOW_BITS + 33
+FLOW_MASK = (1 << FLOW_BITS) - 1
+
 MODULO = 1 << 32
 HALF = 1 << 31
 RING_BYTES = 512
 LANES = 64
-SLICES = 4
-FLOWS = 32
 
 COUNTERS = (
     "accepted",
@@ -49,7 +65,13 @@ def at_or_beyond(byte: int, mark: int) -> bool:
 
 
 def make_tuser(flow: int, seq: int, sop: bool = True, syn: bool = False, fin: bool = False) -> int:
-    return (int(sop) << 41) | (int(fin) << 40) | (int(syn) << 39) | ((seq % MODULO) << 7) | (flow & 0x7F)
+    return ((int(sop) << SOP_BIT) | (int(fin) << FIN_BIT) | (int(syn) << SYN_BIT)
+            | ((seq % MODULO) << SEQ_LSB) | (flow & FLOW_MASK))
+
+
+def fin_offset(seq: int, keep: int) -> int:
+    """Sequence number one past the beat's last kept lane."""
+    return (seq + keep.bit_length()) % MODULO
 
 
 @dataclass(frozen=True)
@@ -88,7 +110,7 @@ class Packet:
 
     @property
     def tuser(self) -> int:
-        return (int(self.fin) << 39) | (self.seq << 7) | self.flow
+        return (int(self.fin) << M_FIN_BIT) | (self.seq << SEQ_LSB) | self.flow
 
     @property
     def tdata(self) -> int:
@@ -176,7 +198,7 @@ class Slice:
             self.flags[name] = True
 
     def global_flow(self, local: int) -> int:
-        return (local << 2) | self.index
+        return (local << SLICE_BITS) | self.index
 
     def apply(self, beat: SliceBeat) -> None:
         flow = self.flows[beat.flow]
@@ -220,7 +242,7 @@ class Slice:
                     self.count("overwritten")
 
         if beat.fin and flow.fin is None:
-            flow.fin = (beat.seq + bin(beat.keep).count("1")) % MODULO
+            flow.fin = fin_offset(beat.seq, beat.keep)
 
         # release the contiguous prefix
         released = bytearray()
@@ -277,11 +299,12 @@ class Engine:
         self.discarded = 0
         self.next_slice = 0
         self.core_in_reset = False
+        self.ahb_in_reset = False
         self.policy_ahb = 0
         self.policy_core = 0
         self.clear_bit = 0
         self.snapshot_counters: list[list[int]] | None = None
-        self.snapshot_flags: int | None = None
+        self.snapshot_flags = 0
 
     # ingress
 
@@ -289,13 +312,13 @@ class Engine:
         """Apply one beat taken at s_axis (tvalid and tready both high)."""
         if self.core_in_reset:
             raise RuntimeError("s_axis_tready is low while the core is in reset")
-        sop = bool(beat.user >> 41 & 1)
+        sop = bool(beat.user >> SOP_BIT & 1)
         if sop:
             self.segment = Segment(
-                flow=beat.user & 0x7F,
-                seq=beat.user >> 7 & (MODULO - 1),
-                syn=bool(beat.user >> 39 & 1),
-                fin=bool(beat.user >> 40 & 1),
+                flow=beat.user & FLOW_MASK,
+                seq=beat.user >> SEQ_LSB & (MODULO - 1),
+                syn=bool(beat.user >> SYN_BIT & 1),
+                fin=bool(beat.user >> FIN_BIT & 1),
             )
         elif self.segment is None:
             self.discarded += 1
@@ -305,7 +328,7 @@ class Engine:
 
         segment = self.segment
         slice_beat = SliceBeat(
-            flow=segment.flow >> 2,
+            flow=segment.flow >> SLICE_BITS,
             seq=(segment.seq + LANES * segment.beats) % MODULO,
             data=bytes(beat.data).ljust(LANES, b"\0"),
             keep=beat.keep,
@@ -314,7 +337,7 @@ class Engine:
             fin=segment.fin and beat.last,
             policy=self.policy_core >> segment.flow & 1,
         )
-        self.slices[segment.flow & 3].apply(slice_beat)
+        self.slices[segment.flow & (SLICES - 1)].apply(slice_beat)
         if beat.last:
             self.segment = None
 
@@ -366,11 +389,21 @@ class Engine:
         self.core_reset_assert()
         self.core_reset_release()
 
-    def ahb_reset(self) -> None:
+    def ahb_reset_assert(self) -> None:
+        self.ahb_in_reset = True
         self.policy_ahb = 0
         self.clear_bit = 0
+        self.snapshot_counters = None
+        self.snapshot_flags = 0
+
+    def ahb_reset_release(self) -> None:
+        self.ahb_in_reset = False
         if not self.core_in_reset:
             self.policy_core = self.policy_ahb
+
+    def ahb_reset(self) -> None:
+        self.ahb_reset_assert()
+        self.ahb_reset_release()
 
     # AHB-Lite registers
 
@@ -382,9 +415,21 @@ class Engine:
             return None
         return slice_index, offset // 4
 
+    def decode_policy(self, address: int) -> int | None:
+        if not ADDRESS_POLICY <= address < ADDRESS_POLICY + 4 * POLICY_WORDS:
+            return None
+        return 32 * ((address - ADDRESS_POLICY) // 4)
+
+    def refused(self, address: int, size: int) -> bool:
+        return self.ahb_in_reset or size != 2 or address & 3 != 0 or not 0 <= address < 0x1000
+
     def ahb_read(self, address: int, size: int = 2) -> tuple[int, int | None]:
-        """Return (response, data). Data is None where the value is undefined."""
-        if size != 2 or address & 3 or not 0 <= address < 0x1000:
+        """Return (response, data), with data None on ERROR.
+
+        The model has no clocks, so SNAPSHOT_BUSY and TABLE_BUSY read 0 and
+        every crossing has landed by the next access.
+        """
+        if self.refused(address, size):
             return ERROR, None
         if address == ADDRESS_ID:
             return OKAY, ID_VALUE
@@ -392,8 +437,8 @@ class Engine:
             return OKAY, self.clear_bit << 1
         if address == ADDRESS_STATUS:
             return OKAY, int(not self.core_in_reset)
-        if ADDRESS_POLICY <= address < ADDRESS_POLICY + 16:
-            shift = 8 * (address - ADDRESS_POLICY)
+        shift = self.decode_policy(address)
+        if shift is not None:
             return OKAY, self.policy_ahb >> shift & 0xFFFF_FFFF
         count = self.decode_count(address)
         if address != ADDRESS_FLAGS and count is None:
@@ -403,17 +448,17 @@ class Engine:
         if address == ADDRESS_FLAGS:
             return OKAY, self.snapshot_flags
         if self.snapshot_counters is None:
-            return OKAY, None
+            return OKAY, 0
         slice_index, counter = count
         return OKAY, self.snapshot_counters[slice_index][counter]
 
     def ahb_write(self, address: int, value: int, size: int = 2) -> int:
-        if size != 2 or address & 3 or not 0 <= address < 0x1000:
+        if self.refused(address, size):
             return ERROR
         if address in (ADDRESS_ID, ADDRESS_STATUS, ADDRESS_FLAGS) or self.decode_count(address):
             return OKAY
-        if ADDRESS_POLICY <= address < ADDRESS_POLICY + 16:
-            shift = 8 * (address - ADDRESS_POLICY)
+        shift = self.decode_policy(address)
+        if shift is not None:
             self.policy_ahb = self.policy_ahb & ~(0xFFFF_FFFF << shift) | (value & 0xFFFF_FFFF) << shift
             if not self.core_in_reset:
                 self.policy_core = self.policy_ahb
@@ -432,8 +477,8 @@ class Engine:
         flags = 0
         for index, slice_ in enumerate(self.slices):
             flags |= int(slice_.flags["beyond"]) << index
-            flags |= int(slice_.flags["rejected_syn"]) << (4 + index)
-            flags |= int(slice_.flags["rejected_closed"]) << (8 + index)
+            flags |= int(slice_.flags["rejected_syn"]) << (SLICES + index)
+            flags |= int(slice_.flags["rejected_closed"]) << (2 * SLICES + index)
         self.snapshot_flags = flags
         if clear:
             for slice_ in self.slices:

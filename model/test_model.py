@@ -3,10 +3,15 @@ import io
 import pytest
 
 from reasm_model import (
+    ALL_FLOWS,
     ERROR,
+    FLOW_BITS,
     ID_VALUE,
+    M_TUSER_BITS,
     MODULO,
     OKAY,
+    POLICY_WORDS,
+    S_TUSER_BITS,
     Engine,
     IngressBeat,
     make_tuser,
@@ -284,6 +289,17 @@ def test_segment_after_fin_is_due_meets_open_flow_before_close():
     assert engine.counter(0, "rejected_closed") == 1
 
 
+def test_fin_offset_is_one_past_the_last_kept_lane():
+    engine = opened(12, 0)
+    engine.accept(IngressBeat(stream(0, 64), 0b1011, True, make_tuser(12, 0, fin=True)))
+    assert engine.released(12) == stream(0, 2)
+    engine.send(12, 2, stream(2, 4))
+    assert engine.counter(0, "beyond") == 2
+    packets = engine.drain()
+    assert b"".join(packet.data for packet in packets) == stream(0, 4)
+    assert packets[-1].fin
+
+
 # ingress framing
 
 def test_beats_after_core_reset_wait_for_sop():
@@ -325,13 +341,35 @@ def test_later_beats_reuse_the_sop_header():
     assert engine.counter(3, "rejected_closed") == 0
 
 
+def test_user_field_layout():
+    assert (ALL_FLOWS, FLOW_BITS, POLICY_WORDS) == (64, 6, 2)
+    assert (S_TUSER_BITS, M_TUSER_BITS) == (41, 39)
+    assert make_tuser(0, 0, sop=True) == 1 << 40
+    assert make_tuser(0, 0, sop=False, fin=True) == 1 << 39
+    assert make_tuser(0, 0, sop=False, syn=True) == 1 << 38
+    assert make_tuser(0, 0xFFFF_FFFF, sop=False) == 0xFFFF_FFFF << 6
+    assert make_tuser(63, 0, sop=False) == 0x3F
+
+
 def test_flow_index_steers_to_slice():
     engine = Engine()
-    engine.send(0b1011110, 0, stream(0, 64), syn=True)
+    engine.send(0b101110, 0, stream(0, 64), syn=True)
     assert engine.counter(2, "opened") == 1
     packet = engine.drain()[0]
-    assert packet.flow == 0b1011110
-    assert packet.tuser == (0 << 39) | (0 << 7) | 0b1011110
+    assert packet.flow == 0b101110
+    assert packet.tuser == 0b101110
+
+
+def test_every_flow_index_is_its_own_flow():
+    engine = Engine()
+    for flow in range(ALL_FLOWS):
+        engine.send(flow, 1000 * flow, stream(1000 * flow, 10 + flow // 2, salt=flow), syn=True)
+    packets = engine.drain()
+    assert sorted(packet.flow for packet in packets) == list(range(ALL_FLOWS))
+    for packet in packets:
+        assert packet.seq == 1000 * packet.flow
+        assert packet.data == stream(1000 * packet.flow, 10 + packet.flow // 2, salt=packet.flow)
+    assert [engine.counter(index, "opened") for index in range(4)] == [16] * 4
 
 
 # read-out
@@ -360,11 +398,11 @@ def test_reorder_in_one_flow_costs_no_bytes_of_another():
 
 
 def test_packet_fields_on_m_axis():
-    engine = opened(0x45, 0x1234_5678)
-    engine.send(0x45, 0x1234_5678, stream(0x1234_5678, 3), fin=True)
+    engine = opened(0x25, 0x1234_5678)
+    engine.send(0x25, 0x1234_5678, stream(0x1234_5678, 3), fin=True)
     packet = engine.drain()[0]
     assert packet.tkeep == 0b111
-    assert packet.tuser == (1 << 39) | (0x1234_5678 << 7) | 0x45
+    assert packet.tuser == (1 << 38) | (0x1234_5678 << 6) | 0x25
     assert packet.tdata == int.from_bytes(stream(0x1234_5678, 3), "little")
 
 
@@ -390,17 +428,40 @@ def test_register_access_rules():
     assert engine.ahb_read(0x000) == (OKAY, ID_VALUE)
     assert engine.ahb_write(0x104, 5) == OKAY
     assert engine.ahb_write(0x300, 5) == ERROR
-    assert engine.ahb_write(0x01C, 0xDEAD_BEEF) == OKAY
-    assert engine.ahb_read(0x01C) == (OKAY, 0xDEAD_BEEF)
+    assert engine.ahb_write(0x014, 0xDEAD_BEEF) == OKAY
+    assert engine.ahb_read(0x014) == (OKAY, 0xDEAD_BEEF)
+    assert engine.ahb_read(0x010) == (OKAY, 0)
+    for address in (0x018, 0x01C):
+        assert engine.ahb_write(address, 1) == ERROR
+        assert engine.ahb_read(address)[0] == ERROR
     assert engine.ahb_write(0x004, 3) == OKAY
     assert engine.ahb_read(0x004) == (OKAY, 2)
     assert engine.ahb_read(0x008) == (OKAY, 1)
 
 
-def test_snapshot_before_first_is_undefined():
+def test_snapshot_reads_zero_before_the_first():
+    engine = opened(0, 0)
+    engine.send(0, 0, stream(0, 64))
+    assert engine.ahb_read(0x00C) == (OKAY, 0)
+    assert engine.ahb_read(0x100) == (OKAY, 0)
+
+
+def test_policy_of_the_upper_word():
+    engine = opened(45, 0, policy=1)
+    assert engine.ahb_read(0x014) == (OKAY, 1 << 13)
+    engine.send(45, 64, bytes([1]) * 64)
+    engine.send(45, 64, bytes([2]) * 64)
+    assert engine.counter(1, "overwritten") == 64
+
+
+def test_flags_bit_per_event_and_slice():
     engine = Engine()
-    assert engine.ahb_read(0x00C) == (OKAY, None)
-    assert engine.ahb_read(0x100) == (OKAY, None)
+    engine.send(3, 0, syn=True)
+    engine.send(3, 600, stream(600, 1))
+    engine.send(3, 10, syn=True)
+    engine.send(6, 0, stream(0, 1))
+    engine.ahb_write(0x004, 1)
+    assert engine.ahb_read(0x00C) == (OKAY, (1 << 3) | (1 << 7) | (1 << 10))
 
 
 def test_snapshot_holds_and_clear_restarts():
@@ -447,10 +508,16 @@ def test_core_reset_alone():
 
 def test_ahb_reset_alone():
     engine = opened(0, 0, policy=1)
-    engine.ahb_write(0x004, 2)
-    engine.ahb_reset()
+    engine.ahb_write(0x004, 3)
+    assert engine.ahb_read(0x150) == (OKAY, 0)
+    assert engine.ahb_read(0x114) == (OKAY, 1)
+    engine.ahb_reset_assert()
+    assert engine.ahb_read(0x000) == (ERROR, None)
+    assert engine.ahb_write(0x010, 1) == ERROR
+    engine.ahb_reset_release()
     assert engine.ahb_read(0x010) == (OKAY, 0)
     assert engine.ahb_read(0x004) == (OKAY, 0)
+    assert engine.ahb_read(0x114) == (OKAY, 0)
     engine.send(0, 64, bytes([1]) * 64)
     engine.send(0, 64, bytes([2]) * 64)
     engine.send(0, 0, bytes([0]) * 64)
