@@ -109,12 +109,19 @@ lock-design-bench: $(foreach level,$(LEVELS),checks-$(level))
 
 # continuous integration: every step runs, and any failure fails the whole
 # The three levels' sign-off runs go side by side, because much of each runs one process at a time.
+CI_STEPS := lock-design-bench synth-reasm_slice place-reasm_slice equiv-reasm_slice early check-reasm_slice
+
 ci:
-	failed=""; \
-	for step in lock-design-bench synth-reasm_slice place-reasm_slice equiv-reasm_slice early check-reasm_slice; do \
+	failed=""; passed=0; \
+	for step in $(CI_STEPS); do \
 	    echo "==== $$step"; \
-	    $(MAKE) -k -j3 --output-sync=target --no-print-directory LAYOUT_THREADS=$(THREADS) $$step \
-	        || failed="$$failed $$step"; \
+	    if $(MAKE) -k -j3 --output-sync=target --no-print-directory LAYOUT_THREADS=$(THREADS) $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed="$$failed $$step"; \
+	    fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
-	echo "CI PASS"
+	count=$$(echo $$failed | wc -w); \
+	if [ -n "$$failed" ]; then echo "failed steps:$$failed"; fi; \
+	echo "ci: $$passed passed, $$count failed"; \
+	test -z "$$failed"
