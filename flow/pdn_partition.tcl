@@ -21,7 +21,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 lassign $::plan::m5_straps width spacing pitch offset
 if {$sram_count} {
   foreach inset {1.5 5.5} {
-    set offset [expr {$::plan::macro_gap + $inset}]
+    set offset [expr {$::plan::macro_first + $inset}]
     add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $::plan::macro_pitch -offset $offset
   }
 } else {

@@ -10,7 +10,8 @@ set failures 0
 # every endpoint constrained and every register clocked
 with_output_to_variable setup_text { check_setup -verbose -unconstrained_endpoints -no_clock }
 puts $setup_text
-if {[regexp -nocase {warning} $setup_text]} {
+# Only the check's own findings count, not the notes that the partitions' models print beside them.
+if {[regexp -line {^Warning:} $setup_text]} {
   puts "placed checks: unconstrained endpoints or unclocked registers"
   incr failures
 }

@@ -7,11 +7,12 @@ namespace eval plan {
   variable site 0.054
   variable row 0.270
 
-  # Synthesized standard-cell area of each level before scan, um2. The outline is fixed from these.
-  #   slice     7,985 (52,744 cells, 13,549 registers) beside 18 macros of 280.9 um2 (5,057)
-  #   delivery  2,376 (14,003 cells, 4,046 registers)
-  #   top       2,206 (15,084 cells, 4,284 registers)
-  variable slice_cells 7985
+  # Synthesized standard-cell area of each level before scan, um2, at FLOWS = 16. The outline is
+  # fixed from these.
+  #   slice     5,859 (37,691 cells, 9,848 registers) beside 18 macros of 280.9 um2 (5,057)
+  #   delivery  2,354 (13,720 cells, 4,039 registers)
+  #   top       2,032 (13,761 cells, 4,004 registers)
+  variable slice_cells 5859
   variable utilization 0.52
 
   # SRAM macro (fakeregfile_128x64)
@@ -19,12 +20,19 @@ namespace eval plan {
   variable macro_height 33.600
   variable macros 18
 
-  # Slice width: the 18 macros stand in one row along the south edge, each with its pin gap on its
-  # west side, 18 x (8.360 + 3.412) = 211.896 um. The width is the next multiple of 0.432 um,
-  # 213.840 um (3960 sites), which leaves 1.944 um east of the last macro.
+  # Slice width: the 18 macros stand in one row along the south edge, each with a pin gap of about
+  # 3.4 um on its west side, 18 x (8.360 + 3.412) = 211.896 um. The width is the next multiple of
+  # 0.432 um, 213.840 um (3960 sites).
+  # Macro places: every macro's pin column must sit alike on the M3 and M5 tracks (pitches 0.036 and
+  # 0.048 um), or the router cannot reach some of its pins. At a pitch of 11.772 um every fourth
+  # macro had an M5 track 0.008 um inside its pins and kept 250 routing violations, the others none
+  # to 16. The pitch is therefore 82 x 0.144 um = 11.808 um (a gap of 3.448 um), and the first macro
+  # stands at 3.484 um, 0.016 um past an M5 track and 0.019 um past an M3 track, where the clean ones
+  # stood. The row then ends at 212.580 um, 1.260 um short of the east edge.
   variable slice_width 213.840
-  variable macro_gap 3.412
-  variable macro_pitch 11.772
+  variable macro_first 3.484
+  variable macro_pitch 11.808
+  variable macro_gap 3.448
 
   # Logic band: from row 128 (34.560 um), 0.960 um above the macros, to the north edge.
   variable band_bottom 34.560
@@ -58,10 +66,11 @@ proc plan::snap_up {value grid} {
   return [format %.3f [expr {ceil($value / $grid - 1e-6) * $grid}]]
 }
 
-# Slice height: cells and macros at 52% of the slice give (7,985 + 5,057) / 0.52 = 25,081 um2, or
-# 117.29 um over the 213.840 um width. The height is a number of rows that is 4 more than a multiple
+# Slice height: cells and macros at 52% of the slice give (5,859 + 5,057) / 0.52 = 20,992 um2, or
+# 98.16 um over the 213.840 um width. The height is a number of rows that is 4 more than a multiple
 # of 8 (0.024 um off the M4 grid), so a copy placed MX keeps its pins on the top's M4 tracks; the
-# nearest is 436 rows, 117.720 um. The band is then 83.160 um deep, 17,783 um2, and starts 45% full.
+# nearest is 364 rows, 98.280 um, which puts the slice at 51.9%. The band is then 63.720 um deep,
+# 13,626 um2, and starts 43% full before scan adds about 570 um2.
 proc plan::slice_height {} {
   variable slice_cells
   variable macros
@@ -108,10 +117,11 @@ proc plan::delivery_origin {} {
   return [list [format %.3f [expr {$west_strip + $slice_width + $channel_x}]] [format %.3f $margin]]
 }
 
-# Top die: 32.832 + 213.840 + 6.048 + 43.200 + 4.320 = 300.240 um wide, and 4.320 + 4 x 117.720 +
-# 3 x 5.976 + 4.320 = 497.448 um, 1843 rows (497.610 um), tall. Cells and macros of every level
-# (4 x 13,042 + 2,376 + 2,206 um2) fill 38% of its 149,402 um2: the slices start at 52%, and both
-# strips are sized by their wires, not by their cells.
+# Top die: 32.832 + 213.840 + 6.048 + 43.200 + 4.320 = 300.240 um wide, and 4.320 + 4 x 98.280 +
+# 3 x 5.976 + 4.320 = 419.688 um, 1555 rows (419.850 um), tall. Cells and macros of every level
+# (4 x 10,916 + 2,354 + 2,032 um2) fill 38% of its 126,056 um2: the slices start at 52%, and both
+# strips are sized by their wires, not by their cells. The delivery strip is 411.210 um tall and
+# starts 13% full.
 proc plan::engine_size {} {
   variable delivery_width
   variable margin

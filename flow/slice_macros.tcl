@@ -29,9 +29,21 @@ foreach pattern $order {
     error "slice macros: $pattern names [llength $matches] macros"
   }
   set inst [dict get $names [lindex $matches 0]]
-  set x [expr {$::plan::macro_gap + $position * $::plan::macro_pitch}]
+  set x [expr {$::plan::macro_first + $position * $::plan::macro_pitch}]
   $inst setOrient R0
   $inst setLocation [expr {round($x * $dbu)}] 0
   $inst setPlacementStatus FIRM
   incr position
+}
+
+# Each macro's pins leave through the gap on its west side and climb to the band, so global routing
+# overflowed at the gap mouths once the placer had filled the rows above them. Soft blockages keep
+# the first rows over each mouth free of cells through global placement.
+set mouth_height [expr {12 * $::plan::row}]
+for {set position 0} {$position < [llength $order]} {incr position} {
+  set x [expr {$::plan::macro_first + $position * $::plan::macro_pitch}]
+  set blockage [odb::dbBlockage_create $block \
+    [expr {round(($x - $::plan::macro_gap - 1.0) * $dbu)}] [expr {round($::plan::band_bottom * $dbu)}] \
+    [expr {round(($x + 1.0) * $dbu)}] [expr {round(($::plan::band_bottom + $mouth_height) * $dbu)}]]
+  $blockage setSoft
 }

@@ -1,4 +1,4 @@
-# Layout of every level through global placement, the partitions' views, pictures and the floorplan check
+# Layout of every level by stage, the partitions' views, pictures and the floorplan check
 
 ifndef PNR
 include tools/tools.mk
@@ -36,11 +36,16 @@ layout_lefs = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 
-.PHONY: $(foreach level,$(LAYOUT_LEVELS),place-$(level) views-$(level) picture-$(level) check-$(level))
+LAYOUT_STAGES := place detailplace cts grt route final
+.PHONY: top-views $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_STAGES) layout views picture picture-grt picture-routed check,$(stage)-$(level)))
 
 # placement
-# The top places its partitions from their views, so those come first.
-place-reasm_engine: views-reasm_slice views-reasm_delivery
+# The top places its partitions from their views, which views-<partition> writes.
+top_views = $(foreach part,$(LAYOUT_PARTITIONS),$(call views_dir,$(part))/$(part).lef \
+	$(foreach corner,ss tt ff,$(call views_dir,$(part))/$(part)_$(corner).lib))
+place-reasm_engine: top-views
+top-views:
+	for view in $(top_views); do test -s $$view || { echo "no view $$view"; exit 1; }; done
 
 $(foreach level,$(LAYOUT_LEVELS),place-$(level)): place-%:
 	test -s $(call layout_netlist,$*)
@@ -56,21 +61,85 @@ $(foreach level,$(LAYOUT_LEVELS),place-$(level)): place-%:
 	FLOW_HOME=$(FLOW_HOME) bash -c 'source $(call layout_work,$*)/objects/asap7/$*/base/vars.sh && $(PNR) -exit flow/placed_checks.tcl' \
 		> $(call layout_work,$*)/placed_checks.log 2>&1 || { tail -20 $(call layout_work,$*)/placed_checks.log; exit 1; }
 
-# Views of a placed partition for the top, one session a corner, from constraints without the
-# driving cells of the slow library.
+# Stages after global placement. Each runs the flow's steps from the database that the stage before
+# saved, so a stage can be run again alone; the figures of each land in its reports folder.
+stage_input_detailplace = 3_3_place_gp.odb
+stage_steps_detailplace = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+stage_input_cts = 3_place.odb
+stage_steps_cts = do-4_1_cts do-4_cts
+stage_input_grt = 4_cts.odb
+stage_steps_grt = do-5_1_grt vars
+stage_input_route = 5_1_grt.odb
+stage_steps_route = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+stage_input_final = 5_route.odb
+stage_steps_final = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+layout_reports = $(call layout_work,$(1))/reports/asap7/$(1)/base
+
+define stage_rule
+$(2)-$(1):
+	test -s $$(call layout_results,$(1))/$$(stage_input_$(2))
+	$$(call flow,$(1)) $$(stage_steps_$(2)) > $$(call layout_work,$(1))/$(2).log 2>&1 \
+		|| { tail -30 $$(call layout_work,$(1))/$(2).log; exit 1; }
+	$$(call stage_after_$(2),$(1))
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(foreach stage,detailplace cts grt route final,$(eval $(call stage_rule,$(level),$(stage)))))
+
+# Detailed routing only once the last global route, incremental or full, has no more overflow
+# against the derated capacity than route_overflow_max tracks, and setup is within
+# ROUTE_SETUP_FLOOR_PS at the slow corner.
+# The slice keeps about 100 tracks of overflow, one track on each of about 100 gcell edges, all with
+# free tracks, at the mouths of the macro pin gaps and above the read-out at the east end; detailed
+# routing ends there without violations. It is allowed that much until the floorplan changes.
+ROUTE_OVERFLOW_MAX ?= 0
+ROUTE_OVERFLOW_MAX_reasm_slice ?= 120
+ROUTE_SETUP_FLOOR_PS ?= -30
+route_overflow_max = $(or $(ROUTE_OVERFLOW_MAX_$(1)),$(ROUTE_OVERFLOW_MAX))
+grt_log = $(call layout_work,$(1))/logs/asap7/$(1)/base/5_1_grt.log
+$(foreach level,$(LAYOUT_LEVELS),route-$(level)): route-%: route-gate-%
+route-gate-%:
+	awk -v most=$(call route_overflow_max,$*) '/exceed the adjusted capacity by/ { \
+		for (i = 1; i < NF; i++) if ($$i == "by") overflow = $$(i + 1) } \
+		/Final congestion report/ { final = 1 } final && /^Total/ { overflow = $$NF; final = 0 } \
+		END { print "global route: overflow " overflow + 0 " tracks"; exit overflow > most }' $(call grt_log,$*)
+	awk -v floor=$(ROUTE_SETUP_FLOOR_PS) '$$1 == "setup_wns_ps" { found = 1; \
+		if ($$2 < floor) { print "global route: setup " $$2 " ps, under " floor " ps"; exit 1 } } \
+		END { if (!found) { print "global route: no figures"; exit 1 } }' \
+		$(call layout_reports,$*)/5_1_grt_figures.rpt
+
+# The routed layout for sign-off
+stage_after_final = cp $(call layout_results,$(1))/6_final.def $(call layout_work,$(1))/final.def && \
+	cp $(call layout_results,$(1))/6_final.gds $(call layout_work,$(1))/final.gds && \
+	cat $(call layout_reports,$(1))/6_final_figures.rpt
+
+# Views of a partition for the top, one session a corner, from constraints without the driving cells
+# of the slow library. They come from the routed layout and its extracted parasitics; VIEW_STAGE
+# names an earlier database for a first look at the top, timed on estimated wires.
+VIEW_STAGE ?= 6_final
 view_libs = $(foreach vt,LVT SLVT RVT,$(call kit_libs,$(vt),$(1))) $(MACRO_LIBS)
+view = VIEW_DB=$(call layout_results,$(1))/$(VIEW_STAGE).odb VIEW_SPEF=$(call layout_results,$(1))/$(VIEW_STAGE).spef \
+	VIEW_SDC=$(call views_dir,$(1))/$(1)_views.sdc VIEW_LIBS="$(call view_libs,$(2))" \
+	VIEW_NAME=$(1)_$(3) VIEW_LIB=$(call views_dir,$(1))/$(1)_$(3).lib VIEW_LEF=$(4) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	$(PNR) -exit flow/views.tcl > $(call views_dir,$(1))/views_$(3).log 2>&1 \
+	|| { tail -20 $(call views_dir,$(1))/views_$(3).log; exit 1; }
 
 $(foreach level,$(LAYOUT_PARTITIONS),views-$(level)): views-%:
+	test -s $(call layout_results,$*)/$(VIEW_STAGE).odb
 	mkdir -p $(call views_dir,$*)
 	grep -v set_driving_cell $(call layout_sdc,$*) > $(call views_dir,$*)/$*_views.sdc
-	VIEW_DB=$(call layout_results,$*)/3_3_place_gp.odb VIEW_SDC=$(call views_dir,$*)/$*_views.sdc \
-		VIEW_LIBS="$(call view_libs,SS)" VIEW_NAME=$*_ss VIEW_LIB=$(call views_dir,$*)/$*_ss.lib \
-		VIEW_LEF=$(call views_dir,$*)/$*.lef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-		$(PNR) -exit flow/views.tcl > $(call views_dir,$*)/views_ss.log 2>&1
-	VIEW_DB=$(call layout_results,$*)/3_3_place_gp.odb VIEW_SDC=$(call views_dir,$*)/$*_views.sdc \
-		VIEW_LIBS="$(call view_libs,FF)" VIEW_NAME=$*_ff VIEW_LIB=$(call views_dir,$*)/$*_ff.lib \
-		VIEW_LEF= PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-		$(PNR) -exit flow/views.tcl > $(call views_dir,$*)/views_ff.log 2>&1
+	$(call view,$*,SS,ss,$(call views_dir,$*)/$*.lef)
+	$(call view,$*,TT,tt,)
+	$(call view,$*,FF,ff,)
+
+# every stage in order
+$(foreach level,$(LAYOUT_LEVELS),layout-$(level)): layout-%:
+	$(MAKE) --no-print-directory place-$* check-$* picture-$*
+	$(MAKE) --no-print-directory detailplace-$*
+	$(MAKE) --no-print-directory cts-$*
+	$(MAKE) --no-print-directory grt-$*
+	$(MAKE) --no-print-directory route-$*
+	$(MAKE) --no-print-directory final-$*
+	$(if $(filter $*,$(LAYOUT_PARTITIONS)),$(MAKE) --no-print-directory views-$*)
 
 # layout picture
 picture_lefs = $(layout_lefs) $(if $(filter reasm_engine,$(1)),$(foreach part,$(LAYOUT_PARTITIONS),$(call views_dir,$(part))/$(part).lef))
@@ -79,6 +148,20 @@ $(foreach level,$(LAYOUT_LEVELS),picture-$(level)): picture-%:
 	PICTURE_LEFS="$(call picture_lefs,$*)" PICTURE_DEF=$(call layout_def,$*) \
 		PICTURE_PNG=$(LAYOUT_ROOT)/$*/$*_placed.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/picture.tcl > $(call layout_work,$*)/picture.log 2>&1
+
+# Congestion map after global routing, and the routed layout
+$(foreach level,$(LAYOUT_LEVELS),picture-grt-$(level)): picture-grt-%:
+	FLOW_DB=$(call layout_results,$*)/5_1_grt.odb FLOW_DEF=$(call layout_work,$*)/$*_grt.def \
+		$(PNR) -exit flow/write_def.tcl > $(call layout_work,$*)/write_def.log 2>&1
+	FLOW_HOME=$(FLOW_HOME) bash -c 'source $(call layout_work,$*)/objects/asap7/$*/base/vars.sh && \
+		PICTURE_LEFS="$(call picture_lefs,$*)" PICTURE_DEF=$(call layout_work,$*)/$*_grt.def \
+		PICTURE_PNG=$(LAYOUT_ROOT)/$*/$*_congestion.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/congestion_picture.tcl' > $(call layout_work,$*)/picture_grt.log 2>&1
+
+$(foreach level,$(LAYOUT_LEVELS),picture-routed-$(level)): picture-routed-%:
+	PICTURE_LEFS="$(call picture_lefs,$*)" PICTURE_DEF=$(call layout_work,$*)/final.def \
+		PICTURE_PNG=$(LAYOUT_ROOT)/$*/$*_routed.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl > $(call layout_work,$*)/picture_routed.log 2>&1
 
 # floorplan and scan targets
 $(foreach level,$(LAYOUT_LEVELS),check-$(level)): check-%:

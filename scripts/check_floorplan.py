@@ -245,7 +245,7 @@ def check_macros(level, design, masters, settings, findings):
     if level == "reasm_slice":
         order = settings.get("SLICE_MACRO_ORDER", "").split()
         findings.check(len(order) == len(blocks) == 18, f"{len(blocks)} macros for {len(order)} places in the order")
-        gap, pitch = (float(v) for v in plan_value("list $::plan::macro_gap $::plan::macro_pitch"))
+        first, pitch = (float(v) for v in plan_value("list $::plan::macro_first $::plan::macro_pitch"))
         for position, pattern in enumerate(order):
             regex = "^" + re.escape(pattern).replace(r"\*", ".*").replace(r"\?", ".") + "$"
             matches = [b for b in blocks if re.match(regex, plain(b[0]))]
@@ -253,7 +253,7 @@ def check_macros(level, design, masters, settings, findings):
                 continue
             name, master, status, x0, y0, x1, y1, orient = matches[0]
             findings.check(DEF_ORIENT[orient] == "R0", f"macro {plain(name)} is {DEF_ORIENT[orient]}, not R0")
-            findings.check(abs(x0 - (gap + position * pitch)) < TOLERANCE and abs(y0) < TOLERANCE,
+            findings.check(abs(x0 - (first + position * pitch)) < TOLERANCE and abs(y0) < TOLERANCE,
                            f"macro {plain(name)} at ({x0}, {y0}), not in lane place {position}")
     if level == "reasm_engine":
         slices = sorted((int(re.search(r"\d+", plain(b[0])).group()), b) for b in blocks if b[1] == "reasm_slice")

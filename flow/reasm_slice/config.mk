@@ -15,7 +15,7 @@ export SLICE_MACRO_ORDER = \
   *bank?0?.g_macro?4?.* *bank?1?.g_macro?4?.* *bank?0?.g_macro?5?.* *bank?1?.g_macro?5?.* \
   *bank?0?.g_macro?6?.* *bank?1?.g_macro?6?.* *bank?0?.g_macro?7?.* *bank?1?.g_macro?7?.*
 
-# Rows keep 3.5 um from a macro's sides, so the 3.412 um pin gaps hold none, and 0.96 um from its top,
+# Rows keep 3.5 um from a macro's sides, so the 3.448 um pin gaps hold none, and 0.96 um from its top,
 # so the logic band starts on row 128 (34.56 um).
 export MACRO_ROWS_HALO_X = 3.5
 export MACRO_ROWS_HALO_Y = 0.96
@@ -25,5 +25,6 @@ export MACRO_PLACE_HALO = 0 0
 export PLACE_DENSITY = 0.65
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_route.tcl
 
 export SCAN_CHAINS = core_clk 0 $(call chain_count,SLICE_CHAINS)

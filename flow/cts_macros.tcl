@@ -1,0 +1,31 @@
+# Clock tree, before it is built: wire values of the tree's layers, SRAM clock pins held aside
+
+# The platform estimates clock wires at 51 ohm/um, a lower layer's value; the tree runs on M5 and
+# above at 19 ohm/um, and the repair after the tree would otherwise see too much insertion.
+set_wire_rc -clock -layer M5
+
+# The tree builder puts the SRAMs on a macro tree of their own, whose latency lands apart from the
+# registers'. Their clock pins leave the clock nets while the register tree is built, and the hook
+# after the tree hangs each on the register tree near it. Hardened partitions stay on the net: their
+# views give the tree their inner latency.
+set block [ord::get_db_block]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      dict set clock_ports [[$bterm getNet] getName] [$bterm getName]
+    }
+  }
+}
+set ::macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(CTS_SRAM_MASTERS)} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![dict exists $clock_ports [$net getName]]} continue
+    lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [dict get $clock_ports [$net getName]]]
+    $iterm disconnect
+  }
+}
+puts "clock tree: [llength $::macro_clock_pins] macro clock pins held off the tree"
