@@ -16,33 +16,82 @@ module reasm_engine_tb;
 
   reasm_tb_if bus ();
 
+  // DUT inputs, owned by this module
+  logic core_rst_n;
+  logic s_axis_tvalid;
+  logic [DATA_W-1:0] s_axis_tdata;
+  logic [KEEP_W-1:0] s_axis_tkeep;
+  logic s_axis_tlast;
+  logic [S_TUSER_W-1:0] s_axis_tuser;
+  logic m_axis_tready;
+  logic hresetn;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic other_owner;
+  logic other_busy;
+
+  // The bench class writes its stimulus into the interface at a rising edge
+  // of the signal's own clock, and we copy it to the DUT 100 ps later.
+  // The two-state simulator does not re-evaluate logic that depends only on
+  // signals written through a virtual interface, so no DUT input but the
+  // clocks comes from it.
+  localparam realtime DRIVE_DELAY = 0.1;
+
+  always @(posedge bus.core_clk) begin
+    #(DRIVE_DELAY);
+    core_rst_n <= bus.core_rst_n;
+    s_axis_tvalid <= bus.s_axis_tvalid;
+    s_axis_tdata <= bus.s_axis_tdata;
+    s_axis_tkeep <= bus.s_axis_tkeep;
+    s_axis_tlast <= bus.s_axis_tlast;
+    s_axis_tuser <= bus.s_axis_tuser;
+    m_axis_tready <= bus.m_axis_tready;
+  end
+
+  always @(posedge bus.hclk) begin
+    #(DRIVE_DELAY);
+    hresetn <= bus.hresetn;
+    ahb_hsel <= bus.ahb_hsel;
+    ahb_haddr <= bus.ahb_haddr;
+    ahb_htrans <= bus.ahb_htrans;
+    ahb_hwrite <= bus.ahb_hwrite;
+    ahb_hsize <= bus.ahb_hsize;
+    ahb_hwdata <= bus.ahb_hwdata;
+    other_owner <= bus.other_owner;
+    other_busy <= bus.other_busy;
+  end
+
   // bus HREADY from the slave that owns the data phase
   logic ahb_hready;
-  assign ahb_hready = bus.other_owner ? !bus.other_busy : bus.ahb_hreadyout;
+  assign ahb_hready = other_owner ? !other_busy : bus.ahb_hreadyout;
 
   reasm_engine dut (
     .core_clk      (bus.core_clk),
-    .core_rst_n    (bus.core_rst_n),
-    .s_axis_tvalid (bus.s_axis_tvalid),
+    .core_rst_n    (core_rst_n),
+    .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (bus.s_axis_tready),
-    .s_axis_tdata  (bus.s_axis_tdata),
-    .s_axis_tkeep  (bus.s_axis_tkeep),
-    .s_axis_tlast  (bus.s_axis_tlast),
-    .s_axis_tuser  (bus.s_axis_tuser),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
     .m_axis_tvalid (bus.m_axis_tvalid),
-    .m_axis_tready (bus.m_axis_tready),
+    .m_axis_tready (m_axis_tready),
     .m_axis_tdata  (bus.m_axis_tdata),
     .m_axis_tkeep  (bus.m_axis_tkeep),
     .m_axis_tlast  (bus.m_axis_tlast),
     .m_axis_tuser  (bus.m_axis_tuser),
     .hclk          (bus.hclk),
-    .hresetn       (bus.hresetn),
-    .ahb_hsel      (bus.ahb_hsel),
-    .ahb_haddr     (bus.ahb_haddr),
-    .ahb_htrans    (bus.ahb_htrans),
-    .ahb_hwrite    (bus.ahb_hwrite),
-    .ahb_hsize     (bus.ahb_hsize),
-    .ahb_hwdata    (bus.ahb_hwdata),
+    .hresetn       (hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
     .ahb_hready    (ahb_hready),
     .ahb_hreadyout (bus.ahb_hreadyout),
     .ahb_hrdata    (bus.ahb_hrdata),
@@ -81,6 +130,18 @@ module reasm_engine_tb;
 
   initial begin
     reasm_bench bench;
+    core_rst_n = 0;
+    hresetn = 0;
+    s_axis_tvalid = 0;
+    m_axis_tready = 0;
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 0;
+    ahb_hsize = 3'd2;
+    ahb_haddr = '0;
+    ahb_hwdata = '0;
+    other_owner = 0;
+    other_busy = 0;
     bus.core_rst_n = 0;
     bus.hresetn = 0;
     bus.s_axis_tvalid = 0;

@@ -1,4 +1,4 @@
-// Signals between the reassembly engine and its testbench
+// Stimulus of the bench class and the engine outputs that it samples
 interface reasm_tb_if;
   import reasm_pkg::*;
 

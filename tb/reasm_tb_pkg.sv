@@ -2109,6 +2109,20 @@ package reasm_tb_pkg;
       writes = '{32'h1, 32'h3, 32'h1};
       snapshot_pair(writes, 0, "SNAPSHOT, CLEAR, SNAPSHOT");
       check_counters(0, "after SNAPSHOT, CLEAR, SNAPSHOT");
+
+      // a counter past 65535: 48 segments of 1460 duplicate bytes in slice 1
+      begin
+        int g;
+        bit [31:0] head;
+        g = slice_flow(1, FLOWS - 3);
+        open_flow(g, random_seq(rng.below(64)), 0);
+        head = gen_next[g];
+        repeat (48)
+          push_segment(g, head - 32'h4000_0000, 1460, 0, 0, 0);
+        finish_flow(g, 0);
+        wait_quiet(8000, "duplicate bytes past 65535");
+        check_counters(0, "duplicate bytes past 65535");
+      end
     endtask
 
     // a few counted events in one slice: opens, drops beyond the window and a rejected syn
