@@ -85,7 +85,8 @@ equiv-reasm_slice: build/reasm_slice/synth/reasm_slice.v
 # checks of each level in CI
 CHECKS_reasm_slice := lock,design,bench
 CHECKS_reasm_delivery := lock,design,bench
-CHECKS_reasm_engine := lock,design,bench
+# The mutants are drawn over every module of the engine, the partitions included, so they run at the top.
+CHECKS_reasm_engine := lock,design,bench,mutants
 
 # sign-off of each level: the whole run, the early run (on the placed layout where one exists, else on
 # the synthesized netlist), and the checks of sources, design description and testbench

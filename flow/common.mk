@@ -58,6 +58,10 @@ export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export MACRO_FEED_BUFFER = BUFx24_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 
+# Timing repair keeps the synthesized logic and its pin order. Where it rebuilt cones of logic after
+# the clock tree, the delivery's netlist was no longer equal to the synthesized one (run 02).
+export SKIP_PIN_SWAP = 1
+
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/routed_figures.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_figures.tcl
