@@ -1,0 +1,81 @@
+Runs
+====
+
+One row for each level of each run that decided something. Setup figures
+are at SS with 5% OCV and 33 ps uncertainty, hold at FF, both from the
+flow's reports unless the record says sign-off. Area is standard-cell area
+without macros. A dash means the stage did not measure it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - `01 <r01_first_placement.rst>`_
+     - 678c13d
+     - slice (FLOWS = 32)
+     - global placement
+     - -16.0
+     - -56
+     - -
+     - -
+     - -
+     - 8,089 (synthesis)
+   * - 01
+     - 678c13d
+     - delivery
+     - global placement
+     - -14.6
+     - -16
+     - -
+     - -
+     - -
+     - 2,376 (synthesis)
+   * - 01
+     - 678c13d
+     - top
+     - global placement
+     - +39
+     - 0
+     - -
+     - -
+     - -
+     - 2,206 (synthesis)
+   * - `02 <r02_partitions_to_gds.rst>`_
+     - 27b512d
+     - slice
+     - GDS
+     - +34.6
+     - 0
+     - +10.1
+     - 78 at global route
+     - 0
+     - 8,876
+   * - 02
+     - 27b512d
+     - delivery
+     - GDS
+     - +17.0
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 4,102
+   * - 02
+     - 27b512d
+     - top
+     - clock tree
+     - -91.2
+     - -113
+     - -24.8
+     - -
+     - -
+     - 4,534
