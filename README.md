@@ -1,0 +1,105 @@
+# gemsbok-tre
+
+gemsbok-tre is a TCP segment reassembly engine for one 400GbE port, built in
+ASAP7 for a 900 MHz core clock. It takes one 512-bit AXI4-Stream beat a
+cycle from the parser, places each payload byte by its sequence number in a
+512-byte ring of its flow, and sends every flow's contiguous prefix, in
+order, to the inspection engine on a second 512-bit stream. Four hardened
+slices of 16 flows each hold the rings in 18 SRAM macros apiece, a hardened
+delivery partition merges and realigns what they release, and the top holds
+the ingress registers, steering, the AHB-Lite registers and the clock-domain
+crossings.
+
+![Top level placed: west strip, four slices, delivery strip](runs/pictures/r02_reasm_engine_placed.png)
+
+The design is **not signed off**. Every level is placed; the slice and the
+delivery are routed to GDS; the top's clock tree is not yet sound.
+
+## Targets and results
+
+Figures come from the run named in each row (see [runs/](runs/README.rst))
+and the commit given there. "Flow" marks the layout flow's own report, not
+sign-off.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| core clock at SS, setup | 1.111 ns, WNS >= 0 | slice +34.6 ps, delivery +17.0 ps (routed, flow); top -91.2 ps after its clock tree (flow) | run 02, 27b512d |
+| hold at FF | WNS >= 0 | slice +10.1 ps, delivery +10.7 ps (routed, flow); top -24.8 ps | run 02, 27b512d |
+| placed WNS at SS, every level (trial netlist) | no worse than -56 ps | slice +26 ps, delivery +7.5 ps, top +142.7 ps | run 02, 27b512d |
+| ingress throughput | >= 460 Gb/s | 460.5 Gb/s (testbench workload) | bench, d5e2c25 |
+| testbench mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 (survivors listed below) | CI run of 94e155b |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, d5e2c25 |
+| insertion inside a partition | <= 350 ps | slice 243 to 313 ps, delivery 188 to 225 ps (flow, SS) | run 02 |
+| skew within a partition | <= 80 ps | slice 70 ps rise, 83 ps fall with derates (flow, SS) | run 02 |
+| insertion from core_clk, skew across the block | <= 595 ps, <= 100 ps | top tree 712 to 1,023 ps, 311 ps: not met | run 02 |
+| clock net transition | <= 50 ps | slice two pins at 50.7 and 50.8 ps: not met | run 02 |
+| starting utilization | 52% | slice 51.9% (364 rows); top strips sized by wiring | run 02 |
+| channels between partitions | <= 12 um | 6.05 um and 5.98 um | run 02 |
+| SLVT share | <= 35% of cells | slice 2.2%, delivery 10.8% (routed); top 24.5% (synthesis) | run 02 |
+| hold buffers | < 10% slice, < 8% elsewhere | slice 3.3%, delivery 1.0%; top 14.1% after its tree: not met | run 02 |
+| static IR drop | 2.5% top, 0.5% partition | not measured | - |
+| size | about 119,000 cells, 72 macros | 191,000 cells at synthesis (slice 40,953 x 4, delivery 13,467, top 13,761), 72 macros | synthesis, 1f1e951 |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | not run in full at any level | - |
+
+## What is closed and what is open
+
+Closed: the specification (doc/), the reference model and its tests, the
+protocol models (`make model`, no error found), the RTL at full size, the
+testbench (twelve runs pass on the RTL, 100% of lines and branches
+covered), synthesis of every level, placement of every level, and the
+partitions routed to GDS with no router violations.
+
+Open, each with its figure in the table above or in `signoff/pending`: the
+top's clock tree and routing; the delivery's routed netlist, which differs
+from its RTL in 60 registers because the timing repair behind the clock
+tree rebuilt logic (run 03; the repair now keeps the logic, and the
+relayout waits on one track of global-route overflow); a whole sign-off
+run of the slice and the top; IR drop; the slice's clock slew at two pins;
+and the size, which is 1.6 times the planned cell count at the smallest
+accepted FLOWS.
+
+Weaknesses found and not yet settled: five mutants survive (a tail-lane
+bypass in the slice's context, a release flag that matters only when a fin
+read races a beat of its flow, a counter's upper half past 65,535 events,
+a payload write enable whose mask is zero whenever it is off, and the reset
+value of the core's policy table, which no input can observe because
+`s_axis_tready` stays low until the table is loaded). The interface leaves
+the outcome open for a segment that races its flow's close and for a fin
+offset below the head, and the protocol models check a stricter rule for
+the latter than the RTL keeps.
+
+## Use
+
+The test command is `make ci` (what `.ci/run` calls): lock, design and
+testbench checks at every level, synthesis, placement and equivalence of
+the slice, the early sign-off check of every level, and the floorplan and
+scan check of the placed slice.
+
+| command | what it does |
+|---|---|
+| `make sim` | the testbench's twelve runs on the RTL |
+| `make model` | the two protocol models (needs the Debian package `rumur`) |
+| `make synth-LEVEL` | synthesis of `reasm_slice`, `reasm_delivery` or `reasm_engine` |
+| `make layout-LEVEL` | the layout of a level through every stage to GDS |
+| `make equiv-reasm_slice` | proves the slice's last netlist equal to its RTL |
+| `make signoff` | every level through layout and the full sign-off run |
+
+Required tools: the sign-off command `signoff`, OpenROAD-flow-scripts with
+the ASAP7 platform, and the synthesis, layout, simulation and equivalence
+tools named in [tools/README.rst](tools/README.rst), with their versions.
+`build/` holds all results and is not committed.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `reasm_pkg.sv` holds the sizes |
+| `sim/` | simulation model of the SRAM macro |
+| `tb/`, `tests/cases/` | the top-level testbench and the case files it replays |
+| `model/` | Python reference model and its tests; `model/murphi/` the protocol models |
+| `doc/` | the specification (`plan.rst`), the interface, the review table, the protocol models |
+| `constraints/` | SDC of each level: the flow's, and one per sign-off mode |
+| `flow/`, `mk/` | layout scripts and settings of each level |
+| `tools/` | the tool layer: make include, synthesis script, equivalence job |
+| `designs/`, `signoff/` | design descriptions and sign-off configurations; the locked limits |
+| `runs/` | the table of runs, a record of each, and layout pictures |
