@@ -72,10 +72,12 @@ package reasm_tb_pkg;
     longint beats_accepted;
     int cycles_tready_low;
 
-    // m_axis_tready: 0 held high, 1 held low, 2 random runs
+    // m_axis_tready: 0 held high, 1 held low, 2 random runs, 3 single-cycle pulses
     int ready_mode;
     int ready_percent;
     int ready_run;
+    int ready_period;
+    int ready_pulses;
 
     bit core_live;
     bit core_reset_active;
@@ -133,6 +135,8 @@ package reasm_tb_pkg;
       ready_mode = 0;
       ready_percent = 50;
       ready_run = 0;
+      ready_period = 8;
+      ready_pulses = 0;
       core_live = 0;
       core_reset_active = 0;
       core_reset_cycles = 0;
@@ -268,6 +272,16 @@ package reasm_tb_pkg;
             vif.m_axis_tready <= rng.chance(ready_percent);
           end
           ready_run--;
+        end
+        3: begin
+          ready_run++;
+          if (ready_pulses > 0 && ready_run >= ready_period) begin
+            ready_run = 0;
+            ready_pulses--;
+            vif.m_axis_tready <= 1;
+          end else begin
+            vif.m_axis_tready <= 0;
+          end
         end
       endcase
 
@@ -1249,6 +1263,10 @@ package reasm_tb_pkg;
       ready_mode = 0;
       wait_quiet(20000, "window drain");
 
+      // held beats loaded as a read moves the tail, tail lanes 29 and 53
+      window_read_race(f3, 29, 12);
+      window_read_race(f3, 53, 9);
+
       // bytes at or beyond floor64(head) + 512 dropped behind a hole
       ready_mode = 1;
       open_flow(f4, random_seq(20), 0);
@@ -1291,6 +1309,62 @@ package reasm_tb_pkg;
       push_closes(flows);
       wait_all_closed(flows, 40000, "window");
       check_counters(1, "window");
+    endtask
+
+    // One read a pulse of m_axis_tready, with the ring full. Short beats at a
+    // row start wait three rows ahead of the row before them, so each is loaded
+    // into P1 two rows past the read-out bound, and a read can land in that
+    // cycle. The duplicates between them sweep the cycle of the load against
+    // the read. The bytes must all arrive, and none may count as beyond.
+    task window_read_race(int g, int lane, int period);
+      bit [31:0] start;
+      bit [31:0] first_row;
+      bit [31:0] row;
+      int rows;
+      int probe[$];
+      int beyond;
+
+      if (gen_next[g][5:0] != 6'(lane)) begin
+        send_next(g, int'(6'(lane) - gen_next[g][5:0]));
+        wait_quiet(4000, "read race, lane");
+      end
+      beyond = model.count[g % SLICE_COUNT][C_BEYOND];
+      ready_mode = 1;
+
+      // Whole beats from the tail first fill the ring and the reads in
+      // flight, so that every read takes 64 bytes and the tail keeps its lane.
+      send_next(g, 64 * 24);
+      start = gen_next[g];
+      first_row = {start[31:6], 6'd0} + 64;
+      rows = 56;
+      for (int j = 0; j < rows; j++)
+        probe.push_back(0);
+      push_segment(g, start, int'(first_row - start), 0, 0, 0);
+      for (int j = 0; j < rows; j++) begin
+        row = first_row + 32'(64 * j);
+        push_segment(g, row + 32'(probe[j]), 64 - probe[j], 0, 0, 0);
+        if (j % 2 == 0 && j + 3 < rows) begin
+          repeat ((j / 2) % period)
+            push_segment(g, start - 32'd200, 1, 0, 0, 0);
+          probe[j + 3] = 1 + (j / 2) % 16;
+          push_segment(g, row + 32'(64 * 3), probe[j + 3], 0, 0, 0);
+        end
+      end
+      gen_next[g] = first_row + 32'(64 * rows);
+      wait_core(300);
+      ready_run = 0;
+      ready_period = period;
+      ready_pulses = rows + 40;
+      ready_mode = 3;
+      wait_core(period * (rows + 40) + 8);
+      ready_mode = 0;
+      wait_quiet(4000, "read race");
+      if (model.count[g % SLICE_COUNT][C_BEYOND] != beyond)
+        fail($sformatf("read race: %0d bytes beyond the window", model.count[g % SLICE_COUNT][C_BEYOND] - beyond));
+
+      // the rest of the test would only wait on the same flow
+      if (bench_errors + model.errors > 0)
+        finish_test();
     endtask
 
     // ------------------------------------------------------------------
@@ -1493,6 +1567,57 @@ package reasm_tb_pkg;
       flows = '{b, e};
       wait_all_closed(flows, 4000, "fin below the head");
       check_counters(1, "open and close");
+      close_races();
+    endtask
+
+    // Beats that race the read of their flow's fin may be taken for the open
+    // or the closed flow, so the counts of these rounds are cleared unchecked.
+    // Each round opens the flows again only after the fin packets have left,
+    // which must always work, and the last round is checked in full.
+    task close_races();
+      int flows[$];
+      bit [31:0] values[SLICE_COUNT][COUNTERS];
+      bit [31:0] flags;
+
+      for (int s = 0; s < SLICE_COUNT; s++)
+        for (int i = 12; i < 14; i++)
+          flows.push_back(slice_flow(s, i));
+      for (int round = 0; round < 8; round++) begin
+        foreach (flows[i])
+          open_random(flows[i], rng.below(64), 100);
+        foreach (flows[i])
+          send_next(flows[i], rng.range(1, 300));
+        wait_quiet(4000, "close race, open");
+        if (round == 7)
+          break;
+
+        // fin, then beats of the same flow right behind it
+        foreach (flows[i]) begin
+          int g;
+          g = flows[i];
+          finish_flow(g, rng.range(0, 100));
+          repeat (2 + round) begin
+            case (rng.below(4))
+              0: push_segment(g, gen_next[g] - 32'(rng.range(1, 64)), rng.range(1, 40), 0, 0, ++data_version);
+              1: push_segment(g, gen_next[g] + 32'(rng.range(0, 64)), rng.range(0, 40), 0, 0, ++data_version);
+              2: push_segment(g, gen_next[g] - 32'd10, 100, 0, 0, ++data_version);
+              default: push_segment(g, gen_next[g], 0, 0, 0, 0);
+            endcase
+          end
+        end
+        ready_mode = round % 2 == 0 ? 0 : 2;
+        wait_all_closed(flows, 4000, "close race");
+        ready_mode = 0;
+        expect_write_ok(A_CONTROL, 32'h3, "close race snapshot");
+        wait_status_clear(32'h2, 200, "close race snapshot", 1);
+        read_snapshot(flags, values, "close race");
+        model.clear_counters();
+      end
+
+      foreach (flows[i])
+        finish_flow(flows[i], rng.range(0, 100));
+      wait_all_closed(flows, 4000, "after the close races");
+      check_counters(1, "after the close races");
     endtask
 
     // ------------------------------------------------------------------
@@ -2110,18 +2235,43 @@ package reasm_tb_pkg;
       snapshot_pair(writes, 0, "SNAPSHOT, CLEAR, SNAPSHOT");
       check_counters(0, "after SNAPSHOT, CLEAR, SNAPSHOT");
 
-      // a counter past 65535: 48 segments of 1460 duplicate bytes in slice 1
-      begin
+      // a counter past 65535 in every slice: 48 segments of 1460 duplicate bytes each
+      for (int s = 0; s < SLICE_COUNT; s++) begin
         int g;
         bit [31:0] head;
-        g = slice_flow(1, FLOWS - 3);
+        g = slice_flow(s, FLOWS - 3);
         open_flow(g, random_seq(rng.below(64)), 0);
         head = gen_next[g];
         repeat (48)
           push_segment(g, head - 32'h4000_0000, 1460, 0, 0, 0);
         finish_flow(g, 0);
-        wait_quiet(8000, "duplicate bytes past 65535");
-        check_counters(0, "duplicate bytes past 65535");
+      end
+      wait_quiet(20000, "duplicate bytes past 65535");
+      check_counters(0, "duplicate bytes past 65535");
+
+      // A pulse counter past 65535: bare SYNs for an open flow of slice 2, one
+      // a cycle, sent in batches to keep the queue short.
+      begin
+        int g;
+        bit [31:0] seq;
+        g = slice_flow(2, FLOWS - 4);
+        open_flow(g, random_seq(rng.below(64)), 0);
+        seq = gen_next[g];
+        for (int batch = 0; batch < 65; batch++) begin
+          repeat (1024) begin
+            beat_t beat;
+            beat.data = '0;
+            beat.keep = '0;
+            beat.last = 1;
+            beat.user = {3'b101, seq, GFLOW_W'(g)};
+            beat.pause = 0;
+            ingress_queue.push_back(beat);
+          end
+          wait_ingress_empty(4000, "rejected syn past 65535");
+        end
+        finish_flow(g, 0);
+        wait_quiet(8000, "rejected syn past 65535");
+        check_counters(0, "rejected syn past 65535");
       end
     endtask
 
