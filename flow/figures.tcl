@@ -55,9 +55,23 @@ proc stage_figures {stage} {
   puts $out [format "hold_buffer_area_pct %.2f" [expr {100 * $hold_buffer_area / max($cell_area, 1)}]]
   close $out
 
+  # clock arrival at the pins of hardened partitions, without their inner latency
+  set out [open $reports/${stage}_figures.rpt a]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] in $::env(CTS_SRAM_MASTERS)} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      puts $out [format "partition_clock_arrival_ps %s %.1f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    }
+  }
+  close $out
+
+  # A hardened partition's clock pin counts with the latency inside it, from its view.
   foreach corner {slow fast} {
-    report_clock_latency -corner $corner -digits 1 >> $reports/${stage}_figures.rpt
-    report_clock_skew -corner $corner -digits 1 >> $reports/${stage}_figures.rpt
+    report_clock_latency -include_internal_latency -corner $corner -digits 1 >> $reports/${stage}_figures.rpt
+    report_clock_skew -include_internal_latency -corner $corner -digits 1 >> $reports/${stage}_figures.rpt
   }
   report_checks -path_delay max -corner slow -group_path_count 100 -format end -digits 1 \
     > $reports/${stage}_setup_ends.rpt

@@ -1,6 +1,14 @@
-# After global placement: the scan_en tree and the placed figures
+# After global placement: the scan_en tree, density blockages cleared, and the placed figures
 
 source [file join [file dirname [info script]] scan_enable_tree.tcl]
+
+# Blockages with a density limit only steer the global placer. Legalizing would count the taps under
+# them as faults.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 set reports $::env(REPORTS_DIR)
 

@@ -9,10 +9,10 @@ namespace eval plan {
 
   # Synthesized standard-cell area of each level before scan, um2, at FLOWS = 16. The outline is
   # fixed from these.
-  #   slice     5,859 (37,691 cells, 9,848 registers) beside 18 macros of 280.9 um2 (5,057)
+  #   slice     6,266 (40,953 cells, 10,122 registers) beside 18 macros of 280.9 um2 (5,057)
   #   delivery  2,354 (13,720 cells, 4,039 registers)
   #   top       2,032 (13,761 cells, 4,004 registers)
-  variable slice_cells 5859
+  variable slice_cells 6266
   variable utilization 0.52
 
   # SRAM macro (fakeregfile_128x64)
@@ -20,19 +20,22 @@ namespace eval plan {
   variable macro_height 33.600
   variable macros 18
 
-  # Slice width: the 18 macros stand in one row along the south edge, each with a pin gap of about
-  # 3.4 um on its west side, 18 x (8.360 + 3.412) = 211.896 um. The width is the next multiple of
-  # 0.432 um, 213.840 um (3960 sites).
+  # Slice width: the 18 macros stand in one row along the south edge, each with a pin gap on its west
+  # side.
   # Macro places: every macro's pin column must sit alike on the M3 and M5 tracks (pitches 0.036 and
   # 0.048 um), or the router cannot reach some of its pins. At a pitch of 11.772 um every fourth
   # macro had an M5 track 0.008 um inside its pins and kept 250 routing violations, the others none
-  # to 16. The pitch is therefore 82 x 0.144 um = 11.808 um (a gap of 3.448 um), and the first macro
-  # stands at 3.484 um, 0.016 um past an M5 track and 0.019 um past an M3 track, where the clean ones
-  # stood. The row then ends at 212.580 um, 1.260 um short of the east edge.
-  variable slice_width 213.840
+  # to 16. The pitch is therefore a multiple of 0.144 um, and the first macro stands at 3.484 um,
+  # 0.016 um past an M5 track and 0.019 um past an M3 track, where the clean ones stood.
+  # Every net of a macro leaves its gap upwards, about 150 of them. With gaps of 3.448 um (a pitch of
+  # 82 x 0.144 um) global routing kept one track of overflow at the mouths of the gaps, where they
+  # meet the band, and across the east end. The pitch is 84 x 0.144 um = 12.096 um, a gap of
+  # 3.736 um with 8 M3 and 6 M5 tracks more, and 18 x 12.096 um = 217.728 um (504 x 0.432 um) is
+  # the width. The row ends at 217.476 um.
+  variable slice_width 217.728
   variable macro_first 3.484
-  variable macro_pitch 11.808
-  variable macro_gap 3.448
+  variable macro_pitch 12.096
+  variable macro_gap 3.736
 
   # Logic band: from row 128 (34.560 um), 0.960 um above the macros, to the north edge.
   variable band_bottom 34.560
@@ -62,15 +65,22 @@ namespace eval plan {
   variable m6_straps {0.288 0.096 5.400 0.513}
 }
 
+# west edge of the macro in lane place p
+proc plan::macro_x {position} {
+  variable macro_first
+  variable macro_pitch
+  return [format %.3f [expr {$macro_first + $position * $macro_pitch}]]
+}
+
 proc plan::snap_up {value grid} {
   return [format %.3f [expr {ceil($value / $grid - 1e-6) * $grid}]]
 }
 
-# Slice height: cells and macros at 52% of the slice give (5,859 + 5,057) / 0.52 = 20,992 um2, or
-# 98.16 um over the 213.840 um width. The height is a number of rows that is 4 more than a multiple
-# of 8 (0.024 um off the M4 grid), so a copy placed MX keeps its pins on the top's M4 tracks; the
-# nearest is 364 rows, 98.280 um, which puts the slice at 51.9%. The band is then 63.720 um deep,
-# 13,626 um2, and starts 43% full before scan adds about 570 um2.
+# Slice height: cells and macros at 52% of the slice give (6,266 + 5,057) / 0.52 = 21,775 um2, or
+# 100.01 um (370.4 rows) over the 217.728 um width. The height is a number of rows that is 4 more
+# than a multiple of 8 (0.024 um off the M4 grid), so a copy placed MX keeps its pins on the top's M4
+# tracks; the nearest is 372 rows, 100.440 um, which puts the slice at 51.8%. The band is then
+# 65.880 um deep, 14,344 um2, and starts 44% full before scan adds about 600 um2.
 proc plan::slice_height {} {
   variable slice_cells
   variable macros
@@ -117,10 +127,27 @@ proc plan::delivery_origin {} {
   return [list [format %.3f [expr {$west_strip + $slice_width + $channel_x}]] [format %.3f $margin]]
 }
 
-# Top die: 32.832 + 213.840 + 6.048 + 43.200 + 4.320 = 300.240 um wide, and 4.320 + 4 x 98.280 +
-# 3 x 5.976 + 4.320 = 419.688 um, 1555 rows (419.850 um), tall. Cells and macros of every level
-# (4 x 10,916 + 2,354 + 2,032 um2) fill 38% of its 126,056 um2: the slices start at 52%, and both
-# strips are sized by their wires, not by their cells. The delivery strip is 411.210 um tall and
+# Rows of the clock channel, {x_low y_low x_high y_high}: the middle channel, between slices 1 and 2,
+# from the west strip to the delivery strip, less the row halo on every side. The delivery's clock pin
+# faces its east end, and the core clock runs along it from the west edge, so its repeaters need
+# rows there.
+proc plan::clock_rows {halo_x halo_y} {
+  variable row
+  variable west_strip
+  lassign [slice_origin 2] x channel_low
+  set channel_low [expr {$channel_low + [slice_height]}]
+  lassign [slice_origin 1] x channel_high
+  set y_low [snap_up [expr {$channel_low + $halo_y}] $row]
+  set y_high [format %.3f [expr {floor(($channel_high - $halo_y) / $row + 1e-6) * $row}]]
+  lassign [delivery_origin] delivery_x
+  return [list [format %.3f [expr {$west_strip - $halo_x}]] $y_low \
+    [format %.3f [expr {$delivery_x - $halo_x}]] $y_high]
+}
+
+# Top die: 32.832 + 217.728 + 6.048 + 43.200 + 4.320 = 304.128 um wide, and 4.320 + 4 x 100.440 +
+# 3 x 5.976 + 4.320 = 428.328 um, 1587 rows (428.490 um), tall. Cells and macros of every level
+# (4 x 11,323 + 2,354 + 2,032 um2) fill 38% of its 130,316 um2: the slices start at 52%, and both
+# strips are sized by their wires, not by their cells. The delivery strip is 419.850 um tall and
 # starts 13% full.
 proc plan::engine_size {} {
   variable delivery_width

@@ -13,7 +13,7 @@ proc scan::shift_loads {net} {
     set cell [$iterm getInst]
     if {[is_scan_flop $cell] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found $iterm
-    } elseif {[regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]]} {
+    } elseif {[regexp {^(BUF|CKBUF|HB|INV|CKINV)} [[$cell getMaster] getName]]} {
       lappend found {*}[shift_loads [[pin $cell Y] getNet]]
     }
   }
@@ -29,7 +29,7 @@ proc scan::reaches_port {net name} {
   }
   foreach iterm [loads $net] {
     set cell [$iterm getInst]
-    if {[regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]] && [reaches_port [[pin $cell Y] getNet] $name]} {
+    if {[regexp {^(BUF|CKBUF|HB|INV|CKINV)} [[$cell getMaster] getName]] && [reaches_port [[pin $cell Y] getNet] $name]} {
       return 1
     }
   }
@@ -63,7 +63,7 @@ foreach {clock first chains} $::env(SCAN_CHAINS) {
     set tail ""
     foreach iterm [scan::loads $last_net] {
       set cell [$iterm getInst]
-      if {[regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]] && [scan::reaches_port [[scan::pin $cell Y] getNet] $port]} {
+      if {[regexp {^(BUF|CKBUF|HB|INV|CKINV)} [[$cell getMaster] getName]] && [scan::reaches_port [[scan::pin $cell Y] getNet] $port]} {
         set tail $iterm
       }
     }

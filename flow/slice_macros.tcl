@@ -29,7 +29,7 @@ foreach pattern $order {
     error "slice macros: $pattern names [llength $matches] macros"
   }
   set inst [dict get $names [lindex $matches 0]]
-  set x [expr {$::plan::macro_first + $position * $::plan::macro_pitch}]
+  set x [plan::macro_x $position]
   $inst setOrient R0
   $inst setLocation [expr {round($x * $dbu)}] 0
   $inst setPlacementStatus FIRM
@@ -41,9 +41,17 @@ foreach pattern $order {
 # the first rows over each mouth free of cells through global placement.
 set mouth_height [expr {12 * $::plan::row}]
 for {set position 0} {$position < [llength $order]} {incr position} {
-  set x [expr {$::plan::macro_first + $position * $::plan::macro_pitch}]
+  set x [plan::macro_x $position]
   set blockage [odb::dbBlockage_create $block \
     [expr {round(($x - $::plan::macro_gap - 1.0) * $dbu)}] [expr {round($::plan::band_bottom * $dbu)}] \
     [expr {round(($x + 1.0) * $dbu)}] [expr {round(($::plan::band_bottom + $mouth_height) * $dbu)}]]
   $blockage setSoft
 }
+
+# The read-out at the east end takes the read data of all sixteen payload macros, which reach it
+# along the band's lower edge and over the macro row, where only M6 runs east. Global routing kept
+# one track of overflow there with the read-out packed against the macros, so the lower 40 rows of
+# the band's east half are held to half density and the read-out spreads upwards.
+set readout_low [expr {[plan::macro_x 8] - $::plan::macro_gap}]
+create_blockage -region [list $readout_low $::plan::band_bottom $::plan::slice_width \
+  [expr {$::plan::band_bottom + 40 * $::plan::row}]] -max_density 50

@@ -1,8 +1,10 @@
-# The read data of all sixteen payload macros runs east to the read-out along the band's lower edge
-# and over the macro row, where M4 to M6 take the long routes and no cell pins take tracks. Global
-# routing overflowed there by one or two tracks under the platform's 25% reserve, with free tracks on
-# every edge, at the band's lower edge and where the read data climbs from the macro row into the
-# read-out at the east end. The reserve of M4 to M6 is cut.
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.15
+# The read data of the payload macros runs east to the read-out over the macro row, where only M6
+# carries it, along the band's lower edge, and out of the pin gaps on M3 and M5. Global routing
+# overflowed there by one track under the platform's 25% reserve, on edges that hold no cell pins,
+# and detailed routing had finished those areas without violations. The reserve is cut to 10% on
+# M3 to M6, and to 15% on M2, which carries the cells' pin access.
+set_global_routing_layer_adjustment M2 0.15
+set_global_routing_layer_adjustment M3 0.10
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6 0.10

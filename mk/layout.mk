@@ -87,11 +87,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,detailplace cts grt route final
 # Detailed routing only once the last global route, incremental or full, has no more overflow
 # against the derated capacity than route_overflow_max tracks, and setup is within
 # ROUTE_SETUP_FLOOR_PS at the slow corner.
-# The slice keeps about 100 tracks of overflow, one track on each of about 100 gcell edges, all with
-# free tracks, at the mouths of the macro pin gaps and above the read-out at the east end; detailed
-# routing ends there without violations. It is allowed that much until the floorplan changes.
 ROUTE_OVERFLOW_MAX ?= 0
-ROUTE_OVERFLOW_MAX_reasm_slice ?= 120
 ROUTE_SETUP_FLOOR_PS ?= -30
 route_overflow_max = $(or $(ROUTE_OVERFLOW_MAX_$(1)),$(ROUTE_OVERFLOW_MAX))
 grt_log = $(call layout_work,$(1))/logs/asap7/$(1)/base/5_1_grt.log

@@ -205,8 +205,23 @@ def check_keepouts(level, design, masters, sites, settings, findings):
         delivery_x, stack_low = (float(v) for v in plan_value("plan::delivery_origin"))
         delivery_width = float(plan_value("set ::plan::delivery_width")[0])
         stack_high = stack_low + float(plan_value("plan::delivery_height")[0])
-        keepouts.append((slice_x - halo_x, stack_low - halo_y, delivery_x + delivery_width + halo_x,
-                         stack_high + halo_y, "the slice stack and its channels"))
+        stack = (slice_x - halo_x, stack_low - halo_y, delivery_x + delivery_width + halo_x, stack_high + halo_y)
+        # The rows of the clock channel are the one opening. After global placement only taps stand there.
+        clock_rows = tuple(float(v) for v in plan_value("plan::clock_rows", str(halo_x), str(halo_y)))
+        owner = "the slice stack and its channels"
+        keepouts.append((stack[0], stack[1], stack[2], clock_rows[1], owner))
+        keepouts.append((stack[0], clock_rows[3], stack[2], stack[3], owner))
+        keepouts.append((clock_rows[2], clock_rows[1], stack[2], clock_rows[3], owner))
+        tap_masters = {m for m, info in masters.items() if "WELLTAP" in info["class"] or m.startswith("TAPCELL")}
+        for name, master, status, x0, y0, x1, y1, _ in boxes(design, masters, "cell"):
+            inside = clock_rows[0] < (x0 + x1) / 2 < clock_rows[2] and clock_rows[1] < (y0 + y1) / 2 < clock_rows[3]
+            if inside and master not in tap_masters:
+                legal = any(abs(y0 - row_y) < TOLERANCE and abs((x0 - row_x) / step - round((x0 - row_x) / step)) < 1e-3
+                            for _, row_x, row_y, _, _, step in design["rows"])
+                if legal:
+                    findings.check(False, f"{plain(name)} stands in the clock channel after global placement")
+                else:
+                    print(f"{level}: {plain(name)} lies over the clock channel before legalizing")
     # Rows: none may reach into a keep-out, since legal cells sit only on rows.
     for site, x, y, count_x, count_y, step_x in design["rows"]:
         width, height = sites[site]
@@ -245,7 +260,6 @@ def check_macros(level, design, masters, settings, findings):
     if level == "reasm_slice":
         order = settings.get("SLICE_MACRO_ORDER", "").split()
         findings.check(len(order) == len(blocks) == 18, f"{len(blocks)} macros for {len(order)} places in the order")
-        first, pitch = (float(v) for v in plan_value("list $::plan::macro_first $::plan::macro_pitch"))
         for position, pattern in enumerate(order):
             regex = "^" + re.escape(pattern).replace(r"\*", ".*").replace(r"\?", ".") + "$"
             matches = [b for b in blocks if re.match(regex, plain(b[0]))]
@@ -253,7 +267,8 @@ def check_macros(level, design, masters, settings, findings):
                 continue
             name, master, status, x0, y0, x1, y1, orient = matches[0]
             findings.check(DEF_ORIENT[orient] == "R0", f"macro {plain(name)} is {DEF_ORIENT[orient]}, not R0")
-            findings.check(abs(x0 - (first + position * pitch)) < TOLERANCE and abs(y0) < TOLERANCE,
+            expected_x = float(plan_value("plan::macro_x", str(position))[0])
+            findings.check(abs(x0 - expected_x) < TOLERANCE and abs(y0) < TOLERANCE,
                            f"macro {plain(name)} at ({x0}, {y0}), not in lane place {position}")
     if level == "reasm_engine":
         slices = sorted((int(re.search(r"\d+", plain(b[0])).group()), b) for b in blocks if b[1] == "reasm_slice")

@@ -22,6 +22,9 @@ export PLACE_DENSITY = 0.55
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/engine_cts.tcl
+
 # Own chains follow the partitions' on scan_in and scan_out: core clock first, then hclk.
 TOP_CORE_FIRST := $(shell echo $$(( $(call chain_count,SLICES) * $(call chain_count,SLICE_CHAINS) + $(call chain_count,DELIVERY_CHAINS) )))
 TOP_AHB_FIRST := $(shell echo $$(( $(TOP_CORE_FIRST) + $(call chain_count,TOP_CORE_CHAINS) )))
