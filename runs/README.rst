@@ -79,3 +79,33 @@ without macros. A dash means the stage did not measure it.
      - -
      - -
      - 4,534
+   * - `03 <r03_delivery_signoff.rst>`_
+     - 27b512d
+     - delivery
+     - sign-off
+     - +37.0 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - 0
+     - 0
+     - 4,102
+   * - `04 <r04_slice_outline_and_equivalence.rst>`_
+     - 640b787
+     - slice
+     - GDS, sign-off
+     - +33.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 8,909
+   * - 04
+     - 640b787
+     - top
+     - clock tree
+     - +101.4
+     - 0
+     - +10.1
+     - -
+     - -
+     - -

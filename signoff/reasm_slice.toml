@@ -51,3 +51,8 @@ reason = "scan chains are stitched after placement; the RTL ties the scan output
 
 [power]
 mode = "func"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode drives nothing inside the partition, whose flops need only scan_en"

@@ -10,10 +10,12 @@ delivery partition merges and realigns what they release, and the top holds
 the ingress registers, steering, the AHB-Lite registers and the clock-domain
 crossings.
 
-![Top level placed: west strip, four slices, delivery strip](runs/pictures/r02_reasm_engine_placed.png)
+![Top level placed: west strip, four slices, delivery strip](runs/pictures/r04_reasm_engine_placed.png)
 
 The design is **not signed off**. Every level is placed; the slice and the
-delivery are routed to GDS; the top's clock tree is not yet sound.
+delivery are routed to GDS, but their routed netlists no longer match the
+RTL after the clock-tree stage; the top has its clock tree and is not
+routed.
 
 ## Targets and results
 
@@ -23,23 +25,23 @@ sign-off.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, setup | 1.111 ns, WNS >= 0 | slice +34.6 ps, delivery +17.0 ps (routed, flow); top -91.2 ps after its clock tree (flow) | run 02, 27b512d |
-| hold at FF | WNS >= 0 | slice +10.1 ps, delivery +10.7 ps (routed, flow); top -24.8 ps | run 02, 27b512d |
-| placed WNS at SS, every level (trial netlist) | no worse than -56 ps | slice +26 ps, delivery +7.5 ps, top +142.7 ps | run 02, 27b512d |
+| core clock at SS, setup | 1.111 ns, WNS >= 0 | slice: slack check passes at sign-off (+33.5 ps routed, flow); delivery +37.0 ps (sign-off); top +101.4 ps after its clock tree (flow) | runs 03 and 04 |
+| hold at FF | WNS >= 0 | slice +10.3 ps (flow), delivery +10.6 ps (sign-off); top +10.1 ps after its tree (flow) | runs 03 and 04 |
+| placed WNS at SS, every level (trial netlist) | no worse than -56 ps | slice +18.1 ps, delivery +7.5 ps, top +96.8 ps | runs 02 and 04 |
 | ingress throughput | >= 460 Gb/s | 460.5 Gb/s (testbench workload) | bench, d5e2c25 |
-| testbench mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 (survivors listed below) | CI run of 94e155b |
+| testbench mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 (survivors listed below) | sign-off mutants, testbench of f3eb685 |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, d5e2c25 |
-| insertion inside a partition | <= 350 ps | slice 243 to 313 ps, delivery 188 to 225 ps (flow, SS) | run 02 |
-| skew within a partition | <= 80 ps | slice 70 ps rise, 83 ps fall with derates (flow, SS) | run 02 |
-| insertion from core_clk, skew across the block | <= 595 ps, <= 100 ps | top tree 712 to 1,023 ps, 311 ps: not met | run 02 |
-| clock net transition | <= 50 ps | slice two pins at 50.7 and 50.8 ps: not met | run 02 |
-| starting utilization | 52% | slice 51.9% (364 rows); top strips sized by wiring | run 02 |
+| insertion inside a partition | <= 350 ps | slice 261 to 333 ps, delivery 188 to 225 ps (flow, SS) | runs 02 and 04 |
+| skew within a partition | <= 80 ps | slice 72 ps at SS, 49 ps at FF; delivery 34 ps (flow) | runs 02 and 04 |
+| insertion from core_clk, skew across the block | <= 595 ps, <= 100 ps | 405.6 to 492.5 ps, 86.8 ps at SS (top after its tree, flow) | run 04 |
+| clock net transition | <= 50 ps | slice: sign-off clocks check not yet finished; top 38.3 ps at registers (flow) | run 04 |
+| starting utilization | 52% | slice 51.8% (372 rows); the top's strips are sized by wiring | run 04 |
 | channels between partitions | <= 12 um | 6.05 um and 5.98 um | run 02 |
-| SLVT share | <= 35% of cells | slice 2.2%, delivery 10.8% (routed); top 24.5% (synthesis) | run 02 |
-| hold buffers | < 10% slice, < 8% elsewhere | slice 3.3%, delivery 1.0%; top 14.1% after its tree: not met | run 02 |
+| SLVT share | <= 35% of cells | slice 9.3%, delivery 10.8% (routed); top 24.5% (synthesis) | runs 02 and 04 |
+| hold buffers | < 10% slice, < 8% elsewhere | slice 3.4%, delivery 1.0%, top 5.2% after its tree (flow) | runs 02 and 04 |
 | static IR drop | 2.5% top, 0.5% partition | not measured | - |
 | size | about 119,000 cells, 72 macros | 191,000 cells at synthesis (slice 40,953 x 4, delivery 13,467, top 13,761), 72 macros | synthesis, 1f1e951 |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | not run in full at any level | - |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | delivery and slice: timing and layout checks pass; both fail equivalence with their RTL after the clock-tree stage; top not run | runs 03 and 04 |
 
 ## What is closed and what is open
 
@@ -49,22 +51,19 @@ testbench (twelve runs pass on the RTL, 100% of lines and branches
 covered), synthesis of every level, placement of every level, and the
 partitions routed to GDS with no router violations.
 
-Open, each with its figure in the table above or in `signoff/pending`: the
-top's clock tree and routing; the delivery's routed netlist, which differs
-from its RTL in 60 registers because the timing repair behind the clock
-tree rebuilt logic (run 03; the repair now keeps the logic, and the
-relayout waits on one track of global-route overflow); a whole sign-off
-run of the slice and the top; IR drop; the slice's clock slew at two pins;
-and the size, which is 1.6 times the planned cell count at the smallest
-accepted FLOWS.
+Open, each with its figure in the table above or in `signoff/pending`:
+the routed slice and delivery differ from their RTL (431 and 60 registers)
+after the clock-tree stage, which the flow's equivalence checker places
+between the resized placement and the clock tree (runs 03 and 04); the
+delivery must be laid out again on the new outline, and the top routed
+after it; a whole sign-off run of the top; IR drop; and the size, which is
+1.6 times the planned cell count at the smallest accepted FLOWS.
 
-Weaknesses found and not yet settled: five mutants survive (a tail-lane
-bypass in the slice's context, a release flag that matters only when a fin
-read races a beat of its flow, a counter's upper half past 65,535 events,
-a payload write enable whose mask is zero whenever it is off, and the reset
-value of the core's policy table, which no input can observe because
-`s_axis_tready` stays low until the table is loaded). The interface leaves
-the outcome open for a segment that races its flow's close and for a fin
+Weaknesses found and not yet settled: three mutants survive, and none of
+them can show at the ports: a slice's read count that a closed flow's beat
+cancels, a payload write enable whose mask is zero whenever it is off, and
+the reset value of the core's policy table, which a reload always replaces
+before `s_axis_tready` rises. The interface leaves the outcome open for a segment that races its flow's close and for a fin
 offset below the head, and the protocol models check a stricter rule for
 the latter than the RTL keeps.
 
