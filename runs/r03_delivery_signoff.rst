@@ -28,11 +28,9 @@ Equivalence
 
 The equivalence checker of the flow gave the same answer on the netlists of
 the stages: the resized placement (3_4) is equal to the synthesized
-netlist, the clock-tree stage (4_1) is not. Its diagnosis names cells that
-the timing repair after the tree made when it rebuilt cones of logic::
-
-    [INFO RSZ-9903] Rebuilt 320 cones of logic; ...
-    diagnosis: suspect: remap23590 (AOI21x1_ASAP7_75t_L) net net23270
+netlist, the clock-tree stage (4_1) is not. Its diagnosis named cells that
+the timing repair after the tree had made when it rebuilt 320 cones of
+logic (the log lines are kept in ``tools/log_excerpts.rst``).
 
 The repair now keeps the logic and its pin order (``SKIP_PIN_SWAP = 1`` in
 ``flow/common.mk``). With that, the delivery's clock-tree stage was run
