@@ -84,8 +84,16 @@ foreach {clock first chains} $::env(SCAN_CHAINS) {
         incr index
         lappend unit [lindex $flops $index]
       }
-      dict lappend order [[[scan::pin [lindex $unit 0] CLK] getNet] getName] $unit
+      set leaf [[[scan::pin [lindex $unit 0] CLK] getNet] getName]
+      dict lappend order $leaf $unit
     }
+
+    # The leaf of the last register goes last, so the chain ends where it did. The cells between that
+    # register and the scan output can also drive functional logic (the repairs buffer both at once),
+    # and moving them onto another register would change the function.
+    set units [dict get $order $leaf]
+    dict unset order $leaf
+    dict set order $leaf $units
     set ordered {}
     dict for {leaf units} $order {
       foreach unit $units {
@@ -112,8 +120,7 @@ foreach {clock first chains} $::env(SCAN_CHAINS) {
       set previous [[scan::pin $flop QN] getNet]
     }
     if {[$tail getNet] ne $previous} {
-      $tail disconnect
-      $tail connect $previous
+      error "scan: chain $bit no longer ends at [[lindex $flops end] getName]"
     }
     incr links [dict size $order]
   }
