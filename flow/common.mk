@@ -58,8 +58,9 @@ export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export MACRO_FEED_BUFFER = BUFx24_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 
-# Timing repair keeps the synthesized logic and its pin order. Where it rebuilt cones of logic after
-# the clock tree, the delivery's netlist was no longer equal to the synthesized one (run 02).
+# Timing repair keeps the synthesized logic and its pin order, so the netlist of every stage stays
+# close to synthesis for the equivalence proofs. Run 03 suspected the rebuilt cones of a change of
+# function that run 05 traced to the scan reorder instead; the setting was kept.
 export SKIP_PIN_SWAP = 1
 
 # routing

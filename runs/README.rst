@@ -109,3 +109,23 @@ without macros. A dash means the stage did not measure it.
      - -
      - -
      - -
+   * - `05 <r05_scan_reorder_fix.rst>`_
+     - 6e943e4
+     - slice
+     - global route
+     - +16.1
+     - 0
+     - +10.3
+     - 1
+     - -
+     - -
+   * - 05
+     - 6e943e4
+     - delivery
+     - GDS
+     - +21.7
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,960

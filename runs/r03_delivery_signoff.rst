@@ -38,7 +38,8 @@ again: the global route that followed had one track of overflow on one
 gcell edge at the west pin column (slice 3's read data) and -15.4 ps of
 setup, so detailed routing was not started, as the project's rule says.
 The routed layout and GDS of run 02 therefore still stand, with the
-equivalence failure above.
+equivalence failure above. Run 05 later traced the change to the scan
+reorder after the tree, not to the rebuilt cones.
 
 Other items
 -----------

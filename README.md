@@ -12,10 +12,10 @@ crossings.
 
 ![Top level placed: west strip, four slices, delivery strip](runs/pictures/r04_reasm_engine_placed.png)
 
-The design is **not signed off**. Every level is placed; the slice and the
-delivery are routed to GDS, but their routed netlists no longer match the
-RTL after the clock-tree stage; the top has its clock tree and is not
-routed.
+The design is **not signed off**. Every level is placed. The delivery is
+routed to GDS and its final netlist is proved equal to its RTL; the slice
+has its clock tree, proved equal, and stops at global route on one track
+of overflow; the top has its clock tree and is not routed.
 
 ## Targets and results
 
@@ -25,8 +25,8 @@ sign-off.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, setup | 1.111 ns, WNS >= 0 | slice: slack check passes at sign-off (+33.5 ps routed, flow); delivery +37.0 ps (sign-off); top +101.4 ps after its clock tree (flow) | runs 03 and 04 |
-| hold at FF | WNS >= 0 | slice +10.3 ps (flow), delivery +10.6 ps (sign-off); top +10.1 ps after its tree (flow) | runs 03 and 04 |
+| core clock at SS, setup | 1.111 ns, WNS >= 0 | slice +16.1 ps at global route (flow); delivery +21.7 ps routed (flow); top +101.4 ps after its clock tree (flow) | runs 04 and 05 |
+| hold at FF | WNS >= 0 | slice +10.3 ps at global route, delivery +9.7 ps routed, top +10.1 ps after its tree (flow) | runs 04 and 05 |
 | placed WNS at SS, every level (trial netlist) | no worse than -56 ps | slice +18.1 ps, delivery +7.5 ps, top +96.8 ps | runs 02 and 04 |
 | ingress throughput | >= 460 Gb/s | 460.5 Gb/s (testbench workload) | bench, d5e2c25 |
 | testbench mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 (survivors listed below) | sign-off mutants, testbench of f3eb685 |
@@ -41,23 +41,24 @@ sign-off.
 | hold buffers | < 10% slice, < 8% elsewhere | slice 3.4%, delivery 1.0%, top 5.2% after its tree (flow) | runs 02 and 04 |
 | static IR drop | 2.5% top, 0.5% partition | not measured | - |
 | size | about 119,000 cells, 72 macros | 191,000 cells at synthesis (slice 40,953 x 4, delivery 13,467, top 13,761), 72 macros | synthesis, 1f1e951 |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | delivery and slice: timing and layout checks pass; both fail equivalence with their RTL after the clock-tree stage; top not run | runs 03 and 04 |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | not reached: runs 03 and 04 passed timing and the layout checks but failed equivalence, since traced to the scan reorder and fixed (run 05) | runs 03 to 05 |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/), the reference model and its tests, the
 protocol models (`make model`, no error found), the RTL at full size, the
 testbench (twelve runs pass on the RTL, 100% of lines and branches
-covered), synthesis of every level, placement of every level, and the
-partitions routed to GDS with no router violations.
+covered), synthesis of every level, placement of every level within the
+trial target, and the delivery routed to GDS with no router violations and
+proved equal to its RTL.
 
 Open, each with its figure in the table above or in `signoff/pending`:
-the routed slice and delivery differ from their RTL (431 and 60 registers)
-after the clock-tree stage, which the flow's equivalence checker places
-between the resized placement and the clock tree (runs 03 and 04); the
-delivery must be laid out again on the new outline, and the top routed
-after it; a whole sign-off run of the top; IR drop; and the size, which is
-1.6 times the planned cell count at the smallest accepted FLOWS.
+the slice's global route (one track of overflow on one gcell edge, so no
+detailed routing yet, run 05); a whole sign-off run of the routed
+partitions after the scan-reorder fix; the delivery and the top laid out
+again on the top's new outline, and the top routed; IR drop; and the
+size, which is 1.6 times the planned cell count at the smallest accepted
+FLOWS.
 
 Weaknesses found and not yet settled: three mutants survive, and none of
 them can show at the ports: a slice's read count that a closed flow's beat
