@@ -25,8 +25,8 @@ sign-off.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, setup | 1.111 ns, WNS >= 0 | slice +16.1 ps at global route (flow); delivery +21.7 ps routed (flow); top +101.4 ps after its clock tree (flow) | runs 04 and 05 |
-| hold at FF | WNS >= 0 | slice +10.3 ps at global route, delivery +9.7 ps routed, top +10.1 ps after its tree (flow) | runs 04 and 05 |
+| core clock at SS, setup | 1.111 ns, WNS >= 0 | delivery +46.0 ps (sign-off); slice +16.1 ps at global route (flow); top +101.4 ps after its clock tree (flow) | runs 04 and 05 |
+| hold at FF | WNS >= 0 | delivery +9.7 ps (sign-off); slice +10.3 ps at global route, top +10.1 ps after its tree (flow) | runs 04 and 05 |
 | placed WNS at SS, every level (trial netlist) | no worse than -56 ps | slice +18.1 ps, delivery +7.5 ps, top +96.8 ps | runs 02 and 04 |
 | ingress throughput | >= 460 Gb/s | 460.5 Gb/s (testbench workload) | bench, d5e2c25 |
 | testbench mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 (survivors listed below) | sign-off mutants, testbench of f3eb685 |
@@ -39,9 +39,9 @@ sign-off.
 | channels between partitions | <= 12 um | 6.05 um and 5.98 um | run 02 |
 | SLVT share | <= 35% of cells | slice 9.3%, delivery 10.8% (routed); top 24.5% (synthesis) | runs 02 and 04 |
 | hold buffers | < 10% slice, < 8% elsewhere | slice 3.4%, delivery 1.0%, top 5.2% after its tree (flow) | runs 02 and 04 |
-| static IR drop | 2.5% top, 0.5% partition | not measured | - |
+| static IR drop | 2.5% top, 0.5% partition | delivery 0.368% VDD, 0.424% VSS (sign-off); slice and top not measured | run 05 |
 | size | about 119,000 cells, 72 macros | 191,000 cells at synthesis (slice 40,953 x 4, delivery 13,467, top 13,761), 72 macros | synthesis, 1f1e951 |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | not reached: runs 03 and 04 passed timing and the layout checks but failed equivalence, since traced to the scan reorder and fixed (run 05) | runs 03 to 05 |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | delivery: every check that judges the design passes (23), three failed only on stale pending rows, record open; slice and top not reached | run 05 |
 
 ## What is closed and what is open
 
@@ -54,9 +54,9 @@ proved equal to its RTL.
 
 Open, each with its figure in the table above or in `signoff/pending`:
 the slice's global route (one track of overflow on one gcell edge, so no
-detailed routing yet, run 05); a whole sign-off run of the routed
-partitions after the scan-reorder fix; the delivery and the top laid out
-again on the top's new outline, and the top routed; IR drop; and the
+detailed routing yet, run 05); the delivery's sign-off record; the delivery and the top laid out
+again on the top's new outline, and the top routed; IR drop of the slice
+and the top; and the
 size, which is 1.6 times the planned cell count at the smallest accepted
 FLOWS.
 
