@@ -34,7 +34,7 @@ sign-off.
 | insertion inside a partition | <= 350 ps | slice 261 to 333 ps, delivery 188 to 225 ps (flow, SS) | runs 02 and 04 |
 | skew within a partition | <= 80 ps | slice 72 ps at SS, 49 ps at FF; delivery 34 ps (flow) | runs 02 and 04 |
 | insertion from core_clk, skew across the block | <= 595 ps, <= 100 ps | 405.6 to 492.5 ps, 86.8 ps at SS (top after its tree, flow) | run 04 |
-| clock net transition | <= 50 ps | slice: sign-off clocks check not yet finished; top 38.3 ps at registers (flow) | run 04 |
+| clock net transition | <= 50 ps | slice and delivery: the sign-off clocks check passes; top 38.3 ps at registers (flow) | runs 04 and 05 |
 | starting utilization | 52% | slice 51.8% (372 rows); the top's strips are sized by wiring | run 04 |
 | channels between partitions | <= 12 um | 6.05 um and 5.98 um | run 02 |
 | SLVT share | <= 35% of cells | slice 9.3%, delivery 10.8% (routed); top 24.5% (synthesis) | runs 02 and 04 |
@@ -64,7 +64,9 @@ Weaknesses found and not yet settled: three mutants survive, and none of
 them can show at the ports: a slice's read count that a closed flow's beat
 cancels, a payload write enable whose mask is zero whenever it is off, and
 the reset value of the core's policy table, which a reload always replaces
-before `s_axis_tready` rises. The interface leaves the outcome open for a segment that races its flow's close and for a fin
+before `s_axis_tready` rises. The delivery's own draw of mutants leaves two
+survivors in the arbiter's round-robin pointer, which need a better test.
+The interface leaves the outcome open for a segment that races its flow's close and for a fin
 offset below the head, and the protocol models check a stricter rule for
 the latter than the RTL keeps.
 
