@@ -89,3 +89,17 @@ database (run 04) still has the moved loads and is not to be used.
 
 The repair after the tree still keeps the logic (``SKIP_PIN_SWAP = 1``),
 which run 03's suspicion introduced; it is no longer known to be needed.
+
+A second whole run with ``--record`` wrote ``runs/signoff.csv``, and all 26
+checks that judge the design passed, equivalence and electrical included::
+
+    SIGNOFF FAIL reasm_delivery (not signed off): 26 passed; failed: record
+            fail pending/*: nothing fails under the pending row
+            reasm_delivery:record: remove the row
+
+That row is now removed. The run was not repeated on the cleaned list
+within this session, so the delivery's SIGNOFF PASS is expected but not
+yet seen. Its mutants draw left four survivors in control logic (the
+arbiter's round-robin pointer, a fin flag in the skid buffer's discard,
+and a reset term of the merge register), within the bar but still owed a
+better test.
