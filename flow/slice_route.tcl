@@ -7,4 +7,13 @@ set_global_routing_layer_adjustment M2 0.15
 set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.10
-set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M6 0.0
+
+
+# Over the macro row M6 carries only the straight read-data trunks and no pin access, so it keeps no
+# reserve there. Run 05's last track of overflow was such a trunk beside an M6 strap at the west edge
+# of the first bitmap macro (x 100 um). The band above the macros keeps one M6 track in each gcell,
+# as the 10% reserve gave it, by a region cut (cuts are rounded up to whole tracks).
+set die [ord::get_die_area]
+set_global_routing_region_adjustment [list [lindex $die 0] 34.56 [lindex $die 2] [lindex $die 3]] \
+  -layer M6 -adjustment 0.01
