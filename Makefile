@@ -66,6 +66,9 @@ endif
 ifneq ($(wildcard mk/layout.mk),)
 include mk/layout.mk
 endif
+# the project's own checks: targets that sign-off does not measure, netlist simulations, flat timing
+-include mk/checks.mk mk/netsim.mk mk/timing.mk
+
 PLACED_DATABASE_reasm_slice = build/reasm_slice/layout/results/asap7/reasm_slice/base/3_3_place_gp.odb
 PLACED_DEF_reasm_slice = build/reasm_slice/layout/reasm_slice_placed.def
 PLACED_NETLIST_reasm_slice = build/reasm_slice/equiv_placed.v
