@@ -25,9 +25,8 @@ PIN_EDGES = {
         (r"^(notice_reads|rd_)", "east"),
     ],
     "reasm_delivery": [
-        (r"^(notice_reads|rd_|core_clk$|core_rst_n$)", "west"),
+        (r"^(notice_reads|rd_|core_clk$|core_rst_n$|scan_)", "west"),
         (r"^m_axis_", "east"),
-        (r"^scan_", "south"),
     ],
     "reasm_engine": [
         (r"^(s_axis_|core_clk$|core_rst_n$)", "west"),
