@@ -37,7 +37,7 @@ layout_lefs = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 
 LAYOUT_STAGES := place detailplace cts grt route final
-.PHONY: top-views $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_STAGES) layout views picture picture-grt picture-routed check,$(stage)-$(level)))
+.PHONY: handoff top-views $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_STAGES) eco layout views picture picture-grt picture-routed check,$(stage)-$(level)))
 
 # placement
 # The top places its partitions from their views, which views-<partition> writes.
@@ -107,19 +107,34 @@ stage_after_final = cp $(call layout_results,$(1))/6_final.def $(call layout_wor
 	cp $(call layout_results,$(1))/6_final.gds $(call layout_work,$(1))/final.gds && \
 	cat $(call layout_reports,$(1))/6_final_figures.rpt
 
+# Timing ECO on the routed database, as a stage of its own after final. It repairs what extraction
+# still shows and routes the touched nets again; where it changes nothing, the routed database stands.
+# A changed layout goes through the flow's final report and GDS once more.
+eco_log = $(call layout_work,$(1))/eco.log
+$(foreach level,$(LAYOUT_LEVELS),eco-$(level)): eco-%:
+	test -s $(call layout_results,$*)/6_final.odb
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(LAYOUT_THREADS) bash -c 'source $(call layout_work,$*)/objects/asap7/$*/base/vars.sh && \
+		SCRIPTS_DIR=$(FLOW_HOME)/scripts $(PNR) -exit flow/eco.tcl' > $(call eco_log,$*) 2>&1 || { tail -30 $(call eco_log,$*); exit 1; }
+	cat $(call layout_reports,$*)/eco_figures.rpt
+	if ! grep -q 'nothing to repair' $(call eco_log,$*); then \
+	    $(call flow,$*) do-6_final.sdc do-6_report do-gds >> $(call eco_log,$*) 2>&1 || { tail -30 $(call eco_log,$*); exit 1; }; \
+	    $(call stage_after_final,$*); \
+	fi
+
 # Views of a partition for the top, one session a corner, from constraints without the driving cells
 # of the slow library. They come from the routed layout and its extracted parasitics; VIEW_STAGE
 # names an earlier database for a first look at the top, timed on estimated wires.
 VIEW_STAGE ?= 6_final
-view_libs = $(foreach vt,LVT SLVT RVT,$(call kit_libs,$(vt),$(1))) $(MACRO_LIBS)
+view_libs = $(foreach vt,LVT SLVT RVT,$(call kit_libs,$(vt),$(1))) $(MACRO_LIBS) \
+	$(if $(filter reasm_engine,$(2)),$(foreach part,$(LAYOUT_PARTITIONS),$(call views_dir,$(part))/$(part)_$(3).lib))
 view = VIEW_DB=$(call layout_results,$(1))/$(VIEW_STAGE).odb VIEW_SPEF=$(call layout_results,$(1))/$(VIEW_STAGE).spef \
-	VIEW_SDC=$(call views_dir,$(1))/$(1)_views.sdc VIEW_LIBS="$(call view_libs,$(2))" \
+	VIEW_SDC=$(call views_dir,$(1))/$(1)_views.sdc VIEW_LIBS="$(call view_libs,$(2),$(1),$(3))" \
 	VIEW_NAME=$(1)_$(3) VIEW_LIB=$(call views_dir,$(1))/$(1)_$(3).lib VIEW_LEF=$(4) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	$(PNR) -exit flow/views.tcl > $(call views_dir,$(1))/views_$(3).log 2>&1 \
 	|| { tail -20 $(call views_dir,$(1))/views_$(3).log; exit 1; }
 
-$(foreach level,$(LAYOUT_PARTITIONS),views-$(level)): views-%:
+$(foreach level,$(LAYOUT_LEVELS),views-$(level)): views-%:
 	test -s $(call layout_results,$*)/$(VIEW_STAGE).odb
 	mkdir -p $(call views_dir,$*)
 	grep -v set_driving_cell $(call layout_sdc,$*) > $(call views_dir,$*)/$*_views.sdc
@@ -135,6 +150,7 @@ $(foreach level,$(LAYOUT_LEVELS),layout-$(level)): layout-%:
 	$(MAKE) --no-print-directory grt-$*
 	$(MAKE) --no-print-directory route-$*
 	$(MAKE) --no-print-directory final-$*
+	$(MAKE) --no-print-directory eco-$*
 	$(if $(filter $*,$(LAYOUT_PARTITIONS)),$(MAKE) --no-print-directory views-$*)
 
 # layout picture
@@ -168,3 +184,18 @@ $(foreach level,$(LAYOUT_LEVELS),check-$(level)): check-%:
 # CI: the slice through global placement, held to its floorplan
 .PHONY: ci-layout
 ci-layout: place-reasm_slice check-reasm_slice
+
+# Hand-off views of every level for chip integration: GDS, abstract, timing views of each corner,
+# netlist, parasitics and the constraints of both modes
+HANDOFF_DIR ?= $(LAYOUT_ROOT)/handoff
+handoff: $(foreach level,$(LAYOUT_LEVELS),views-$(level))
+	for level in $(LAYOUT_LEVELS); do \
+	    dir=$(HANDOFF_DIR)/$$level && rm -rf $$dir && mkdir -p $$dir && \
+	    results=$(LAYOUT_ROOT)/$$level/layout/results/asap7/$$level/base && \
+	    cp $(LAYOUT_ROOT)/$$level/layout/final.gds $$dir/$$level.gds && \
+	    cp $$results/6_final.v $$dir/$$level.v && \
+	    cp $$results/6_final.spef $$dir/$$level.spef && \
+	    cp $(LAYOUT_ROOT)/$$level/views/$$level.lef $(LAYOUT_ROOT)/$$level/views/$${level}_*.lib $$dir/ && \
+	    cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$dir/ || exit 1; \
+	done
+	ls -l $(HANDOFF_DIR)/*

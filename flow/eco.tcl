@@ -1,0 +1,93 @@
+# Timing ECO on the routed database: repair what extraction still shows, route the touched nets again
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+
+# before
+proc eco_figures {label} {
+  set out [open $::env(REPORTS_DIR)/eco_figures.rpt a]
+  puts $out [format "%s setup_wns_ps %.1f" $label [worst_slack -max -corner slow]]
+  puts $out [format "%s hold_wns_fast_ps %.1f" $label [worst_slack -min -corner fast]]
+  puts $out [format "%s hold_wns_slow_ps %.1f" $label [worst_slack -min -corner slow]]
+  close $out
+  report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_${label}_electrical.rpt
+}
+file delete $reports/eco_figures.rpt
+eco_figures before
+
+# Every instance's master and place, to find what the repairs touch
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Fillers give way to the repairs and come back after them.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap
+
+# Only new and resized cells move while they are legalized.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } elseif {![[$inst getMaster] isFiller]} {
+    lappend touched $inst
+  }
+}
+puts "eco: [llength $touched] instances added or resized"
+if {[llength $touched] == 0} {
+  puts "eco: nothing to repair, the routed database stands"
+  exit 0
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# The nets of the touched cells, and of any that legalization moved, are routed again.
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set moved [expr {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]}]
+  if {$inst ni $touched && !$moved} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $nets] nets to route again"
+global_route -end_incremental
+set_thread_count $::env(NUM_CORES)
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $reports/eco_drc.rpt -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# The final report extracts the patched layout again and gives the figures after.
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
