@@ -556,6 +556,12 @@ whether in one slice or in different slices, may leave in any order and
 interleave packet by packet. In particular, when two slices both have reads
 ready, which slice's read leaves first is free.
 
+Between slices the delivery takes turns, so no slice waits behind another.
+Between two packets of one slice, every other slice sends at most one
+packet, and exactly one if it had a read ready all that time. For example,
+with slices 0 and 2 both backlogged and slices 1 and 3 idle, their packets
+alternate 0, 2, 0, 2.
+
 Backpressure
 ~~~~~~~~~~~~
 
@@ -815,8 +821,8 @@ Where requests meet
    * - A held beat and beats of other slices
      - The other beats wait. Their outcome does not change.
    * - Reads of several flows or slices ready together
-     - Order of their packets is free. Each flow's own packets stay in
-       order.
+     - Order of their packets is free, apart from the slices' turns
+       (Order). Each flow's own packets stay in order.
    * - A ``POLICY`` write and a syn of that flow
      - Old or new policy while ``TABLE_BUSY`` is 1, new after it reads 0.
    * - A ``POLICY`` write during a table transfer

@@ -22,6 +22,10 @@ package reasm_tb_pkg;
   // core cycles after a core reset is asserted at the port until both streams must be quiet
   localparam int RESET_SETTLE = 8;
 
+  // Packets that may have been granted before m_axis_tready rose, while the
+  // backlog was still being released. Their order is not judged.
+  localparam int TURN_SKIP = 12;
+
   localparam int G_CLOSED = 0;
   localparam int G_OPEN = 1;
   localparam int G_FIN_SENT = 2;
@@ -91,6 +95,10 @@ package reasm_tb_pkg;
     logic held_last;
     logic [M_TUSER_W-1:0] held_user;
 
+    // slice of each packet taken while turns are recorded
+    bit turns_on;
+    int turn_slices[$];
+
     // AHB-Lite master
     ahb_op_t ahb_ops[$];
     bit ahb_go;
@@ -142,6 +150,7 @@ package reasm_tb_pkg;
       core_reset_cycles = 0;
       core_release_cycles = 0;
       held_valid = 0;
+      turns_on = 0;
       ahb_go = 0;
       ahb_active = 0;
       other_waits_left = 0;
@@ -250,6 +259,8 @@ package reasm_tb_pkg;
         if ($isunknown({vif.m_axis_tkeep, vif.m_axis_tlast, vif.m_axis_tuser}) || $isunknown(vif.m_axis_tdata & lanes))
           fail($sformatf("m_axis beat with unknown bits: keep %h user %h", vif.m_axis_tkeep, vif.m_axis_tuser));
         if (vif.m_axis_tready) begin
+          if (turns_on)
+            turn_slices.push_back(int'(vif.m_axis_tuser[GFLOW_W-1:0]) % SLICE_COUNT);
           model.deliver(vif.m_axis_tdata, vif.m_axis_tkeep, vif.m_axis_tlast, vif.m_axis_tuser);
         end else begin
           held_valid = 1;
@@ -1426,10 +1437,92 @@ package reasm_tb_pkg;
         end
         check_no_beyond("backpressure");
       end
+      slices_in_turn();
       check_counters(0, "backpressure, after the last clear");
       ready_mode = 0;
       ingress_gap_percent = 0;
     endtask
+
+    // Flows fill their rings while m_axis_tready is low, two in every slice
+    // and then unevenly, with idle slices. Once it rises, every slice with a
+    // backlog has reads waiting until the backlog is gone, so the slices
+    // that still hold one must take turns.
+    task slices_in_turn();
+      int shares[3][SLICE_COUNT] = '{'{2, 2, 2, 2}, '{2, 0, 3, 1}, '{3, 1, 0, 2}};
+      foreach (shares[round]) begin
+        int flows[$];
+        string what;
+        what = $sformatf("slices in turn, round %0d", round);
+        ready_mode = 1;
+        for (int s = 0; s < SLICE_COUNT; s++)
+          for (int i = 0; i < shares[round][s]; i++)
+            flows.push_back(slice_flow(s, 13 + i));
+        foreach (flows[i]) begin
+          int lane;
+          lane = rng.below(64);
+          open_flow(flows[i], random_seq(lane), 0);
+          send_next(flows[i], 512 - lane);
+        end
+        wait_ingress_empty(4000, what);
+        wait_core(40);
+
+        turn_slices.delete();
+        turns_on = 1;
+        ready_mode = 0;
+        wait_quiet(4000, what);
+        turns_on = 0;
+        check_turns(TURN_SKIP, what);
+
+        push_closes(flows);
+        wait_all_closed(flows, 4000, {what, ", close"});
+      end
+    endtask
+
+    // Round-robin between slices: from packet skip on, between two packets
+    // of one slice every other slice sends at most one packet, and exactly
+    // one if it still has packets to come.
+    function void check_turns(int skip, string what);
+      int pairs;
+      string order;
+      pairs = 0;
+      for (int i = skip; i < turn_slices.size(); i++) begin
+        int s;
+        int k;
+        int between[SLICE_COUNT];
+        int after[SLICE_COUNT];
+        s = turn_slices[i];
+        k = i + 1;
+        while (k < turn_slices.size() && turn_slices[k] != s)
+          k++;
+        if (k == turn_slices.size())
+          continue;
+        foreach (between[t]) begin
+          between[t] = 0;
+          after[t] = 0;
+        end
+        for (int j = i + 1; j < k; j++)
+          between[turn_slices[j]]++;
+        for (int j = k + 1; j < turn_slices.size(); j++)
+          after[turn_slices[j]]++;
+        for (int t = 0; t < SLICE_COUNT; t++) begin
+          if (t == s)
+            continue;
+          if (between[t] > 1)
+            fail($sformatf("%s: packets %0d and %0d of slice %0d have %0d packets of slice %0d between them",
+                           what, i, k, s, between[t], t));
+          else if (between[t] == 0 && after[t] > 0)
+            fail($sformatf("%s: packets %0d and %0d of slice %0d pass over slice %0d, which still has %0d packets",
+                           what, i, k, s, t, after[t]));
+        end
+        pairs++;
+      end
+      order = "";
+      for (int i = 0; i < turn_slices.size() && i < 32; i++)
+        order = {order, $sformatf("%0d", turn_slices[i])};
+      $display("%s: %0d packets, %0d pairs judged, slices in order %s...", what, turn_slices.size(), pairs, order);
+      if (pairs < 16)
+        fail($sformatf("%s: only %0d pairs of packets judged", what, pairs));
+    endfunction
 
     // ------------------------------------------------------------------
     // 7. flow open and close
@@ -1801,6 +1894,51 @@ package reasm_tb_pkg;
       push_closes(flows);
       wait_all_closed(flows, 20000, "core reset after a snapshot");
       check_counters(0, "core reset after a snapshot");
+      shortest_core_reset();
+    endtask
+
+    // A reset of two cycles, the shortest allowed, while reads of every slice
+    // are on their way to m_axis. Packets up to RESET_SETTLE cycles after the
+    // fall still belong to the old flows, and none may follow.
+    task shortest_core_reset();
+      int flows[$];
+      int waiting;
+      ready_mode = 1;
+      for (int s = 0; s < SLICE_COUNT; s++)
+        for (int i = 0; i < 2; i++)
+          flows.push_back(slice_flow(s, 2 + 4 * i));
+      foreach (flows[i]) begin
+        open_flow(flows[i], random_seq(rng.below(64)), 0);
+        send_next(flows[i], 448);
+      end
+      wait_ingress_empty(4000, "shortest core reset");
+      wait_core(40);
+      ready_mode = 0;
+      wait_core(rng.range(4, 12));
+
+      core_reset_assert();
+      wait_core(1);
+      @(posedge vif.core_clk);
+      vif.core_rst_n <= 1;
+      wait_core(RESET_SETTLE);
+      waiting = 0;
+      foreach (flows[i])
+        waiting += model.flows[flows[i]].pending.size();
+      if (waiting == 0)
+        fail("shortest core reset: every released byte had left before the reset");
+      model.core_reset();
+      foreach (gen_state[g])
+        gen_state[g] = G_CLOSED;
+      core_release_cycles = 2;
+      wait_core_ready(1, 400, "shortest core reset");
+
+      // the same flows again, from new sequence numbers
+      foreach (flows[i])
+        open_random(flows[i], rng.below(64), 200);
+      push_random_traffic(flows, 100, 600, 10, 0);
+      push_closes(flows);
+      wait_all_closed(flows, 20000, "after the shortest core reset");
+      check_counters(1, "after the shortest core reset");
     endtask
 
     // ------------------------------------------------------------------
