@@ -12,3 +12,16 @@ reasm_delivery,setup_slack_ns,0.046032
 reasm_delivery,synth_cells,13467
 reasm_delivery,timed_endpoints,21472
 reasm_delivery,wire_length_um,437357
+reasm_slice,bench_ingress_gbps,460.5
+reasm_slice,cell_area_um2,8929.45
+reasm_slice,core_area_um2,14343.9
+reasm_slice,die_area_um2,21868.6
+reasm_slice,excepted_endpoints,0
+reasm_slice,exceptions,3
+reasm_slice,hold_slack_ns,0.010132
+reasm_slice,period_ns,1.111
+reasm_slice,power_mw,127.998
+reasm_slice,setup_slack_ns,0.042103
+reasm_slice,synth_cells,40953
+reasm_slice,timed_endpoints,56912
+reasm_slice,wire_length_um,589281
