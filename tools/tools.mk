@@ -65,3 +65,11 @@ prove = work=$$(realpath -m build/$(1)/eqcheck) && rm -rf $$work && mkdir -p $$w
 
 comma := ,
 space := $(subst ,, )
+
+# simulation of a gate-level netlist, for the scan flush and the reset check
+# Cells run without their timing, so every register starts unknown and data moves at zero delay.
+NETSIM_THREADS ?= 3
+# $(call simulate_netlist,CELL_MODELS,SOURCES,INCLUDE_DIR,TOP,PLUSARGS,LOG)
+simulate_netlist = $(SIM) sim --timescale 1ns/1ps -nospecify \
+	--threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS) \
+	$(foreach model,$(1),-v $(model)) $(2) -I $(3) --top $(4) $(5) > $(6) 2>&1
