@@ -314,12 +314,14 @@ cycle before:
 - the core domain is out of reset,
 - the policy table has been loaded into the core since that reset
   (``CORE_READY`` in ``STATUS``),
-- no slice is holding a beat or has its input queue filled to its limit.
+- no slice has a beat waiting behind one that it holds.
 
 The block never drops an accepted beat for lack of room. A beat is held
 when its accepted bytes reach beyond what the flow's ring can take before
-earlier bytes have been read out (see Hold below). A held beat stops the
-whole ingress, so beats of other flows and slices wait behind it.
+earlier bytes have been read out (see Hold below). Beats of other slices
+go on while a slice holds a beat, until the next beat for that slice
+arrives behind it. That beat stops the whole ingress, so beats of every
+flow and slice then wait.
 
 A stream of beats of one flow in sequence order, one beat a cycle, is never
 held while ``m_axis_tready`` stays high, whatever the alignment of its
@@ -560,7 +562,8 @@ Between slices the delivery takes turns, so no slice waits behind another.
 Between two packets of one slice, every other slice sends at most one
 packet, and exactly one if it had a read ready all that time. For example,
 with slices 0 and 2 both backlogged and slices 1 and 3 idle, their packets
-alternate 0, 2, 0, 2.
+alternate 0, 2, 0, 2. Within a slice the flows with reads ready take turns
+in the same way, in order of their flow index.
 
 Backpressure
 ~~~~~~~~~~~~
@@ -819,10 +822,12 @@ Where requests meet
        opened later. A segment that enters ``s_axis`` after the fin packet
        has left meets a closed flow.
    * - A held beat and beats of other slices
-     - The other beats wait. Their outcome does not change.
+     - The other slices' beats go on until a beat of the held beat's slice
+       arrives behind it, and then wait. Their outcome does not change.
    * - Reads of several flows or slices ready together
-     - Order of their packets is free, apart from the slices' turns
-       (Order). Each flow's own packets stay in order.
+     - Order of their packets is free, apart from the turns of slices and
+       of flows within a slice (Order). Each flow's own packets stay in
+       order.
    * - A ``POLICY`` write and a syn of that flow
      - Old or new policy while ``TABLE_BUSY`` is 1, new after it reads 0.
    * - A ``POLICY`` write during a table transfer

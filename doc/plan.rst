@@ -135,8 +135,8 @@ The slice's input register (P0) feeds a queue of six entries. A beat goes
 straight on to P1 while nothing waits, so the queue adds no cycle. The top
 keeps sending for up to four cycles after ``in_ready`` falls (the
 ``s_axis_tready`` flop, T0 and T1), so ``in_ready`` falls as soon as one beat
-waits in P1, and the five entries behind it take the beats still on their
-way.
+waits behind the beat that P1 holds, and the entries behind it take the
+beats still on their way.
 
 P1 compares each beat with the flow's ``tail``. A beat whose accepted bytes
 all lie below floor64(tail) + 512 goes on without a stall. A beat with an

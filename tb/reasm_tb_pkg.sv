@@ -22,6 +22,9 @@ package reasm_tb_pkg;
   // core cycles after a core reset is asserted at the port until both streams must be quiet
   localparam int RESET_SETTLE = 8;
 
+  // A run stops at this many errors, since the rest would only repeat them.
+  localparam int ERROR_LIMIT = 40;
+
   // Packets that may have been granted before m_axis_tready rose, while the
   // backlog was still being released. Their order is not judged.
   localparam int TURN_SKIP = 12;
@@ -95,9 +98,10 @@ package reasm_tb_pkg;
     logic held_last;
     logic [M_TUSER_W-1:0] held_user;
 
-    // slice of each packet taken while turns are recorded
+    // slice and flow of each packet taken while turns are recorded
     bit turns_on;
     int turn_slices[$];
+    int turn_flows[$];
 
     // AHB-Lite master
     ahb_op_t ahb_ops[$];
@@ -134,7 +138,6 @@ package reasm_tb_pkg;
       model = new();
       bench_errors = 0;
       core_cycle = 0;
-      watchdog_cycles = 400000;
       ingress_offering = 0;
       pause_left = 0;
       ingress_gap_percent = 0;
@@ -169,6 +172,9 @@ package reasm_tb_pkg;
       if (!$value$plusargs("seed=%d", seed))
         seed = 1;
       rng = new(64'(seed));
+      // the register test counts past 65535 events, every other test ends within about 15000 cycles
+      if (!$value$plusargs("watchdog=%d", watchdog_cycles))
+        watchdog_cycles = (test_name == "registers") ? 200000 : 30000;
     endfunction
 
     function void fail(string text);
@@ -191,6 +197,10 @@ package reasm_tb_pkg;
           $finish;
         end
         core_step();
+        if (bench_errors + model.errors >= ERROR_LIMIT) begin
+          $display("[%0.3f ns] BENCH ERROR %0d errors, the run stops here", $realtime, bench_errors + model.errors);
+          finish_test();
+        end
       end
     endtask
 
@@ -259,8 +269,10 @@ package reasm_tb_pkg;
         if ($isunknown({vif.m_axis_tkeep, vif.m_axis_tlast, vif.m_axis_tuser}) || $isunknown(vif.m_axis_tdata & lanes))
           fail($sformatf("m_axis beat with unknown bits: keep %h user %h", vif.m_axis_tkeep, vif.m_axis_tuser));
         if (vif.m_axis_tready) begin
-          if (turns_on)
+          if (turns_on) begin
             turn_slices.push_back(int'(vif.m_axis_tuser[GFLOW_W-1:0]) % SLICE_COUNT);
+            turn_flows.push_back(int'(vif.m_axis_tuser[GFLOW_W-1:0]));
+          end
           model.deliver(vif.m_axis_tdata, vif.m_axis_tkeep, vif.m_axis_tlast, vif.m_axis_tuser);
         end else begin
           held_valid = 1;
@@ -956,7 +968,7 @@ package reasm_tb_pkg;
         waited++;
         if (waited > timeout_cycles) begin
           fail($sformatf("%s: ingress still has %0d beats after %0d cycles", what, ingress_queue.size(), timeout_cycles));
-          return;
+          finish_test();
         end
       end
     endtask
@@ -972,7 +984,7 @@ package reasm_tb_pkg;
         if (waited > timeout_cycles) begin
           fail($sformatf("%s: delivery incomplete after %0d cycles", what, timeout_cycles));
           model.report_pending();
-          return;
+          finish_test();
         end
       end
       wait_core(64);
@@ -1446,9 +1458,12 @@ package reasm_tb_pkg;
     // Flows fill their rings while m_axis_tready is low, two in every slice
     // and then unevenly, with idle slices. Once it rises, every slice with a
     // backlog has reads waiting until the backlog is gone, so the slices
-    // that still hold one must take turns.
+    // that still hold one must take turns, and so must the flows within each
+    // slice. The last round leaves ten flows of one slice with eight reads
+    // each, so that the slice has more than 64 reads ready at once.
     task slices_in_turn();
-      int shares[3][SLICE_COUNT] = '{'{2, 2, 2, 2}, '{2, 0, 3, 1}, '{3, 1, 0, 2}};
+      int shares[4][SLICE_COUNT] = '{'{2, 2, 2, 2}, '{2, 0, 3, 1}, '{3, 1, 0, 2}, '{2, 0, 10, 1}};
+      int locals[10] = '{7, 10, 12, 15, 3, 5, 9, 11, 13, 14};
       foreach (shares[round]) begin
         int flows[$];
         string what;
@@ -1456,7 +1471,7 @@ package reasm_tb_pkg;
         ready_mode = 1;
         for (int s = 0; s < SLICE_COUNT; s++)
           for (int i = 0; i < shares[round][s]; i++)
-            flows.push_back(slice_flow(s, 13 + i));
+            flows.push_back(slice_flow(s, locals[i]));
         foreach (flows[i]) begin
           int lane;
           lane = rng.below(64);
@@ -1467,11 +1482,13 @@ package reasm_tb_pkg;
         wait_core(40);
 
         turn_slices.delete();
+        turn_flows.delete();
         turns_on = 1;
         ready_mode = 0;
         wait_quiet(4000, what);
         turns_on = 0;
         check_turns(TURN_SKIP, what);
+        check_flow_turns(TURN_SKIP, what);
 
         push_closes(flows);
         wait_all_closed(flows, 4000, {what, ", close"});
@@ -1522,6 +1539,49 @@ package reasm_tb_pkg;
       $display("%s: %0d packets, %0d pairs judged, slices in order %s...", what, turn_slices.size(), pairs, order);
       if (pairs < 16)
         fail($sformatf("%s: only %0d pairs of packets judged", what, pairs));
+    endfunction
+
+    // Round-robin between the ready flows of one slice, as check_turns does
+    // for the slices: from packet skip on, between two packets of one flow
+    // every other flow of its slice sends at most one packet, and exactly one
+    // if it still has packets to come.
+    function void check_flow_turns(int skip, string what);
+      int pairs;
+      pairs = 0;
+      for (int i = skip; i < turn_flows.size(); i++) begin
+        int g;
+        int k;
+        int between[ALL_FLOWS];
+        int after[ALL_FLOWS];
+        g = turn_flows[i];
+        k = i + 1;
+        while (k < turn_flows.size() && turn_flows[k] != g)
+          k++;
+        if (k == turn_flows.size())
+          continue;
+        foreach (between[h]) begin
+          between[h] = 0;
+          after[h] = 0;
+        end
+        for (int j = i + 1; j < k; j++)
+          between[turn_flows[j]]++;
+        for (int j = k + 1; j < turn_flows.size(); j++)
+          after[turn_flows[j]]++;
+        for (int h = g % SLICE_COUNT; h < ALL_FLOWS; h += SLICE_COUNT) begin
+          if (h == g)
+            continue;
+          if (between[h] > 1)
+            fail($sformatf("%s: packets %0d and %0d of flow %0d have %0d packets of flow %0d between them",
+                           what, i, k, g, between[h], h));
+          else if (between[h] == 0 && after[h] > 0)
+            fail($sformatf("%s: packets %0d and %0d of flow %0d pass over flow %0d, which still has %0d packets",
+                           what, i, k, g, h, after[h]));
+        end
+        pairs++;
+      end
+      $display("%s: %0d pairs of packets of one flow judged", what, pairs);
+      if (pairs < 16)
+        fail($sformatf("%s: only %0d pairs of packets of one flow judged", what, pairs));
     endfunction
 
     // ------------------------------------------------------------------
@@ -2459,6 +2519,28 @@ package reasm_tb_pkg;
       int held;
       bit [31:0] head;
       ready_mode = 0;
+
+      // Reads of a flow that meet its own duplicates: each released row is
+      // followed at once by two copies of bytes already released, so that
+      // the row's read comes while a copy is being applied. This runs in
+      // slice 0 and then in slice 3, and slice 1 below must still have every
+      // grant it needs.
+      flows.push_back(slice_flow(0, 5));
+      flows.push_back(slice_flow(3, 5));
+      foreach (flows[i]) begin
+        int g;
+        g = flows[i];
+        open_flow(g, random_seq(rng.below(64)), 0);
+        for (int row = 0; row < 8; row++) begin
+          send_next(g, 64);
+          push_segment(g, gen_next[g] - 32'd100, 64, 0, 0, ++data_version);
+          push_segment(g, gen_next[g] - 32'd70, 64, 0, 0, ++data_version);
+        end
+        push_pause(30);
+      end
+      push_closes(flows);
+      wait_all_closed(flows, 4000, "reads beside duplicates");
+      flows.delete();
 
       // four flows of slice 1 in turn, eight beats and one beat at a time
       for (int i = 0; i < 4; i++)
