@@ -30,7 +30,9 @@ foreach inst [$block getInsts] {
 # Fillers give way to the repairs and come back after them.
 remove_fillers
 global_route -start_incremental
-repair_design
+# Sign-off extracts afresh and read 86 ps against the 80 ps limit on a net that this stage had
+# rerouted (delivery, run 06), so slew and load keep a 10% margin here.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap
 
