@@ -80,3 +80,10 @@ set_input_delay {*}$ahb -max 5000 -add_delay [get_ports {scan_en scan_mode}]
 set_input_delay {*}$ahb -min 0 -add_delay [get_ports {scan_en scan_mode}]
 set_output_delay {*}$ahb -max 5000 $ahb_outputs
 set_output_delay {*}$ahb -min 0 $ahb_outputs
+
+# asynchronous resets
+# The resets stay asynchronous in test, and the synchronizer takes up any arrival, so each gets one
+# shift period without clock latency and no hold check, as in the functional mode.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports hresetn]
+set_false_path -hold -from [get_ports {core_rst_n hresetn}]
