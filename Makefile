@@ -89,14 +89,22 @@ equiv-reasm_slice: build/reasm_slice/synth/reasm_slice.v
 CHECKS_reasm_slice := lock,design,bench
 CHECKS_reasm_delivery := lock,design,bench
 # The mutants are drawn over every module of the engine, the partitions included, so they run at the top.
-CHECKS_reasm_engine := lock,design,bench,mutants
+CHECKS_reasm_engine := lock,design,bench,mutants,coverage
 
 # sign-off of each level: the whole run, the early run (on the placed layout where one exists, else on
 # the synthesized netlist), and the checks of sources, design description and testbench
 early_database = $(if $(wildcard $(PLACED_DEF_$(1))),$(PLACED_DEF_$(1)),build/$(1)/synth/$(1).v)
+# The whole run of a level, then the project's own checks of what the command does not measure. Every
+# step runs, and any failure fails the level.
+own_checks_reasm_slice := targets scanflush xprop clock-check
+own_checks_reasm_delivery := targets scanflush xprop clock-check
+own_checks_reasm_engine := targets scanflush xprop clock-check
 define signoff_rules
 signoff-$(1): layout-$(1)
-	signoff run signoff/$(1).toml -j $(THREADS)
+	status=0; signoff run signoff/$(1).toml -j $(THREADS) || status=1; \
+	for check in $(own_checks_$(1)); do $(MAKE) --no-print-directory $$$$check-$(1) || status=1; done; \
+	$(if $(filter reasm_engine,$(1)),$(MAKE) --no-print-directory flat-timing || status=1;) \
+	exit $$$$status
 
 early-$(1): synth-$(1)
 	signoff run signoff/$(1).toml -j $(THREADS) --early $$(call early_database,$(1))
@@ -113,7 +121,8 @@ lock-design-bench: $(foreach level,$(LEVELS),checks-$(level))
 
 # continuous integration: every step runs, and any failure fails the whole
 # The three levels' sign-off runs go side by side, because much of each runs one process at a time.
-CI_STEPS := lock-design-bench synth-reasm_slice place-reasm_slice equiv-reasm_slice early check-reasm_slice
+CI_STEPS := lock-design-bench synth-reasm_slice place-reasm_slice equiv-reasm_slice early check-reasm_slice \
+	targets-selftest
 
 ci:
 	failed=""; passed=0; \
