@@ -1,5 +1,6 @@
 # Delivery pins: each slice's read-out straight across the channel from the slice's own pins,
-# the stream in the middle of the east edge, clock and reset facing the middle channel, test facing the southern one
+# the stream in the middle of the east edge, clock and reset facing the middle channel, test on the
+# east edge low down
 
 source [file join [file dirname [info script]] pins.tcl]
 
@@ -42,10 +43,10 @@ pins::place west $names [pins::spread [pins::tracks M4 y $channel_low $channel_h
 set names [pins::all_bits [pins::delivery_stream_ports]]
 pins::place east $names [pins::delivery_stream_slots [llength $names]]
 
-# Test pins face the channel between slices 2 and 3. On the south edge the abstract's obstruction,
-# which reaches 0.023 um past the die with the edge rails, left the top no way into them (run 06).
-lassign [plan::slice_origin 3] x channel_low
-set channel_low [expr {$channel_low + [plan::slice_height] - $delivery_y}]
-set channel_high [expr {$channel_low + $::plan::channel_y}]
+# Test pins on the east edge, below the stream pins, where the top's rows and its own east-edge pins
+# are a few microns away. On the south edge the abstract's obstruction, which reaches 0.023 um past the
+# die with the edge rails, left the top no way into them; facing the channel between slices 2 and 3,
+# the top had no rows for repeaters on the way out, and scan_out missed its functional budget by
+# 431 ps in flat timing (run 06).
 set names [pins::all_bits {scan_en scan_mode scan_in scan_out}]
-pins::place west $names [pins::spread [pins::tracks M4 y $channel_low $channel_high] [llength $names]]
+pins::place east $names [pins::spread [pins::tracks M4 y 10.0 50.0] [llength $names]]

@@ -25,13 +25,16 @@ PIN_EDGES = {
         (r"^(notice_reads|rd_)", "east"),
     ],
     "reasm_delivery": [
-        (r"^(notice_reads|rd_|core_clk$|core_rst_n$|scan_)", "west"),
-        (r"^m_axis_", "east"),
+        (r"^(notice_reads|rd_|core_clk$|core_rst_n$)", "west"),
+        (r"^(m_axis_|scan_)", "east"),
     ],
     "reasm_engine": [
         (r"^(s_axis_|core_clk$|core_rst_n$)", "west"),
         (r"^m_axis_", "east"),
         (r"^(ahb_|hclk$|hresetn$)", "north"),
+        (r"^scan_(in|out)\[([0-9]|[1-9][0-9]|1[01][0-9]|12[0-7])\]$", "west"),  # the slices' chains
+        (r"^scan_(in|out)\[(12[89]|13[0-9]|14[0-3])\]$", "east"),  # the delivery's chains
+        (r"^scan_(in|out)\[(14[4-9]|15[0-5])\]$", "west"),  # the top's own, beside their registers
         (r"^scan_", "south"),
     ],
 }
