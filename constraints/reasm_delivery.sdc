@@ -16,6 +16,10 @@ set_clock_groups -physically_exclusive -group core_clk -group core_clk_shift
 
 # drivers, loads and transitions
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The slices drive the read-out straight across the channel, on wires the top cannot buffer, so each
+# input presents at most the 4 fF that the slices' port budgets assume. Input buffers of 8.5 fF put
+# 77 ps of slew on pins whose limit in this partition's view is 66 ps (run 06).
+set_max_capacitance 4 [all_inputs -no_clocks]
 set_load 4 [all_outputs]
 set_max_transition 80 [current_design]
 set_max_transition -clock_path 50 [all_clocks]

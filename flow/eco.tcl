@@ -2,6 +2,9 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
+# Loading sets no cell list, which each of the flow's stages sets for itself. Without it the first
+# ECOs of run 06 sized some buffers into RVT.
+set_dont_use $::env(DONT_USE_CELLS)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }

@@ -59,6 +59,39 @@ foreach inst [$block getInsts] {
   dict lappend units [scan::clock_root $inst] [list $x $y $members]
 }
 
+# With SCAN_PIN_EDGE set, a chain's pins move along that edge (west or east) to the free M4 tracks
+# nearest its first and last registers, so that neither port reaches across the die. A chain of the
+# top's own, ending 300 um from its pin on the south edge, missed the test ports' functional budget
+# by 247 ps in flat timing (run 06).
+if {[info exists ::env(SCAN_PIN_EDGE)]} {
+  source [file join [file dirname [info script]] pins.tcl]
+  set ::scan_pin_taken {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      dict set ::scan_pin_taken [pins::to_um [expr {([$box yMin] + [$box yMax]) / 2}]] 1
+    }
+  }
+  set ::scan_pin_tracks [pins::tracks M4 y 1.0 [expr {[pins::to_um [[$block getDieArea] yMax]] - 1.0}]]
+}
+
+proc follow_chain {bit first last} {
+  foreach port {scan_in scan_out} inst [list $first $last] {
+    lassign [scan::center $inst] x y
+    set y [pins::to_um $y]
+    set best ""
+    foreach slot $::scan_pin_tracks {
+      set coordinate [lindex $slot 0]
+      if {[dict exists $::scan_pin_taken $coordinate]} continue
+      if {$best eq "" || abs($coordinate - $y) < abs([lindex $best 0] - $y)} {
+        set best $slot
+      }
+    }
+    dict set ::scan_pin_taken [lindex $best 0] 1
+    pins::place $::env(SCAN_PIN_EDGE) [list "$port\[$bit\]"] [list $best]
+  }
+}
+
 # SCAN_CHAINS: {clock first_port_bit chains} for each clock domain
 set band [expr {2 * [$block getDbUnitsPerMicron]}]
 set buffer_master [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)]
@@ -114,6 +147,9 @@ foreach {clock first chains} $::env(SCAN_CHAINS) {
       $buffer setLocation {*}[[lindex $flops end] getLocation]
       $buffer setPlacementStatus PLACED
       puts "scan: chain $bit on $clock, [llength $flops] registers"
+      if {[info exists ::env(SCAN_PIN_EDGE)]} {
+        follow_chain $bit [lindex $flops 0] [lindex $flops end]
+      }
 
       incr chain
       set flops {}

@@ -12,3 +12,7 @@ export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/delivery_route.tcl
 
 export SCAN_CHAINS = core_clk 0 $(call chain_count,DELIVERY_CHAINS)
+# Chain pins follow the chains' ends along the east edge. At one spot low on that edge, the last
+# register of a chain could sit 400 um away, and at the top that chain's scan_out missed the test
+# ports' functional budget by 34.5 ps in flat timing (run 06).
+export SCAN_PIN_EDGE = east
