@@ -5,6 +5,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 LAYOUT_ROOT ?= $(PROJECT_ROOT)/build
 export ADDITIONAL_LEFS += $(foreach part,reasm_slice reasm_delivery,$(LAYOUT_ROOT)/$(part)/views/$(part).lef)
 export ADDITIONAL_LIBS += $(foreach part,reasm_slice reasm_delivery,$(LAYOUT_ROOT)/$(part)/views/$(part)_ss.lib)
+export ADDITIONAL_GDS += $(foreach part,reasm_slice reasm_delivery,$(LAYOUT_ROOT)/$(part)/layout/final.gds)
 
 # floorplan: west strip, slice stack, delivery strip
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/engine_pins.tcl
@@ -21,12 +22,36 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/engine_place.tcl
 export PLACE_DENSITY = 0.55
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/engine_route.tcl
 
 # clock tree
+# The tree takes LVT buffers only. With the hold cells free for repair, it also took them as delay
+# cells in its trunk (HB1xp67 at level 6, run 06).
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/engine_cts.tcl
+# The tree is estimated on M5 wires. Routed from M4 up, the trunk nets of 150 um across the west
+# strip reached 99 ps of slew against the 50 ps clock limit (run 06), so clock nets take M5 to M7.
+export MIN_CLK_ROUTING_LAYER = M5
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -max_slew 40 \
+  -buf_list {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L \
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# Chains on scan_in and scan_out: the slices' pins face them on the west edge, the delivery's on the
+# east edge, and the top's own follow their chains' ends along the west edge once stitched
+export DELIVERY_SCAN_FIRST := $(shell echo $$(( $(call chain_count,SLICES) * $(call chain_count,SLICE_CHAINS) )))
+export DELIVERY_SCAN_COUNT := $(call chain_count,DELIVERY_CHAINS)
+export TOP_SCAN_COUNT := $(shell echo $$(( $(call chain_count,TOP_CORE_CHAINS) + $(call chain_count,TOP_AHB_CHAINS) )))
 
 # Own chains follow the partitions' on scan_in and scan_out: core clock first, then hclk.
 TOP_CORE_FIRST := $(shell echo $$(( $(call chain_count,SLICES) * $(call chain_count,SLICE_CHAINS) + $(call chain_count,DELIVERY_CHAINS) )))
 TOP_AHB_FIRST := $(shell echo $$(( $(TOP_CORE_FIRST) + $(call chain_count,TOP_CORE_CHAINS) )))
 export SCAN_CHAINS = core_clk $(TOP_CORE_FIRST) $(call chain_count,TOP_CORE_CHAINS) \
   hclk $(TOP_AHB_FIRST) $(call chain_count,TOP_AHB_CHAINS)
+export SCAN_PIN_EDGE = west
+
+# Hold repair at the top may use the kit's hold cells (HB1xp67 to HB4xp67), which the shared list
+# bars with every other fractional-drive cell. With plain buffers, the s_axis inputs (minimum delay 0
+# from the mean clock arrival) into T0, whose registers are clocked with the partitions' latency,
+# took 5,611 hold buffers, 10.7% of the top's cell area against 8% (run 06).
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*_ASAP7* MAJI*xp*_ASAP7* \
+  NAND*xp*_ASAP7* NOR*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* *_ASAP7_75t_R ICG* SDFL* DFFHQx4* DFFLQ* DFFASRHQN*

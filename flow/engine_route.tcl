@@ -1,0 +1,6 @@
+# Top routing resources: the strips' cells fill about a quarter of their rows, so little of each
+# layer goes to pin access, and the platform's 25% reserve would starve the west strip, where the
+# beat fans out to the four slices. The reserve is cut to 15% on M2 and 10% above, as in the
+# partitions.
+set_global_routing_layer_adjustment M2 0.15
+set_global_routing_layer_adjustment M3-M7 0.10
