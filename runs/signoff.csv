@@ -1,17 +1,17 @@
 name,figure,value
 reasm_delivery,bench_ingress_gbps,460.5
-reasm_delivery,cell_area_um2,4068.72
+reasm_delivery,cell_area_um2,4082.47
 reasm_delivery,core_area_um2,18137.5
 reasm_delivery,die_area_um2,18137.5
 reasm_delivery,excepted_endpoints,0
 reasm_delivery,exceptions,3
-reasm_delivery,hold_slack_ns,0.012748
+reasm_delivery,hold_slack_ns,0.011878
 reasm_delivery,period_ns,1.111
-reasm_delivery,power_mw,14.9523
-reasm_delivery,setup_slack_ns,0.033285
+reasm_delivery,power_mw,14.7185
+reasm_delivery,setup_slack_ns,0.044787
 reasm_delivery,synth_cells,13467
 reasm_delivery,timed_endpoints,21472
-reasm_delivery,wire_length_um,451134
+reasm_delivery,wire_length_um,443846
 reasm_slice,bench_ingress_gbps,460.5
 reasm_slice,cell_area_um2,8929.45
 reasm_slice,core_area_um2,14343.9
