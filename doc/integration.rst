@@ -64,13 +64,14 @@ faces the parser.
      - ``hclk``, ``hresetn`` and ``ahb_*``, on the west quarter.
    * - South
      - M5
-     - ``scan_en``, ``scan_mode`` and the top's own 12 chains, under the
-       west strip.
+     - ``scan_en`` and ``scan_mode``, under the west strip.
 
 The chain pins of each slice stand on the west edge (M4), level with that
 slice's own test pins, and those of the delivery partition on the east edge
-(M4), level with its test pins. A chain's last register then reaches its
-block pin within the functional budget of the test ports.
+(M4), level with its test pins. The pins of the top's own 12 chains stand
+on the west edge beside each chain's first and last register. A chain's
+last register then reaches its block pin within the functional budget of
+the test ports.
 
 Signals use M1 to M7 inside the block. The chip may route over it on M8
 and M9 only where its own supply mesh leaves room, and not at all on M1 to

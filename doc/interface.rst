@@ -194,7 +194,7 @@ The core ports run on ``core_clk`` (1.111 ns). The AHB-Lite ports run on
      - ``hclk``
      - 1 for ERROR.
 
-.. list-table:: Test (south edge)
+.. list-table:: Test (south edge; the chains of the partitions on the west and east edges)
    :header-rows: 1
    :widths: 18 8 6 12 56
 

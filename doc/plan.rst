@@ -689,6 +689,47 @@ configuration, written while the base closes. Setup, the SLVT share, the
 hold-buffer caps and the insertion limits must all still hold after it.
 
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen from the commit that adds this section. A later change to
+``rtl/`` needs a reason from a report, a review or a failing test, named in
+its commit.
+
+The outline below is what ``flow/plan.tcl`` derives, strip by strip, from
+the synthesized areas at 52% starting utilization. Every level's core is its
+whole die. Only the slices are sized by area. The west strip, the delivery
+strip and the channels are sized by the wires that cross them (Routing on
+the strips), so they start far below 52%, and the block as a whole starts
+at 38.1% (``make targets-reasm_engine``, run 06).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Level
+     - Die and core (um)
+     - Derivation
+   * - ``reasm_slice``
+     - 217.728 x 100.440
+     - Width: 18 macro places of 12.096 um. Height: (6,266 + 5,057) um2 /
+       0.52 / 217.728 um = 100.01 um, rounded to 372 rows so that a copy
+       placed MX stays on the top's M4 grid. Starts at 51.8%.
+   * - ``reasm_delivery``
+     - 43.200 x 419.850
+     - Width: 800 sites for about 2,050 vertical tracks. Height: the slice
+       stack, 4 x 100.440 + 3 x 5.976 um, rounded up to a row. Starts at
+       12.7%.
+   * - ``reasm_engine``
+     - 304.128 x 428.490
+     - Width: west strip 32.832, slices 217.728, channel 6.048, delivery
+       43.200 and margin 4.320 um. Height: the slice stack with margins of
+       4.320 um on the south and north, rounded up to a row.
+
+The die area that joins the limits is therefore 130,316 um2 for the block,
+21,869 um2 for a slice and 18,138 um2 for the delivery.
+
+
 Sizing
 ------
 
