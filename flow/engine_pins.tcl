@@ -27,17 +27,8 @@ for {set s 0} {$s < $::plan::slices} {incr s} {
         set y [expr {[plan::slice_height] - $y}]
       }
       set y [expr {$slice_y + $y}]
-      set best ""
-      foreach slot $m4_tracks {
-        set coordinate [lindex $slot 0]
-        if {[dict exists $taken $coordinate]} continue
-        if {$best eq "" || abs($coordinate - $y) < abs([lindex $best 0] - $y)} {
-          set best $slot
-        }
-      }
-      dict set taken [lindex $best 0] 1
       lappend test_names "$port\[[expr {$s * $slice_chains + $k}]\]"
-      lappend test_slots $best
+      lappend test_slots [pins::nearest_free $m4_tracks taken $y]
     }
   }
 }
@@ -93,17 +84,8 @@ for {set k 0} {$k < $::env(DELIVERY_SCAN_COUNT)} {incr k} {
   foreach port {scan_in scan_out} {
     set box [[$delivery_master findMTerm "$port\[$k\]"] getBBox]
     set y [expr {$delivery_y + [pins::to_um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
-    set best ""
-    foreach slot $m4_tracks {
-      set coordinate [lindex $slot 0]
-      if {[dict exists $taken $coordinate]} continue
-      if {$best eq "" || abs($coordinate - $y) < abs([lindex $best 0] - $y)} {
-        set best $slot
-      }
-    }
-    dict set taken [lindex $best 0] 1
     lappend test_names "$port\[[expr {$first + $k}]\]"
-    lappend test_slots $best
+    lappend test_slots [pins::nearest_free $m4_tracks taken $y]
   }
 }
 pins::place east $test_names $test_slots

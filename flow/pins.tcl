@@ -58,6 +58,24 @@ proc pins::tracks {layer_name axis low high} {
   return $slots
 }
 
+# the free slot nearest a coordinate, which is then taken; taken_name names a dict of coordinates
+proc pins::nearest_free {slots taken_name coordinate} {
+  upvar $taken_name taken
+  set best ""
+  foreach slot $slots {
+    set position [lindex $slot 0]
+    if {[dict exists $taken $position]} continue
+    if {$best eq "" || abs($position - $coordinate) < abs([lindex $best 0] - $coordinate)} {
+      set best $slot
+    }
+  }
+  if {$best eq ""} {
+    error "pins: no free slot near $coordinate"
+  }
+  dict set taken [lindex $best 0] 1
+  return $best
+}
+
 # count slots spread evenly over the sorted slots
 proc pins::spread {slots count} {
   set slots [lsort -real -index 0 $slots]

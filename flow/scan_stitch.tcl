@@ -78,17 +78,8 @@ if {[info exists ::env(SCAN_PIN_EDGE)]} {
 proc follow_chain {bit first last} {
   foreach port {scan_in scan_out} inst [list $first $last] {
     lassign [scan::center $inst] x y
-    set y [pins::to_um $y]
-    set best ""
-    foreach slot $::scan_pin_tracks {
-      set coordinate [lindex $slot 0]
-      if {[dict exists $::scan_pin_taken $coordinate]} continue
-      if {$best eq "" || abs($coordinate - $y) < abs([lindex $best 0] - $y)} {
-        set best $slot
-      }
-    }
-    dict set ::scan_pin_taken [lindex $best 0] 1
-    pins::place $::env(SCAN_PIN_EDGE) [list "$port\[$bit\]"] [list $best]
+    set slot [pins::nearest_free $::scan_pin_tracks ::scan_pin_taken [pins::to_um $y]]
+    pins::place $::env(SCAN_PIN_EDGE) [list "$port\[$bit\]"] [list $slot]
   }
 }
 
