@@ -130,7 +130,7 @@ mesh of 1.6 um straps, ``VDD`` and ``VSS`` in each 21.6 um pitch, with M9
 running north to south. The chip feeds the mesh from a flip-chip bump
 array over the block, at a pitch of 45 um or less for each rail. The
 project's analysis assumes 43.2 um, a bump on every second M9 strap of its
-net in x and every 43.2 um in y, with the ``VSS`` bumps half a pitch from
-the ``VDD`` bumps in both directions (``scripts/bump_points.py`` writes
-them). The static drop limit of 3% per rail is shared out as 2.5% from
+net in x and every 43.2 um in y, each ``VSS`` bump on the next ``VSS``
+strap east of a ``VDD`` bump and half a pitch north of it
+(``scripts/bump_points.py`` writes them). The static drop limit of 3% per rail is shared out as 2.5% from
 the bumps to the partition pins and 0.5% inside each partition.

@@ -2,8 +2,8 @@
 """Feed points of the top's static drop analysis: the assumed flip-chip bump array over the block.
 
 Prints the [power] sources of signoff/reasm_engine.toml. Each rail has a bump every 43.2 um in x and
-y, on the centre line of an M9 strap of its own net; VSS bumps sit half a pitch from VDD's in both
-directions. The strap numbers are those of flow/pdn_engine.tcl.
+y, on the centre line of an M9 strap of its own net. Each VSS bump sits on the next VSS strap east
+of a VDD bump and half a pitch north of it. The strap numbers are those of flow/pdn_engine.tcl.
 """
 import subprocess
 import sys
@@ -33,8 +33,9 @@ def main():
     if len(die) != 4:
         sys.exit(f"bump_points: no die from flow/plan.tcl: {die}")
     width, height = float(die[2]), float(die[3])
-    vdd_x = STRAP_OFFSET + STRAP_WIDTH / 2
-    vss_x = vdd_x + STRAP_WIDTH + STRAP_SPACING + STRAP_PITCH
+    # The grid centres the first strap of each pitch, VSS, on the offset, and VDD follows it.
+    vss_x = STRAP_OFFSET + STRAP_PITCH
+    vdd_x = STRAP_OFFSET + STRAP_WIDTH + STRAP_SPACING
     rails = {
         "VDD": rail_points(width, height, vdd_x, BUMP_PITCH / 4),
         "VSS": rail_points(width, height, vss_x, BUMP_PITCH / 4 + STRAP_PITCH),
