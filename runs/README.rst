@@ -129,3 +129,33 @@ without macros. A dash means the stage did not measure it.
      - 0
      - 0
      - 3,960
+   * - `06 <r06_every_level_routed.rst>`_
+     - 5410889
+     - slice
+     - GDS, sign-off PASS
+     - +42.1 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 8,929
+   * - 06
+     - 9fa8f2c
+     - delivery
+     - GDS, ECO, sign-off PASS
+     - +44.8 (sign-off)
+     - 0
+     - +11.9 (sign-off)
+     - 0
+     - 0
+     - 4,083
+   * - 06
+     - 12c22a0
+     - top
+     - GDS, ECO, sign-off
+     - +46.8 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 2 at global route
+     - 0
+     - 4,078
