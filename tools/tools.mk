@@ -39,6 +39,9 @@ reference = $(SYNTH) ref --top $(1) $(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),--
 SIM_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 simulate = $(SIM) sim --timescale 1ns/1ps $(foreach model,$(SIM_CELL_MODELS),-v $(model)) -f $(1) --top $(2) --seed $(3) $(4)
 
+# the layout stages' wire estimates, sourced by the global-route hooks
+export ROUTE_ESTIMATE_TCL := $(CURDIR)/tools/route_estimate.tcl
+
 # Verilog netlist of a placed database: $(call netlist_of,DATABASE,NETLIST)
 netlist_of = printf 'read_db %s\nwrite_verilog %s\nexit\n' $(1) $(2) | $(PNR) -no_init > $(2).log 2>&1 && test -s $(2)
 
