@@ -4,3 +4,9 @@
 # partitions.
 set_global_routing_layer_adjustment M2 0.15
 set_global_routing_layer_adjustment M3-M7 0.10
+
+
+# wire estimates that agree with extraction, where the tool layer gives them
+if {[info exists ::env(ROUTE_ESTIMATE_TCL)]} {
+  source $::env(ROUTE_ESTIMATE_TCL)
+}

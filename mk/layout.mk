@@ -84,19 +84,23 @@ $(2)-$(1):
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,detailplace cts grt route final,$(eval $(call stage_rule,$(level),$(stage)))))
 
-# Detailed routing only once the last global route, incremental or full, has no more overflow
-# against the derated capacity than route_overflow_max tracks, and setup is within
-# ROUTE_SETUP_FLOOR_PS at the slow corner.
+# Detailed routing only once the global route that it starts from, after the repairs and the full
+# route again, has no overflow against the derated capacity, and setup is within
+# ROUTE_SETUP_FLOOR_PS at the slow corner. The stage's first route, on the tree's placement and
+# before any repair, is printed beside it and ranks floorplans: it repeats exactly, while the later
+# figure follows the buffers that the repairs add and moved from 2 to 18 tracks on one placement
+# where the first route stayed at 0 or 1 (run 07).
 ROUTE_OVERFLOW_MAX ?= 0
 ROUTE_SETUP_FLOOR_PS ?= -30
 route_overflow_max = $(or $(ROUTE_OVERFLOW_MAX_$(1)),$(ROUTE_OVERFLOW_MAX))
 grt_log = $(call layout_work,$(1))/logs/asap7/$(1)/base/5_1_grt.log
 $(foreach level,$(LAYOUT_LEVELS),route-$(level)): route-%: route-gate-%
 route-gate-%:
-	awk -v most=$(call route_overflow_max,$*) '/exceed the adjusted capacity by/ { \
-		for (i = 1; i < NF; i++) if ($$i == "by") overflow = $$(i + 1) } \
-		/Final congestion report/ { final = 1 } final && /^Total/ { overflow = $$NF; final = 0 } \
-		END { print "global route: overflow " overflow + 0 " tracks"; exit overflow > most }' $(call grt_log,$*)
+	awk -v most=$(call route_overflow_max,$*) '/Final congestion report/ { final = 1 } \
+		final && /^Total/ { if (routes++ == 0) before = $$NF; after = $$NF; final = 0 } \
+		END { if (!routes) { print "global route: no congestion report"; exit 1 }; \
+		print "global route: overflow " before + 0 " tracks before repair, " after + 0 " after"; \
+		exit after > most }' $(call grt_log,$*)
 	awk -v floor=$(ROUTE_SETUP_FLOOR_PS) '$$1 == "setup_wns_ps" { found = 1; \
 		if ($$2 < floor) { print "global route: setup " $$2 " ps, under " floor " ps"; exit 1 } } \
 		END { if (!found) { print "global route: no figures"; exit 1 } }' \
