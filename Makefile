@@ -4,6 +4,7 @@ SHELL := /bin/bash
 LEVELS := reasm_slice reasm_delivery reasm_engine
 
 include tools/tools.mk
+-include tools/mutants.mk
 
 .PHONY: all ci sim model signoff early lock-design-bench equiv-reasm_slice \
         $(foreach level,$(LEVELS),synth-$(level) signoff-$(level) early-$(level) checks-$(level))
