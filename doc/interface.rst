@@ -194,7 +194,7 @@ The core ports run on ``core_clk`` (1.111 ns). The AHB-Lite ports run on
      - ``hclk``
      - 1 for ERROR.
 
-.. list-table:: Test (south edge; the chains of the partitions on the west and east edges)
+.. list-table:: Test (south edge; every chain on the west edge)
    :header-rows: 1
    :widths: 18 8 6 12 56
 
@@ -382,16 +382,81 @@ own with no bytes. The flow is closed as soon as the slice has read out this
 last packet (counted in the flows-closed counter), and a syn that reaches
 the slice after that opens it again.
 
-A sender that is not consistent may set F below the head, which happens
-when bytes beyond F were accepted before the fin arrived, that is when
-(head - F) mod 2^32 lies between 1 and 2^31 - 1. The flow's next read then
-carries ``fin`` and closes the flow. It takes up to 64 of the released bytes
-still held, and the rest are discarded. Which bytes are lost depends on
-timing, so for such a flow a testbench checks only that the delivered bytes
-are a prefix of the released ones.
-
 A flow without a fin stays open until a core reset. Its index cannot be
 reused before then.
+
+Fin below the head
+~~~~~~~~~~~~~~~~~~
+
+F can also land below the head, that is with (head - F) mod 2^32 between 1
+and 2^31 - 1. This happens with a fin segment that retransmits bytes which
+were already released, or with a sender that sent bytes past its own fin.
+The fin segment's bytes are then duplicates or beyond the window, like those
+of any beat, and from then on the flow takes no byte. Its next read closes
+it. That read takes up to 64 released bytes from the read position and
+carries ``fin``, and every released byte that it leaves behind is discarded
+and never delivered. When no released byte is left, the fin leaves as a
+packet without bytes whose ``seq`` is the read position. The close counts
+once in the flows-closed counter, and the flow is then closed like any other.
+
+Reads made before the slice has applied the fin segment are ordinary reads,
+so how much of the released data leaves depends on how far read-out had got.
+A testbench that does not hold read-out back therefore checks only that the
+delivered bytes are a prefix of the released ones and that the fin packet
+carries at most 64 bytes.
+
+Two examples, in which no read is made between the open and the fin segment:
+
+- Flow 5 opens at 7,000,000 and releases 300 bytes. A fin segment of 20
+  bytes at 7,000,080 sets F = 7,000,100 and counts 20 duplicates. Flow 5
+  then sends one packet, bytes 7,000,000 to 7,000,063 with ``fin``, and the
+  other 236 bytes are discarded. A bare FIN at 7,000,100 that follows is a
+  segment for a closed flow, and a syn at 7,000,300 opens the flow again.
+- Flow 9 has delivered all of 8,000,000 to 8,000,099 when a retransmitted
+  fin segment of 10 bytes at 8,000,040 arrives. It counts 10 duplicates,
+  F = 8,000,050 lies below the head, and the flow closes with a packet
+  without bytes at ``seq`` 8,000,100.
+
+Segments that race the close
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice reads a flow's fin packet out some cycles after the fin is due,
+and the packet leaves ``m_axis`` a few cycles later. A segment of the same
+flow that arrives around then meets either the open or the closed flow. This
+is decided once for the whole segment, by its ``sop`` beat, which meets the
+closed flow when the slice read the fin packet out before it applied that
+beat.
+
+- A segment that meets the open flow is taken if it has no ``syn``. Since F
+  is known and lies at or below the head, each of its bytes is a duplicate or
+  beyond the window, so nothing is written, released or delivered. A syn is
+  rejected (rejected syn counter).
+- A segment that meets the closed flow is rejected if it has no ``syn``
+  (rejected closed-flow counter), and a syn opens the flow.
+
+The later beats of a segment that met the open flow are classified in the
+same way even when the flow closes while they arrive, because a closed flow
+keeps its head and F until it opens again. Their bytes are counted as
+duplicates or beyond the window (with the flag), and they never reach a flow
+opened later, since a syn starts a new segment.
+
+Seen from the ports, a segment whose ``sop`` beat is accepted after the fin
+packet has left ``m_axis`` meets the closed flow. One whose ``sop`` beat is
+accepted while the fin packet cannot be read out meets the open flow. That
+is the case, for example, while ``m_axis_tready`` is low and six packets of
+other flows already wait for it, because delivery makes no further read
+then. In between, either can happen, and the counters show which.
+
+For example, flow 6 in slice 2 holds bytes 4,000,000 to 4,000,099 and a bare
+FIN at 4,000,100 while read-out is held back. A retransmission of 60 bytes at
+4,000,040 counts 60 duplicates, 100 bytes at 4,000,100 count 100 beyond the
+window, 200 bytes at 4,000,020 count 80 duplicates and 120 beyond, and a syn
+at 4,000,500 is rejected. Once the fin packet has left, 10 bytes at
+4,000,100 are one rejected closed-flow segment and a syn at 4,000,040 opens
+the flow again. In flow 10, with F = 5,000,064 and nothing received below
+it, a segment of 640 bytes at 5,000,000 fills the hole with its first beat.
+The flow closes while the segment's nine later beats arrive, and they count
+576 bytes beyond the window.
 
 
 Byte outcome
@@ -399,7 +464,9 @@ Byte outcome
 
 All sequence arithmetic is modulo 2^32. The outcome of every byte depends
 only on the order in which beats were accepted at ``s_axis``, never on the
-spacing between them or on ``m_axis_tready``.
+spacing between them or on ``m_axis_tready``. The two exceptions are a
+segment that races its flow's close and the released bytes that a fin below
+the head discards (Fin and close).
 
 Window, duplicates and drops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -813,14 +880,17 @@ Where requests meet
      - Rejected as a whole. The open flow is not touched.
    * - A segment for a flow after its fin is due but before its fin packet
        has left ``m_axis``
-     - Races with the close. Each beat is handled as for the open flow
-       (bytes below the head are duplicates) or, if the slice has already
-       read out the fin, as for a closed flow (a ``sop`` beat without
-       ``syn`` is rejected and a syn opens the flow). Later beats of a
-       segment that began before the close are dropped, and whether their
-       bytes appear in the byte counters is free. They never reach a flow
-       opened later. A segment that enters ``s_axis`` after the fin packet
-       has left meets a closed flow.
+     - Races with the close. The segment's ``sop`` beat meets either the
+       open flow, which rejects a syn and counts every other byte as a
+       duplicate or beyond the window, or the closed flow, which rejects the
+       segment unless a syn opens it (Segments that race the close). A
+       segment whose ``sop`` beat enters ``s_axis`` after the fin packet has
+       left meets a closed flow.
+   * - A fin segment that ends below the flow's head, such as a
+       retransmitted FIN whose bytes were released
+     - Its bytes are duplicates. The flow's next read carries up to 64
+       bytes and ``fin``, and the released bytes after it are discarded
+       (Fin below the head).
    * - A held beat and beats of other slices
      - The other slices' beats go on until a beat of the held beat's slice
        arrives behind it, and then wait. Their outcome does not change.

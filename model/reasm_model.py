@@ -218,8 +218,10 @@ class Slice:
                 session = flow.start(beat.seq, beat.policy)
                 self.sessions.setdefault(self.global_flow(beat.flow), []).append(session)
                 self.count("opened")
-        elif self.rejecting or not flow.open:
+        elif self.rejecting:
             return
+        # A segment that the open flow took keeps its beats after the close. The closed flow keeps its
+        # head and fin offset, so each of these bytes is a duplicate or beyond the window.
 
         # classify every kept lane against the head before this beat
         head = flow.head

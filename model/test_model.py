@@ -289,6 +289,62 @@ def test_segment_after_fin_is_due_meets_open_flow_before_close():
     assert engine.counter(0, "rejected_closed") == 1
 
 
+def test_syn_racing_the_close_is_rejected_while_the_fin_waits():
+    engine = opened(12, 0)
+    engine.send(12, 0, stream(0, 100))
+    engine.send(12, 100, fin=True)
+    engine.send(12, 500, syn=True)
+    assert engine.counter(0, "rejected_syn") == 1
+    packets = engine.drain()
+    assert packets[-1].fin
+    engine.send(12, 500, syn=True)
+    assert engine.counter(0, "opened") == 2
+
+
+def test_later_beats_after_the_close_meet_the_closed_flow():
+    engine = opened(10, 0)
+    engine.send(10, 64, fin=True)
+    beats = segment_beats(10, 0, stream(0, 640))
+    engine.accept(beats[0])
+    packets = engine.drain()
+    assert [(packet.seq, len(packet.data), packet.fin) for packet in packets] == [(0, 64, True)]
+    for beat in beats[1:]:
+        engine.accept(beat)
+    assert engine.counter(2, "accepted") == 64
+    assert engine.counter(2, "beyond") == 576
+    assert engine.counter(2, "rejected_closed") == 0
+    assert engine.drain() == []
+    engine.send(10, 64, stream(64, 10))
+    assert engine.counter(2, "rejected_closed") == 1
+
+
+def test_fin_below_head_discards_what_the_closing_read_leaves():
+    engine = opened(5, 7_000_000)
+    engine.send(5, 7_000_000, stream(7_000_000, 300))
+    engine.send(5, 7_000_080, stream(7_000_080, 20), fin=True)
+    assert engine.counter(1, "duplicate") == 20
+    packets = engine.drain()
+    assert [(packet.seq, len(packet.data), packet.fin) for packet in packets] == [(7_000_000, 64, True)]
+    assert engine.delivered(5) == stream(7_000_000, 64)
+    engine.send(5, 7_000_100, fin=True)
+    assert engine.counter(1, "rejected_closed") == 1
+    engine.send(5, 7_000_300, syn=True)
+    engine.send(5, 7_000_300, stream(7_000_300, 200), fin=True)
+    assert engine.drain()[-1].fin
+    assert engine.delivered(5) == stream(7_000_300, 200)
+
+
+def test_retransmitted_fin_after_every_byte_left_closes_without_bytes():
+    engine = opened(9, 8_000_000)
+    engine.send(9, 8_000_000, stream(8_000_000, 100))
+    engine.drain()
+    engine.send(9, 8_000_040, stream(8_000_040, 10), fin=True)
+    assert engine.counter(1, "duplicate") == 10
+    packets = engine.drain()
+    assert [(packet.seq, len(packet.data), packet.fin) for packet in packets] == [(8_000_100, 0, True)]
+    assert engine.counter(1, "closed") == 1
+
+
 def test_fin_offset_is_one_past_the_last_kept_lane():
     engine = opened(12, 0)
     engine.accept(IngressBeat(stream(0, 64), 0b1011, True, make_tuser(12, 0, fin=True)))

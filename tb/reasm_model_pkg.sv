@@ -122,9 +122,16 @@ package reasm_model_pkg;
     bit [31:0] open_seq;
 
     function void close_all();
-      open = 0;
+      close_kept();
       fin_known = 0;
       fin_strict = 0;
+    endfunction
+
+    // Closed by its fin packet. The head and the fin offset stay, because the
+    // later beats of a segment that the open flow took are still classified
+    // against them.
+    function void close_kept();
+      open = 0;
       pending.delete();
       foreach (valid[i])
         valid[i] = 0;
@@ -457,7 +464,7 @@ package reasm_model_pkg;
                    $realtime, g, f.fin, f.head, f.pending.size());
         else if (f.tail != f.fin || f.head != f.fin)
           fail($sformatf("output flow %0d seq %h: fin with read end %h, head %h, fin offset %h", g, seq, f.tail, f.head, f.fin));
-        f.close_all();
+        f.close_kept();
         count[s][C_CLOSED]++;
       end else if (f.fin_known && f.fin_strict && f.tail == f.fin) begin
         fail($sformatf("output flow %0d seq %h: read ends at the fin offset without fin", g, seq));

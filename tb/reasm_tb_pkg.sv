@@ -759,6 +759,24 @@ package reasm_tb_pkg;
         void'(ingress_queue.pop_back());
     endfunction
 
+    // idle cycles between the beats queued from index first on
+    function void space_beats(int first, int cycles);
+      beat_t beats[$];
+      beat_t idle;
+      while (ingress_queue.size() > first)
+        beats.push_front(ingress_queue.pop_back());
+      idle.data = '0;
+      idle.keep = '0;
+      idle.last = 0;
+      idle.user = '0;
+      idle.pause = cycles;
+      foreach (beats[i]) begin
+        if (i > 0 && cycles > 0)
+          ingress_queue.push_back(idle);
+        ingress_queue.push_back(beats[i]);
+      end
+    endfunction
+
     function void push_pause(int cycles);
       beat_t beat;
       beat.data = '0;
@@ -2693,7 +2711,13 @@ package reasm_tb_pkg;
           a[i] = (i + 1 < words.size()) ? decimal(words[i + 1]) : 0;
         where = $sformatf("%s line %0d", path, line_number);
         case (command)
-          "segment": push_segment(int'(a[0]), 32'(a[1]), int'(a[2]), a[3] != 0, a[4] != 0, int'(a[5]));
+          "segment": begin
+            int first;
+            first = ingress_queue.size();
+            push_segment(int'(a[0]), 32'(a[1]), int'(a[2]), a[3] != 0, a[4] != 0, int'(a[5]));
+            if (words.size() > 7)
+              space_beats(first, int'(decimal(words[7])));
+          end
           "pause": push_pause(int'(a[0]));
           "wait": wait_core(int'(a[0]));
           "ready": ready_mode = int'(a[0]);
@@ -2710,6 +2734,14 @@ package reasm_tb_pkg;
             else if (model.count[a[0]][a[1]] != 32'(a[2]))
               fail($sformatf("%s: reference model counts %0d %s in slice %0d, the case expects %0d",
                              where, model.count[a[0]][a[1]], counter_name(int'(a[1])), a[0], a[2]));
+          end
+          "delivered": begin
+            longint bytes;
+            int incarnation;
+            incarnation = model.flows[int'(a[0]) % ALL_FLOWS].incarnation;
+            bytes = model.delivered_by_incarnation.exists(incarnation) ? model.delivered_by_incarnation[incarnation] : 0;
+            if (bytes != a[1])
+              fail($sformatf("%s: flow %0d delivered %0d bytes since its open, the case expects %0d", where, a[0], bytes, a[1]));
           end
           "check": begin
             check_counters(1, where);
