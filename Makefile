@@ -4,7 +4,6 @@ SHELL := /bin/bash
 LEVELS := reasm_slice reasm_delivery reasm_engine
 
 include tools/tools.mk
--include tools/mutants.mk
 
 .PHONY: all ci sim model signoff early lock-design-bench equiv-reasm_slice \
         $(foreach level,$(LEVELS),synth-$(level) signoff-$(level) early-$(level) checks-$(level))
@@ -62,6 +61,9 @@ else
 model:
 	@echo "mk/model.mk is missing, so the protocol models cannot run"; exit 1
 endif
+
+# the mutant follow-up rules of the tool layer
+-include tools/mutants.mk
 
 # layout of each level
 ifneq ($(wildcard mk/layout.mk),)
