@@ -477,6 +477,7 @@ module reasm_slice
   // payload and bitmap banks
   slice_banks u_banks (
     .clk                 (core_clk),
+    .scan_en             (scan_en),
     .bitmap_read         (bitmap_read),
     .bitmap_read_row_a   (bitmap_read_row_a),
     .bitmap_read_row_b   (bitmap_read_row_b),

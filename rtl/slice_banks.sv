@@ -5,6 +5,7 @@ module slice_banks
   import reasm_pkg::*;
 (
   input  logic                         clk,
+  input  logic                         scan_en,
 
   // bitmap reads of P1, words in P2
   input  logic                         bitmap_read,
@@ -90,6 +91,7 @@ module slice_banks
     // bitmap
     sram_1r1w_128x64 u_bitmap (
       .clk     (clk),
+      .scan_en (scan_en),
       .rd_en   (bitmap_read && (read_a || read_b)),
       .rd_addr (read_a ? address_of(bitmap_read_row_a) : address_of(bitmap_read_row_b)),
       .rd_data (bitmap_out[b]),
@@ -109,6 +111,7 @@ module slice_banks
 
       sram_1r1w_128x64 u_payload (
         .clk     (clk),
+        .scan_en (scan_en),
         .rd_en   (payload_read && (take_a || take_b)),
         .rd_addr (take_a ? address_of(payload_row_a) : address_of(payload_row_b)),
         .rd_data (payload_out[b][MACRO_W*k +: MACRO_W]),

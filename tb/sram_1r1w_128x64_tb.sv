@@ -14,6 +14,7 @@ module sram_1r1w_128x64_tb;
 
   sram_1r1w_128x64 dut (
     .clk     (clk),
+    .scan_en (1'b0),
     .rd_en   (rd_en),
     .rd_addr (rd_addr),
     .rd_data (rd_data),
