@@ -17,6 +17,10 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 # 77 ps of slew on pins whose limit in this partition's view is 66 ps (run 06).
 set_max_capacitance 4 [all_inputs -no_clocks]
 set_load 4 [all_outputs]
+# A grant to slice 0 or 3 runs over the next slice on the top's M7, about 95 um at 0.147 fF/um.
+set_load 18 [get_ports rd_grant*]
+# The stream drives the block's ports directly, with the top's 8 fF beyond them.
+set_load 8 [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser*}]
 set_max_transition 80 [current_design]
 set_max_transition -clock_path 50 [all_clocks]
 
@@ -40,7 +44,7 @@ set core [at_mean_arrival core_clk]
 # The 278 ps of an output hold clock-to-output and the port buffer of an edge register (about 100 ps
 # at SS) and its skew against the mean. The top's share also covers the skew between partitions.
 
-# notices and read-out of the slices, west edge
+# notices and read-out of the slices, north and south edges
 set readout_inputs [get_ports {core_rst_n notice_reads* rd_valid* rd_flow* rd_seq* rd_bytes* rd_fin* rd_data*}]
 set_input_delay {*}$core -max 500 $readout_inputs
 set_input_delay {*}$core -min 0 $readout_inputs

@@ -12,6 +12,10 @@ set_case_analysis 1 [get_ports scan_mode]
 # drivers, loads and transitions
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
+# A grant to slice 0 or 3 runs over the next slice on the top's M7, about 95 um at 0.147 fF/um.
+set_load 18 [get_ports rd_grant*]
+# The stream drives the block's ports directly, with the top's 8 fF beyond them.
+set_load 8 [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser*}]
 set_max_transition 80 [current_design]
 set_max_transition -clock_path 50 [all_clocks]
 

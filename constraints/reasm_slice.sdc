@@ -17,6 +17,9 @@ set_clock_groups -physically_exclusive -group core_clk -group core_clk_shift
 # drivers, loads and transitions
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
+# The read-out of slices 0 and 3 reaches the delivery over the next slice on the top's M7, about
+# 95 um at 0.147 fF/um, plus the delivery's input of 4 fF at most.
+set_load 18 [get_ports {notice_reads* rd_valid rd_flow* rd_seq* rd_bytes* rd_fin rd_data*}]
 set_max_transition 80 [current_design]
 set_max_transition -clock_path 50 [all_clocks]
 
@@ -44,14 +47,14 @@ set shift [at_mean_arrival core_clk_shift]
 # The 278 ps of an output hold clock-to-output and the port buffer of an edge register (about 100 ps
 # at SS) and its skew against the mean. The top's share also covers the skew between partitions.
 
-# beat from steering, west edge
+# beat from T1, north edge
 set steering_inputs [get_ports {core_rst_n in_valid in_flow* in_seq* in_data* in_keep* in_sop in_syn in_fin in_policy}]
 set_input_delay {*}$core -max 500 $steering_inputs
 set_input_delay {*}$core -min 0 $steering_inputs
 set_output_delay {*}$core -max 800 [get_ports in_ready]
 set_output_delay {*}$core -min 0 [get_ports in_ready]
 
-# release notice and read-out, east edge
+# release notice and read-out, north edge
 set_input_delay {*}$core -max 450 [get_ports rd_grant]
 set_input_delay {*}$core -min 0 [get_ports rd_grant]
 set readout_outputs [get_ports {notice_reads* rd_valid rd_flow* rd_seq* rd_bytes* rd_fin rd_data*}]

@@ -265,3 +265,137 @@ looked for the faults listed. Where none could be shown, the row says so.
        reach floor64(tail) + 512, and backpressure reaches ``s_axis``.
      - message model, ``backpressure``, ``line_rate``, ``workload``,
        ``core_reset``
+
+Review of the closure plan
+--------------------------
+
+The first full pass (run 06) routed every level on an outline of
+130,316 um2 at 38.1%, and its closure plan was reviewed before the outline
+was redrawn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - The west strip counted the beat's 1,000 vertical nets on its own M7
+       and needed at least 15.6 um even fully used. With 100.4 um slices
+       and a 21 um delivery band, the die-area goal left about 4 um for it.
+     - serious
+     - T1 stands in the band row and the beat runs on the top's M7 over
+       the slices' west 77.76 um. The strip holds only cells (14.256 um), and
+       the slice's height is a planned 340 rows (56.6%), shown to route at
+       the slice's global route.
+     - run 08 (slice, delivery and top global routes, congestion maps)
+   * - R15
+     - A register on the way to the outer slices, for their notice or
+       grant, makes the release loop eight cycles, and a flow at line rate
+       loses bytes as in R3.
+     - serious
+     - No register is added: the outer slices' read-out and grant run
+       unbuffered on M7 over the inner slices (about 95 um), inside the top
+       shares of 222 and 172 ps.
+     - ``line_rate``, ``workload``, flat timing of run 08
+   * - R16
+     - The channel between slices 1 and 2 carried the clock trunk to the
+       delivery with its buffers, and over a slice the top has only
+       vertical M7.
+     - serious
+     - Every partition takes its clock on the edge that faces the west
+       strip or T1's rows, so the tree never crosses a channel. Channels
+       are plain (2.136 and 2.160 um, no rows) and counted in the area.
+     - clock check and top global route of run 08
+   * - R17
+     - The top's overflow moved between 19 and 70 tracks on changes that
+       touched no strip, and its clock estimate was 100 to 150 ps slower
+       than extraction, so it could not rank floorplans.
+     - serious
+     - Global route estimates wires with the extraction rules (slice clock
+       pins within 1.4 ps of the routed figure). Floorplans are ranked on
+       the first route, before repair, which repeats exactly at a fixed
+       thread count; detailed routing starts only from a final route with
+       no overflow.
+     - run 07 (global route record)
+   * - R18
+     - Two separate sign-off runs, and a README that opened on the release,
+       would not match the acceptance: one ``make signoff`` run, ECOs
+       included, and the README's fixed opening.
+     - moderate
+     - One clean-clone ``make signoff`` run rebuilds and signs off both
+       revisions, and the README keeps its opening with a column for each
+       revision.
+     - the release run (not yet made)
+
+Review of the revised floorplan
+-------------------------------
+
+The outline of *Floorplan and clocking* was reviewed against the
+requirements and the revised specification alone, by two reviewers, one on
+areas, pins and routing, one on clocks, hold, power and hazards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - The port budgets gave only maximum delays. The read-out and grant
+       cross plain channels or M7 with no top rows, so a hold fix at the
+       top is impossible, and a ``rd_grant`` into a slice's macro address
+       at FF (about 63 ps of data against 81 ps of macro hold, uncertainty
+       and OCV) would show only in flat timing.
+     - serious
+     - Every port has a minimum delay of 0 ps from the mean clock arrival
+       (already in the constraints, now stated), so each partition pads its
+       own side. Flat timing at FF covers the skew between partitions.
+     - partition sign-off hold at FF, flat timing at FF (run 08)
+   * - R20
+     - A slice's read-out port drives about 95 um of M7, and the beat from
+       T1 about 227 um with four loads, with no room for repeaters. Sized
+       for a pin load, the drivers break 80 ps (65 ps in the ECO) at the
+       top.
+     - moderate
+     - The read-out and grant outputs carry an 18 fF load in the
+       partitions' constraints. The beat is the top's own net, sized by the
+       top's repair in T1's rows.
+     - electrical check at every level (run 08)
+   * - R21
+     - The block's skew budget is the top's 60 ps plus 40 ps in a
+       partition, with no spare, and balancing partitions on their mean
+       insertion can reach 128 ps between two sinks.
+     - moderate
+     - The project's clock check measures the real sink-to-sink skew at SS
+       and FF on every level; the top balances on the partitions' views.
+     - clock check of run 08
+   * - R22
+     - Two scan chains of 512 cannot hold 1,216 ``hclk`` registers if the
+       held snapshot is on ``hclk``.
+     - none
+     - None needed: the snapshot is held in the core domain, and ``hclk``
+       has 183 registers in two chains of 91 and 92.
+     - floorplan check of the top (run 08)
+   * - R23
+     - The text put P0 and the notice and read-out registers on the west
+       and east edges, gave two counts for the late change's share, and the
+       band's start as 55% where 6,266 / 12,463 um2 is 50.3%.
+     - minor
+     - Corrected: both pin groups are on the north edge, the share counts
+       routed instances (about 1,900 in a slice), and the band starts at
+       50.3% before scan.
+     - this specification
+   * - R24
+     - The macro hold estimate of one buffer a net is low: a macro input
+       needs about 77 ps after the clock at FF, so two or three buffers.
+     - minor
+     - Re-estimated at 120 to 180 um2 (2 to 3%) against the 10% cap, with
+       hold repaired at a 10 ps margin at both corners.
+     - the project's hold-buffer target check (run 08)

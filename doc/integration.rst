@@ -2,7 +2,7 @@ Integration notes for reasm_engine
 ==================================
 
 ``reasm_engine`` is delivered as a hardened block: a rectangle of
-304.128 x 428.490 um with its signal pins on its four edges, its supply on
+235.872 x 412.560 um with its signal pins on its four edges, its supply on
 an M8 and M9 mesh, and timing views at three corners. This note gives what
 the chip team needs to place it, feed it, clock it and time it. The ports
 and their behaviour are in *Interface of reasm_engine*, the floorplan and
@@ -53,29 +53,28 @@ faces the parser.
      - Pins
    * - West
      - M4, M6
-     - ``s_axis_*``, ``core_clk`` and ``core_rst_n``, within 50 um of the
-       middle of the edge.
+     - ``s_axis_*``, ``core_clk`` and ``core_rst_n``, within 50 um of
+       206.2 um, the middle of the band row.
    * - East
-     - M4
-     - ``m_axis_*``, within 30 um of the middle of the edge, facing the
-       delivery partition's own stream pins.
+     - M4, M6
+     - ``m_axis_*``, from 189.4 to 223.0 um, level with the delivery
+       partition's own stream pins.
    * - North
      - M5
-     - ``hclk``, ``hresetn`` and ``ahb_*``, on the west quarter.
+     - ``hclk``, ``hresetn`` and ``ahb_*``, over the west strip (x below
+       13.3 um).
    * - South
      - M5
-     - ``scan_en`` and ``scan_mode``, under the west strip.
+     - ``scan_en``, ``scan_mode``, under the west strip.
 
-The chain pins of each slice stand on the west edge (M4), level with that
-slice's own test pins, and those of the delivery partition on the east edge
-(M4), level with its test pins. The pins of the top's own 12 chains stand
-on the west edge beside each chain's first and last register. A chain's
-last register then reaches its block pin within the functional budget of
-the test ports.
+Every chain pin stands on the west edge (M4): those of each slice level
+with that slice's own test pins, those of the delivery level with its test
+pins on its west end, and those of the top's own 12 chains beside each
+chain's first and last register. A chain's last register then reaches its
+block pin within the functional budget of the test ports.
 
-Signals use M1 to M7 inside the block. The chip may route over it on M8
-and M9 only where its own supply mesh leaves room, and not at all on M1 to
-M7.
+Signals use M1 to M7 inside the block. M8 and M9 carry its supply mesh over
+63% of their area, so the chip routes no signal over the block.
 
 
 Clocks
@@ -125,12 +124,53 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` at 0.63 V (SS) to 0.77 V (FF) and
-``VSS``. Its top grid has M7 straps at a pitch of 10.8 um and an M8 and M9
-mesh of 1.6 um straps, ``VDD`` and ``VSS`` in each 21.6 um pitch, with M9
-running north to south. The chip feeds the mesh from a flip-chip bump
-array over the block, at a pitch of 45 um or less for each rail. The
-project's analysis assumes 43.2 um, a bump on every second M9 strap of its
-net in x and every 43.2 um in y, each ``VSS`` bump on the next ``VSS``
-strap east of a ``VDD`` bump and half a pitch north of it
-(``scripts/bump_points.py`` writes them). The static drop limit of 3% per rail is shared out as 2.5% from
-the bumps to the partition pins and 0.5% inside each partition.
+``VSS``. Its top grid has M7 straps of 0.544 um, ``VDD`` and ``VSS`` in
+each 10.8 um pitch, and an M8 and M9 mesh of 1.7 um straps, ``VDD`` and
+``VSS`` in each 5.4 um pitch, with M9 running north to south. The mesh
+covers 63% of M8 and M9 over the whole block. The M7 straps keep 0.072 um
+from any signal wire, so each blocks 11 or 12 tracks, and 1,346 of the
+1,562 M7 tracks in every 100 um are left to the top's signals (13.9% go to
+the straps). The M7 straps stand at fixed places over the slices, the first
+``VSS`` strap 0.32 um and the first ``VDD`` strap 1.408 um east of a slice's
+west edge, and an extra pair stands 1.7 um out from each partition edge
+where rows of the top end. In the band row's rows, the pairs at the slices'
+west edge and outside the delivery's west edge keep no vias down to the
+rails, so that the beat can cross from T0 to T1.
+
+The chip feeds the mesh from a flip-chip bump array over the block, at a
+pitch of 45 um or less for each rail. The project's analysis assumes the
+array below, and ``scripts/bump_points.py`` writes its feed points from the
+die and the grid script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Assumed
+   * - Pitch
+     - 43.2 um in x and y for each rail, ``VSS`` bumps half a pitch east
+       and north of ``VDD`` bumps
+   * - Pad
+     - 15 um across, round
+   * - Site
+     - a crossing of the bump's own ``VDD`` or ``VSS`` straps on M8 and M9
+   * - Feed
+     - every M9 strap of the bump's rail under its pad, at points one strap
+       width apart along it
+
+Neighbouring bumps of the two rails are 30.5 um apart on the diagonal. A
+pad of about half that distance is usual for copper-pillar bumps, so the
+analysis takes 15 um, which leaves 15.5 um between pads. A larger pad only
+lowers the drop. Because 43.2 um is eight mesh pitches, every bump of an
+array that has one bump on a crossing lands on a crossing, and its pad
+spans three straps of its rail. A chip array of another pitch still puts
+two or three straps of the rail under every pad.
+
+With the stagger, one rail always ends farther from an edge of the block
+than the other. The analysis places the array so that the larger of these
+gaps is as small as it can be, about three quarters of a pitch, and counts
+only the bumps over the block.
+
+The static drop limit of 3% per rail is shared out as 2.5% from the bumps
+to the partition pins and 0.5% inside each partition.

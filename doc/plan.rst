@@ -159,7 +159,8 @@ Merge pipeline
    * - Stage
      - Work
    * - P0
-     - Slice input register at the west edge, then the input queue.
+     - Slice input register beside the beat pins on the north edge, then
+       the input queue.
    * - P1
      - Flow context, read a cycle ahead. Segment admission, hold check,
        duplicate and window masks, ring row and lane, bitmap read addresses
@@ -178,7 +179,7 @@ Merge pipeline
        tree level: the first row from the head that is not full, clipped at
        the window end, gives the new ``head``. Ready count update.
    * - P5
-     - ``notice_reads`` register at the east edge.
+     - ``notice_reads`` register beside the read-out pins on the north edge.
 
 The loop that must close in one cycle is in P2: the bitmap macro's output
 (240 ps derated), the forwarding mux, the OR with the beat's mask, the
@@ -241,7 +242,7 @@ In the cycle in which ``rd_grant`` is high, the slice takes min(64, A) bytes
 of the chosen flow from ``tail`` and moves ``tail`` in the same cycle. The
 payload macros are addressed in that cycle, so ``rd_grant`` goes straight
 into the address logic. Two cycles after the grant cycle the slice presents,
-from flops at its east edge:
+from flops beside its read-out pins on the north edge:
 
 .. list-table::
    :header-rows: 1
@@ -332,8 +333,9 @@ therefore grant one slice on consecutive cycles without ever granting a
 read that finds nothing.
 
 The read data of the four slices are ANDed with their ``rd_valid`` and
-merged by OR in two chains, one from slices 0 and 1 and one from slices 2
-and 3, which meet at the middle of the strip beside the ``m_axis`` ports.
+merged by OR lane by lane. The slices' read words arrive on the delivery's
+north and south edges in the order of the lanes they carry, so the merge
+and the realigner stay local to each lane.
 The realigner takes 64 bytes from byte ``rd_seq[2:0]`` of the 72 received, a
 shift of at most seven bytes, so the first byte lands on lane 0. It sets
 TKEEP to ``rd_bytes`` lanes, TLAST on every beat, and TUSER to
@@ -465,87 +467,175 @@ test input, so every gated flop shifts. In ``func`` mode ``scan_mode`` and
 ``scan_en`` are 0. In ``shift`` mode ``scan_mode`` is 1, ``scan_en`` is left
 free and every clock runs at 10 ns.
 
+Every SRAM port has a clock gate of its own. The wrapper
+``sram_1r1w_128x64`` gates the read clock with the read enable and the write
+clock with the write enable, and still drives the macro's own enables, so
+the macro behaves exactly as it did on a free-running clock. A gate samples
+its enable while the clock is low, which is the value that the macro takes
+at the rising edge. A slice therefore has 58 gates: 36 at its macros, 16 for
+the flow contexts and 6 for the input queue. The tree clocks each gate about
+80 ps ahead of the registers so that the macro clocks arrive with them, and
+the enables lose that time; the payload read enables, which come from
+``rd_grant``, keep 84 ps at SS. In the workload a slice's macros are clocked
+in about 9% of port-cycles, which takes a slice from 128 to 48 mW, and the
+block's power with it (the gates were added after the RTL freeze, for the
+top's static drop).
+
 
 Floorplan and clocking
 ----------------------
 
-The outline of the plan does not hold. It was drawn for slices of about
-3,700 um2 of cells and strips sized from a count of the nets that cross
-them, and the first placement (run 01, at 32 flows) showed both to be short.
-The outline at 16 flows is therefore derived by the layout scripts from the
-synthesized areas at 52% starting utilization, strip by strip as described
-here, and its final figures are in the README and the run records.
+The outline is fixed at RTL freeze from the synthesized areas at 52%
+starting utilization: 29,450 um2 of cells (4 x 6,266 slice, 2,354
+delivery, 2,032 top) and 72 macros of 280.9 um2, or 49,675 um2, give a
+block of 95,528 um2. The four slices alone take 87,100 um2 of that at 52%,
+so no strip can be sized by the wires that run along it. The floorplan
+below is therefore built around where the wires go: the slices start
+denser than the block, the beat and the far slices' read-out run on the
+top's M7 over the slices, and channels stand only where the top must reach
+a partition's pins. ``flow/plan.tcl`` holds every figure below.
 
 Slice outline
 ~~~~~~~~~~~~~
 
-The slice's 18 macros stand in one row along a long edge, in lane order from
-west to east, with the two bitmap macros in the middle of the row beside the
-merge logic. The macro pins are on M4 on each macro's west side, so each
-macro gets a gap of about 3.4 um on that side. The row sets the slice's
-width at about 214 um (18 x (8.36 + 3.4) um plus margin). The height is the
-slice's synthesized cell area plus its 5,057 um2 of macros, divided by 0.52
-and by that width. The logic band runs along the other long edge and holds
-the input register at the west end, the rotator and merge along the band,
-and the read-out register at the east end.
+The slice's 18 macros stand in one row along its south edge, in lane order
+from west to east, with the two bitmap macros in the middle of the row
+beside the merge logic. The macro pins are on M4 on each macro's west side,
+so each macro gets a gap of 3.736 um on that side, and 18 places of
+12.096 um make the slice 217.728 um wide. The gaps are not spare room:
+about 150 nets leave each of them, and at 3.448 um their mouths overflowed.
+
+The logic band runs from 34.56 um, just above the macros, to the north edge.
+Its north edge takes all the pins that the slice exchanges with the rest of
+the block: the beat from T1 (618 pins) in its west 77.76 um, and the read-out (625 pins), notice
+and grant in the rest, in the order of the read words. Counter events,
+clock, reset and test pins are on the west edge. The input queue and P1
+therefore sit in the north-west of the band, the merge logic above the
+bitmap macros, and the read-out register along the north edge.
+
+The slice's height is a planned figure: 340 rows, 91.800 um, so that the
+slice starts at 56.6% and its logic band (57.24 um deep, 12,463 um2 of rows)
+holds 6,266 um2 of synthesized cells, 50.3% before scan. The count of rows is
+4 more than a multiple of 8, so a copy placed MX keeps its west pins on the
+top's M4 tracks. Scan, the placement's buffering and the tree bring the band
+to 72% at global route, with the macros' hold buffers included. That still
+leaves room for the late change's 3% of the routed slice's instances
+(about 1,900 cells, some 190 um2 or 1.5% of the band), and the band routes
+(run 08).
 
 Block outline
 ~~~~~~~~~~~~~
 
-The partitions are placed as strips from west to east:
+From north to south the block holds slice 0, slice 1, the band row, slice 2
+and slice 3, with the west strip along the whole west edge:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 16 62
+   :widths: 22 26 14 38
 
-   * - Strip
-     - Width
+   * - Region
+     - Size (um)
+     - Area (um2)
      - Contents
-   * - West
-     - 32.8 um (plan 18 um)
-     - ``s_axis`` ports around the middle of the west edge, T0 and T1,
-       ``core_clk`` and ``core_rst_n``. The AHB slave, counters and
-       crossings in its north end, under the ``ahb_*`` pins on the west half
-       of the north edge.
-   * - Channel
-     - about 6 um
-     - Top wires from T1 to the slices.
-   * - Slices
-     - about 214 um
-     - Four slices stacked north to south, placed R0, MX, R0, MX, with
-       channels of about 6 um between them.
-   * - Channel
-     - about 6 um
-     - Top wires from the slices to delivery.
-   * - Delivery
-     - 43.2 um (plan 26 um)
-     - Full height, ``m_axis`` ports around the middle of the east edge.
+   * - West strip
+     - 14.256 x 412.560
+     - 5,882
+     - ``s_axis`` ports level with the band row, T0, the AHB slave,
+       counters and crossings under the ``ahb_*`` pins on the north edge,
+       the clock and reset ports, the top's clock tree.
+   * - Slices 0 to 3
+     - 4 x 217.728 x 91.800
+     - 79,950
+     - Slices 0 and 1 placed MX, slices 2 and 3 R0, so that every logic
+       band and its north-edge pins face the band row (slices 1 and 2) or
+       the back of the next slice (slices 0 and 3).
+   * - Band row, T1
+     - 77.760 x 34.560
+     - 2,687
+     - T1 and its repeaters, under the beat's width of M7, with rows that
+       reach across the channels beside it.
+   * - Band row, delivery
+     - 139.968 x 34.560
+     - 4,837
+     - The delivery partition, under the slices' read-out pins. It starts
+       at 48.7%.
+   * - Channels
+     - three of 2.136 and one of 2.160, 217.728 long
+     - 1,865
+     - Plain, with no rows once the macro halo cuts them. The top's wires
+       reach the partitions' north and south pins there.
+   * - Margins
+     - 1.056 south, 1.176 north, 3.888 east
+     - 2,090
+     - The east margin keeps rows beside the stream's pins. The others are
+       the rest of the last row.
+   * - Block
+     - 235.872 x 412.560
+     - 97,311
+     - 51.0% of it is cells and macros at synthesis.
 
-The mirrored placement puts the macro rows of slices 0 and 1, and of slices
-2 and 3, face to face across their channel. Every slice takes its ingress on
-its west edge and drives delivery from its east edge, so no data crosses a
-channel. Channels are kept well inside the 12 um allowed, and the port
-buffers sit between each partition and the die edge.
+The die lies within the die-area goal of 93,700 to 97,400 um2. Every
+partition origin is on the 0.048 um M4 grid: channels between two slices
+are 2.136 um (0.024 um off the grid, as the slice's height is) and the
+channel above the band row is 2.160 um, so a partition's pins land on the
+top's tracks in either orientation.
 
-Routing on the strips
-~~~~~~~~~~~~~~~~~~~~~
+The beat and the read-out never cross a channel lengthwise. Each bit of the
+beat leaves T1 through two buffers in T1's rows, one for the north pair of
+slices and one for the south pair, each on one vertical wire: straight into
+slice 1 or 2 across its channel, and on M7 over it into the channel in front
+of slice 0 or 3 (about 113 um). As one wire for all four slices, a bit
+carried 97 fF and reached slice 0 with 1.3 ns of slew (run 08). Slices 1 and 2 reach the delivery
+straight across their channel, and the read-out of slices 0 and 3 runs on
+M7 over them, about 95 um, to delivery pins two M5 tracks east of the near
+slice's. The delivery sends the stream east along the band row to the
+block's ports on the east edge, a few microns away and unbuffered.
 
-Partitions route signals on M1 to M6 and the top on M1 to M7. The vertical
-layers are M3 (36 nm pitch), M5 (48 nm) and, at the top, M7 (64 nm). The
-plan sized both strips by counting the nets at their busiest cut, and run 01
-found more:
+Routing on the partitions' edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Delivery strip. At 26 um its middle was crossed by 1,355 nets against
-  about 1,220 vertical tracks, and its first global route overflowed. The
-  merge chains take about 620 of those nets, and the skid buffer, spread up
-  and down the narrow strip, the rest. At 43.2 um the strip has about 2,050
-  tracks. A realigner of a full 512-bit rotation would not fit even so,
-  which is why the slice reads whole 8-byte words and delivery shifts by at
-  most seven bytes.
-- West strip. The beat from T1 runs the height of the slice stack to all
-  four slices, and with the counter events and scan about 1,000 nets cross
-  the strip's busiest row, where the plan counted some 620. The strip was
-  widened from 18 to 32.8 um.
+Partitions route signals on M1 to M6 and the top on M1 to M7. M3 (36 nm
+pitch), M5 (48 nm) and M7 (64 nm) are vertical. Over a slice the top has
+only M7, which also carries the top's straps: 0.544 um of VDD and of VSS in
+every 10.8 um, 12% of its tracks with their spacing. Global routing keeps
+a further 10%. Each busiest cut, counted once:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 16 40
+
+   * - Cut
+     - Nets
+     - Tracks
+     - Use
+   * - M7 over the west 77.76 um of slices 1 and 2
+     - 618
+     - 957
+     - 65%, the beat to slices 0 and 3 (M7 at 15.6 tracks a micron, less
+       straps and reserve)
+   * - M7 over the other 139.97 um of slices 1 and 2
+     - 625
+     - 1,722
+     - 36%, the read-out of slices 0 and 3
+   * - North or south edge of the delivery, M5
+     - 1,250
+     - 2,916
+     - 43%, on slots clear of the partitions' M5 straps
+   * - Delivery, east end, M4, M6 and half of M2
+     - 619
+     - about 1,650
+     - 37%, the stream
+   * - West strip, M3, M5 and M7 in 13.3 um of rows
+     - 390 to 500
+     - about 800
+     - 50 to 63%, the counters' and the AHB slave's own nets, counter
+       events, clock and reset to the partitions
+
+The strip's width is set by its cells: the counters and the AHB slave,
+held to it, spread along its height, and at 10.8 um global routing found
+390 to 500 nets across its cuts against about 600 tracks (run 08). The
+top's 2,032 um2 of synthesized cells stand in about 9,500 um2 of rows
+(west strip, T1's rows and the east margin).
 
 Clock tree
 ~~~~~~~~~~
@@ -572,8 +662,11 @@ Clock tree
      - top balances its own flops and the five partition pins, counting
        each partition's insertion, within 60 ps
 
-Two sinks in different partitions can differ by the top's 60 ps plus one
-partition's 40 ps spread, which is exactly 100 ps. The cross-block figure
+All five partitions take the clock on the edge that faces the west strip or
+T1's rows (the slices on their west edges, the delivery on its west end), so
+the top's tree stays in the west strip and T1's rows and never crosses a
+channel. Two sinks in different partitions can differ by the top's 60 ps
+plus one partition's 40 ps spread, which is exactly 100 ps. The cross-block figure
 therefore has no spare, and the partition trees should come in below 40 ps
 wherever they can. The skew script measures the real sink-to-sink figure at
 SS and FF. The ``hclk`` tree serves only the north-west corner and is short.
@@ -586,10 +679,13 @@ macro input is driven through at least one gate after its register where
 the function has one (bank address mux, byte-enable fan-out, last write-data
 mux), and the rest get hold buffers. A slice drives about 830 macro input
 nets (512 shared write data, 128 byte enables, 160 bitmap data, addresses
-and enables, 32 payload addresses and enables). One buffer each, at about
-0.073 um2, is 61 um2, or about 1% of the slice's 6,266 um2 of cells against
-the 10% cap. Macro inputs close with at least 5 ps of hold slack at FF, so
-the ECO's 10 ps hold uncertainty leaves them alone.
+and enables, 32 payload addresses and enables). At FF a macro input must
+arrive about 77 ps after the clock (50 ps of hold, 5 ps of uncertainty and
+the tree's spread), and a flop and one gate give 35 to 45 ps, so a net takes
+two or three buffers of about 0.073 um2: 120 to 180 um2, or 2 to 3% of the
+slice's 6,266 um2 of cells against the 10% cap. Hold is repaired with a
+margin of 10 ps at both corners, so the ECO's 10 ps uncertainty leaves
+macro inputs with 5 ps.
 
 Power grid
 ~~~~~~~~~~
@@ -654,11 +750,19 @@ The 278 ps of a partition output hold the clock-to-output of its edge flop
 and the port buffer (about 100 ps at SS) and its skew against the mean. The
 top's share also covers the skew between partitions. ``rd_grant`` gets the
 smaller input delay because the slice moves ``tail`` and addresses the
-macros in the grant cycle, and its 172 ps in the top are enough for the hop
-from the delivery strip across one channel. ``m_axis_tready`` reaches the
+macros in the grant cycle, and its 172 ps in the top are enough for about
+95 um of M7 over the near slice to slice 0 or 3. ``m_axis_tready`` reaches the
 block 0.556 ns after the clock, later than a partition input's 0.50 ns. The
-top's input buffer and wire to the delivery strip take up to 94 ps, so
+top's input buffer and wire to the delivery take up to 94 ps, so
 delivery sees it at 650 ps and takes it straight into a flop.
+
+Every port of every level also has a minimum delay of 0 ps from the mean
+clock arrival, in both directions, so each side closes hold on its own
+against the mean: a partition pads its own inputs (the macro addresses behind
+``rd_grant`` get hold buffers inside the slice), and flat timing at FF
+covers the skew between partitions. The block's ports count from the mean
+arrival of the block's own tree in the same way, so the parser and the
+inspection engine balance their trees to that mean (*Clock tree*).
 
 The block's own ports keep the requirements' budgets: ``s_axis`` 0.444 ns in
 and out, ``m_axis`` 0.556 ns in and out, and ``ahb_*`` 1.375 ns on ``hclk``.
@@ -674,9 +778,10 @@ ECO readiness
 For the next stepping the hold uncertainty rises to 10 ps at both corners
 and the data transition limit falls from 80 to 65 ps, with no RTL change,
 the clock tree, macros and pins frozen, and at most 3% of each partition's
-instances added, resized, swapped or moved. At the synthesized counts that
-is about 1,230 instances in a slice, 400 in delivery and 410 in the top. The
-base layout is built so that this fits:
+instances added, resized, swapped or moved. The share counts against the
+base's routed instances, fill and tap cells left out: about 1,900 in a slice
+and 700 in delivery at run 08's global route (1,230 and 400 at the
+synthesized counts). The base layout is built so that this fits:
 
 - hold is repaired with a margin, so the paths that fall below a 10 ps
   uncertainty are few, and macro inputs already have 5 ps to spare,
@@ -688,6 +793,76 @@ The ECO is a script on the frozen database, with its own sign-off
 configuration, written while the base closes. Setup, the SLVT share, the
 hold-buffer caps and the insertion limits must all still hold after it.
 
+ECO revision
+~~~~~~~~~~~~
+
+The revision's constraints (``constraints/LEVEL_eco*.sdc``) read the base's
+and add a hold uncertainty of 10 ps on every clock and a 65 ps transition
+limit on the design. Clock paths keep their 50 ps. Each level's ECO starts
+from its signed-off routed database and runs in a work folder of its own
+(``build/LEVEL/eco``), so the base flow still rebuilds the base database.
+Every step starts from what the step before saved and can be run again
+alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Step
+     - Target
+     - Work
+   * - Repair
+     - ``eco-repair-LEVEL``
+     - Transition and load repair with a 5% margin, hold repair at both
+       corners where an end misses a 2 ps margin, setup repair only where
+       setup fails. Untouched cells go back to their places and stay
+       there, new and resized cells are legalized, and their nets are
+       routed globally (``eco_1_repair.odb``).
+   * - Route
+     - ``eco-route-LEVEL``
+     - Detailed routing of those nets. Nets that keep a violation lose
+       their wires and are routed again, twice at most
+       (``eco_2_route.odb``).
+   * - Fill
+     - ``eco-fill-LEVEL``
+     - Fill, then the flow's final report with extraction, and the GDS.
+   * - Views
+     - ``eco-views-LEVEL``
+     - Abstract and timing views of a partition for the top's ECO.
+   * - Changes
+     - ``eco-changes-LEVEL``
+     - Changes against the base by kind, and their share.
+
+``eco-revision-LEVEL`` runs them in order, and the top goes last, on its
+partitions' ECO views. While the extracted layout still breaks a transition
+limit, another round (``ECO_AGAIN=1``, two rounds in all by default) repairs
+the ECO's own layout. A new buffer can land some way from the place that
+repair chose for it, so its net is longer than repair assumed: in the
+run-06 slice one round left 11 pins over the limit by up to 6 ps, and a
+second round cleared them. The clock tree's nets and drivers are marked
+untouchable during repair.
+
+The sign-off configurations ``signoff/LEVEL_eco.toml`` include the same
+limits, bind the hold uncertainty of 10 ps in their own clock entries, hold
+the layout to the base in ``[frozen]`` (ports, logic, clock tree, pins, pin
+order and outline), and bound the changed instances at 3% of the base's
+placed cells as a goal on the frozen check's figures. That check counts any
+change of cell master as a resize, so a Vt swap is counted but cannot be
+told apart from a resize. A change of place or orientation counts as a
+move, macros included, and fill is left out. A cell that is both resized
+and moved counts in both figures, so the goal errs on the high side.
+``scripts/eco_changes.py`` compares the two DEFs, counts added, removed,
+resized, Vt-swapped and moved cells and moved macros apart, counts each
+changed instance once, and fails when a macro moved or the share is over
+the limit. ``make eco-changes-selftest`` runs it on the cases in
+``tests/cases/eco_changes``.
+
+``make eco-table-LEVEL ECO_BEFORE=DIR ECO_AFTER=DIR`` gives the figures
+before and after from two runs of the revision's sign-off: one on the base
+layout (``-D revision=layout``, and ``-D views=views`` at the top) and one
+on the ECO layout. TNS, failing ends and the latest sink come from the
+timing check's own tables beside each report.
+
 
 RTL freeze and outline
 ----------------------
@@ -696,12 +871,8 @@ The RTL is frozen from the commit that adds this section. A later change to
 ``rtl/`` needs a reason from a report, a review or a failing test, named in
 its commit.
 
-The outline below is what ``flow/plan.tcl`` derives, strip by strip, from
-the synthesized areas at 52% starting utilization. Every level's core is its
-whole die. Only the slices are sized by area. The west strip, the delivery
-strip and the channels are sized by the wires that cross them (Routing on
-the strips), so they start far below 52%, and the block as a whole starts
-at 38.1% (``make targets-reasm_engine``, run 06).
+The outline below is what ``flow/plan.tcl`` derives from the synthesized
+areas (Floorplan and clocking). Every level's core is its whole die.
 
 .. list-table::
    :header-rows: 1
@@ -711,23 +882,24 @@ at 38.1% (``make targets-reasm_engine``, run 06).
      - Die and core (um)
      - Derivation
    * - ``reasm_slice``
-     - 217.728 x 100.440
-     - Width: 18 macro places of 12.096 um. Height: (6,266 + 5,057) um2 /
-       0.52 / 217.728 um = 100.01 um, rounded to 372 rows so that a copy
-       placed MX stays on the top's M4 grid. Starts at 51.8%.
+     - 217.728 x 91.800
+     - Width: 18 macro places of 12.096 um. Height: 340 rows, a planned
+       figure that starts the slice at 56.6% and keeps a copy placed MX on
+       the top's M4 grid.
    * - ``reasm_delivery``
-     - 43.200 x 419.850
-     - Width: 800 sites for about 2,050 vertical tracks. Height: the slice
-       stack, 4 x 100.440 + 3 x 5.976 um, rounded up to a row. Starts at
-       12.7%.
+     - 139.968 x 34.560
+     - Width: the slice less the beat's 77.760 um of M7. Height: 128 rows,
+       for its cells at 48.7% and the stream's horizontal tracks.
    * - ``reasm_engine``
-     - 304.128 x 428.490
-     - Width: west strip 32.832, slices 217.728, channel 6.048, delivery
-       43.200 and margin 4.320 um. Height: the slice stack with margins of
-       4.320 um on the south and north, rounded up to a row.
+     - 235.872 x 412.560
+     - Width: west strip 14.256, slices 217.728 and margin 3.888 um.
+       Height: four slices, the band row, four channels and the margins,
+       rounded up to a row.
 
-The die area that joins the limits is therefore 130,316 um2 for the block,
-21,869 um2 for a slice and 18,138 um2 for the delivery.
+The die area that joins the limits is therefore 97,311 um2 for the block
+(51.0% at synthesis), 19,987 um2 for a slice and 4,837 um2 for the
+delivery. The first outline at freeze (run 06, 130,316 um2 at 38.1%) had
+strips sized by their wires and was redrawn to this one.
 
 
 Sizing

@@ -1,10 +1,9 @@
-# Top clock tree, before it is built: the clock channel opens for the tree's repeaters
+# Top clock tree, before it is built
 
 source [file join [file dirname [info script]] cts_macros.tcl]
 
-# The blockages over the slice stack were for the global placer. They go before the tree, so that
-# the repeaters on the way to the delivery's clock pin legalize into the rows of the clock channel,
-# the only rows across the stack.
+# The blockages beside the partitions were for the global placer. They go before the tree, which
+# legalizes its buffers into the rows of the west strip, T1 and the east margin.
 set block [ord::get_db_block]
 foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage

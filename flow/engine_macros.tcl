@@ -1,4 +1,5 @@
-# Top: the four slices stacked north to south beside the west strip, the delivery strip on the east
+# Top: slices 0 and 1 north of the band row, slices 2 and 3 south of it, the delivery in the band
+# row east of T1
 
 source [file join [file dirname [info script]] plan.tcl]
 
@@ -30,19 +31,21 @@ $inst setOrient R0
 $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
 $inst setPlacementStatus FIRM
 
-# The stack and its channels take no cells: a hard blockage keeps placement off it before legalizing.
-# Over the rows of the clock channel it is soft, since their taps stand there. The global placer
-# leaves those rows empty, and the repeaters of the clock and of the other long nets to the delivery
-# take them later.
+# The partitions, their channels and the margins beside them hold no rows. Hard blockages keep the
+# global placer off them too, so that it spreads the top's cells over the west strip, T1's rows and
+# the east margin only.
 set halo $::env(MACRO_ROWS_HALO_X)
-lassign [plan::slice_origin 0] slice_x
-lassign [plan::delivery_origin] delivery_x stack_low
-set stack_high [expr {$stack_low + [plan::delivery_height]}]
-set x_low [expr {round(($slice_x - $halo) * $dbu)}]
-set x_high [expr {round(($delivery_x + $::plan::delivery_width + $halo) * $dbu)}]
-lassign [lmap value [plan::clock_rows $halo $::env(MACRO_ROWS_HALO_Y)] {expr {round($value * $dbu)}}] \
-  clock_x_low clock_y_low clock_x_high clock_y_high
-odb::dbBlockage_create $block $x_low [expr {round(($stack_low - $halo) * $dbu)}] $x_high $clock_y_low
-odb::dbBlockage_create $block $x_low $clock_y_high $x_high [expr {round(($stack_high + $halo) * $dbu)}]
-odb::dbBlockage_create $block $clock_x_high $clock_y_low $x_high $clock_y_high
-[odb::dbBlockage_create $block $clock_x_low $clock_y_low $clock_x_high $clock_y_high] setSoft
+lassign [plan::engine_size] die_width die_height
+lassign [plan::t1_region] t1_x_low t1_y_low t1_x_high t1_y_high
+set west [expr {$::plan::west_strip - $halo}]
+set east [expr {$::plan::west_strip + $::plan::slice_width + $halo}]
+set low [expr {$t1_y_low + $halo}]
+set high [expr {$t1_y_high - $halo}]
+foreach box [list \
+    [list $west 0 $east $low] \
+    [list $west $high $east $die_height] \
+    [list [expr {$t1_x_high - $halo}] $low $east $high]] {
+  lassign $box x_low y_low x_high y_high
+  odb::dbBlockage_create $block [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+    [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
+}

@@ -1,9 +1,12 @@
-# Block pins: ingress on the west edge, delivery on the east, AHB-Lite on the north, test on the south
+# Block pins: ingress on the west edge level with the band row, delivery on the east beside the
+# delivery's own, AHB-Lite on the north and the scan controls on the south over the west strip, and
+# each partition's chains level with its own test pins
 
 source [file join [file dirname [info script]] pins.tcl]
 
 lassign [plan::engine_size] die_width die_height
-set middle [expr {$die_height / 2}]
+lassign [plan::t1_region] t1_x_low t1_y_low t1_x_high t1_y_high
+set middle [expr {($t1_y_low + $t1_y_high) / 2}]
 
 # Test pins of each slice on the west edge, straight across the west strip from the slice's own
 # test pins, so that a chain's last register reaches the block's pin within its functional budget.
@@ -34,9 +37,27 @@ for {set s 0} {$s < $::plan::slices} {incr s} {
 }
 pins::place west $test_names $test_slots
 
-# West edge, around the middle, on M4 and M6 (the top has no straps there), clear of the test pins.
-# Within 25 um of the middle, T0 and T1 clumped there and global routing overflowed on M3 where the
-# M7 straps' via stacks cross the clump (run 06), so the pins spread over 100 um.
+# The delivery's chains on the west edge, level with its own test pins on its west edge, across
+# T1's rows
+lassign [plan::delivery_origin] delivery_x delivery_y
+set delivery_master [[ord::get_db] findMaster reasm_delivery]
+set first $::env(DELIVERY_SCAN_FIRST)
+set last [expr {$first + $::env(DELIVERY_SCAN_COUNT) - 1}]
+set test_names {}
+set test_slots {}
+for {set k 0} {$k < $::env(DELIVERY_SCAN_COUNT)} {incr k} {
+  foreach port {scan_in scan_out} {
+    set box [[$delivery_master findMTerm "$port\[$k\]"] getBBox]
+    set y [expr {$delivery_y + [pins::to_um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    lappend test_names "$port\[[expr {$first + $k}]\]"
+    lappend test_slots [pins::nearest_free $m4_tracks taken $y]
+  }
+}
+pins::place west $test_names $test_slots
+
+# West edge, level with T1's rows, on M4 and M6 (the top has no straps there), clear of the test
+# pins. Within 25 um of the middle, T0 and T1 clumped there and global routing overflowed on M3 where
+# the M7 straps' via stacks cross the clump (run 06), so the pins spread over 100 um.
 set names [pins::all_bits {
   {s_axis_tdata 0 255} s_axis_tkeep s_axis_tvalid s_axis_tlast core_clk core_rst_n s_axis_tready
   s_axis_tuser {s_axis_tdata 256 511}
@@ -57,38 +78,18 @@ foreach slot [pins::tracks M4 y [expr {$middle - 50}] [expr {$middle + 50}]] {
 pins::place west $names [pins::spread $slots [llength $names]]
 
 # East edge, straight across the port buffers from the delivery's own stream pins
-lassign [plan::delivery_origin] delivery_x delivery_y
 set names [pins::all_bits [pins::delivery_stream_ports]]
 set slots [lmap slot [pins::delivery_stream_slots [llength $names]] {
-  list [format %.3f [expr {[lindex $slot 0] + $delivery_y}]] [lindex $slot 1]
+  list [expr {round(([lindex $slot 0] + $delivery_y) * 10000) / 10000.0}] [lindex $slot 1]
 }]
 pins::place east $names $slots
 
-# north edge, west half, over the west strip and the AHB corner
+# north edge, over the west strip and the AHB corner
 set names [pins::all_bits {
   hclk hresetn ahb_hsel ahb_htrans ahb_hwrite ahb_hsize ahb_haddr ahb_hready ahb_hwdata
   ahb_hreadyout ahb_hresp ahb_hrdata
 }]
-pins::place north $names [pins::spread [pins::tracks M5 x 1.0 [expr {$die_width / 4}]] [llength $names]]
-
-# The delivery's chains on the east edge, level with its own test pins on its east edge. Under the
-# channel beside it on the south edge, the way down the channel had no rows for repeaters, and
-# scan_out missed its functional budget by 789 ps in flat timing (run 06).
-set delivery_master [[ord::get_db] findMaster reasm_delivery]
-set first $::env(DELIVERY_SCAN_FIRST)
-set last [expr {$first + $::env(DELIVERY_SCAN_COUNT) - 1}]
-set test_names {}
-set test_slots {}
-set taken {}
-for {set k 0} {$k < $::env(DELIVERY_SCAN_COUNT)} {incr k} {
-  foreach port {scan_in scan_out} {
-    set box [[$delivery_master findMTerm "$port\[$k\]"] getBBox]
-    set y [expr {$delivery_y + [pins::to_um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
-    lappend test_names "$port\[[expr {$first + $k}]\]"
-    lappend test_slots [pins::nearest_free $m4_tracks taken $y]
-  }
-}
-pins::place east $test_names $test_slots
+pins::place north $names [pins::spread [pins::tracks M5 x 1.0 [expr {$::plan::west_strip - 1.0}]] [llength $names]]
 
 # South edge: the top's own chains and the scan controls, under the west strip
 set top_first [expr {$last + 1}]

@@ -43,17 +43,22 @@ proc pins::to_um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# track positions {coordinate layer} across [low, high] um, along the x or y axis
+# track positions {coordinate layer} across [low, high] um, along the x or y axis. The grid is
+# carried on past the die, so that a partition can take the slots of the partition beside it.
 proc pins::tracks {layer_name axis low high} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set grid [$block findTrackGrid $layer]
   set positions [expr {$axis eq "y" ? [$grid getGridY] : [$grid getGridX]}]
+  set first [to_um [lindex $positions 0]]
+  set step [expr {[to_um [lindex $positions 1]] - $first}]
   set slots {}
-  foreach position $positions {
-    set coordinate [to_um $position]
-    if {$coordinate < $low || $coordinate > $high} continue
+  set index [expr {int(ceil(($low - $first) / $step - 1e-9))}]
+  while {1} {
+    set coordinate [expr {round(($first + $index * $step) * 10000) / 10000.0}]
+    if {$coordinate > $high + 1e-9} break
     lappend slots [list $coordinate $layer_name]
+    incr index
   }
   return $slots
 }
@@ -110,23 +115,135 @@ proc pins::place {edge names slots} {
   }
 }
 
-# Slice read-out pins, east edge along the logic band, south to north in the slice's own frame
-proc pins::slice_readout_ports {} {
-  return {notice_reads rd_grant rd_valid rd_fin rd_flow rd_bytes rd_seq rd_data}
+# Slice beat pins, north edge under the beat's width of the top's M7, west to east
+proc pins::slice_beat_ports {} {
+  return {
+    {in_data 0 255} in_keep in_valid in_sop in_syn in_fin in_policy in_flow in_ready in_seq
+    {in_data 256 511}
+  }
 }
+
+# The beat's pins take M3 and M5 alike: on M5 alone, its slots every 2.6 tracks left global routing
+# one track short on four edges of the band's north row over them (run 08). None stands under the
+# top's M7 straps, where the beat's M7 wire could not come down and would jog along the channel,
+# nor within 3.5 um of the delivery's west edge, where the top's grid adds a strap pair of its own.
+proc pins::slice_beat_slots {count} {
+  set high [expr {$::plan::beat_width - 3.5}]
+  set slots [clear_of [tracks M5 x 0.5 $high] [slice_m5_straps] 0]
+  lappend slots {*}[tracks M3 x 0.5 $high]
+  set slots [clear_of $slots [top_m7_straps] $::plan::west_strip]
+  return [spread $slots $count]
+}
+
+# The top's M7 straps, as {low high} in the top's frame, with a track of spacing on each side
+proc pins::top_m7_straps {} {
+  lassign $::plan::top_m7_straps width spacing pitch offset
+  set spans {}
+  for {set x $offset} {$x < $::plan::west_strip + $::plan::slice_width} {set x [expr {$x + $pitch}]} {
+    lappend spans [list [expr {$x - 0.064}] [expr {$x + 2 * $width + $spacing + 0.064}]]
+  }
+  return $spans
+}
+
+# M5 straps of a partition, as {low high} in its own frame: the slice has two pairs over each macro,
+# the delivery one pair every 5.4 um
+proc pins::strap_spans {width spacing pitch offset end} {
+  set spans {}
+  for {set x $offset} {$x < $end} {set x [expr {$x + $pitch}]} {
+    lappend spans [list $x [expr {$x + 2 * $width + $spacing}]]
+  }
+  return $spans
+}
+
+proc pins::slice_m5_straps {} {
+  lassign $::plan::m5_straps width spacing
+  set spans {}
+  foreach inset {1.5 5.5} {
+    lappend spans {*}[strap_spans $width $spacing $::plan::macro_pitch \
+      [expr {$::plan::macro_first + $inset}] $::plan::slice_width]
+  }
+  return $spans
+}
+
+proc pins::delivery_m5_straps {} {
+  lassign $::plan::m5_straps width spacing pitch offset
+  return [strap_spans $width $spacing $pitch $offset $::plan::delivery_width]
+}
+
+# slots whose coordinate plus shift keeps 0.1 um from every span
+proc pins::clear_of {slots spans shift} {
+  set kept {}
+  foreach slot $slots {
+    set position [expr {[lindex $slot 0] + $shift}]
+    set clear 1
+    foreach span $spans {
+      lassign $span low high
+      if {$position > $low - 0.1 && $position < $high + 0.1} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend kept $slot
+    }
+  }
+  return $kept
+}
+
+# Slice read-out pins, north edge east of the beat, west to east: half the read words, the notice,
+# grant and header, the other half. Words stand in the order of the lanes that delivery sends.
+proc pins::slice_readout_ports {} {
+  return {
+    {rd_data 0 287} notice_reads rd_grant rd_valid rd_fin rd_flow rd_bytes rd_seq {rd_data 288 575}
+  }
+}
+
+# The delivery takes the read-out of the slice beside it straight across, and that of the slice
+# beyond, which arrives on the top's M7, two M5 tracks further east. Both must miss the M5 straps of
+# the slice and of the delivery. Kept clear of the top's M7 straps as well, only 620 slots three
+# tracks apart remained for 625 pins, so a far slice's wire may jog round a strap in its channel.
+variable ::pins::far_shift 0.096
 
 proc pins::slice_readout_slots {count} {
-  set low [expr {$::plan::band_bottom + 0.120}]
-  set high [expr {[plan::slice_height] - 0.120}]
-  return [spread [tracks M4 y $low $high] $count]
+  set slots [tracks M5 x [expr {$::plan::beat_width + 0.5}] [expr {$::plan::slice_width - 0.5}]]
+  set slots [clear_of $slots [slice_m5_straps] 0]
+  set slots [clear_of $slots [delivery_m5_straps] [expr {-$::plan::beat_width}]]
+  set slots [clear_of $slots [delivery_m5_straps] [expr {$::pins::far_shift - $::plan::beat_width}]]
+  # Slots at least three tracks apart, so that the far slice's pin fits between two near ones
+  set apart {}
+  set previous -1
+  foreach slot [lsort -real -index 0 $slots] {
+    set x [lindex $slot 0]
+    if {$previous < 0 || $x - $previous >= $::pins::far_shift + 0.048 - 1e-6} {
+      lappend apart $slot
+      set previous $x
+    }
+  }
+  return [spread $apart $count]
 }
 
-# Delivery stream pins, east edge, centred on the delivery strip
+# Delivery stream pins, east edge, on M4 and M6 clear of the partition's M6 straps
 proc pins::delivery_stream_ports {} {
   return {m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tuser m_axis_tkeep m_axis_tdata}
 }
 
+proc pins::clear_of_straps {slots straps} {
+  lassign $straps width spacing pitch offset
+  set kept {}
+  foreach slot $slots {
+    set y [lindex $slot 0]
+    set phase [expr {fmod($y - $offset + $pitch, $pitch)}]
+    # VDD strap from 0 to width, VSS from width + spacing to 2 width + spacing, 0.1 um to spare
+    if {$phase > -0.1 && $phase < 2 * $width + $spacing + 0.1} continue
+    if {$phase > $pitch - 0.1} continue
+    lappend kept $slot
+  }
+  return $kept
+}
+
 proc pins::delivery_stream_slots {count} {
-  set middle [expr {[plan::delivery_height] / 2}]
-  return [spread [tracks M4 y [expr {$middle - 30}] [expr {$middle + 30}]] $count]
+  set high [expr {$::plan::delivery_height - 0.5}]
+  set slots [tracks M4 y 0.5 $high]
+  lappend slots {*}[clear_of_straps [tracks M6 y 0.5 $high] $::plan::m6_straps]
+  return [spread $slots $count]
 }

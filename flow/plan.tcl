@@ -1,6 +1,7 @@
 # Floorplan of every level, in um, shared by the make configuration and the hooks
 #
-# Sourced by the hooks; "tclsh flow/plan.tcl LEVEL" prints the die of a level for its config.mk.
+# Sourced by the hooks and run by the make rules (see the end of the file).
+# The derivation is in the specification, Floorplan and clocking.
 
 namespace eval plan {
   # ASAP7 placement grid
@@ -13,7 +14,7 @@ namespace eval plan {
   #   delivery  2,354 (13,720 cells, 4,039 registers)
   #   top       2,032 (13,761 cells, 4,004 registers)
   variable slice_cells 6266
-  variable utilization 0.52
+  variable delivery_cells 2354
 
   # SRAM macro (fakeregfile_128x64)
   variable macro_width 8.360
@@ -37,28 +38,48 @@ namespace eval plan {
   variable macro_pitch 12.096
   variable macro_gap 3.736
 
+  # Slice height: 340 rows, 91.800 um, so the slice starts at 56.6% (see slice_height).
+  variable slice_rows 340
+
   # Logic band: from row 128 (34.560 um), 0.960 um above the macros, to the north edge.
   variable band_bottom 34.560
 
-  # Delivery strip, 800 sites wide, the full height of the slice stack. At 480 sites (25.920 um) its
-  # middle was crossed by 1,355 nets against 1,220 vertical M3 and M5 tracks: the merge chains take
-  # about 620, and the skid buffer (5 entries of 559 bits), spread up and down the narrow strip, the
-  # rest. At 43.200 um it has about 2,050 tracks and the skid buffer sits in 40% less height.
-  variable delivery_width 43.200
+  # The slice's north edge is split in two. Its west part, the beat's width of the top's M7 over a
+  # slice, takes the beat; the rest takes the read-out, in the order of the read words.
+  # The beat (in_* and in_ready, 625 nets) runs north and south from T1 on the top's M7 over the
+  # slices' west ends. M7 has 15.6 tracks a micron, the top's straps take 12% and global routing
+  # keeps 10%, so 62% use needs 77.76 um (180 x 0.432 um).
+  variable beat_width 77.760
+
+  # Band row, between slices 1 and 2: T1 under the beat's width, then the delivery partition under
+  # the read-out. The delivery is 324 x 0.432 um wide and 128 rows tall: (2,354 um2) / 4,837 um2
+  # starts it at 48.7%. Its height is a multiple of 2.16 um, which keeps it on the row and M4 grids.
+  variable delivery_width 139.968
+  variable delivery_height 34.560
 
   # Top
-  # West strip: ingress ports, T0 and T1, the AHB slave, counters and crossings. T1's beat runs the
-  # height of the stack to all four slices, so with the counter events and scan about 1,000 nets
-  # cross the strip's busiest row. At about 64 vertical M3, M5 and M7 tracks per um that wants
-  # 33 um for 70% use after the router's derating: 76 x 0.432 um.
-  # Channels: 14 x 0.432 um between slices and delivery, and 5.976 um between slices, which keeps
-  # every slice origin on the 0.048 um M4 grid (see slice_height).
-  # Margins for the port buffers: 4.320 um on the south and east, the rest of the last row on the north.
-  variable west_strip 32.832
-  variable channel_x 6.048
-  variable channel_y 5.976
-  variable margin 4.320
+  # West strip: ingress ports, T0, the AHB slave, counters and crossings, 33 x 0.432 um wide for
+  # their cells (the beat no longer runs along it). At 10.8 um the counters and the AHB slave spread
+  # over the strip's whole height, and global routing found 390 to 500 nets across its cuts against
+  # about 600 tracks (run 08).
+  # Channels: plain, with no rows once the macro halo cuts them, kept only for the top's wires onto
+  # the partitions' north and south pins. Each is 2.136 um (0.024 um off the M4 grid) between two
+  # slices or a slice and the band row below it, and 2.160 um between the band row and slice 1,
+  # so every partition origin stays on the 0.048 um M4 grid (see slice_height).
+  # Margins: 1.056 um under the stack, 3.888 um on the east for the stream's port buffers, and
+  # the rest of the last row on the north.
+  variable west_strip 14.256
+  variable channel_y 2.136
+  variable channel_band 2.160
+  variable margin_south 1.056
+  variable margin_east 3.888
   variable slices 4
+
+  # Top M7 straps over everything, {width spacing pitch offset}, VSS then VDD in each pitch. The
+  # first VSS strap stands 0.32 um east of the slices' west edge, so that every M6 pin shape of a
+  # partition has a via of its own rail near its ends and its middle. No pin that the top reaches on
+  # M7 stands under them.
+  variable top_m7_straps [list 0.544 0.544 10.800 [expr {fmod($west_strip + 0.32, 10.8)}]]
 
   # Partition grid straps: {width spacing pitch offset}, VDD then VSS in each pitch
   variable m5_straps {0.120 0.072 5.400 0.300}
@@ -76,102 +97,121 @@ proc plan::snap_up {value grid} {
   return [format %.3f [expr {ceil($value / $grid - 1e-6) * $grid}]]
 }
 
-# Slice height: cells and macros at 52% of the slice give (6,266 + 5,057) / 0.52 = 21,775 um2, or
-# 100.01 um (370.4 rows) over the 217.728 um width. The height is a number of rows that is 4 more
-# than a multiple of 8 (0.024 um off the M4 grid), so a copy placed MX keeps its pins on the top's M4
-# tracks; the nearest is 372 rows, 100.440 um, which puts the slice at 51.8%. The band is then
-# 65.880 um deep, 14,344 um2, and starts 44% full before scan adds about 600 um2.
+# Slice height: a number of rows that is 4 more than a multiple of 8 (0.024 um off the M4 grid), so
+# that a copy placed MX keeps its west pins on the top's M4 tracks. 340 rows are 91.800 um, and
+# (6,266 + 5,057) um2 over 217.728 x 91.800 um starts the slice at 56.6%.
 proc plan::slice_height {} {
+  variable slice_rows
+  variable row
+  return [format %.3f [expr {$slice_rows * $row}]]
+}
+
+proc plan::slice_utilization {} {
   variable slice_cells
   variable macros
   variable macro_width
   variable macro_height
-  variable utilization
   variable slice_width
-  variable row
-  set target [expr {($slice_cells + $macros * $macro_width * $macro_height) / $utilization / $slice_width}]
-  set rows [expr {round(($target / $row - 4) / 8.0) * 8 + 4}]
-  return [format %.3f [expr {$rows * $row}]]
+  return [expr {($slice_cells + $macros * $macro_width * $macro_height) / $slice_width / [slice_height]}]
 }
 
-# slice s counts from the north; orientation R0, MX, R0, MX so that macro rows face across a channel
-proc plan::slice_origin {s} {
-  variable margin
-  variable west_strip
-  variable channel_y
-  variable slices
-  set y [expr {$margin + ($slices - 1 - $s) * ([slice_height] + $channel_y)}]
-  return [list [format %.3f $west_strip] [format %.3f $y]]
-}
-
+# North to south: slice 0, slice 1, the band row (T1 and the delivery), slice 2, slice 3. Slices 0
+# and 1 are placed MX and slices 2 and 3 R0, so that every logic band, with its north-edge pins,
+# faces south in the north pair and north in the south pair: slices 1 and 2 face the band row across
+# a channel, slices 0 and 3 face the backs of slices 1 and 2, and their wires to the band row run
+# over those on the top's M7.
 proc plan::slice_orient {s} {
-  return [expr {$s % 2 ? "MX" : "R0"}]
+  return [expr {$s < 2 ? "MX" : "R0"}]
 }
 
-proc plan::stack_height {} {
+proc plan::band_origin {} {
+  variable margin_south
   variable channel_y
-  variable slices
-  return [expr {$slices * [slice_height] + ($slices - 1) * $channel_y}]
-}
-
-proc plan::delivery_height {} {
-  variable row
-  return [snap_up [stack_height] $row]
+  variable west_strip
+  variable beat_width
+  set y [expr {$margin_south + 2 * [slice_height] + 2 * $channel_y}]
+  return [list [format %.3f [expr {$west_strip + $beat_width}]] [format %.3f $y]]
 }
 
 proc plan::delivery_origin {} {
+  return [band_origin]
+}
+
+proc plan::slice_origin {s} {
+  variable margin_south
+  variable west_strip
+  variable channel_y
+  variable channel_band
+  variable delivery_height
+  set height [slice_height]
+  switch $s {
+    3 { set y $margin_south }
+    2 { set y [expr {$margin_south + $height + $channel_y}] }
+    1 { set y [expr {[lindex [band_origin] 1] + $delivery_height + $channel_band}] }
+    0 { set y [expr {[lindex [band_origin] 1] + $delivery_height + $channel_band + $height + $channel_y}] }
+  }
+  return [list [format %.3f $west_strip] [format %.3f $y]]
+}
+
+# T1 region, {x_low y_low x_high y_high}: the band row under the beat's width, between the channels
+# that face slices 1 and 2
+proc plan::t1_region {} {
+  variable west_strip
+  variable beat_width
+  variable channel_y
+  variable channel_band
+  variable delivery_height
+  lassign [band_origin] x y
+  return [list [format %.3f $west_strip] [format %.3f [expr {$y - $channel_y}]] \
+    [format %.3f $x] [format %.3f [expr {$y + $delivery_height + $channel_band}]]]
+}
+
+# Top die: 14.256 + 217.728 + 3.888 = 235.872 um wide; 1.056 + 4 x 91.800 + 3 x 2.136 + 34.560 +
+# 2.160 = 411.384 um and at least 1 um on the north, 1528 rows (412.560 um), tall. That is
+# 97,311 um2, and cells and macros of every level (49,675 um2 at synthesis) fill 51.0% of it.
+proc plan::engine_size {} {
   variable west_strip
   variable slice_width
-  variable channel_x
-  variable margin
-  return [list [format %.3f [expr {$west_strip + $slice_width + $channel_x}]] [format %.3f $margin]]
-}
-
-# Rows of the clock channel, {x_low y_low x_high y_high}: the middle channel, between slices 1 and 2,
-# from the west strip to the delivery strip, less the row halo on every side. The delivery's clock pin
-# faces its east end, and the core clock runs along it from the west edge, so its repeaters need
-# rows there.
-proc plan::clock_rows {halo_x halo_y} {
-  variable row
-  variable west_strip
-  lassign [slice_origin 2] x channel_low
-  set channel_low [expr {$channel_low + [slice_height]}]
-  lassign [slice_origin 1] x channel_high
-  set y_low [snap_up [expr {$channel_low + $halo_y}] $row]
-  set y_high [format %.3f [expr {floor(($channel_high - $halo_y) / $row + 1e-6) * $row}]]
-  lassign [delivery_origin] delivery_x
-  return [list [format %.3f [expr {$west_strip - $halo_x}]] $y_low \
-    [format %.3f [expr {$delivery_x - $halo_x}]] $y_high]
-}
-
-# Top die: 32.832 + 217.728 + 6.048 + 43.200 + 4.320 = 304.128 um wide, and 4.320 + 4 x 100.440 +
-# 3 x 5.976 + 4.320 = 428.328 um, 1587 rows (428.490 um), tall. Cells and macros of every level
-# (4 x 11,323 + 2,354 + 2,032 um2) fill 38% of its 130,316 um2: the slices start at 52%, and both
-# strips are sized by their wires, not by their cells. The delivery strip is 419.850 um tall and
-# starts 13% full.
-proc plan::engine_size {} {
-  variable delivery_width
-  variable margin
+  variable margin_east
   variable row
   variable site
-  lassign [delivery_origin] x y
-  set width [snap_up [expr {$x + $delivery_width + $margin}] $site]
-  set height [snap_up [expr {$margin + [stack_height] + $margin}] $row]
+  lassign [slice_origin 0] x y
+  set width [snap_up [expr {$west_strip + $slice_width + $margin_east}] $site]
+  set height [snap_up [expr {$y + [slice_height] + 1.0}] $row]
   return [list $width $height]
 }
 
 proc plan::die {level} {
   variable slice_width
   variable delivery_width
+  variable delivery_height
   switch $level {
     reasm_slice { return [list 0 0 $slice_width [slice_height]] }
-    reasm_delivery { return [list 0 0 $delivery_width [delivery_height]] }
+    reasm_delivery { return [list 0 0 $delivery_width $delivery_height] }
     reasm_engine { return [list 0 0 {*}[engine_size]] }
   }
   error "no floorplan for $level"
 }
 
+# planned starting utilization of a partition, in percent: synthesized cells and macros over the die
+proc plan::planned_utilization {level} {
+  variable delivery_cells
+  variable delivery_width
+  variable delivery_height
+  switch $level {
+    reasm_slice { return [format %.1f [expr {100 * [slice_utilization]}]] }
+    reasm_delivery { return [format %.1f [expr {100.0 * $delivery_cells / $delivery_width / $delivery_height}]] }
+  }
+  error "no planned utilization for $level"
+}
+
+# "tclsh flow/plan.tcl LEVEL" prints the die, "tclsh flow/plan.tcl LEVEL utilization" a partition's
+# planned utilization
 if {[info exists argv0] && [file tail $argv0] eq "plan.tcl"} {
-  lassign $argv level
-  puts [plan::die $level]
+  lassign $argv level figure
+  if {$figure eq "utilization"} {
+    puts [plan::planned_utilization $level]
+  } else {
+    puts [plan::die $level]
+  }
 }

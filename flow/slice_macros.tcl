@@ -38,20 +38,24 @@ foreach pattern $order {
 
 # Each macro's pins leave through the gap on its west side and climb to the band, so global routing
 # overflowed at the gap mouths once the placer had filled the rows above them. Soft blockages keep
-# the first rows over each mouth free of cells through global placement.
-set mouth_height [expr {12 * $::plan::row}]
+# the first rows over each mouth free of cells through global placement. At 56.6% 12 rows were too
+# few: global routing overflowed on M3 and M5 at the tops of the gaps, first beside the bitmap macros
+# and, with those kept higher, beside macros 11 and 12 (run 08). Every mouth keeps 24 rows.
 for {set position 0} {$position < [llength $order]} {incr position} {
+  set rows 24
   set x [plan::macro_x $position]
   set blockage [odb::dbBlockage_create $block \
     [expr {round(($x - $::plan::macro_gap - 1.0) * $dbu)}] [expr {round($::plan::band_bottom * $dbu)}] \
-    [expr {round(($x + 1.0) * $dbu)}] [expr {round(($::plan::band_bottom + $mouth_height) * $dbu)}]]
+    [expr {round(($x + 1.0) * $dbu)}] [expr {round(($::plan::band_bottom + $rows * $::plan::row) * $dbu)}]]
   $blockage setSoft
 }
 
-# The read-out at the east end takes the read data of all sixteen payload macros, which reach it
-# along the band's lower edge and over the macro row, where only M6 runs east. Global routing kept
-# one track of overflow there with the read-out packed against the macros, so the lower 40 rows of
-# the band's east half are held to half density and the read-out spreads upwards.
-set readout_low [expr {[plan::macro_x 8] - $::plan::macro_gap}]
-create_blockage -region [list $readout_low $::plan::band_bottom $::plan::slice_width \
-  [expr {$::plan::band_bottom + 40 * $::plan::row}]] -max_density 50
+# The merge logic gathers in front of the two bitmap macros, where the bitmap words and the
+# forwarding paths run east and west along the band's lower edge. At 56.6% global routing kept one
+# track of horizontal overflow on eight edges there (x 99 to 124 um, y 33 to 38 um), so the band's
+# first 12 um over the bitmap macros and their neighbours is held to 60% density.
+set merge_low [expr {[plan::macro_x 7] - $::plan::macro_gap}]
+set merge_high [expr {[plan::macro_x 11]}]
+create_blockage -region [list $merge_low $::plan::band_bottom $merge_high \
+  [expr {$::plan::band_bottom + 12.0}]] -max_density 60
+

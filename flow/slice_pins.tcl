@@ -1,21 +1,23 @@
-# Slice pins: beat, counter events and test on the west edge, read-out on the east edge
+# Slice pins: beat and read-out on the north edge, clock, reset, counter events and test on the west
+# edge
 
 source [file join [file dirname [info script]] pins.tcl]
 
-# West edge, along the logic band. Half of the beat's data lies on either side of the controls, the
-# clock and the reset.
+# North edge, west part: the beat, under the top's M7 from T1. Half of the data lies on either side
+# of the controls.
+set names [pins::all_bits [pins::slice_beat_ports]]
+pins::place north $names [pins::slice_beat_slots [llength $names]]
+
+# North edge, the rest: the read-out, straight across the channel from the delivery's pins
+set names [pins::all_bits [pins::slice_readout_ports]]
+pins::place north $names [pins::slice_readout_slots [llength $names]]
+
+# West edge, along the logic band
 set west_ports {
-  {in_data 0 255} in_keep in_valid in_sop in_syn in_fin in_policy in_flow core_clk core_rst_n
-  in_ready in_seq {in_data 256 511}
-  ev_accepted ev_duplicate ev_beyond ev_overwritten ev_notice ev_opened ev_closed ev_rejected_syn
-  ev_rejected_closed scan_en scan_mode scan_in scan_out
+  ev_accepted ev_duplicate ev_beyond ev_overwritten ev_notice core_clk core_rst_n ev_opened ev_closed
+  ev_rejected_syn ev_rejected_closed scan_en scan_mode scan_in scan_out
 }
 set west_names [pins::all_bits $west_ports]
 set low [expr {$::plan::band_bottom + 0.120}]
 set high [expr {[plan::slice_height] - 0.120}]
-set west_slots [pins::tracks M4 y $low $high]
-pins::place west $west_names [pins::spread $west_slots [llength $west_names]]
-
-# east edge
-set east_names [pins::all_bits [pins::slice_readout_ports]]
-pins::place east $east_names [pins::slice_readout_slots [llength $east_names]]
+pins::place west $west_names [pins::spread [pins::tracks M4 y $low $high] [llength $west_names]]

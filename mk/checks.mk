@@ -14,7 +14,10 @@ targets_lefs = $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_
 # A die from the plan; a plan that cannot be read leaves the option short, and the check fails.
 targets_die = --die $(1) $$(tclsh flow/plan.tcl $(1))
 
-targets_inputs = --level $(1) --lef $(call targets_lefs,$(1)) \
+# A partition is held to its planned figure, the block to 52%.
+targets_planned = $(if $(filter $(1),$(TARGETS_PARTITIONS_reasm_engine)),--planned-utilization $$(tclsh flow/plan.tcl $(1) utilization))
+
+targets_inputs = --level $(1) --lef $(call targets_lefs,$(1)) $(call targets_planned,$(1)) \
 	--netlist $(1) build/$(1)/synth/$(1).v $(call targets_die,$(1)) \
 	--final-def $(call layout_work,$(1))/final.def --placed-def $(call layout_def,$(1)) \
 	$(if $(TARGETS_PARTITIONS_$(1)),--partitions $(TARGETS_PARTITIONS_$(1))) \

@@ -13,28 +13,28 @@ ROOT = Path(__file__).resolve().parent.parent
 PLAN = ROOT / "flow" / "plan.tcl"
 
 # Standard cells fill at most this share of a level's rows at placement, which leaves room for the
-# clock tree, hold buffers, the timing ECO's 3% and routing.
-ROWS_FULL_MAX = 0.65
+# clock tree, hold buffers, the timing ECO's 3% and routing. The partitions start denser than the
+# block (specification, Floorplan and clocking) and place at about 67%.
+ROWS_FULL_MAX = 0.70
 CHAIN_LENGTH_MAX = 512
 TOLERANCE = 0.002
 
 # Edge of every port, by name, for each level
 PIN_EDGES = {
     "reasm_slice": [
-        (r"^(in_|core_clk$|core_rst_n$|ev_|scan_)", "west"),
-        (r"^(notice_reads|rd_)", "east"),
+        (r"^(in_|notice_reads|rd_)", "north"),
+        (r"^(core_clk$|core_rst_n$|ev_|scan_)", "west"),
     ],
     "reasm_delivery": [
-        (r"^(notice_reads|rd_|core_clk$|core_rst_n$)", "west"),
-        (r"^(m_axis_|scan_)", "east"),
+        (r"^(notice_reads|rd_)", "north|south"),
+        (r"^m_axis_", "east"),
+        (r"^(core_clk$|core_rst_n$|scan_)", "west"),
     ],
     "reasm_engine": [
         (r"^(s_axis_|core_clk$|core_rst_n$)", "west"),
         (r"^m_axis_", "east"),
         (r"^(ahb_|hclk$|hresetn$)", "north"),
-        (r"^scan_(in|out)\[([0-9]|[1-9][0-9]|1[01][0-9]|12[0-7])\]$", "west"),  # the slices' chains
-        (r"^scan_(in|out)\[(12[89]|13[0-9]|14[0-3])\]$", "east"),  # the delivery's chains
-        (r"^scan_(in|out)\[(14[4-9]|15[0-5])\]$", "west"),  # the top's own, beside their registers
+        (r"^scan_(in|out)\[", "west"),  # every chain, level with its partition's pins or its registers
         (r"^scan_", "south"),
     ],
 }
@@ -202,28 +202,17 @@ def check_keepouts(level, design, masters, sites, settings, findings):
     halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))
     keepouts = [(b[3] - halo_x, b[4] - halo_y, b[5] + halo_x, b[6] + halo_y, b[0]) for b in boxes(design, masters, "block")]
     if level == "reasm_engine":
-        # the channels between partitions stay plain, so no cell lies anywhere across the slice stack
-        slice_x = float(plan_value("lindex [plan::slice_origin 0] 0")[0])
-        delivery_x, stack_low = (float(v) for v in plan_value("plan::delivery_origin"))
-        delivery_width = float(plan_value("set ::plan::delivery_width")[0])
-        stack_high = stack_low + float(plan_value("plan::delivery_height")[0])
-        stack = (slice_x - halo_x, stack_low - halo_y, delivery_x + delivery_width + halo_x, stack_high + halo_y)
-        # The rows of the clock channel are the one opening. After global placement only taps stand there.
-        clock_rows = tuple(float(v) for v in plan_value("plan::clock_rows", str(halo_x), str(halo_y)))
-        owner = "the slice stack and its channels"
-        keepouts.append((stack[0], stack[1], stack[2], clock_rows[1], owner))
-        keepouts.append((stack[0], clock_rows[3], stack[2], stack[3], owner))
-        keepouts.append((clock_rows[2], clock_rows[1], stack[2], clock_rows[3], owner))
-        tap_masters = {m for m, info in masters.items() if "WELLTAP" in info["class"] or m.startswith("TAPCELL")}
-        for name, master, status, x0, y0, x1, y1, _ in boxes(design, masters, "cell"):
-            inside = clock_rows[0] < (x0 + x1) / 2 < clock_rows[2] and clock_rows[1] < (y0 + y1) / 2 < clock_rows[3]
-            if inside and master not in tap_masters:
-                legal = any(abs(y0 - row_y) < TOLERANCE and abs((x0 - row_x) / step - round((x0 - row_x) / step)) < 1e-3
-                            for _, row_x, row_y, _, _, step in design["rows"])
-                if legal:
-                    findings.check(False, f"{plain(name)} stands in the clock channel after global placement")
-                else:
-                    print(f"{level}: {plain(name)} lies over the clock channel before legalizing")
+        # The channels and margins beside the partitions stay plain: cells stand only in the west
+        # strip, in T1's rows of the band row and in the east margin.
+        die_width, die_height = (float(v) for v in plan_value("plan::engine_size"))
+        west_strip = float(plan_value("set ::plan::west_strip")[0])
+        slice_width = float(plan_value("set ::plan::slice_width")[0])
+        t1_x0, t1_y0, t1_x1, t1_y1 = (float(v) for v in plan_value("plan::t1_region"))
+        west, east = west_strip - halo_x, west_strip + slice_width + halo_x
+        owner = "the partitions and their channels"
+        keepouts.append((west, 0.0, east, t1_y0 + halo_y, owner))
+        keepouts.append((west, t1_y1 - halo_y, east, die_height, owner))
+        keepouts.append((t1_x1 - halo_x, t1_y0 + halo_y, east, t1_y1 - halo_y, owner))
     # Rows: none may reach into a keep-out, since legal cells sit only on rows.
     for site, x, y, count_x, count_y, step_x in design["rows"]:
         width, height = sites[site]
@@ -309,7 +298,8 @@ def check_pins(level, design, settings, findings):
             findings.check(layer <= top, f"pin {plain(name)} on {shape['layer']}, above {TOP_LAYER[level]}")
             expected = next((edge for pattern, edge in PIN_EDGES[level] if re.match(pattern, plain(name))), None)
             actual = edge_of(shape["at"], design["die"])
-            findings.check(expected == actual, f"pin {plain(name)} on the {actual} edge, not the {expected}")
+            findings.check(expected is not None and actual in expected.split("|"),
+                           f"pin {plain(name)} on the {actual} edge, not the {expected}")
 
 
 def check_layers(level, settings, findings):

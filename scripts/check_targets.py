@@ -248,6 +248,7 @@ class Level:
         self.lef_paths = arguments.lef or []
         self.final_def = arguments.final_def
         self.placed_def = arguments.placed_def
+        self.planned_utilization = arguments.planned_utilization
         self._masters = None
         self._modules = {}
         self._designs = {}
@@ -314,11 +315,17 @@ class Level:
 
 
 def check_utilization(level, result):
-    low = UTILIZATION_PCT - UTILIZATION_BAND_PCT
-    high = UTILIZATION_PCT + UTILIZATION_BAND_PCT
-    result.figure = f"against {UTILIZATION_PCT:.0f}%"
-    result.add(f"Pass band: {UTILIZATION_PCT:.0f}% with one point either way, {low:.1f}% to {high:.1f}%, of the "
-               "core area, which the flow makes equal to the die.")
+    target = level.planned_utilization if level.planned_utilization is not None else UTILIZATION_PCT
+    low = target - UTILIZATION_BAND_PCT
+    high = target + UTILIZATION_BAND_PCT
+    result.figure = f"against {target:.1f}%"
+    if level.planned_utilization is not None:
+        result.add(f"Pass band: the specification's planned {target:.1f}% for this partition with one point either "
+                   f"way, {low:.1f}% to {high:.1f}%, of the core area, which the flow makes equal to the die. "
+                   f"The block as a whole is held to {UTILIZATION_PCT:.0f}%.")
+    else:
+        result.add(f"Pass band: {UTILIZATION_PCT:.0f}% with one point either way, {low:.1f}% to {high:.1f}%, of the "
+                   "core area, which the flow makes equal to the die.")
     result.add(f"Cells from the synthesized netlist {shown(level.netlists.get(level.name, '(none given)'))}, "
                "sizes from the LEF views.")
     if level.name not in level.dies:
@@ -352,7 +359,7 @@ def check_utilization(level, result):
         raise InputError(f"empty die for {level.name}")
     share = 100 * used / core
     result.passed = low <= share <= high
-    result.figure = f"{share:.1f}% against {UTILIZATION_PCT:.0f}%"
+    result.figure = f"{share:.1f}% against {target:.1f}%"
 
 
 def final_design(level, result):
@@ -505,6 +512,8 @@ def main():
     parser.add_argument("--die", nargs=5, action="append", metavar=("MODULE", "X0", "Y0", "X1", "Y1"),
                         help="die of the level, and of each partition that has no LEF")
     parser.add_argument("--partitions", nargs="+", help="masters that are partitions, at the top")
+    parser.add_argument("--planned-utilization", type=float,
+                        help="a partition's planned starting utilization in percent, instead of the block's 52")
     parser.add_argument("--final-def")
     parser.add_argument("--placed-def", help="for the channels while there is no final DEF")
     parser.add_argument("--report", required=True)

@@ -7,11 +7,12 @@ export ADDITIONAL_LEFS += $(foreach part,reasm_slice reasm_delivery,$(LAYOUT_ROO
 export ADDITIONAL_LIBS += $(foreach part,reasm_slice reasm_delivery,$(LAYOUT_ROOT)/$(part)/views/$(part)_ss.lib)
 export ADDITIONAL_GDS += $(foreach part,reasm_slice reasm_delivery,$(LAYOUT_ROOT)/$(part)/layout/final.gds)
 
-# floorplan: west strip, slice stack, delivery strip
+# floorplan: west strip, slices 0 and 1, the band row with T1 and the delivery, slices 2 and 3
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/engine_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/engine_macros.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/engine_tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_engine.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/engine_pdn_entry.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/engine_layer_rc.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
