@@ -59,3 +59,11 @@ set merge_high [expr {[plan::macro_x 11]}]
 create_blockage -region [list $merge_low $::plan::band_bottom $merge_high \
   [expr {$::plan::band_bottom + 12.0}]] -max_density 60
 
+
+# The beat's 618 pins stand along the north edge's west part, and global routing kept one or two
+# tracks of horizontal overflow in the gcell row under them (x 44 to 64 um, run 08). The first four
+# rows under them stay free of cells through global placement.
+set blockage [odb::dbBlockage_create $block 0 \
+  [expr {round(([plan::slice_height] - 4 * $::plan::row) * $dbu)}] \
+  [expr {round($::plan::beat_width * $dbu)}] [expr {round([plan::slice_height] * $dbu)}]]
+$blockage setSoft
