@@ -514,7 +514,8 @@ therefore sit in the north-west of the band, the merge logic above the
 bitmap macros, and the read-out register along the north edge.
 
 The slice's height is a planned figure: 340 rows, 91.800 um, so that the
-slice starts at 56.6% and its logic band (57.24 um deep, 12,463 um2 of rows)
+slice starts at 56.6% (56.7% with the SRAM clock gates added since) and its
+logic band (57.24 um deep, 12,463 um2 of rows)
 holds 6,266 um2 of synthesized cells, 50.3% before scan. The count of rows is
 4 more than a multiple of 8, so a copy placed MX keeps its west pins on the
 top's M4 tracks. Scan, the placement's buffering and the tree bring the band
@@ -558,7 +559,7 @@ and slice 3, with the west strip along the whole west edge:
      - 139.968 x 34.560
      - 4,837
      - The delivery partition, under the slices' read-out pins. It starts
-       at 48.7%.
+       at 47.7% on its 2,305 um2 of synthesized cells.
    * - Channels
      - three of 2.136 and one of 2.160, 217.728 long
      - 1,865
@@ -884,12 +885,12 @@ areas (Floorplan and clocking). Every level's core is its whole die.
    * - ``reasm_slice``
      - 217.728 x 91.800
      - Width: 18 macro places of 12.096 um. Height: 340 rows, a planned
-       figure that starts the slice at 56.6% and keeps a copy placed MX on
+       figure that starts the slice at 56.7% and keeps a copy placed MX on
        the top's M4 grid.
    * - ``reasm_delivery``
      - 139.968 x 34.560
      - Width: the slice less the beat's 77.760 um of M7. Height: 128 rows,
-       for its cells at 48.7% and the stream's horizontal tracks.
+       for its cells at 47.7% and the stream's horizontal tracks.
    * - ``reasm_engine``
      - 235.872 x 412.560
      - Width: west strip 14.256, slices 217.728 and margin 3.888 um.

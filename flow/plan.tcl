@@ -8,13 +8,15 @@ namespace eval plan {
   variable site 0.054
   variable row 0.270
 
-  # Synthesized standard-cell area of each level before scan, um2, at FLOWS = 16. The outline is
-  # fixed from these.
-  #   slice     6,266 (40,953 cells, 10,122 registers) beside 18 macros of 280.9 um2 (5,057)
-  #   delivery  2,354 (13,720 cells, 4,039 registers)
-  #   top       2,032 (13,761 cells, 4,004 registers)
-  variable slice_cells 6266
-  variable delivery_cells 2354
+  # Synthesized standard-cell area of each level before scan, um2, at FLOWS = 16. The outline was
+  # fixed from the figures at RTL freeze (slice 6,266, delivery 2,354, top 2,032); the partitions'
+  # planned utilizations follow today's netlists.
+  #   slice     6,277 (41,076 cells, 10,122 registers, the SRAM clock gates included) beside 18 macros
+  #             of 280.9 um2 (5,057)
+  #   delivery  2,305 (13,467 cells, 4,039 registers)
+  #   top       2,031 (13,744 cells, 4,004 registers)
+  variable slice_cells 6277
+  variable delivery_cells 2305
 
   # SRAM macro (fakeregfile_128x64)
   variable macro_width 8.360
@@ -38,7 +40,7 @@ namespace eval plan {
   variable macro_pitch 12.096
   variable macro_gap 3.736
 
-  # Slice height: 340 rows, 91.800 um, so the slice starts at 56.6% (see slice_height).
+  # Slice height: 340 rows, 91.800 um, so the slice starts at 56.7% (see slice_height).
   variable slice_rows 340
 
   # Logic band: from row 128 (34.560 um), 0.960 um above the macros, to the north edge.
@@ -52,8 +54,8 @@ namespace eval plan {
   variable beat_width 77.760
 
   # Band row, between slices 1 and 2: T1 under the beat's width, then the delivery partition under
-  # the read-out. The delivery is 324 x 0.432 um wide and 128 rows tall: (2,354 um2) / 4,837 um2
-  # starts it at 48.7%. Its height is a multiple of 2.16 um, which keeps it on the row and M4 grids.
+  # the read-out. The delivery is 324 x 0.432 um wide and 128 rows tall: 2,305 um2 / 4,837 um2
+  # starts it at 47.6%. Its height is a multiple of 2.16 um, which keeps it on the row and M4 grids.
   variable delivery_width 139.968
   variable delivery_height 34.560
 
@@ -99,7 +101,7 @@ proc plan::snap_up {value grid} {
 
 # Slice height: a number of rows that is 4 more than a multiple of 8 (0.024 um off the M4 grid), so
 # that a copy placed MX keeps its west pins on the top's M4 tracks. 340 rows are 91.800 um, and
-# (6,266 + 5,057) um2 over 217.728 x 91.800 um starts the slice at 56.6%.
+# (6,277 + 5,057) um2 over 217.728 x 91.800 um starts the slice at 56.7%.
 proc plan::slice_height {} {
   variable slice_rows
   variable row
