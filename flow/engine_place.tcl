@@ -53,7 +53,7 @@ dict for {net_name loads} $beat {
 }
 
 # Plain wires. Channels hold no rows, and a buffer would land in a strip far away: between
-# partitions, between a partition and a block port (the stream leaves the delivery a few microns
+# partitions, between one partition pin and a block port (the stream leaves the delivery a few microns
 # from its ports, and its port buffers took the east margin's rows and tracks, where 349 nets
 # crossed a cut of 276 tracks, run 08), and from each of the beat's split buffers to its slices.
 set held 0
@@ -72,6 +72,11 @@ foreach net [$block getNets] {
         set from_split 1
       }
     }
+  }
+  # With a port, only a wire to one partition pin: scan_mode and scan_en run to every partition and
+  # need their buffers.
+  if {$between_partitions && [llength [$net getBTerms]] && [llength $iterms] != 1} {
+    set between_partitions 0
   }
   if {$between_partitions} {
     $net setDoNotTouch 1

@@ -224,14 +224,18 @@ def check_keepouts(level, design, masters, sites, settings, findings):
 
     # Cells: held once legal, on a row's sites. Before detailed placement some lie off the rows, over
     # keep-outs, and are only counted.
-    row_origins = {round(y, 3): (x, step_x) for site, x, y, _, _, step_x in design["rows"]}
+    row_spans = defaultdict(list)
+    for site, x, y, count_x, _, step_x in design["rows"]:
+        row_spans[round(y, 3)].append((x, step_x, x + count_x * step_x))
     intruders = defaultdict(int)
     unsettled = 0
     for name, master, status, x0, y0, x1, y1, _ in boxes(design, masters, "cell"):
         center_x = (x0 + x1) / 2
         center_y = (y0 + y1) / 2
-        row = row_origins.get(round(y0, 3))
-        legal = row is not None and abs((x0 - row[0]) / row[1] - round((x0 - row[0]) / row[1])) < 1e-3
+        # legal: on the sites of a row that reaches it
+        legal = any(row_x - TOLERANCE <= x0 <= row_end + TOLERANCE
+                    and abs((x0 - row_x) / step - round((x0 - row_x) / step)) < 1e-3
+                    for row_x, step, row_end in row_spans.get(round(y0, 3), []))
         for kx0, ky0, kx1, ky1, owner in keepouts:
             if kx0 < center_x < kx1 and ky0 < center_y < ky1:
                 if legal:
