@@ -173,7 +173,7 @@ def read_netlist(path):
 
 # DEF header and components
 def read_def(path, level):
-    design = {"design": None, "units": None, "components": []}
+    design = {"design": None, "units": None, "components": [], "rows": []}
     declared = None
     statement = []
     try:
@@ -181,6 +181,11 @@ def read_def(path, level):
             for line in handle:
                 words = line.replace(";", " ; ").split()
                 if declared is None:
+                    if words[:1] == ["ROW"] and len(words) >= 12 and words[6] == "DO":
+                        try:
+                            design["rows"].append((int(words[3]), int(words[4]), int(words[7]), int(words[11])))
+                        except ValueError:
+                            raise InputError(f"{shown(path)}: unreadable row: {' '.join(words)}")
                     if words[:1] == ["DESIGN"]:
                         design["design"] = words[1]
                     elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
@@ -408,16 +413,22 @@ def check_hold_buffers(level, result):
 
 
 # Channels between facing partitions
-def uncovered(low, high, covers):
-    length = 0.0
+def uncovered_spans(low, high, covers):
+    spans = []
     position = low
     for start, end in sorted(covers):
         if start > position:
-            length += min(start, high) - position
+            spans.append((position, min(start, high)))
         position = max(position, end)
         if position >= high:
             break
-    return length + max(0.0, high - position)
+    if high > position:
+        spans.append((position, high))
+    return spans
+
+
+def uncovered(low, high, covers):
+    return sum(end - start for start, end in uncovered_spans(low, high, covers))
 
 
 def facing_gaps(boxes):
@@ -441,13 +452,23 @@ def facing_gaps(boxes):
                 covers = [(c[1][other], c[2][other]) for c in boxes if c is not a and c is not b
                           and c[1][axis] < gap_high and c[2][axis] > gap_low]
                 if gap_high == gap_low or uncovered(span_low, span_high, covers) > 0:
-                    gaps.append((a[0], b[0], "east-west" if axis == 0 else "north-south", gap_high - gap_low))
+                    # the open part of the gap, as boxes {x_low y_low x_high y_high}
+                    opening = []
+                    for start, end in uncovered_spans(span_low, span_high, covers):
+                        corners = [0, 0, 0, 0]
+                        corners[axis], corners[axis + 2] = gap_low, gap_high
+                        corners[other], corners[other + 2] = start, end
+                        opening.append(tuple(corners))
+                    gaps.append((a[0], b[0], "east-west" if axis == 0 else "north-south", gap_high - gap_low,
+                                 opening))
     return gaps, overlaps
 
 
 def check_channels(level, result):
     result.figure = f"against {CHANNEL_MAX_UM:.0f} um at most"
-    result.add(f"Limit: every channel between two partitions that face each other at most {CHANNEL_MAX_UM:.0f} um.")
+    result.add(f"Limit: every plain channel between two partitions that face each other at most "
+               f"{CHANNEL_MAX_UM:.0f} um. A gap whose open part is at least half rows of the top holds the top's "
+               "logic and is reported, not counted.")
     path = level.final_def
     if not path or not Path(path).is_file():
         missing = f"no final DEF {shown(path)}" if path else "no final DEF given"
@@ -482,11 +503,31 @@ def check_channels(level, result):
     gaps, overlaps = facing_gaps(boxes)
     for first, second in overlaps:
         result.add(f"  {first} and {second} overlap")
-    for first, second, direction, gap in sorted(gaps, key=lambda item: -item[3]):
-        result.add(f"  {first:<20} {second:<20} {direction:<11} {gap / units:7.3f} um")
+    # A gap whose open part is mostly the top's own rows is a region of the top's logic, not a plain
+    # channel: the band row's T1 rows between slices 1 and 2, say.
+    rows = design.get("rows", [])
+    origins = sorted({y for _, y, _, _ in rows})
+    row_height = min((b - a for a, b in zip(origins, origins[1:]) if b > a), default=0)
+    channels = []
+    for first, second, direction, gap, opening in sorted(gaps, key=lambda item: -item[3]):
+        open_area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in opening)
+        row_area = 0
+        for x0, y0, x1, y1 in opening:
+            for row_x, row_y, count, step in rows:
+                width = max(0, min(x1, row_x + count * step) - max(x0, row_x))
+                height = max(0, min(y1, row_y + row_height) - max(y0, row_y))
+                row_area += width * height
+        logic = open_area > 0 and row_area >= 0.5 * open_area
+        kind = "region of the top's rows" if logic else "channel"
+        result.add(f"  {first:<20} {second:<20} {direction:<11} {gap / units:7.3f} um  {kind}"
+                   + (f", {100 * row_area / open_area:.0f}% rows" if open_area else ""))
+        if not logic:
+            channels.append((first, second, direction, gap))
     if not gaps and not overlaps:
         raise InputError(f"{shown(path)}: no two partitions face each other")
-    widest = max(gaps, key=lambda item: item[3]) if gaps else None
+    if not channels and not overlaps:
+        raise InputError(f"{shown(path)}: every gap between facing partitions is a region of the top's rows")
+    widest = max(channels, key=lambda item: item[3]) if channels else None
     result.passed = not overlaps and widest[3] / units <= CHANNEL_MAX_UM
     if overlaps:
         result.figure = f"partitions overlap ({overlaps[0][0]} and {overlaps[0][1]}) against {CHANNEL_MAX_UM:.0f} um at most"
