@@ -32,7 +32,11 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/engine_cts.tcl
 # The tree is estimated on M5 wires. Routed from M4 up, the trunk nets of 150 um across the west
 # strip reached 99 ps of slew against the 50 ps clock limit (run 06), so clock nets take M5 to M7.
 export MIN_CLK_ROUTING_LAYER = M5
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -max_slew 40 \
+# The west strip is 13 um of rows across and 412 um tall, so the tree's default clusters made leaf
+# nets up to 100 um long, and 3,840 clock pins ended over 50 ps of transition, the worst at 79 ps
+# (run 08). Clusters are held to 20 sinks within 30 um.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
+  -repair_clock_nets -max_skew 25 -max_slew 40 \
   -buf_list {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L \
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
