@@ -130,7 +130,10 @@ proc pins::slice_beat_ports {} {
 proc pins::slice_beat_slots {count} {
   set high [expr {$::plan::beat_width - 3.5}]
   set slots [clear_of [tracks M5 x 0.5 $high] [slice_m5_straps] 0]
-  lappend slots {*}[tracks M3 x 0.5 $high]
+  # M3 pins too keep clear of the M5 straps, whose via stacks down to the edge rail cross M3: next to
+  # such pins the grid left the north edge's VSS rail without stacks under the beat, and 53 cell pins
+  # there dropped 1.2% (run 08).
+  lappend slots {*}[clear_of [tracks M3 x 0.5 $high] [slice_m5_straps] 0 0.25]
   set slots [clear_of $slots [top_m7_straps] $::plan::west_strip]
   return [spread $slots $count]
 }
@@ -170,15 +173,15 @@ proc pins::delivery_m5_straps {} {
   return [strap_spans $width $spacing $pitch $offset $::plan::delivery_width]
 }
 
-# slots whose coordinate plus shift keeps 0.1 um from every span
-proc pins::clear_of {slots spans shift} {
+# slots whose coordinate plus shift keeps a margin (0.1 um) from every span
+proc pins::clear_of {slots spans shift {margin 0.1}} {
   set kept {}
   foreach slot $slots {
     set position [expr {[lindex $slot 0] + $shift}]
     set clear 1
     foreach span $spans {
       lassign $span low high
-      if {$position > $low - 0.1 && $position < $high + 0.1} {
+      if {$position > $low - $margin && $position < $high + $margin} {
         set clear 0
         break
       }
