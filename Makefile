@@ -71,6 +71,8 @@ include mk/layout.mk
 endif
 # the project's own checks: targets that sign-off does not measure, netlist simulations, flat timing
 -include mk/checks.mk mk/netsim.mk mk/timing.mk
+# the ECO revision of every level
+-include mk/eco.mk
 
 PLACED_DATABASE_reasm_slice = build/reasm_slice/layout/results/asap7/reasm_slice/base/3_3_place_gp.odb
 PLACED_DEF_reasm_slice = build/reasm_slice/layout/reasm_slice_placed.def
@@ -125,7 +127,7 @@ lock-design-bench: $(foreach level,$(LEVELS),checks-$(level))
 # continuous integration: every step runs, and any failure fails the whole
 # The three levels' sign-off runs go side by side, because much of each runs one process at a time.
 CI_STEPS := lock-design-bench synth-reasm_slice place-reasm_slice equiv-reasm_slice early check-reasm_slice \
-	targets-selftest
+	targets-selftest eco-changes-selftest
 
 ci:
 	failed=""; passed=0; \

@@ -844,7 +844,9 @@ second round cleared them. The clock tree's nets and drivers are marked
 untouchable during repair.
 
 The sign-off configurations ``signoff/LEVEL_eco.toml`` include the same
-limits, bind the hold uncertainty of 10 ps in their own clock entries, hold
+limits, name the hold uncertainty of 10 ps in their own clock entries
+(which do not bind ahead of the locked 5 ps, since an SDC with 5 ps still
+passed the check, so the 10 ps rests on the revision's constraints), hold
 the layout to the base in ``[frozen]`` (ports, logic, clock tree, pins, pin
 order and outline), and bound the changed instances at 3% of the base's
 placed cells as a goal on the frozen check's figures. That check counts any
