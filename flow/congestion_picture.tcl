@@ -14,5 +14,6 @@ if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne
 global_route -allow_congestion -congestion_iterations 30
 
 gui::set_heatmap Routing ShowLegend 1
-save_image -resolution 0.25 -display_option {Nets/* false} -display_option {{Heat Maps/Routing Congestion} true} \
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution -display_option {Nets/* false} -display_option {{Heat Maps/Routing Congestion} true} \
   $::env(PICTURE_PNG)

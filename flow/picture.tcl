@@ -5,6 +5,8 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# At 0.15 um a pixel the cells are still drawn one by one.
-save_image -resolution 0.15 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# At 0.15 um a pixel the cells are still drawn one by one; the records take a coarser copy
+# (PICTURE_RESOLUTION).
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.15}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(PICTURE_PNG)
