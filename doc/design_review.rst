@@ -103,11 +103,12 @@ First review
        band was 56% full before scan with about half the real flop count.
      - serious
      - The outline is derived strip by strip from the synthesized area at
-       52% starting utilization. After run 01 the slice height follows its
-       measured area, and the strips are 32.8 um (west) and 43.2 um
-       (delivery).
-     - run 01, the floorplan check in CI, and ``make targets-LEVEL`` (run 06:
-       slice 51.8%, delivery 12.7%, block 38.1%, so the strips miss 52%)
+       52% starting utilization. The strips of run 06 (32.8 and 43.2 um),
+       sized by their wires, missed it, so the outline was redrawn around a
+       band row (R14).
+     - the floorplan check in CI, and ``make targets-LEVEL`` (run 08: slice
+       56.7% against its planned 56.7%, delivery 47.6% against 47.7%, block
+       51.0% against 52%, die 97,311 um2 within the goal)
    * - R11
      - A 20 um delivery strip offers about 950 vertical tracks on M3 and M5
        against about 1,600 nets at its middle cut for a 512-bit rotator and
@@ -115,11 +116,11 @@ First review
      - serious
      - The slice reads nine 8-byte words from the word that holds the read
        position, so delivery shifts by at most seven bytes. The merge runs
-       in two chains that meet at the middle. The strip of 26 um still
-       overflowed in run 01 and is now 43.2 um.
-     - run 01 (global route of delivery), and run 06: no overflow on the
-       top's outline with M3 keeping one track a gcell; congestion map in
-       ``runs/pictures/r06_reasm_delivery_congestion.png``
+       lane by lane in the band row under the slices' read-out pins, which
+       stand in lane order.
+     - run 08: the delivery in the band row routes globally with no
+       overflow before or after its repairs, congestion map in
+       ``runs/pictures/r08_reasm_delivery_congestion.png``
    * - R12
      - Flops within 40 ps and macros clocked 40 ps early take the whole
        80 ps skew limit before OCV, and the 40 ps built at SS is about 22 ps
@@ -128,18 +129,19 @@ First review
      - Macros sit on the flops' balanced tree. Macro hold is met by a gate
        after each register where the function has one and by hold buffers,
        about 1% of the slice's cell area, with 5 ps of slack at FF.
-     - sign-off hold at FF, and run 06's ``make clock-check`` at SS and FF
-       (slice skew 30.0 and 24.9 ps, delivery 12.1 and 13.7 ps) and
-       ``make targets-LEVEL`` (hold buffers: slice 3.4%, delivery 1.4%,
-       top 8.3%)
+     - sign-off hold at FF, and run 08's ``make clock-check`` at SS and FF
+       (slice skew 24.0 and 21.8 ps, delivery 13.7 and 7.6 ps) and
+       ``make targets-LEVEL`` (hold buffers: slice 4.8%, delivery 2.8%,
+       top 5.2%)
    * - R13
      - Scaled from a slice's power density, the top's mesh needs about 2.4%
        of the supply against a share of 2%.
      - moderate
      - 2.5% at the top and 0.5% in each partition, with bumps at a pitch of
        45 um or less for each rail.
-     - sign-off ir check at every level, run 06: slice 0.458%, delivery
-       0.372%, top fed from the assumed bump array (Integration notes)
+     - sign-off ir check at every level, run 08 (the partitions' figures
+       and the top's, fed from the assumed bump array of the Integration
+       notes, are in ``runs/r08_outline_at_52.rst``)
 
 Second review
 -------------

@@ -1,17 +1,17 @@
 name,figure,value
 reasm_delivery,bench_ingress_gbps,460.5
-reasm_delivery,cell_area_um2,4082.47
-reasm_delivery,core_area_um2,18137.5
-reasm_delivery,die_area_um2,18137.5
+reasm_delivery,cell_area_um2,3421.69
+reasm_delivery,core_area_um2,4837.29
+reasm_delivery,die_area_um2,4837.29
 reasm_delivery,excepted_endpoints,0
 reasm_delivery,exceptions,3
-reasm_delivery,hold_slack_ns,0.011878
+reasm_delivery,hold_slack_ns,0.011022
 reasm_delivery,period_ns,1.111
-reasm_delivery,power_mw,14.7185
-reasm_delivery,setup_slack_ns,0.044787
+reasm_delivery,power_mw,12.6375
+reasm_delivery,setup_slack_ns,0.055368
 reasm_delivery,synth_cells,13467
 reasm_delivery,timed_endpoints,21472
-reasm_delivery,wire_length_um,443846
+reasm_delivery,wire_length_um,149829
 reasm_engine,bench_ingress_gbps,460.5
 reasm_engine,cell_area_um2,4077.91
 reasm_engine,core_area_um2,130316
@@ -27,15 +27,15 @@ reasm_engine,synth_cells,13744
 reasm_engine,timed_endpoints,31813
 reasm_engine,wire_length_um,435908
 reasm_slice,bench_ingress_gbps,460.5
-reasm_slice,cell_area_um2,8929.45
-reasm_slice,core_area_um2,14343.9
-reasm_slice,die_area_um2,21868.6
+reasm_slice,cell_area_um2,9076.17
+reasm_slice,core_area_um2,12462.8
+reasm_slice,die_area_um2,19987.4
 reasm_slice,excepted_endpoints,0
 reasm_slice,exceptions,3
-reasm_slice,hold_slack_ns,0.010132
+reasm_slice,hold_slack_ns,0.011755
 reasm_slice,period_ns,1.111
-reasm_slice,power_mw,127.998
-reasm_slice,setup_slack_ns,0.042103
-reasm_slice,synth_cells,40953
-reasm_slice,timed_endpoints,56912
-reasm_slice,wire_length_um,589281
+reasm_slice,power_mw,48.1488
+reasm_slice,setup_slack_ns,0.032122
+reasm_slice,synth_cells,41076
+reasm_slice,timed_endpoints,57020
+reasm_slice,wire_length_um,562325
