@@ -159,3 +159,63 @@ without macros. A dash means the stage did not measure it.
      - 2 at global route
      - 0
      - 4,078
+   * - `07 <r07_global_route.rst>`_
+     - 9af7432
+     - top (run-06 floorplan)
+     - detailed route
+     - +10.2
+     - 0
+     - +8.8
+     - 0 before repair, 10 after
+     - 0
+     - 4,015
+   * - `07 <r07_power_grid.rst>`_
+     - 82eebfe
+     - top (run-06 layout, grid redrawn)
+     - static drop only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `07 <r07_eco_trial.rst>`_
+     - 57ff2af
+     - ECO revision (run-06 databases)
+     - ECO, partial sign-off
+     - see record
+     - 0
+     - see record
+     - -
+     - -
+     - -
+   * - `08 <r08_outline_at_52.rst>`_
+     - 458b5d2
+     - slice
+     - GDS, ECO, sign-off PASS
+     - +32.1 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - 7 before repair, 5 after
+     - 0
+     - 9,076
+   * - 08
+     - 458b5d2
+     - delivery
+     - GDS, ECO, sign-off PASS
+     - +55.4 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - 0
+     - 0
+     - 3,422
+   * - 08
+     - 458b5d2
+     - top
+     - GDS, ECO, sign-off
+     - +95.9 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 8 before repair, 6 after
+     - 0
+     - 3,419

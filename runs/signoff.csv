@@ -13,19 +13,19 @@ reasm_delivery,synth_cells,13467
 reasm_delivery,timed_endpoints,21472
 reasm_delivery,wire_length_um,149829
 reasm_engine,bench_ingress_gbps,460.5
-reasm_engine,cell_area_um2,4077.91
-reasm_engine,core_area_um2,130316
-reasm_engine,die_area_um2,130316
+reasm_engine,cell_area_um2,3419.29
+reasm_engine,core_area_um2,97311.4
+reasm_engine,die_area_um2,97311.4
 reasm_engine,excepted_endpoints,5216
 reasm_engine,exceptions,17
-reasm_engine,hold_slack_ns,0.012023
+reasm_engine,hold_slack_ns,0.011117
 reasm_engine,max_delays_ns,13.611
 reasm_engine,period_ns,1.111
-reasm_engine,power_mw,545.547
-reasm_engine,setup_slack_ns,0.046814
+reasm_engine,power_mw,218.929
+reasm_engine,setup_slack_ns,0.095915
 reasm_engine,synth_cells,13744
 reasm_engine,timed_endpoints,31813
-reasm_engine,wire_length_um,435908
+reasm_engine,wire_length_um,489304
 reasm_slice,bench_ingress_gbps,460.5
 reasm_slice,cell_area_um2,9076.17
 reasm_slice,core_area_um2,12462.8
