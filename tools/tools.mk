@@ -41,6 +41,8 @@ simulate = $(SIM) sim --timescale 1ns/1ps $(foreach model,$(SIM_CELL_MODELS),-v 
 
 # the layout stages' wire estimates, sourced by the global-route hooks
 export ROUTE_ESTIMATE_TCL := $(CURDIR)/tools/route_estimate.tcl
+# per-net routing layers and lengths, sourced by the top's global-route hook
+export NET_ROUTING_TCL := $(CURDIR)/tools/net_routing.tcl
 
 # Verilog netlist of a placed database: $(call netlist_of,DATABASE,NETLIST)
 netlist_of = printf 'read_db %s\nwrite_verilog %s\nexit\n' $(1) $(2) | $(PNR) -no_init > $(2).log 2>&1 && test -s $(2)
