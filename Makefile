@@ -73,6 +73,7 @@ endif
 -include mk/checks.mk mk/netsim.mk mk/timing.mk
 # the ECO revision of every level
 -include mk/eco.mk
+-include mk/handoff.mk
 
 PLACED_DATABASE_reasm_slice = build/reasm_slice/layout/results/asap7/reasm_slice/base/3_3_place_gp.odb
 PLACED_DEF_reasm_slice = build/reasm_slice/layout/reasm_slice_placed.def
@@ -100,13 +101,15 @@ CHECKS_reasm_engine := lock,design,bench,mutants,coverage
 # the synthesized netlist), and the checks of sources, design description and testbench
 early_database = $(if $(wildcard $(PLACED_DEF_$(1))),$(PLACED_DEF_$(1)),build/$(1)/synth/$(1).v)
 # The whole run of a level, then the project's own checks of what the command does not measure. Every
-# step runs, and any failure fails the level.
+# step runs, and any failure fails the level. SIGNOFF_ARGS passes options to each run, such as
+# --record for the run whose figures runs/signoff.csv is to hold.
+SIGNOFF_ARGS ?=
 own_checks_reasm_slice := targets scanflush xprop clock-check
 own_checks_reasm_delivery := targets scanflush xprop clock-check
 own_checks_reasm_engine := targets scanflush xprop clock-check
 define signoff_rules
 signoff-$(1): layout-$(1)
-	status=0; signoff run signoff/$(1).toml -j $(THREADS) || status=1; \
+	status=0; signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(own_checks_$(1)); do $(MAKE) --no-print-directory $$$$check-$(1) || status=1; done; \
 	$(if $(filter reasm_engine,$(1)),$(MAKE) --no-print-directory flat-timing || status=1;) \
 	exit $$$$status
@@ -120,7 +123,23 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
 signoff-reasm_engine: signoff-reasm_slice signoff-reasm_delivery
-signoff: signoff-reasm_engine
+
+# The ECO revision of each level: its stage on the base's routed database, the whole run of the
+# revision's configuration, and the project's own checks on the ECO layout. A partition's ECO starts
+# once its base layout stands; the top's once its own base layout and the partitions' ECO layouts do.
+define signoff_eco_rules
+signoff-eco-$(1): $(if $(filter reasm_engine,$(1)),layout-reasm_engine signoff-eco-reasm_slice signoff-eco-reasm_delivery,layout-$(1))
+	status=0; $$(MAKE) --no-print-directory ECO_PARTITIONS_BUILT=1 eco-revision-$(1) || status=1; \
+	signoff run signoff/$(1)_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(own_checks_$(1)); do $$(MAKE) --no-print-directory REVISION=eco $$$$check-$(1) || status=1; done; \
+	$(if $(filter reasm_engine,$(1)),$$(MAKE) --no-print-directory REVISION=eco flat-timing || status=1;) \
+	exit $$$$status
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_eco_rules,$(level))))
+
+# Both revisions of every level. Under make -j the levels' runs go side by side where their order
+# allows.
+signoff: signoff-reasm_engine signoff-eco-reasm_engine
 early: $(foreach level,$(LEVELS),early-$(level))
 lock-design-bench: $(foreach level,$(LEVELS),checks-$(level))
 

@@ -9,7 +9,7 @@ TARGETS_CHECKS := utilization slvt hold_buffers channels
 # Cell and SRAM LEFs, and the views of the partitions that have them
 targets_lefs = $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
-	$(wildcard $(foreach part,$(TARGETS_PARTITIONS_$(1)),$(call views_dir,$(part))/$(part).lef))
+	$(wildcard $(foreach part,$(TARGETS_PARTITIONS_$(1)),$(call revision_views,$(part))/$(part).lef))
 
 # A die from the plan; a plan that cannot be read leaves the option short, and the check fails.
 targets_die = --die $(1) $$(tclsh flow/plan.tcl $(1))
@@ -19,14 +19,14 @@ targets_planned = $(if $(filter $(1),$(TARGETS_PARTITIONS_reasm_engine)),--plann
 
 targets_inputs = --level $(1) --lef $(call targets_lefs,$(1)) $(call targets_planned,$(1)) \
 	--netlist $(1) build/$(1)/synth/$(1).v $(call targets_die,$(1)) \
-	--final-def $(call layout_work,$(1))/final.def --placed-def $(call layout_def,$(1)) \
+	--final-def $(call revision_work,$(1))/final.def --placed-def $(call layout_def,$(1)) \
 	$(if $(TARGETS_PARTITIONS_$(1)),--partitions $(TARGETS_PARTITIONS_$(1))) \
 	$(foreach part,$(TARGETS_PARTITIONS_$(1)),--netlist $(part) build/$(part)/synth/$(part).v $(call targets_die,$(part)))
 
 $(foreach level,$(TARGETS_LEVELS),targets-$(level)): targets-%:
 	mkdir -p build/$*/checks
-	rm -f build/$*/checks/targets.rpt
-	python3 scripts/check_targets.py $(call targets_inputs,$*) --report build/$*/checks/targets.rpt
+	rm -f build/$*/checks/targets$(revision_suffix).rpt
+	python3 scripts/check_targets.py $(call targets_inputs,$*) --report build/$*/checks/targets$(revision_suffix).rpt
 
 # Every case under tests/cases/targets/ with an expect file is run. The file names the checks that
 # must fail on that input, or holds "pass". A bad case passes only when exactly those checks fail, and

@@ -88,7 +88,9 @@ eco_view = VIEW_DB=$(call eco_results,$(1))/6_final.odb VIEW_SPEF=$(call eco_res
 	$(PNR) -exit flow/views.tcl > $(call eco_views,$(1))/views_$(3).log 2>&1 \
 	|| { tail -20 $(call eco_views,$(1))/views_$(3).log; exit 1; }
 
-$(foreach level,$(ECO_PARTITIONS),eco-views-$(level)): eco-views-%:
+# The top's views, for the hand-off, read the partitions' ECO views.
+eco-views-reasm_engine: REVISION = eco
+$(foreach level,$(ECO_LEVELS),eco-views-$(level)): eco-views-%:
 	test -s $(call eco_results,$*)/6_final.odb
 	mkdir -p $(call eco_views,$*)
 	{ grep -v set_driving_cell $(ECO_SDC_DIR)/$*.sdc; grep -v -e '^source ' -e '^#' $(ECO_SDC_DIR)/$*_eco.sdc; } \
@@ -122,7 +124,9 @@ $(foreach level,$(ECO_LEVELS),eco-revision-$(level)): eco-revision-%:
 	$(if $(filter $*,$(ECO_PARTITIONS)),$(MAKE) --no-print-directory eco-views-$*)
 	$(MAKE) --no-print-directory eco-changes-$*
 
-eco-revision-reasm_engine: eco-revision-reasm_slice eco-revision-reasm_delivery
+# ECO_PARTITIONS_BUILT=1 takes the partitions' ECO layouts as they stand (make signoff builds them
+# before their own sign-off).
+eco-revision-reasm_engine: $(if $(ECO_PARTITIONS_BUILT),,eco-revision-reasm_slice eco-revision-reasm_delivery)
 eco-revision: eco-revision-reasm_engine
 
 # Changes of the ECO against the base, by kind and as a share of the base's instances

@@ -18,6 +18,14 @@ layout_results = $(call layout_work,$(1))/results/asap7/$(1)/base
 layout_def = $(call layout_work,$(1))/$(1)_placed.def
 views_dir = $(LAYOUT_ROOT)/$(1)/views
 
+# The revision that the project's own checks judge: base, or eco for the ECO revision's layouts, which
+# mk/eco.mk builds in a folder of their own beside the base's.
+REVISION ?= base
+revision_work = $(if $(filter eco,$(REVISION)),$(LAYOUT_ROOT)/$(1)/eco,$(call layout_work,$(1)))
+revision_results = $(call revision_work,$(1))/results/asap7/$(1)/$(REVISION)
+revision_views = $(if $(filter eco,$(REVISION)),$(LAYOUT_ROOT)/$(1)/eco/views,$(call views_dir,$(1)))
+revision_suffix = $(if $(filter eco,$(REVISION)),_eco)
+
 # One make of the stock flow for a level, one step at a time, which its rules need. The netlist and
 # constraints come from synthesis; -o keeps the flow from synthesizing them again.
 flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -37,7 +45,7 @@ layout_lefs = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 
 LAYOUT_STAGES := place detailplace cts grt route final
-.PHONY: handoff top-views $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_STAGES) eco layout views picture picture-grt picture-routed check,$(stage)-$(level)))
+.PHONY: top-views $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_STAGES) eco layout views picture picture-grt picture-routed check,$(stage)-$(level)))
 
 # placement
 # The top places its partitions from their views, which views-<partition> writes.
@@ -136,7 +144,7 @@ $(foreach level,$(LAYOUT_LEVELS),eco-$(level)): eco-%:
 # names an earlier database for a first look at the top, timed on estimated wires.
 VIEW_STAGE ?= 6_final
 view_libs = $(foreach vt,LVT SLVT RVT,$(call kit_libs,$(vt),$(1))) $(MACRO_LIBS) \
-	$(if $(filter reasm_engine,$(2)),$(foreach part,$(LAYOUT_PARTITIONS),$(call views_dir,$(part))/$(part)_$(3).lib))
+	$(if $(filter reasm_engine,$(2)),$(foreach part,$(LAYOUT_PARTITIONS),$(call revision_views,$(part))/$(part)_$(3).lib))
 view = VIEW_DB=$(call layout_results,$(1))/$(VIEW_STAGE).odb VIEW_SPEF=$(call layout_results,$(1))/$(VIEW_STAGE).spef \
 	VIEW_SDC=$(call views_dir,$(1))/$(1)_views.sdc VIEW_LIBS="$(call view_libs,$(2),$(1),$(3))" \
 	VIEW_NAME=$(1)_$(3) VIEW_LIB=$(call views_dir,$(1))/$(1)_$(3).lib VIEW_LEF=$(4) \
@@ -195,17 +203,3 @@ $(foreach level,$(LAYOUT_LEVELS),check-$(level)): check-%:
 .PHONY: ci-layout
 ci-layout: place-reasm_slice check-reasm_slice
 
-# Hand-off views of every level for chip integration: GDS, abstract, timing views of each corner,
-# netlist, parasitics and the constraints of both modes
-HANDOFF_DIR ?= $(LAYOUT_ROOT)/handoff
-handoff: $(foreach level,$(LAYOUT_LEVELS),views-$(level))
-	for level in $(LAYOUT_LEVELS); do \
-	    dir=$(HANDOFF_DIR)/$$level && rm -rf $$dir && mkdir -p $$dir && \
-	    results=$(LAYOUT_ROOT)/$$level/layout/results/asap7/$$level/base && \
-	    cp $(LAYOUT_ROOT)/$$level/layout/final.gds $$dir/$$level.gds && \
-	    cp $$results/6_final.v $$dir/$$level.v && \
-	    cp $$results/6_final.spef $$dir/$$level.spef && \
-	    cp $(LAYOUT_ROOT)/$$level/views/$$level.lef $(LAYOUT_ROOT)/$$level/views/$${level}_*.lib $$dir/ && \
-	    cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$dir/ || exit 1; \
-	done
-	ls -l $(HANDOFF_DIR)/*

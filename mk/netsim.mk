@@ -8,7 +8,7 @@ include mk/layout.mk
 endif
 
 NETSIM_LEVELS := reasm_slice reasm_delivery reasm_engine
-NETSIM_DIR := build/simchecks
+NETSIM_DIR := build/simchecks$(revision_suffix)
 NETSIM_TIME_LIMIT ?= 1800
 NETSIM_PARTITIONS_reasm_engine := reasm_slice reasm_delivery
 
@@ -28,7 +28,7 @@ $(NETSIM_CELLS): scripts/scan_flush.py
 	python3 scripts/scan_flush.py models --out $@ $(NETSIM_KIT_MODELS)
 
 # netlists of a level and of its partitions
-final_netlist = $(call layout_results,$(1))/6_final.v
+final_netlist = $(call revision_results,$(1))/6_final.v
 synth_netlist = $(CURDIR)/build/$(1)/synth/$(1).v
 latest_netlist = $(if $(wildcard $(call final_netlist,$(1))),$(call final_netlist,$(1)),$(call synth_netlist,$(1)))
 final_netlists = $(foreach level,$(1) $(NETSIM_PARTITIONS_$(1)),$(call final_netlist,$(level)))

@@ -6,15 +6,16 @@ endif
 
 # Inputs are each level's routed netlist and parasitics. TIMING_NETLIST_<level> and TIMING_SPEF_<level>
 # name others, and TIMING_NOTE then marks the reports.
-timing_netlist = $(or $(TIMING_NETLIST_$(1)),$(call layout_results,$(1))/6_final.v)
-timing_spef = $(or $(TIMING_SPEF_$(1)),$(call layout_results,$(1))/6_final.spef)
+# REVISION=eco takes the ECO revision's layouts and constraints, and reports beside the base's.
+timing_netlist = $(or $(TIMING_NETLIST_$(1)),$(call revision_results,$(1))/6_final.v)
+timing_spef = $(or $(TIMING_SPEF_$(1)),$(call revision_results,$(1))/6_final.spef)
 timing_spefs = $(foreach level,$(1),$(level) $(call timing_spef,$(level)))
 timing_libs = $(foreach vt,LVT SLVT RVT,$(call kit_libs,$(vt),$(1))) $(MACRO_LIBS)
 TIMING_LEVELS_reasm_engine := reasm_engine $(LAYOUT_PARTITIONS)
 TIMING_LEVELS_reasm_slice := reasm_slice
 TIMING_LEVELS_reasm_delivery := reasm_delivery
 TIMING_ROOT ?= $(LAYOUT_ROOT)
-timing_dir = $(TIMING_ROOT)/$(1)/timing
+timing_dir = $(TIMING_ROOT)/$(1)/timing$(revision_suffix)
 TIMING_THREADS ?= 1
 TIMING_UNANNOTATED_MAX ?= 5
 
@@ -44,7 +45,7 @@ TIMING_NOTE ?=
 
 # One session: $(call timing_session,SCRIPT,LEVEL,MODE,CORNER,REPORT,SPEFS)
 timing_session = TIMING_TOP=$(strip $(2)) TIMING_MODE=$(strip $(3)) TIMING_CORNER=$(strip $(4)) \
-	TIMING_REPORT=$(strip $(5)) TIMING_SPEFS="$(strip $(6))" TIMING_SDC=constraints/$(strip $(2))_$(strip $(3)).sdc \
+	TIMING_REPORT=$(strip $(5)) TIMING_SPEFS="$(strip $(6))" TIMING_SDC=constraints/$(strip $(2))$(revision_suffix)_$(strip $(3)).sdc \
 	TIMING_NETLISTS="$(foreach level,$(TIMING_LEVELS_$(strip $(2))),$(call timing_netlist,$(level)))" \
 	TIMING_LIBS="$(call timing_libs,$(strip $(4)))" TIMING_TYPICAL_LIBS="$(MACRO_LIBS)" \
 	TIMING_NOTE="$(TIMING_NOTE)" TIMING_UNANNOTATED_MAX=$(TIMING_UNANNOTATED_MAX) \
