@@ -39,6 +39,56 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap
 
+# worst slew at the slow corner over a net's loads, in ps
+proc worst_load_slew {net} {
+  set worst 0.0
+  set sta_net [get_nets -quiet [$net getName]]
+  if {[llength $sta_net]} {
+    foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# Clock nets over the clock transition limit (the constraints' 50 ps on clock paths, here with a
+# 5% margin) at the slow corner: each such net's driver goes one size up in its family, a clock gate
+# from ICGx1 to ICGx2 and a buffer to the next drive. The tree builder loaded one of the slice's
+# write gates, an ICGx1, with a BUFx24, and its net reached 50.8 ps (run 08). Repair leaves clock
+# nets alone.
+set clock_slew_limit 47.5
+set clock_buffers {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set worst [worst_load_slew $net]
+  if {$driver eq "" || $worst <= $clock_slew_limit} continue
+  set master [[$driver getMaster] getName]
+  set bigger ""
+  if {[regexp {^ICGx(\d+)_(ASAP7_75t_\w+)$} $master -> drive flavour] && $drive < 5} {
+    set bigger ICGx[expr {$drive + 1}]_$flavour
+  } elseif {[regexp {^(BUFx\w+)_(ASAP7_75t_\w+)$} $master -> size flavour]} {
+    set next [expr {[lsearch $clock_buffers $size] + 1}]
+    if {$next > 0 && $next < [llength $clock_buffers]} {
+      set bigger [lindex $clock_buffers $next]_$flavour
+    }
+  }
+  if {$bigger eq ""} {
+    puts "eco: clock net [$net getName] at [format %.1f $worst] ps, driver $master has no larger size"
+    continue
+  }
+  puts "eco: clock net [$net getName] at [format %.1f $worst] ps: [$driver getName] $master to $bigger"
+  replace_cell [get_cells [$driver getName]] $bigger
+  incr upsized
+}
+puts "eco: $upsized clock drivers upsized"
+
 # Only new and resized cells move while they are legalized.
 set touched {}
 foreach inst [$block getInsts] {

@@ -35,8 +35,14 @@ export MIN_CLK_ROUTING_LAYER = M5
 # The west strip is 13 um of rows across and 412 um tall, so the tree's default clusters made leaf
 # nets up to 100 um long, and 3,840 clock pins ended over 50 ps of transition, the worst at 79 ps
 # (run 08). Clusters are held to 20 sinks within 30 um.
+# The tree builder finds the strip's rows too short of room for its aim and builds for 1.6 times
+# it: at an aim of 40 ps the trunks and the nets into the leaf buffers reached 79.6 ps
+# routed, with 710 clock pins over 50 ps (run 09 trial). An aim of 20 ps took 341 buffers in place
+# of 239 and left 5 pins over 50 ps in the placement estimate, the worst at 55 ps, against 2,398
+# (aims of 30 and 25 ps left 1,459 and 61; smaller clusters or a bound on the distance between
+# buffers did not help).
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
-  -repair_clock_nets -max_skew 25 -max_slew 40 \
+  -repair_clock_nets -max_skew 25 -max_slew 20 \
   -buf_list {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L \
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
