@@ -160,7 +160,9 @@ $(foreach level,$(LAYOUT_LEVELS),views-$(level)): views-%:
 	$(call view,$*,TT,tt,)
 	$(call view,$*,FF,ff,)
 
-# every stage in order
+# every stage in order; the top places its partitions from their views, so under make -j it waits
+# for their layouts
+layout-reasm_engine: $(foreach part,$(LAYOUT_PARTITIONS),layout-$(part))
 $(foreach level,$(LAYOUT_LEVELS),layout-$(level)): layout-%:
 	$(MAKE) --no-print-directory place-$* check-$* picture-$*
 	$(MAKE) --no-print-directory detailplace-$*
