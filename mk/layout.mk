@@ -163,7 +163,10 @@ $(foreach level,$(LAYOUT_LEVELS),views-$(level)): views-%:
 # every stage in order; the top places its partitions from their views, so under make -j it waits
 # for their layouts
 layout-reasm_engine: $(foreach part,$(LAYOUT_PARTITIONS),layout-$(part))
+# Synthesis runs first, in a make of its own, so that the top's reads the partitions' views that
+# their layouts have just written.
 $(foreach level,$(LAYOUT_LEVELS),layout-$(level)): layout-%:
+	$(MAKE) --no-print-directory synth-$*
 	$(MAKE) --no-print-directory place-$* check-$* picture-$*
 	$(MAKE) --no-print-directory detailplace-$*
 	$(MAKE) --no-print-directory cts-$*
