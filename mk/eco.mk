@@ -119,7 +119,9 @@ $(foreach level,$(ECO_LEVELS),eco-revision-$(level)): eco-revision-%:
 	$(MAKE) --no-print-directory eco-fill-$*
 	for round in $$(seq 2 $(ECO_ROUNDS)); do \
 	    grep -q VIOLATED $(call eco_reports,$*)/6_final_electrical.rpt || break; \
-	    $(MAKE) --no-print-directory ECO_AGAIN=1 eco-repair-$* eco-route-$* eco-fill-$* || exit 1; \
+	    for step in repair route fill; do \
+	        $(MAKE) --no-print-directory ECO_AGAIN=1 eco-$$step-$* || exit 1; \
+	    done; \
 	done
 	$(if $(filter $*,$(ECO_PARTITIONS)),$(MAKE) --no-print-directory eco-views-$*)
 	$(MAKE) --no-print-directory eco-changes-$*

@@ -167,7 +167,8 @@ layout-reasm_engine: $(foreach part,$(LAYOUT_PARTITIONS),layout-$(part))
 # their layouts have just written.
 $(foreach level,$(LAYOUT_LEVELS),layout-$(level)): layout-%:
 	$(MAKE) --no-print-directory synth-$*
-	$(MAKE) --no-print-directory place-$* check-$* picture-$*
+	$(MAKE) --no-print-directory place-$*
+	$(MAKE) --no-print-directory check-$* picture-$*
 	$(MAKE) --no-print-directory detailplace-$*
 	$(MAKE) --no-print-directory cts-$*
 	$(MAKE) --no-print-directory grt-$*
