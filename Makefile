@@ -104,9 +104,9 @@ early_database = $(if $(wildcard $(PLACED_DEF_$(1))),$(PLACED_DEF_$(1)),build/$(
 # step runs, and any failure fails the level. SIGNOFF_ARGS passes options to each run, such as
 # --record for the run whose figures runs/signoff.csv is to hold.
 SIGNOFF_ARGS ?=
-own_checks_reasm_slice := targets scanflush xprop clock-check
-own_checks_reasm_delivery := targets scanflush xprop clock-check
-own_checks_reasm_engine := targets scanflush xprop clock-check
+own_checks_reasm_slice := targets scanflush xprop clock-check electrical-check
+own_checks_reasm_delivery := targets scanflush xprop clock-check electrical-check
+own_checks_reasm_engine := targets scanflush xprop clock-check electrical-check
 define signoff_rules
 signoff-$(1): layout-$(1)
 	status=0; signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \

@@ -168,3 +168,51 @@ endef
 clock-check-selftest: $(timing_top_inputs)
 	rm -rf $(clock_selftest_dir) && mkdir -p $(clock_selftest_dir)
 	$(foreach level,$(LAYOUT_LEVELS),$(call clock_selftest_level,$(level)))
+
+# Slew and load limits of each level on the layout tool's extraction, at SS and FF, in the functional
+# mode: the top with its partitions as their views, as sign-off times it. Where the sign-off's own
+# extraction misjudges a wire (signoff/pending), this check stands in for its electrical item.
+ELECTRICAL_CORNERS := SS FF
+electrical_report = $(call timing_dir,$(1))/electrical_$(2).rpt
+electrical_log = $(call timing_dir,$(1))/electrical_$(2).log
+electrical_libs = $(call timing_libs,$(2)) \
+	$(if $(filter reasm_engine,$(1)),$(foreach part,$(LAYOUT_PARTITIONS),$(call revision_views,$(part))/$(part)_$(call lowercase,$(2)).lib))
+lowercase = $(subst S,s,$(subst F,f,$(subst T,t,$(1))))
+electrical_session = EL_TOP=$(1) EL_NETLIST=$(call timing_netlist,$(1)) EL_SPEF=$(or $(3),$(call timing_spef,$(1))) \
+	EL_LIBS="$(call electrical_libs,$(1),$(2))" EL_SDC=constraints/$(1)$(revision_suffix)_func.sdc \
+	EL_CORNER=$(2) EL_REPORT=$(or $(4),$(call electrical_report,$(1),$(2))) \
+	$(PNR) -no_init -threads $(TIMING_THREADS) -exit scripts/electrical_check.tcl
+
+.PHONY: electrical-check electrical-check-selftest $(foreach level,$(LAYOUT_LEVELS),electrical-check-$(level) \
+	$(foreach corner,$(ELECTRICAL_CORNERS),electrical-check-$(level)-$(corner)))
+electrical-check: $(foreach level,$(LAYOUT_LEVELS),electrical-check-$(level))
+$(foreach level,$(LAYOUT_LEVELS),electrical-check-$(level)): electrical-check-%:
+	$(MAKE) --no-print-directory -j2 -k $(foreach corner,$(ELECTRICAL_CORNERS),electrical-check-$*-$(corner))
+
+define electrical_rule
+electrical-check-$(1)-$(2):
+	mkdir -p $$(call timing_dir,$(1))
+	rm -f $$(call electrical_report,$(1),$(2))
+	$$(call electrical_session,$(1),$(2)) > $$(call electrical_log,$(1),$(2)) 2>&1 \
+		|| { grep -h -e '^electrical' -e '^FAIL' -e '^Error' $$(call electrical_log,$(1),$(2)); exit 1; }
+	$$(call timing_log_clean,$$(call electrical_log,$(1),$(2)))
+	grep -h '^electrical ' $$(call electrical_log,$(1),$(2))
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(foreach corner,$(ELECTRICAL_CORNERS),$(eval $(call electrical_rule,$(level),$(corner)))))
+
+# The check must be seen to fail on a bad wire: the top's parasitics get one net of the beat scaled
+# as tests/cases/electrical/slow_beat.txt says, and the check at the slow corner must then end with
+# pins over their limit (status 1 and a count), not with a reading fault.
+ELECTRICAL_CASE := tests/cases/electrical/slow_beat.txt
+electrical_selftest_dir = $(TIMING_ROOT)/electrical_selftest
+
+electrical-check-selftest:
+	rm -rf $(electrical_selftest_dir) && mkdir -p $(electrical_selftest_dir)
+	awk -v case=$(ELECTRICAL_CASE) '$(subst $(timing_newline), ,$(scale_net_awk))' \
+		$(call timing_spef,reasm_engine) $(call timing_spef,reasm_engine) > $(electrical_selftest_dir)/reasm_engine.spef
+	$(call electrical_session,reasm_engine,SS,$(electrical_selftest_dir)/reasm_engine.spef,$(electrical_selftest_dir)/SS.rpt) \
+		> $(electrical_selftest_dir)/SS.log 2>&1; status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '^electrical reasm_engine SS: [1-9][0-9]* pins over .*: FAIL' $(electrical_selftest_dir)/SS.log; then \
+	    echo "electrical selftest: status $$status, no pin over on the bad wire"; grep -h -e '^electrical' -e '^FAIL' $(electrical_selftest_dir)/SS.log; exit 1; \
+	fi; \
+	echo "electrical selftest: the check fails on the bad wire, as it must"; grep -h '^electrical ' $(electrical_selftest_dir)/SS.log
