@@ -568,7 +568,8 @@ and slice 3, with the west strip along the whole west edge:
    * - Margins
      - 1.056 south, 1.176 north, 3.888 east
      - 2,090
-     - The east margin keeps rows beside the stream's pins. The others are
+     - The east margin's rows hold the stream's port buffers, fixed level
+       with their ports, and no other cell of the top's. The others are
        the rest of the last row.
    * - Block
      - 235.872 x 412.560
@@ -582,15 +583,20 @@ channel above the band row is 2.160 um, so a partition's pins land on the
 top's tracks in either orientation.
 
 The beat and the read-out never cross a channel lengthwise. Each bit of the
-beat leaves T1 through two buffers in T1's rows, one for the north pair of
-slices and one for the south pair, each on one vertical wire: straight into
-slice 1 or 2 across its channel, and on M7 over it into the channel in front
-of slice 0 or 3 (about 113 um). As one wire for all four slices, a bit
-carried 97 fF and reached slice 0 with 1.3 ns of slew (run 08). Slices 1 and 2 reach the delivery
-straight across their channel, and the read-out of slices 0 and 3 runs on
-M7 over them, about 95 um, to delivery pins two M5 tracks east of the near
-slice's. The delivery sends the stream east along the band row to the
-block's ports on the east edge, a few microns away and unbuffered.
+beat leaves T1 through two BUFx24 buffers, one for the north pair of slices
+and one for the south pair, fixed under the bit's pins in the rows next to
+the near slice. Each drives one vertical wire: a few microns into slice 1 or
+2, and on straight M7 over it into the channel in front of slice 0 or 3
+(about 97 um in all). Where the far slice's pin takes 4 fF or more (36 bits),
+the far pin has a buffer of its own beside the near pin's. As one wire for
+all four slices, a bit carried 97 fF and reached slice 0 with 1.3 ns of slew
+(run 08); with the buffers left to the placer their wires wandered up to
+80 um along the band row and the channels, and reached 281 ps (run 08).
+Slices 1 and 2 reach the delivery straight across their channel, and the
+read-out of slices 0 and 3 runs on M7 over them, about 95 um, to delivery
+pins two M5 tracks east of the near slice's. The delivery sends the stream
+east to the block's ports on the east edge through one BUFx2 a port, fixed
+in the east margin level with the port and the delivery's pin.
 
 Routing on the partitions' edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -662,6 +668,10 @@ Clock tree
      - 100 ps
      - top balances its own flops and the five partition pins, counting
        each partition's insertion, within 60 ps
+
+The top's tree aims at 20 ps at its registers. In the strip's narrow rows the
+tree builder builds for 1.6 times its aim, and at 40 ps its trunks and the
+nets into its leaf buffers reached 80 ps (run 09 trial).
 
 All five partitions take the clock on the edge that faces the west strip or
 T1's rows (the slices on their west edges, the delivery on its west end), so
