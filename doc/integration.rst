@@ -1,80 +1,156 @@
 Integration notes for reasm_engine
 ==================================
 
-``reasm_engine`` is delivered as a hardened block: a rectangle of
-235.872 x 412.560 um with its signal pins on its four edges, its supply on
-an M8 and M9 mesh, and timing views at three corners. This note gives what
-the chip team needs to place it, feed it, clock it and time it. The ports
-and their behaviour are in *Interface of reasm_engine*, the floorplan and
-clock budgets in the specification (*Floorplan and clocking*).
+``reasm_engine`` is delivered as a hardened block in two revisions:
+
+- the **base** revision, signed off to the locked limits, and
+- the **ECO revision** for the next stepping: the base layout with a timing
+  ECO under a stricter method (hold uncertainty of 10 ps at SS and FF, data
+  transition of at most 65 ps), made without an RTL change and with the
+  outline, pins, macros and clock tree frozen.
+
+Both are the same rectangle of 235.872 x 412.560 um with the same signal
+pins on its four edges, the same supply mesh on M8 and M9 and timing views
+at three corners. The chip takes one of them whole; they are not mixed
+level by level. This note gives what the chip team needs to place the
+block, feed it, clock it and time it, for both. The ports and their
+behaviour are in *Interface of reasm_engine*, the floorplan and clock
+budgets in the specification (*Floorplan and clocking*). Figures name the
+run that made them; the release run is recorded in the runs folder
+(*Run 09*).
 
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of every level from the routed
-layouts. The chip needs those of ``reasm_engine``; the partitions' own views
-serve a flat analysis.
+``make handoff`` writes, under ``build/handoff/REVISION/LEVEL/`` for
+``base`` and ``eco`` and for every level, the files below, and
+``build/handoff/manifest.txt`` with each file's SHA-256 checksum and the
+make target that built it. The chip needs those of ``reasm_engine``; the
+partitions' own files serve a flat analysis. Nothing of the hand-off is
+committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 32 68
 
    * - File
      - Contents
-   * - ``reasm_engine.gds``
-     - Layout, partitions and cells merged, SRAM macros as the kit's
+   * - ``LEVEL.gds``
+     - Layout, partitions and cells merged; the SRAM macros as the kit's
        abstract (the kit has no SRAM layout).
-   * - ``reasm_engine.lef``
+   * - ``LEVEL.lef``
      - Abstract: pins, and obstructions on M1 to M7 over the whole die.
-   * - ``reasm_engine_ss.lib``, ``_tt.lib``, ``_ff.lib``
+   * - ``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - Timing views, each written in a session of its own corner from the
-       constraints without driving cells.
-   * - ``reasm_engine.v``
-     - Routed netlist, with the partitions as modules of their own.
-   * - ``reasm_engine.spef``
-     - Parasitics of the top's own nets; each partition has its own.
-   * - ``reasm_engine_func.sdc``, ``reasm_engine_shift.sdc``
-     - Constraints of the functional and scan shift modes.
+       constraints without the slow library's driving cells; the ECO
+       revision's from its own constraints.
+   * - ``LEVEL.v``
+     - Routed netlist; at the top, the partitions are cells of their own.
+   * - ``LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - Parasitics of the level's own nets. The kit has one set of
+       extraction rules for every corner, so the three files are one
+       extraction under three names, and the manifest says so.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of the functional and scan shift modes. The ECO
+       revision adds ``LEVEL_eco_func.sdc`` and ``LEVEL_eco_shift.sdc``,
+       which read the base files from beside them.
+   * - ``LEVEL.odb``, ``LEVEL.def``
+     - The routed database in the layout tool's own form, and as DEF for
+       other tools.
 
 
 Placement and routing
 ---------------------
 
 The block is placed R0 or MX, so that its ingress stays on the side that
-faces the parser.
+faces the parser and its delivery on the side that faces the inspection
+engine. Its die is its outline; there is no keep-out ring inside it, and
+the chip keeps its own spacing to the block's edge as for any hard macro.
 
-.. list-table::
+.. list-table:: Pins by edge (both revisions)
    :header-rows: 1
-   :widths: 16 22 62
+   :widths: 12 12 42 34
 
    * - Edge
      - Layers
      - Pins
+     - Faces
    * - West
      - M4, M6
      - ``s_axis_*``, ``core_clk`` and ``core_rst_n``, within 50 um of
-       206.2 um, the middle of the band row.
+       206.2 um, the middle of the band row; every ``scan_in`` and
+       ``scan_out`` bit of the partitions' chains (M4), level with each
+       partition's own test pins
+     - the parser
    * - East
      - M4, M6
-     - ``m_axis_*``, from 189.4 to 223.0 um, level with the delivery
-       partition's own stream pins.
+     - ``m_axis_*``, from 189.4 to 223.0 um, each level with the delivery
+       partition's own stream pin and with its port buffer
+     - the inspection engine
    * - North
      - M5
      - ``hclk``, ``hresetn`` and ``ahb_*``, over the west strip (x below
-       13.3 um).
+       13.3 um)
+     - the AHB fabric
    * - South
      - M5
-     - ``scan_en``, ``scan_mode``, under the west strip.
+     - ``scan_en``, ``scan_mode`` and the top's own 12 chains, under the
+       west strip
+     - test
 
-Every chain pin stands on the west edge (M4): those of each slice level
-with that slice's own test pins, those of the delivery level with its test
-pins on its west end, and those of the top's own 12 chains beside each
-chain's first and last register. A chain's last register then reaches its
-block pin within the functional budget of the test ports.
+Every port meets one buffer of the block's own before any logic: the
+stream's ports a BUFx2 fixed in the east margin, the others the flow's port
+buffers (sign-off's port check). Signals use M1 to M7 inside the block. M8
+and M9 carry its supply mesh over 63% of their area, so the chip routes no
+signal over the block.
 
-Signals use M1 to M7 inside the block. M8 and M9 carry its supply mesh over
-63% of their area, so the chip routes no signal over the block.
+Port budgets
+~~~~~~~~~~~~
+
+Each port's budget counts from the mean arrival of its clock at the block's
+registers. The share below is the chip's side: the constraints' input or
+output delay, within which the parser, the inspection engine or the AHB
+fabric launches or captures, wire included. The block keeps the rest of the
+period, less 33 ps of uncertainty. Minimum delays are 0 at every port, so
+hold across the boundary rests on the two sides' clock arrivals, as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 46
+
+   * - Ports
+     - Clock
+     - Chip's share
+     - Chip's side
+   * - ``s_axis_*`` in
+     - ``core_clk``
+     - 444 ps
+     - The parser's clock-to-output and wire.
+   * - ``s_axis_tready`` out
+     - ``core_clk``
+     - 444 ps
+     - The parser's wire and setup.
+   * - ``m_axis_*`` out
+     - ``core_clk``
+     - 556 ps
+     - The inspection engine's wire and setup.
+   * - ``m_axis_tready`` in
+     - ``core_clk``
+     - 556 ps
+     - The inspection engine's clock-to-output and wire.
+   * - ``ahb_*`` in and out
+     - ``hclk``
+     - 1,375 ps
+     - The AHB fabric, of the 2.5 ns period.
+   * - ``core_rst_n``, ``hresetn``
+     - asynchronous
+     - one period
+     - Asserted at any time; ``hresetn`` rises synchronously to ``hclk``.
+   * - ``scan_*``
+     - shift clocks
+     - 5 ns
+     - Half the 10 ns shift period.
 
 
 Clocks
@@ -89,9 +165,7 @@ Clocks
      - Notes
    * - ``core_clk``
      - 1.111 ns
-     - Insertion from the port to any register at most 595 ps at SS. The
-       parser and the inspection engine balance their own trees to the
-       latency in the timing views.
+     - Insertion from the port to any register at most 595 ps at SS.
    * - ``hclk``
      - 2.5 ns
      - Asynchronous to ``core_clk``; every crossing is synchronized inside.
@@ -100,9 +174,36 @@ Clocks
      - Both clock ports carry the shift clock in test, with ``scan_mode``
        at 1.
 
-The interface budgets count from the mean clock arrival at the block's
-registers: ``s_axis`` 444 ps in and out, ``m_axis`` 556 ps, and the AHB
-ports 1,375 ps on ``hclk``. Minimum delays are 0 at every port.
+The parser and the inspection engine balance their own trees to the
+block's register arrivals, which the timing views carry as clock latency.
+Both revisions share the clock tree, so the figures below hold for both
+(release run, flat, from the ``core_clk`` port):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Figure
+     - SS
+     - FF
+     - Note
+   * - ``core_clk`` arrival at the block's registers
+     - @@CLK_SS@@
+     - @@CLK_FF@@
+     - earliest to latest sink, the partitions' registers included
+   * - skew across the block
+     - @@SKEW_SS@@
+     - @@SKEW_FF@@
+     - limit 100 ps
+   * - ``hclk`` arrival
+     - @@HCLK_SS@@
+     - @@HCLK_FF@@
+     - the AHB slave and the crossings
+
+A parser or inspection engine whose clock reaches its registers at the
+middle of the block's range meets both the block's port budgets and zero
+minimum delay: the hold margin across the boundary is then half the block's
+spread less the uncertainty, which the chip's tree must not eat into.
 
 
 Resets and test
@@ -110,14 +211,19 @@ Resets and test
 
 ``core_rst_n`` may fall and rise at any time, and ``hresetn`` must rise
 synchronously to ``hclk``. Each is synchronized inside, and each must stay
-low for at least two cycles of its own clock.
+low for at least two cycles of its own clock; the effects of each on the
+other domain are in *Interface of reasm_engine* (*Resets*).
 
 The block has 156 scan chains of at most 512 registers: 32 through each
 slice, 16 through the delivery partition, 10 in the top's ``core_clk``
 domain and 2 in its ``hclk`` domain (``scan_in`` and ``scan_out`` bits, in
-that order). The chains run on the rising edge of the shift clock and are
-stitched by location, so their lengths are set by the layout and listed in
-the scan report of the run that made it.
+that order). Test mode holds ``scan_mode`` at 1 for the whole test; the
+chains shift while ``scan_en`` is 1, at 10 ns on both clock ports, on the
+rising edge, and capture with ``scan_en`` at 0. Flops with no scan twin
+are not used, so every register is on a chain. The chains are stitched by
+location, so their lengths are set by the layout; the release run's scan
+flush lists each chain's length and flushed every chain of both revisions
+(@@SCAN@@).
 
 
 Power
@@ -173,4 +279,24 @@ gaps is as small as it can be, about three quarters of a pitch, and counts
 only the bumps over the block.
 
 The static drop limit of 3% per rail is shared out as 2.5% from the bumps
-to the partition pins and 0.5% inside each partition.
+to the partition pins and 0.5% inside each partition. Power and drop of the
+release run, at the typical corner with the testbench's activity (each SRAM
+macro at its typical-only view plus the 1.5 mW that the requirements
+assume, so these are estimates):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Level
+     - Power, base
+     - Worst drop, base
+     - Power, ECO
+     - Worst drop, ECO
+@@POWER_ROWS@@
+
+
+What is open
+------------
+
+@@OPEN@@
