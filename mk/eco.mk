@@ -10,8 +10,11 @@ ECO_HOLD_MARGIN ?= 2
 ECO_SLEW_MARGIN ?= 5
 ECO_HOLD_BUFFER_PERCENT ?= 2
 ECO_CHANGE_LIMIT_PCT ?= 3
-# Rounds of repair at most; a round after the first starts from the last one's extracted layout.
-ECO_ROUNDS ?= 2
+# Rounds of repair at most; a round after the first starts from the last one's extracted layout. A
+# round repairs on estimated wires, and the detailed route of its new nets can detour: the slice's
+# first release run kept two pins over 65 ps after two rounds (a 29 um net routed in 45.5 um), where
+# a third round left none (86, 5, 2 and then 0 pins over; run 09).
+ECO_ROUNDS ?= 4
 
 # The revision's constraints and the base's that they read, side by side
 ECO_SDC_DIR ?= $(CURDIR)/constraints

@@ -99,12 +99,12 @@ $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,detailplace cts grt route final
 # figure follows the buffers that the repairs add and moved from 2 to 18 tracks on one placement
 # where the first route stayed at 0 or 1 (run 07).
 ROUTE_OVERFLOW_MAX ?= 0
-# Open: the slice's and the top's last routes of run 08 kept one track over on 5 and 6 edges after
-# their repairs (7 and 8 before), with free tracks on every one, at the slice's macro gaps and beside
-# the top's strap column in the west strip. Detailed routing ended with no violations on both. These
-# allowances stand until the routes close.
+# Open: the slice's last route keeps one track over on 5 edges after its repairs (7 before), with
+# free tracks on every one, in the logic band above the bitmap macros and the east lanes, where
+# global placement already fills the band to 75% (runs 08 and 09). Detailed routing ends with no
+# violations there. The allowance stands until the route closes. The top routes with no overflow
+# before and after repair since its beat buffers stand under their pins (run 09), and has none.
 ROUTE_OVERFLOW_MAX_reasm_slice ?= 5
-ROUTE_OVERFLOW_MAX_reasm_engine ?= 8
 ROUTE_SETUP_FLOOR_PS ?= -30
 route_overflow_max = $(or $(ROUTE_OVERFLOW_MAX_$(1)),$(ROUTE_OVERFLOW_MAX))
 grt_log = $(call layout_work,$(1))/logs/asap7/$(1)/base/5_1_grt.log
@@ -127,17 +127,30 @@ stage_after_final = cp $(call layout_results,$(1))/6_final.def $(call layout_wor
 
 # Timing ECO on the routed database, as a stage of its own after final. It repairs what extraction
 # still shows and routes the touched nets again; where it changes nothing, the routed database stands.
-# A changed layout goes through the flow's final report and GDS once more.
+# A changed layout goes through the flow's final report and GDS once more, and another round starts
+# from it while its extraction still breaks a slew or load limit, up to BASE_ECO_ROUNDS rounds. The
+# hold repair of a round adds buffers after its slew repair: at the top one of them drove its flop's
+# input at 86 ps against 80 ps once routed (first release run, run 09), and only the next round's
+# repair sees it. Each round keeps its log and figures under its number.
+BASE_ECO_ROUNDS ?= 3
 eco_log = $(call layout_work,$(1))/eco.log
 $(foreach level,$(LAYOUT_LEVELS),eco-$(level)): eco-%:
 	test -s $(call layout_results,$*)/6_final.odb
-	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(LAYOUT_THREADS) bash -c 'source $(call layout_work,$*)/objects/asap7/$*/base/vars.sh && \
-		SCRIPTS_DIR=$(FLOW_HOME)/scripts $(PNR) -exit flow/eco.tcl' > $(call eco_log,$*) 2>&1 || { tail -30 $(call eco_log,$*); exit 1; }
-	cat $(call layout_reports,$*)/eco_figures.rpt
-	if ! grep -q 'nothing to repair' $(call eco_log,$*); then \
-	    $(call flow,$*) do-6_final.sdc do-6_report do-gds >> $(call eco_log,$*) 2>&1 || { tail -30 $(call eco_log,$*); exit 1; }; \
-	    $(call stage_after_final,$*); \
-	fi
+	rm -f $(call layout_work,$*)/eco_round*.log $(call layout_reports,$*)/eco_figures_round*.rpt
+	for round in $$(seq 1 $(BASE_ECO_ROUNDS)); do \
+	    if [ $$round -gt 1 ] && ! grep -q VIOLATED $(call layout_reports,$*)/6_final_electrical.rpt; then break; fi; \
+	    log=$(call layout_work,$*)/eco_round$$round.log; \
+	    FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(LAYOUT_THREADS) bash -c 'source $(call layout_work,$*)/objects/asap7/$*/base/vars.sh && \
+	        SCRIPTS_DIR=$(FLOW_HOME)/scripts $(PNR) -exit flow/eco.tcl' > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	    cp $(call layout_reports,$*)/eco_figures.rpt $(call layout_reports,$*)/eco_figures_round$$round.rpt; \
+	    echo "ECO round $$round:"; cat $(call layout_reports,$*)/eco_figures.rpt; \
+	    grep -q 'nothing to repair' $$log && break; \
+	    $(call flow,$*) do-6_final.sdc do-6_report do-gds >> $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	    $(call stage_after_final,$*) || exit 1; \
+	done; \
+	cat $(call layout_work,$*)/eco_round*.log > $(call eco_log,$*)
+	! grep -q VIOLATED $(call layout_reports,$*)/6_final_electrical.rpt \
+		|| echo "ECO: the last round's extraction still breaks a slew or load limit (see 6_final_electrical.rpt)"
 
 # Views of a partition for the top, one session a corner, from constraints without the driving cells
 # of the slow library. They come from the routed layout and its extracted parasitics; VIEW_STAGE
