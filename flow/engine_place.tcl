@@ -244,8 +244,12 @@ set die_box [$block getDieArea]
 set margin_rows [rows_near $margin_low [$die_box xMax] 0 [$die_box yMax] 0 100000]
 foreach net $stream {
   set y [lindex [[lindex [$net getBTerms] 0] getFirstPinLocation] 2]
+  # Names without the bus index's brackets: the sign-off's timer found no instance of that name for
+  # the extraction of port_m_axis_tdata[0]1321, and took 1,230 nets as without parasitics (release
+  # run, run 09).
+  set plain [string map {[ _ ] {}} [$net getName]]
   set buffer [insert_buffer -buffer_cell $port_cell -net [get_nets [$net getName]] \
-    -buffer_name port_[$net getName] -net_name port_[$net getName]]
+    -buffer_name port_$plain -net_name port_$plain]
   set inst [$block findInst [get_full_name $buffer]]
   # of the three rows nearest the port, the one with room nearest the margin's west end
   set rows [rows_near $margin_low [$die_box xMax] 0 [$die_box yMax] $y 3 $margin_rows]

@@ -83,6 +83,8 @@ def column(run, folder, changes_side):
             rows[f"hold WNS {mode} {label} (ps)"] = ps(figures.get(f"hold_slack_{mode}_{corner}_ns"))
             rows[f"hold TNS {mode} {label} (ps)"] = "n/a" if hold is None else f"{sum(s for s in hold if s < 0) * 1000:.1f}"
             rows[f"hold failing ends {mode} {label}"] = "n/a" if hold is None else str(sum(1 for s in hold if s < 0))
+            # the late change's work: ends that keep less than 5 ps of hold slack
+            rows[f"hold ends under 5 ps {mode} {label}"] = "n/a" if hold is None else str(sum(1 for s in hold if s < 0.005))
         slacks, sinks = timing_facts(folder, mode, SLOW)
         setup = slacks["max"] if slacks else None
         rows[f"setup WNS {mode} SS (ps)"] = ps(figures.get(f"setup_slack_{mode}_SS_ns"))
