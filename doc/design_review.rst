@@ -331,7 +331,7 @@ was redrawn.
      - One clean-clone ``make signoff`` run rebuilds and signs off both
        revisions, and the README keeps its opening with a column for each
        revision.
-     - the release run (not yet made)
+     - the release run (run 09, at 80c2d35)
 
 Review of the revised floorplan
 -------------------------------

@@ -177,7 +177,8 @@ Clocks
 The parser and the inspection engine balance their own trees to the
 block's register arrivals, which the timing views carry as clock latency.
 Both revisions share the clock tree, so the figures below hold for both
-(release run, flat, from the ``core_clk`` port):
+(the project's clock check, ``make clock-check-reasm_engine``, flat, on the
+release run's base layout, run by hand before the run's own checks):
 
 .. list-table::
    :header-rows: 1
@@ -188,16 +189,16 @@ Both revisions share the clock tree, so the figures below hold for both
      - FF
      - Note
    * - ``core_clk`` arrival at the block's registers
-     - @@CLK_SS@@
-     - @@CLK_FF@@
+     - latest 438.4 ps, 31.1 ps earliest to latest
+     - latest 265.7 ps, 28.6 ps earliest to latest
      - earliest to latest sink, the partitions' registers included
    * - skew across the block
-     - @@SKEW_SS@@
-     - @@SKEW_FF@@
+     - 31.1 ps
+     - 28.6 ps
      - limit 100 ps
    * - ``hclk`` arrival
-     - @@HCLK_SS@@
-     - @@HCLK_FF@@
+     - latest 211.3 ps, 5.3 ps spread
+     - latest 133.8 ps, 4.5 ps spread
      - the AHB slave and the crossings
 
 A parser or inspection engine whose clock reaches its registers at the
@@ -223,7 +224,7 @@ rising edge, and capture with ``scan_en`` at 0. Flops with no scan twin
 are not used, so every register is on a chain. The chains are stitched by
 location, so their lengths are set by the layout; the release run's scan
 flush lists each chain's length and flushed every chain of both revisions
-(@@SCAN@@).
+(slice 32 chains of 316 to 317 registers, delivery 16 of 252 to 253; the top's 12 chains are flushed by its own check after its sign-off, which had not run when this note was written).
 
 
 Power
@@ -293,10 +294,47 @@ assume, so these are estimates):
      - Worst drop, base
      - Power, ECO
      - Worst drop, ECO
-@@POWER_ROWS@@
+   * - ``reasm_slice`` (each)
+     - 48.1 mW
+     - 0.475%
+     - 48.2 mW
+     - 0.475%
+   * - ``reasm_delivery``
+     - 12.6 mW
+     - 0.326%
+     - 12.6 mW
+     - 0.326%
+   * - ``reasm_engine`` (block)
+     - owed: the top's static drop check passed in the release run, and its
+       figures come with the run's report (run 08: 218.9 mW, 1.36%)
+     - passed (figure owed)
+     - owed
+     - passed (figure owed)
 
 
 What is open
 ------------
 
-@@OPEN@@
+Both revisions are laid out, extracted and timed, and the hand-off views
+of both are built by ``make handoff`` (release run, run 09). What stays
+open, with its figures in the README and ``signoff/pending``:
+
+- Base, top: the sign-off's electrical item on the beat's wires to slices
+  0 and 3. The sign-off's extraction lumps each 95 um M7 wire's coupling
+  at its far end and reads up to 102.5 ps; the layout tool's extraction,
+  which the project's electrical check times, reads at most 71.6 ps
+  (run 09 trial) against the slice pins' limits of about 78 ps. A chip team that times the block flat
+  with its own extraction should expect the lower figure.
+- ECO revision, top: 28 beat pins of slices 0 and 3 stay over 65 ps, up
+  to 72.0 ps. The revision may not move pins or add rows in the
+  channels, where a repeater would have to stand. The next stepping that
+  wants 65 ps on these pins must change the floorplan.
+- ECO revision, delivery: the revision found nothing to repair, so its
+  layout is the base's; the sign-off command's change check cannot
+  compare a layout with itself ('tool:' items). Its own change count
+  gives 0 changed instances.
+- Both revisions, slice: its final global route keeps one track of
+  overflow on 5 edges, with free tracks on each, and was routed with that
+  allowance; detailed routing ended with no violations.
+- Every figure that rests on the SRAM's typical-only timing and power view
+  is an estimate (power, static drop, and the macros' arcs at SS and FF).

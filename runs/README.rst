@@ -219,3 +219,63 @@ without macros. A dash means the stage did not measure it.
      - 8 before repair, 6 after
      - 0
      - 3,419
+   * - `09 <r09_release.rst>`_
+     - 80c2d35
+     - slice
+     - release run: GDS, ECO, sign-off PASS
+     - +31.9 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - 7 before repair, 5 after
+     - 0
+     - 9,076
+   * - 09
+     - 80c2d35
+     - delivery
+     - release run: GDS, ECO, sign-off PASS
+     - +23.1 (sign-off)
+     - 0
+     - +11.5 (sign-off)
+     - 0
+     - 0
+     - 3,406
+   * - 09
+     - 80c2d35
+     - top
+     - release run: GDS, ECO, sign-off run not ended at this writing (DRC)
+     - +49.5 (sign-off)
+     - 0
+     - +14.0 (sign-off)
+     - 0
+     - 0
+     - -
+   * - 09
+     - 80c2d35
+     - slice, ECO revision
+     - release run: sign-off PASS
+     - +29.5 (sign-off)
+     - 0
+     - +6.8 (sign-off, 10 ps uncertainty)
+     - -
+     - 0
+     - 9,082
+   * - 09
+     - 80c2d35
+     - delivery, ECO revision
+     - release run: sign-off OPEN (tool items)
+     - +23.1 (sign-off)
+     - 0
+     - +6.5 (sign-off, 10 ps uncertainty)
+     - -
+     - 0
+     - 3,406
+   * - 09
+     - 80c2d35
+     - top, ECO revision
+     - release run: sign-off run not ended at this writing (DRC)
+     - +49.6 (sign-off)
+     - 0
+     - +9.0 (sign-off, 10 ps uncertainty)
+     - -
+     - 0
+     - -

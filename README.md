@@ -10,45 +10,55 @@ delivery partition merges and realigns what they release, and the top holds
 the ingress registers, steering, the AHB-Lite registers and the clock-domain
 crossings.
 
-![Top level routed: four slices around the band row of T1 and the delivery, the west strip](runs/pictures/r08_reasm_engine_routed.png)
+![Top level routed: four slices, the band row of T1 and the delivery between slices 1 and 2, the west strip; the beat runs on M7 over slices 1 and 2](runs/pictures/r09_reasm_engine_routed.png)
 
-The design is **not signed off**. Every level is routed to GDS on an
-outline within the die-area goal (run 08). The slice and the delivery each
-gave SIGNOFF PASS in a whole sign-off run; the top's whole run fails on
-the items listed under *Open* below. The RTL is frozen (see the
-specification, *RTL freeze and outline*), with the SRAM clock gates added
-since for the static drop.
+The block is delivered in two revisions: the **base**, signed off to the
+locked limits, and the **ECO revision** for the next stepping, a timing
+ECO of the base under a stricter method (10 ps of hold uncertainty at SS
+and FF, 65 ps of data transition), with the outline, pins, macros and clock
+tree frozen. The release run, one `make signoff` from a clean clone at
+commit 80c2d35, rebuilt every level of both revisions to GDS and signed
+them off (`runs/r09_release.rst`). The slice (both revisions) and the
+delivery (base) gave SIGNOFF PASS, the delivery's ECO revision SIGNOFF OPEN
+on two items of the sign-off command's own (listed under *Open*). The top's
+two sign-off runs were still in their DRC check (117 and 78 of 202
+windows) when this README was written; every other check of theirs had
+reported, and all passed but electrical, which is open on the items below.
+**Release 1.0 is therefore not declared yet**: its run is recorded here as
+far as it had gone, and the top's verdicts and own checks are still owed.
 
 ## Targets and results
 
-Figures come from run 08 (see [runs/](runs/README.rst) and
-`runs/r08_outline_at_52.rst`), on layouts built from commit 458b5d2 (every level; the slice and the top with the route allowances of `mk/layout.mk`); the
-sign-off figures are in `runs/signoff.csv`. "Sign-off" marks the `signoff`
-command's own figures, "script" one of the project's checks.
+Figures come from the release run (run 09, commit 80c2d35, `make -k -j4
+signoff THREADS=4 SIGNOFF_ARGS=--record` from a clean clone, started 15:21 UTC; the top's sign-off runs had not ended when this was written);
+the sign-off figures are in `runs/signoff.csv`. "Sign-off" marks the
+`signoff` command's own figures, "script" one of the project's checks. The
+ECO column gives the ECO revision under its own constraints.
 
-| target | limit | measured | source |
+| target | limit | base | ECO revision |
 |---|---|---|---|
-| outline | die area 93,700 to 97,400 um2, 52% starting utilization | 235.872 x 412.560 um, 97,311 um2; cells and macros at synthesis 51.0% (script) | run 08 |
-| core clock at SS, setup | 1.111 ns, WNS >= 0 | slice +32.1 ps, delivery +55.4 ps, top +95.9 ps (sign-off) | run 08 |
-| hold at FF | WNS >= 0 | slice +11.8 ps, delivery +11.0 ps, top +11.1 ps (sign-off) | run 08 |
-| flat timing, both modes, SS and FF | WNS >= 0 | passes: func SS setup +36.3 ps, hold +10.7 ps; func FF hold +1.8 ps (`s_axis` into T0); shift passes (script) | run 08 |
-| ingress throughput | >= 460 Gb/s | 460.5 Gb/s (testbench workload) | sign-off bench, run 08 |
-| testbench mutants | 85% of all, 70% in control logic | slice 93.3% and 100%, delivery 100% and 90%, top 96.7% / 90% | sign-off, run 08 |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, run 08 |
-| insertion inside a partition | <= 350 ps | slice 334.3 ps SS, 198.4 ps FF; delivery 215.0 ps, 124.3 ps (script) | run 08 |
-| skew within a partition | <= 80 ps (plan: 40 ps) | slice 28.1 ps SS, 23.2 ps FF; delivery 13.7 ps, 7.6 ps (script) | run 08 |
-| insertion from `core_clk`, skew across the block | <= 595 ps, <= 100 ps | 501.2 ps and 85.4 ps at SS, 297.0 ps and 57.0 ps at FF (script, flat) | run 08 |
-| clock net transition | <= 50 ps | slice 50.8 ps SS; delivery 44.5 ps; top trunk nets 71.5 ps SS, 61.7 ps FF (script) | run 08 |
-| starting utilization | block 52%; partitions as planned | block 51.0%; slice 56.7% (planned 56.7%); delivery 47.6% (planned 47.7%) (script) | run 08 |
-| channels between partitions | <= 12 um | 2.136 and 2.160 um (script) | run 08 |
-| SLVT share | <= 35% of cells | slice 9.8%, delivery 1.2%, top 0.8% (script) | run 08 |
-| hold buffers | < 10% slice, < 8% elsewhere | slice 4.7%, delivery 2.8%, top 4.6% (script) | run 08 |
-| power | (reported) | slice 48.1 mW (37.1 mW in its 18 macros), delivery 12.6 mW, block 218.9 mW (estimates: typical-only SRAM view) | sign-off, run 08 |
-| static IR drop | 2.5% top, 0.5% partition | slice 0.475%, delivery 0.351%, top 1.36% (worst rail) from the assumed bump array (estimates) | sign-off, run 08 |
-| scan chains | <= 512 registers, flushed | 156 chains of 91 to 383 registers, all flushed (script) | run 08 |
-| four-state reset | no unknown control output | every level passes (script) | run 08 |
-| size | about 119,000 cells, 72 macros | 191,000 cells at synthesis (slice 41,076 x 4, delivery 13,467, top 13,744), 72 macros; the plan's size is corrected to this | synthesis |
-| sign-off | SIGNOFF PASS at every level | slice PASS (27 checks), delivery PASS (26), top SIGNOFF FAIL, 28 checks pass; fails: electrical | run 08 |
+| outline | die area 93,700 to 97,400 um2, 52% starting utilization | 235.872 x 412.560 um, 97,311 um2; cells and macros at synthesis 51.0% (script) | the same (frozen) |
+| setup at SS | 1.111 ns with 33 ps uncertainty and 5% OCV, WNS >= 0 | slice +31.9 ps, delivery +23.1 ps, top +49.5 ps (sign-off) | slice +29.5 ps, delivery +23.1 ps, top +49.6 ps (sign-off) |
+| hold at FF (and SS) | base 5 ps uncertainty, ECO 10 ps; WNS >= 0 | slice +11.8 ps, delivery +11.5 ps, top +14.0 ps (sign-off) | slice +6.8 ps, delivery +6.5 ps, top +9.0 ps (sign-off) |
+| flat timing, both modes, SS and FF | WNS >= 0 | not yet run in the release run (runs after the top's sign-off); run 08: passes (script) | not yet run in the release run (script) |
+| data transition | base 80 ps (Liberty's limits where lower), ECO 65 ps | slice, delivery pass; top: sign-off 237 beat pins over (up to 102.5 ps, extraction item in `signoff/pending`); the project's check on the layout tool's extraction not yet run in the release run (script) | slice, delivery pass (sign-off and script); top 28 beat pins of slices 0 and 3 over, up to 72.0 ps (layout tool's extraction, ECO stage report; `signoff/pending`) |
+| clock net transition | <= 50 ps | slice 46.5 ps SS, delivery 45.0 ps, top 46.5 ps SS, 34.4 ps FF (script, by hand on the release run's layout) | slice 46.6 ps, delivery 45.0 ps, top not yet run (script) |
+| insertion inside a partition | <= 350 ps | slice 334.3 ps SS, 198.4 ps FF; delivery 208.8 ps, 121.5 ps (script) | slice 334.3 ps, 198.5 ps; delivery the same (script) |
+| skew within a partition | <= 80 ps (plan: 40 ps) | slice 28.1 ps SS, 23.2 ps FF; delivery 10.6 ps, 9.0 ps (script) | slice 28.1 ps, 23.3 ps; delivery the same (script) |
+| insertion from `core_clk`, skew across the block | <= 595 ps, <= 100 ps | 438.4 ps and 31.1 ps at SS, 265.7 ps and 28.6 ps at FF (script, flat, by hand on the release run's layout) | not yet run (script, flat) |
+| starting utilization | block 52%; partitions as planned | block 51.0%; slice 56.7% (planned 56.7%); delivery 47.7% (planned 47.7%) (script) | the same |
+| SLVT share | <= 35% of cells | slice 9.8%, delivery 1.0%, top 0.9% (ECO change count) (script) | slice 9.9%, delivery 1.0%, top 0.9% (ECO change count) (script) |
+| hold buffers | < 10% slice, < 8% elsewhere | slice 4.7%, delivery 3.0%, top 4.6% (ECO change count) (script) | slice 4.7%, delivery 3.0%, top 4.6% (ECO change count) (script) |
+| ECO changes | <= 3% of a partition's instances | - | slice 201 of 65,055 (0.309%), delivery 0 of 23,711, top 22 of 23,072 (0.095%) (script; `signoff/pending` for the sign-off's count) |
+| ingress throughput | >= 460 Gb/s | 460.5 Gb/s (testbench workload, sign-off bench) | the same |
+| testbench mutants | 85% of all, 70% in control logic | the top's mutant check passed in the release run (figures owed with its report); run 08: slice 93.3% and 100%, delivery 100% and 90%, top 96.7% and 90% (sign-off) | the same RTL |
+| coverage | 90% of lines and branches | 100% and 100% (sign-off) | the same RTL |
+| power | (reported) | slice 48.1 mW (37.1 mW in its 18 macros), delivery 12.6 mW, block owed (run 08: 218.9 mW) (estimates: typical-only SRAM view) | slice 48.2 mW, delivery 12.6 mW, block owed |
+| static IR drop | 2.5% top, 0.5% partition | slice 0.475%, delivery 0.326%, top passed in the release run (figure owed; run 08: 1.36%) (worst rail, estimates, from the assumed bump array) | slice 0.475%, delivery 0.326%, top passed (figure owed) |
+| scan chains | <= 512 registers, flushed | 156 chains: slice 32 of 316 to 317, delivery 16 of 252 to 253, top 10 + 2 chains (run 08); all flushed (script) | all flushed (script) |
+| four-state reset | no unknown control output | every level passes (script) | every level passes (script) |
+| size | about 119,000 cells, 72 macros | 191,000 cells at synthesis (slice 41,076 x 4, delivery 13,479, top 13,744 (run 08)), 72 macros; the plan's size is corrected to this | the same |
+| sign-off | SIGNOFF PASS at every level | slice PASS (27 checks), delivery PASS (26), top run not ended at this commit: every reported check passes but electrical (open: 'tool:' item), DRC still running | slice PASS (29), delivery OPEN (26 pass; `frozen`, `goals`: tool items), top run not ended at this commit: every reported check passes but electrical (open: listed 65 ps miss and the 'tool:' item), DRC still running |
 
 
 ## What is closed and what is open
@@ -56,49 +66,51 @@ command's own figures, "script" one of the project's checks.
 Closed: the specification (`doc/`), the reference model and its tests,
 the protocol models (`make model`), the RTL at full size (frozen since its
 outline, with the SRAM clock gates added for the static drop), the
-testbench, synthesis of every level, and the layout of every level to GDS
-on the outline of the die-area goal (run 08), each ending with the scripted
-ECO stage; the hand-off views (`make handoff`), and the ECO revision's
-flow, configurations and change count (tried on the run-06 databases,
-run 07).
+testbench, synthesis of every level, the layout of every level to GDS on
+the outline of the die-area goal, the base ECO stage, the ECO revision's
+stage and sign-off configurations, the hand-off views of both revisions
+(`make handoff`), the integration notes (`doc/integration.rst`), and the
+release run.
 
-Signed off by the sign-off command on run 08's layouts: `reasm_slice`
-(SIGNOFF PASS, 27 checks) and `reasm_delivery` (SIGNOFF PASS, 26 checks).
-The project's own checks pass on every level (targets, scan flush of all
-156 chains, four-state reset, flat timing in both modes at SS and FF)
-except the clock check's transition limit.
+Signed off by the sign-off command in the release run: `reasm_slice`
+(SIGNOFF PASS, 27 checks), `reasm_slice` ECO revision (SIGNOFF PASS, 29
+checks) and `reasm_delivery` (SIGNOFF PASS, 26 checks). The project's own checks pass on the slice and the delivery in both revisions (targets, scan flush, reset, clock, electrical); at the top they run after its sign-off and had not run when this was written.
 
 Open, each in `signoff/pending` with its figure, or below:
 
-- The top's electrical check: 836 pins over their slew limit at SS, nearly
-  all the beat's pins on slices 0 and 3 (up to 281 ps), whose wires from
-  the split buffers in T1's rows detour through the west strip instead of
-  running straight up M7; and 907 ports (the stream and the partitions'
-  chains) with no buffer of the top's, since those nets were kept plain to
-  spare the east margin's tracks (run 08 record).
-- Clock net transition: the top's trunk nets in the west strip reach
-  71.5 ps at SS and 61.7 ps at FF against 50 ps (three attempts listed in
-  `signoff/pending`), and one leaf of the slice's tree 50.8 ps at SS.
-- Global routing: the slice's and the top's final routes kept one track
-  over the derated capacity on 5 and 6 edges after their repairs, with
-  free tracks on every one, and were routed with that allowance
-  (`mk/layout.mk`); detailed routing ended with no violations. The
-  requirement that detailed routing start from no overflow is therefore
-  not met at those two levels.
-- Two of the sign-off command's own limits, with the project's stand-ins:
-  the frozen check's counting of an ECO's changes, and clock entries of
-  the ECO revision that do not bind ahead of the locked hold uncertainty
-  ('tool:' rows).
-- The ECO revision has not been run on run 08's layouts, and release 1.0
-  (one clean-clone `make signoff` of both revisions) has not been made.
-  `make signoff` from a clean clone was not run at this commit.
+- The top's two sign-off runs of the release run, its own checks and flat
+  timing, and hence release 1.0: not ended when this was committed.
+- Top, base: the sign-off's electrical item on the beat's wires to slices
+  0 and 3 (237 pins, up to 102.5 ps at SS), where the sign-off's extraction
+  lumps each 95 um M7 wire's coupling at its far end; the layout tool's
+  extraction of the same wires reads at most 71.6 ps (a 'tool:' row; the
+  project's electrical check stands in).
+- Top, ECO revision: 28 beat pins of slices 0 and 3 over 65 ps, up to
+  72.0 ps, on straight 95 um M7 wires from BUFx24 drivers under their
+  pins. The revision may not move pins or add rows in the channels; three
+  attempts and their figures are in `signoff/pending` and run 09's record.
+  The top's ECO levels check also counts the delivery's open revision.
+- Delivery, ECO revision: nothing to repair, so its layout is the base's,
+  which the sign-off's change check refuses to compare ('tool:' rows
+  `frozen` and `goals`; the own change count gives 0 changes).
+- The sign-off's change count takes a Vt swap as a resize, and the ECO's
+  clock entries of 10 ps do not bind ahead of the locked 5 ps ('tool:'
+  rows; the own count and the revision's constraints stand in).
+- Global routing of the slice: its final route keeps one track over the
+  derated capacity on 5 edges after repair (7 before), with free tracks on
+  every one, in the logic band over the bitmap macros, which global
+  placement fills to 75%; it is routed with that allowance
+  (`mk/layout.mk`) and detailed routing ends with no violations. The top
+  routes with no overflow and keeps no allowance.
+- The top's congestion map of the release run was not drawn: the picture
+  program's own global route of the top did not end within 40 minutes.
 
 Weaknesses found and not settled: mutant survivors slice 13, delivery 106
 and 108, and top 17 and 93, whose equivalence runs gave no answer or a
 difference under inputs the engine never produces (`runs/r07_mutant_survivors.rst`);
-slice 3 and top 100 are proved equivalent. Flat hold at FF into T0 from
-`s_axis` keeps only 1.8 ps. A fin offset below the head loses the bytes
-already released above it (settled in the interface as the RTL does it).
+slice 3 and top 100 are proved equivalent. A fin offset below the head
+loses the bytes already released above it (settled in the interface as the
+RTL does it).
 
 ## Use
 
@@ -106,18 +118,20 @@ The test command is `make ci` (what `.ci/run` calls): lock, design and
 testbench checks at every level with mutants and coverage at the top,
 synthesis, placement and equivalence of the slice, the early sign-off of
 every level, the floorplan and scan check of the placed slice, and the
-self-test of the targets script.
+self-tests of the targets script and the ECO change count. It passed at
+80c2d35 in a clean clone with an empty HOME (8 of 8 steps, 22 minutes).
 
 | command | what it does |
 |---|---|
 | `make sim` | the testbench's runs on the RTL |
 | `make model` | the two protocol models (needs the Debian package `rumur`) |
 | `make synth-LEVEL` | synthesis of `reasm_slice`, `reasm_delivery` or `reasm_engine` |
-| `make layout-LEVEL` | the layout of a level through every stage, the ECO and its views |
-| `make eco-LEVEL` | the base's timing ECO stage on a level's routed database |
-| `make handoff` | GDS, LEF, Liberty, netlist, parasitics and constraints of every level |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command and the project's checks |
-| `make targets-LEVEL`, `clock-check-LEVEL`, `scanflush-LEVEL`, `xprop-LEVEL`, `flat-timing` | the project's own checks |
+| `make layout-LEVEL` | the layout of a level through every stage, the base ECO and its views |
+| `make eco-revision-LEVEL` | the ECO revision of a level on its base layout (the top on its partitions' ECO views) |
+| `make eco-before-LEVEL`, `eco-table-LEVEL` | the base timed by the ECO revision's method, and the table of before and after |
+| `make handoff` | GDS, LEF, Liberty, netlist, parasitics, constraints and database of every level, both revisions, with a manifest |
+| `make signoff` | every level of both revisions from a clean checkout to GDS, the sign-off command and the project's checks |
+| `make targets-LEVEL`, `clock-check-LEVEL`, `electrical-check-LEVEL`, `scanflush-LEVEL`, `xprop-LEVEL`, `flat-timing` | the project's own checks (`REVISION=eco` for the ECO revision's layouts) |
 
 Required tools: the sign-off command `signoff`, OpenROAD-flow-scripts with
 the ASAP7 platform, and the synthesis, layout, simulation and equivalence
@@ -133,9 +147,9 @@ tools named in [tools/README.rst](tools/README.rst), with their versions.
 | `tb/`, `tests/cases/` | the top-level testbench, the netlist benches, and the case files and bad inputs of the checks |
 | `model/` | Python reference model and its tests; `model/murphi/` the protocol models |
 | `doc/` | the specification (`plan.rst`), the interface, the integration notes, the review table, the protocol models |
-| `constraints/` | SDC of each level: the flow's, and one per sign-off mode |
-| `flow/`, `mk/` | layout scripts and settings of each level, and the make rules of the layout and the checks |
-| `scripts/` | the project's own checks and the bump array of the top's drop analysis |
+| `constraints/` | SDC of each level: the flow's, one per sign-off mode, and the ECO revision's |
+| `flow/`, `mk/` | layout scripts and settings of each level, the ECO stages, and the make rules of the layout and the checks |
+| `scripts/` | the project's own checks, the ECO change count and table, and the bump array of the top's drop analysis |
 | `tools/` | the tool layer: make include, synthesis script, equivalence job, hooks and log excerpts |
-| `designs/`, `signoff/` | design descriptions and sign-off configurations; the locked limits |
+| `designs/`, `signoff/` | design descriptions and sign-off configurations of both revisions; the locked limits |
 | `runs/` | the table of runs, a record of each, and layout pictures |
