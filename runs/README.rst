@@ -242,13 +242,13 @@ without macros. A dash means the stage did not measure it.
    * - 09
      - 80c2d35
      - top
-     - release run: GDS, ECO, sign-off run not ended at this writing (DRC)
+     - release run: GDS, ECO, sign-off OPEN (tool item)
      - +49.5 (sign-off)
      - 0
      - +14.0 (sign-off)
      - 0
      - 0
-     - -
+     - 3,712
    * - 09
      - 80c2d35
      - slice, ECO revision
@@ -272,7 +272,7 @@ without macros. A dash means the stage did not measure it.
    * - 09
      - 80c2d35
      - top, ECO revision
-     - release run: sign-off run not ended at this writing (DRC)
+     - release run: sign-off OPEN
      - +49.6 (sign-off)
      - 0
      - +9.0 (sign-off, 10 ps uncertainty)

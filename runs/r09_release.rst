@@ -152,7 +152,7 @@ made both revisions (the base ECO stage, then the ECO revision on the
 base's routed databases, the top on its partitions' ECO views), and ran the
 sign-off command and the project's checks (targets, scan flush, reset,
 clock, electrical, and flat timing at the top) on each of the six. Start
-2026-12-21 15:21:45 UTC, the top's two sign-off runs still in their DRC check (117 and 78 of 202 windows) at 18:20 UTC, when this record was written. A second run at 805738f had been stopped
+2026-12-21 15:21:45 UTC; the top's base sign-off ended at 19:08 UTC (its DRC alone took 9,195 s), the top's ECO revision at 19:30, and the run at 19:32:59 UTC: 4 h 11 min, make's exit status 2 (the failures below). A second run at 805738f had been stopped
 when its top's ``parasitics`` check failed on the stream's port buffers:
 their names kept the bus index's brackets (``port_m_axis_tdata[0]1321``),
 the sign-off's timer found no instance of that name when it read the
@@ -176,8 +176,8 @@ Every partition figure of the two runs is the same, apart from run times.
        their 'tool:' items (the revision found nothing to repair, so its
        layout is the base's)
    * - ``reasm_engine``
-     - not ended at this writing; every check that had reported passed (among them slack: setup +49.5 ps, hold +14.0 ps; parasitics, LVS, gate simulation, mutants, IR, power) but electrical, open on its 'tool:' item (237 beat pins, up to 102.5 ps)
-     - not ended at this writing; every check that had reported passed (slack: setup +49.6 ps, hold +9.0 ps at FF with 10 ps; frozen, LVS, IR, mutants) but electrical, open on its listed items
+     - SIGNOFF OPEN, 28 checks pass (setup +49.5 ps, hold +14.0 ps, 221.7 mW, drop 1.66%, mutants 96.7% and 90%); electrical open on its 'tool:' item (237 beat pins, up to 102.5 ps)
+     - SIGNOFF OPEN, 28 checks pass (setup +49.6 ps, hold +9.0 ps at FF with 10 ps, frozen, goals, 22 instances changed, 0.095%); electrical open (546 pins over at SS on the sign-off's extraction, up to 102.7 ps, against the listed 65 ps miss and the 'tool:' item) and levels open on the delivery's revision
 
 The project's own checks:
 
@@ -207,14 +207,29 @@ The project's own checks:
      - no pin over; least margin 3.5 / 3.4 ps SS, 15.9 / 13.9 ps FF
      - no pin over; least margin 5.0 ps SS, 20.3 ps FF
 
-The top's own checks and flat timing run after its sign-off in the
-release run and had not run when this record was written. Its clock check
-was run by hand on the release clone's base layout (``make
-clock-check-reasm_engine``): ``core_clk`` insertion 438.4 ps, skew
-31.1 ps, transition 46.5 ps at SS (265.7, 28.6 and 34.4 ps at FF),
-``hclk`` 211.3 ps and 5.3 ps; it passes. ``runs/signoff.csv`` holds this
-run's rows of the partitions, both revisions; the top's rows there are
-still run 08's, since its runs had not ended.
+The top's base, after its sign-off: targets pass (utilization 51.0%
+against 52%, SLVT 0.9%, hold buffers 4.6%, channel 2.160 um); scan flush of
+all 156 chains (91 to 383 registers); reset check (5 control outputs);
+clock check (``core_clk`` insertion 438.4 ps, skew 31.1 ps, transition
+46.5 ps at SS; 265.7, 28.6 and 34.4 ps at FF; ``hclk`` 211.3 ps and 5.3 ps);
+electrical check on the layout tool's extraction (no pin over, least
+margin 5.1 ps at SS, 10.8 ps at FF). Flat timing fails at func SS, setup
+-10.1 ps on ``scan_out[129]``: the path leaves the delivery's chain tail
+``u_arbiter.last[1]`` and crosses three HB2xp67 hold buffers of the top's
+before the port, whose budget in the functional mode is 556 ps; func FF
+(hold +11.7 ps) and shift at SS and FF pass. The levels' own timing
+passes (the top +49.5 ps on its views), so the budget and the top's hold
+padding on that port disagree; no attempt has been made yet.
+``runs/signoff.csv`` holds this run's rows of every level and revision.
+
+The top's ECO revision, after its sign-off: targets, scan flush of the
+156 chains, reset and clock check pass (insertion 438.5 ps, skew 31.1 ps,
+transition 46.6 ps at SS). The electrical check fails at the 65 ps of the
+revision: 28 pins over at SS, worst ``g_slice[3].u_slice/in_data[478]`` at
+67.0 ps against its view's 57.0 ps, and 4 at FF, all of them beat pins of
+slices 0 and 3 (``signoff/pending``). Flat timing fails at func SS on the
+same ``scan_out[129]`` path as the base (-10.1 ps); func FF hold is
++6.7 ps with 10 ps of uncertainty, and shift passes.
 
 Against the README's figures before this run (run 08): the slice's figures are run 08's within 0.2 ps
 (setup +31.9 against +32.1 ps; the base ECO stage now sizes up four clock
@@ -330,13 +345,56 @@ Slice:
    sign-off cells_moved                                                                 1
    sign-off eco_changed_pct                                                          0.31
 
-Top: the base timed by the revision's method (``make eco-before-reasm_engine``)
-gave setup +49.5 ps at SS and hold +9.0 ps at FF, and the revision's
-electrical item open; the ECO revision changed 22 of the top's 23,072
-instances (7 added, 3 resized, 12 Vt-swapped, 0.095%) and left 28 beat
-pins over their limit (up to 72.0 ps in its own stage's report). Its table
-waits for the end of its sign-off run, which had not ended when this record
-was written.
+Top (the sign-off's own extraction; "before" reads the partitions' base views,
+"after" their ECO views, whose beat pins carry the revision's lower limits):
+
+.. code-block:: text
+
+   reasm_engine: before (base under the revision's constraints) and after the ECO
+                                                                           before                                     after
+   hold WNS func SS (ps)                                                     26.5                                      26.5
+   hold TNS func SS (ps)                                                      0.0                                       0.0
+   hold failing ends func SS                                                    0                                         0
+   hold ends under 5 ps func SS                                                 0                                         0
+   hold WNS func FF (ps)                                                      9.0                                       9.0
+   hold TNS func FF (ps)                                                      0.0                                       0.0
+   hold failing ends func FF                                                    0                                         0
+   hold ends under 5 ps func FF                                                 0                                         0
+   setup WNS func SS (ps)                                                    49.5                                      49.6
+   setup TNS func SS (ps)                                                     0.0                                       0.0
+   worst transition func (ps)            102.5 at g_slice[0].u_slice/in_data[286]  102.7 at g_slice[0].u_slice/in_data[286]
+   pins over the transition limit func                                        535                                       546
+   insertion, latest sink func SS (ps)                                      412.0                                     412.0
+   hold WNS shift SS (ps)                                                    26.5                                      26.5
+   hold TNS shift SS (ps)                                                     0.0                                       0.0
+   hold failing ends shift SS                                                   0                                         0
+   hold ends under 5 ps shift SS                                                0                                         0
+   hold WNS shift FF (ps)                                                     9.0                                       9.0
+   hold TNS shift FF (ps)                                                     0.0                                       0.0
+   hold failing ends shift FF                                                   0                                         0
+   hold ends under 5 ps shift FF                                                0                                         0
+   setup WNS shift SS (ps)                                                  362.6                                     362.7
+   setup TNS shift SS (ps)                                                    0.0                                       0.0
+   worst transition shift (ps)           102.5 at g_slice[0].u_slice/in_data[286]  102.7 at g_slice[0].u_slice/in_data[286]
+   pins over the transition limit shift                                       535                                       546
+   insertion, latest sink shift SS (ps)                                     412.0                                     412.0
+   insertion, mean SS (ps)                                                  405.6                                     405.7
+   clock pin transition TT (ps)                                              16.8                                      16.8
+   SLVT share (%)                                                             0.9                                       0.9
+   hold-buffer area share (%)                                                4.58                                      4.58
+   verdict                                                                PARTIAL                                      OPEN
+   added                                                                        0                                         7
+   removed                                                                      0                                         0
+   resized                                                                      0                                         3
+   vt swapped                                                                   0                                        12
+   moved                                                                        0                                         0
+   macros moved                                                                 0                                         0
+   changed instances (%)                                               0 of 23072                                 22 (0.10)
+   sign-off cells_added                                                                                                   7
+   sign-off cells_removed                                                                                                 0
+   sign-off cells_resized                                                                                                15
+   sign-off cells_moved                                                                                                   0
+   sign-off eco_changed_pct                                                                                            0.10
 
 Hand-off
 ~~~~~~~~

@@ -26,19 +26,34 @@ reasm_delivery_eco,synth_cells,13479
 reasm_delivery_eco,timed_endpoints,21472
 reasm_delivery_eco,wire_length_um,148051
 reasm_engine,bench_ingress_gbps,460.5
-reasm_engine,cell_area_um2,3419.29
+reasm_engine,cell_area_um2,3711.63
 reasm_engine,core_area_um2,97311.4
 reasm_engine,die_area_um2,97311.4
 reasm_engine,excepted_endpoints,5216
 reasm_engine,exceptions,17
-reasm_engine,hold_slack_ns,0.011117
+reasm_engine,hold_slack_ns,0.013971
 reasm_engine,max_delays_ns,13.611
 reasm_engine,period_ns,1.111
-reasm_engine,power_mw,218.929
-reasm_engine,setup_slack_ns,0.095915
-reasm_engine,synth_cells,13744
+reasm_engine,power_mw,221.709
+reasm_engine,setup_slack_ns,0.049529
+reasm_engine,synth_cells,13727
 reasm_engine,timed_endpoints,31813
-reasm_engine,wire_length_um,489304
+reasm_engine,wire_length_um,440759
+reasm_engine_eco,bench_ingress_gbps,460.5
+reasm_engine_eco,cell_area_um2,3712.1
+reasm_engine_eco,core_area_um2,97311.4
+reasm_engine_eco,die_area_um2,97311.4
+reasm_engine_eco,eco_changed_pct,0.0953537
+reasm_engine_eco,excepted_endpoints,5216
+reasm_engine_eco,exceptions,17
+reasm_engine_eco,hold_slack_ns,0.008971
+reasm_engine_eco,max_delays_ns,13.611
+reasm_engine_eco,period_ns,1.111
+reasm_engine_eco,power_mw,221.708
+reasm_engine_eco,setup_slack_ns,0.049627
+reasm_engine_eco,synth_cells,13727
+reasm_engine_eco,timed_endpoints,31813
+reasm_engine_eco,wire_length_um,440679
 reasm_slice,bench_ingress_gbps,460.5
 reasm_slice,cell_area_um2,9076.22
 reasm_slice,core_area_um2,12462.8

@@ -19,18 +19,20 @@ and FF, 65 ps of data transition), with the outline, pins, macros and clock
 tree frozen. The release run, one `make signoff` from a clean clone at
 commit 80c2d35, rebuilt every level of both revisions to GDS and signed
 them off (`runs/r09_release.rst`). The slice (both revisions) and the
-delivery (base) gave SIGNOFF PASS, the delivery's ECO revision SIGNOFF OPEN
-on two items of the sign-off command's own (listed under *Open*). The top's
-two sign-off runs were still in their DRC check (117 and 78 of 202
-windows) when this README was written; every other check of theirs had
-reported, and all passed but electrical, which is open on the items below.
-**Release 1.0 is therefore not declared yet**: its run is recorded here as
-far as it had gone, and the top's verdicts and own checks are still owed.
+delivery (base) gave SIGNOFF PASS; the top's base gave SIGNOFF OPEN, 28
+checks passing and electrical open on a 'tool:' item; the delivery's ECO
+revision SIGNOFF OPEN on two items of the sign-off command's own. The
+top's base fails one of the project's checks: flat timing at SS misses
+setup by 10.1 ps on one scan output in the functional mode. The top's
+ECO revision gave SIGNOFF OPEN, 28 checks passing, electrical open on the
+listed 65 ps miss and levels on the delivery's open revision.
+**Release 1.0 is not declared**: the run is recorded, but not every level
+of both revisions is signed off, and the open items below stand.
 
 ## Targets and results
 
 Figures come from the release run (run 09, commit 80c2d35, `make -k -j4
-signoff THREADS=4 SIGNOFF_ARGS=--record` from a clean clone, started 15:21 UTC; the top's sign-off runs had not ended when this was written);
+signoff THREADS=4 SIGNOFF_ARGS=--record` from a clean clone, 4 h 11 min);
 the sign-off figures are in `runs/signoff.csv`. "Sign-off" marks the
 `signoff` command's own figures, "script" one of the project's checks. The
 ECO column gives the ECO revision under its own constraints.
@@ -40,25 +42,25 @@ ECO column gives the ECO revision under its own constraints.
 | outline | die area 93,700 to 97,400 um2, 52% starting utilization | 235.872 x 412.560 um, 97,311 um2; cells and macros at synthesis 51.0% (script) | the same (frozen) |
 | setup at SS | 1.111 ns with 33 ps uncertainty and 5% OCV, WNS >= 0 | slice +31.9 ps, delivery +23.1 ps, top +49.5 ps (sign-off) | slice +29.5 ps, delivery +23.1 ps, top +49.6 ps (sign-off) |
 | hold at FF (and SS) | base 5 ps uncertainty, ECO 10 ps; WNS >= 0 | slice +11.8 ps, delivery +11.5 ps, top +14.0 ps (sign-off) | slice +6.8 ps, delivery +6.5 ps, top +9.0 ps (sign-off) |
-| flat timing, both modes, SS and FF | WNS >= 0 | not yet run in the release run (runs after the top's sign-off); run 08: passes (script) | not yet run in the release run (script) |
-| data transition | base 80 ps (Liberty's limits where lower), ECO 65 ps | slice, delivery pass; top: sign-off 237 beat pins over (up to 102.5 ps, extraction item in `signoff/pending`); the project's check on the layout tool's extraction not yet run in the release run (script) | slice, delivery pass (sign-off and script); top 28 beat pins of slices 0 and 3 over, up to 72.0 ps (layout tool's extraction, ECO stage report; `signoff/pending`) |
-| clock net transition | <= 50 ps | slice 46.5 ps SS, delivery 45.0 ps, top 46.5 ps SS, 34.4 ps FF (script, by hand on the release run's layout) | slice 46.6 ps, delivery 45.0 ps, top not yet run (script) |
+| flat timing, both modes, SS and FF | WNS >= 0 | func SS setup -10.1 ps (one end: `scan_out[129]`, from the delivery's chain tail through the top's hold buffers); func FF hold +11.7 ps, setup +246.3 ps; shift passes at SS and FF (script) | func SS setup -10.1 ps on the same path; func FF hold +6.7 ps with 10 ps uncertainty; shift passes (script) |
+| data transition | base 80 ps (Liberty's limits where lower), ECO 65 ps | slice, delivery pass; top: sign-off 237 beat pins over (up to 102.5 ps, extraction item in `signoff/pending`); the project's check on the layout tool's extraction: no pin over, least margin 5.1 ps SS, 10.8 ps FF (script) | slice, delivery pass (sign-off and script); top: 28 beat pins of slices 0 and 3 over their limits at SS, 4 at FF (script, layout tool's extraction, up to 72.0 ps); the sign-off reads 546 pins over at SS, up to 102.7 ps, on its own extraction (`signoff/pending`) |
+| clock net transition | <= 50 ps | slice 46.5 ps SS, delivery 45.0 ps, top 46.5 ps SS, 34.4 ps FF (script) | slice 46.6 ps, delivery 45.0 ps, top 46.6 ps SS, 34.4 ps FF (script) |
 | insertion inside a partition | <= 350 ps | slice 334.3 ps SS, 198.4 ps FF; delivery 208.8 ps, 121.5 ps (script) | slice 334.3 ps, 198.5 ps; delivery the same (script) |
 | skew within a partition | <= 80 ps (plan: 40 ps) | slice 28.1 ps SS, 23.2 ps FF; delivery 10.6 ps, 9.0 ps (script) | slice 28.1 ps, 23.3 ps; delivery the same (script) |
-| insertion from `core_clk`, skew across the block | <= 595 ps, <= 100 ps | 438.4 ps and 31.1 ps at SS, 265.7 ps and 28.6 ps at FF (script, flat, by hand on the release run's layout) | not yet run (script, flat) |
+| insertion from `core_clk`, skew across the block | <= 595 ps, <= 100 ps | 438.4 ps and 31.1 ps at SS, 265.7 ps and 28.6 ps at FF (script, flat) | 438.5 ps and 31.1 ps at SS, 265.8 ps and 28.7 ps at FF (script, flat) |
 | starting utilization | block 52%; partitions as planned | block 51.0%; slice 56.7% (planned 56.7%); delivery 47.7% (planned 47.7%) (script) | the same |
-| SLVT share | <= 35% of cells | slice 9.8%, delivery 1.0%, top 0.9% (ECO change count) (script) | slice 9.9%, delivery 1.0%, top 0.9% (ECO change count) (script) |
-| hold buffers | < 10% slice, < 8% elsewhere | slice 4.7%, delivery 3.0%, top 4.6% (ECO change count) (script) | slice 4.7%, delivery 3.0%, top 4.6% (ECO change count) (script) |
+| SLVT share | <= 35% of cells | slice 9.8%, delivery 1.0%, top 0.9% (script) | slice 9.9%, delivery 1.0%, top 0.9% (script) |
+| hold buffers | < 10% slice, < 8% elsewhere | slice 4.7%, delivery 3.0%, top 4.6% (script) | slice 4.7%, delivery 3.0%, top 4.6% (script) |
 | ECO changes | <= 3% of a partition's instances | - | slice 201 of 65,055 (0.309%), delivery 0 of 23,711, top 22 of 23,072 (0.095%) (script; `signoff/pending` for the sign-off's count) |
 | ingress throughput | >= 460 Gb/s | 460.5 Gb/s (testbench workload, sign-off bench) | the same |
-| testbench mutants | 85% of all, 70% in control logic | the top's mutant check passed in the release run (figures owed with its report); run 08: slice 93.3% and 100%, delivery 100% and 90%, top 96.7% and 90% (sign-off) | the same RTL |
+| testbench mutants | 85% of all, 70% in control logic | top (drawn over every module) 96.7% and 90% in control logic (sign-off) | the same RTL |
 | coverage | 90% of lines and branches | 100% and 100% (sign-off) | the same RTL |
-| power | (reported) | slice 48.1 mW (37.1 mW in its 18 macros), delivery 12.6 mW, block owed (run 08: 218.9 mW) (estimates: typical-only SRAM view) | slice 48.2 mW, delivery 12.6 mW, block owed |
-| static IR drop | 2.5% top, 0.5% partition | slice 0.475%, delivery 0.326%, top passed in the release run (figure owed; run 08: 1.36%) (worst rail, estimates, from the assumed bump array) | slice 0.475%, delivery 0.326%, top passed (figure owed) |
-| scan chains | <= 512 registers, flushed | 156 chains: slice 32 of 316 to 317, delivery 16 of 252 to 253, top 10 + 2 chains (run 08); all flushed (script) | all flushed (script) |
+| power | (reported) | slice 48.1 mW (37.1 mW in its 18 macros), delivery 12.6 mW, block 221.7 mW (205.2 mW in the 72 macros) (estimates: typical-only SRAM view) | slice 48.2 mW, delivery 12.6 mW, block 221.7 mW |
+| static IR drop | 2.5% top, 0.5% partition | slice 0.475%, delivery 0.326%, top 1.66% (worst rail, estimates, from the assumed bump array) | slice 0.475%, delivery 0.326%, top 1.66% |
+| scan chains | <= 512 registers, flushed | 156 chains: slice 32 of 316 to 317, delivery 16 of 252 to 253, top's own chains included, 156 chains of 91 to 383; all flushed (script) | all flushed (script) |
 | four-state reset | no unknown control output | every level passes (script) | every level passes (script) |
-| size | about 119,000 cells, 72 macros | 191,000 cells at synthesis (slice 41,076 x 4, delivery 13,479, top 13,744 (run 08)), 72 macros; the plan's size is corrected to this | the same |
-| sign-off | SIGNOFF PASS at every level | slice PASS (27 checks), delivery PASS (26), top run not ended at this commit: every reported check passes but electrical (open: 'tool:' item), DRC still running | slice PASS (29), delivery OPEN (26 pass; `frozen`, `goals`: tool items), top run not ended at this commit: every reported check passes but electrical (open: listed 65 ps miss and the 'tool:' item), DRC still running |
+| size | about 119,000 cells, 72 macros | 191,000 cells at synthesis (slice 41,076 x 4, delivery 13,479, top 13,727), 72 macros; the plan's size is corrected to this | the same |
+| sign-off | SIGNOFF PASS at every level | slice PASS (27 checks), delivery PASS (26), top OPEN (28 pass; electrical open on its 'tool:' item) | slice PASS (29), delivery OPEN (26 pass; `frozen`, `goals`: tool items), top OPEN (28 pass; electrical and levels open on listed items) |
 
 
 ## What is closed and what is open
@@ -74,12 +76,14 @@ release run.
 
 Signed off by the sign-off command in the release run: `reasm_slice`
 (SIGNOFF PASS, 27 checks), `reasm_slice` ECO revision (SIGNOFF PASS, 29
-checks) and `reasm_delivery` (SIGNOFF PASS, 26 checks). The project's own checks pass on the slice and the delivery in both revisions (targets, scan flush, reset, clock, electrical); at the top they run after its sign-off and had not run when this was written.
+checks) and `reasm_delivery` (SIGNOFF PASS, 26 checks). The project's own checks pass on the slice and the delivery in both revisions (targets, scan flush, reset, clock, electrical); at the top all pass but flat timing's setup at SS (-10.1 ps, above), in both revisions, and, in the ECO revision, the electrical check at 65 ps.
 
 Open, each in `signoff/pending` with its figure, or below:
 
-- The top's two sign-off runs of the release run, its own checks and flat
-  timing, and hence release 1.0: not ended when this was committed.
+- Flat timing at SS, both revisions: setup -10.1 ps at `scan_out[129]` in the
+  functional mode, on the path from the delivery's scan chain tail through
+  three hold buffers of the top's; each level's own timing passes (top
+  +49.5 ps). Found by the release run; no attempt made yet.
 - Top, base: the sign-off's electrical item on the beat's wires to slices
   0 and 3 (237 pins, up to 102.5 ps at SS), where the sign-off's extraction
   lumps each 95 um M7 wire's coupling at its far end; the layout tool's
