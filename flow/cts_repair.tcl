@@ -1,6 +1,7 @@
 # Clock tree, once built: SRAMs onto the register tree, constraints against it, timing repair
 
 source [file join [file dirname [info script]] figures.tcl]
+source [file join [file dirname [info script]] hold_cells.tcl]
 
 set block [ord::get_db_block]
 

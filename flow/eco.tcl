@@ -37,7 +37,8 @@ global_route -start_incremental
 # rerouted (delivery, run 06), so slew and load keep a 10% margin here.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap
+source [file join [file dirname [info script]] hold_cells.tcl]
+with_hold_cells { repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap }
 
 # worst slew at the slow corner over a net's loads, in ps
 proc worst_load_slew {net} {

@@ -20,6 +20,7 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 set results $::env(RESULTS_DIR)
 source [file join [file dirname [info script]] eco_revision_figures.tcl]
+source [file join [file dirname [info script]] hold_cells.tcl]
 file delete $reports/eco_figures.rpt
 eco_figures before
 
@@ -53,8 +54,10 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_M
 # it, repair still padded every end that met hold narrowly: in delivery 178 buffers and 138 resized
 # cells, which left the worst hold slack where it was and took 9 ps of setup (run-06 database).
 if {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < $::env(ECO_HOLD_MARGIN)} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_last_gasp \
-    -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
+  with_hold_cells {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_last_gasp \
+      -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
+  }
 }
 # Hold buffers can take setup slack; setup is repaired only where it now fails.
 if {[worst_slack -max] < 0} {

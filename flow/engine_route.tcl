@@ -5,6 +5,9 @@
 set_global_routing_layer_adjustment M2 0.15
 set_global_routing_layer_adjustment M3-M7 0.10
 
+# The flow's repair after global routing gives the hold cells to hold repair alone.
+source [file join [file dirname [info script]] hold_cells.tcl]
+
 
 # wire estimates that agree with extraction, where the tool layer gives them
 if {[info exists ::env(ROUTE_ESTIMATE_TCL)]} {

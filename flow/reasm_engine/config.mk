@@ -63,6 +63,7 @@ export SCAN_PIN_EDGE = west
 # Hold repair at the top may use the kit's hold cells (HB1xp67 to HB4xp67), which the shared list
 # bars with every other fractional-drive cell. With plain buffers, the s_axis inputs (minimum delay 0
 # from the mean clock arrival) into T0, whose registers are clocked with the partitions' latency,
-# took 5,611 hold buffers, 10.7% of the top's cell area against 8% (run 06).
-override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*_ASAP7* MAJI*xp*_ASAP7* \
-  NAND*xp*_ASAP7* NOR*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* *_ASAP7_75t_R ICG* SDFL* DFFHQx4* DFFLQ* DFFASRHQN*
+# took 5,611 hold buffers, 10.7% of the top's cell area against 8% (run 06). They stay barred from
+# every other step (flow/hold_cells.tcl): free for all repair, port buffering and later repairs took
+# them as plain buffers, three of them on the path to scan_out[129] (release run, run 09).
+export HOLD_REPAIR_CELLS = HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL
