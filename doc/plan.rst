@@ -592,6 +592,11 @@ the far pin has a buffer of its own beside the near pin's. As one wire for
 all four slices, a bit carried 97 fF and reached slice 0 with 1.3 ns of slew
 (run 08); with the buffers left to the placer their wires wandered up to
 80 um along the band row and the channels, and reached 281 ps (run 08).
+Inside the slice, each beat pin meets its input buffer in the row under
+it, so the pin carries about 1 fF and the slice's view allows it 79 ps.
+Left to the placer, the buffers stood up to 20 um from their pins, the
+worst pin carried 30 um of the slice's wire (6.6 fF), its view allowed
+only 72 ps, and the far wire to it read 74.5 ps (run 10 trial).
 Slices 1 and 2 reach the delivery straight across their channel, and the
 read-out of slices 0 and 3 runs on M7 over them, about 95 um, to delivery
 pins two M5 tracks east of the near slice's. The delivery sends the stream

@@ -10,6 +10,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+if {[info exists ::env(PORT_BUFFER_PINS)]} {
+  source [file join [file dirname [info script]] port_buffers.tcl]
+}
+
 set reports $::env(REPORTS_DIR)
 
 # timing at the slow corner and area

@@ -99,11 +99,13 @@ $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,detailplace cts grt route final
 # figure follows the buffers that the repairs add and moved from 2 to 18 tracks on one placement
 # where the first route stayed at 0 or 1 (run 07).
 ROUTE_OVERFLOW_MAX ?= 0
-# Open: the slice's last route keeps one track over on 5 edges after its repairs (7 before), with
-# free tracks on every one, in the logic band above the bitmap macros and the east lanes, where
-# global placement already fills the band to 75% (runs 08 and 09). Detailed routing ends with no
-# violations there. The allowance stands until the route closes. The top routes with no overflow
-# before and after repair since its beat buffers stand under their pins (run 09), and has none.
+# Open: the slice's last route keeps one track over on one edge after its repairs (one before),
+# in the lowest rows of the logic band, which carry the east-bound write data of the merge and the
+# read data into the read-out (run 10 trials; 5 edges in run 09). Placement limits over the bitmap
+# macros and shared tie cells moved the last 0 to 3 tracks about without closing both routes.
+# Detailed routing ends with no violations there. The allowance stands until the route closes.
+# The top routes with no overflow before and after repair since its beat buffers stand under their
+# pins (run 09), and has none.
 ROUTE_OVERFLOW_MAX_reasm_slice ?= 5
 ROUTE_SETUP_FLOOR_PS ?= -30
 route_overflow_max = $(or $(ROUTE_OVERFLOW_MAX_$(1)),$(ROUTE_OVERFLOW_MAX))

@@ -23,6 +23,9 @@ export MACRO_PLACE_HALO = 0 0
 
 # placement and routing
 export PLACE_DENSITY = 0.65
+# The beat's input buffers stand under their pins (flow/port_buffers.tcl).
+export PORT_BUFFER_PINS = in_*
+export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_route.tcl
