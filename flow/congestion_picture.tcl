@@ -11,7 +11,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
 }
-global_route -allow_congestion -congestion_iterations 30
+global_route -allow_congestion -congestion_iterations $::env(PICTURE_CONGESTION_ITERATIONS)
 
 gui::set_heatmap Routing ShowLegend 1
 set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]

@@ -201,12 +201,17 @@ $(foreach level,$(LAYOUT_LEVELS),picture-$(level)): picture-%:
 		openroad -no_init -exit flow/picture.tcl > $(call layout_work,$*)/picture.log 2>&1
 
 # Congestion map after global routing, and the routed layout
+# At the top the picture program's own route, which cannot take the flow's per-net layers for the
+# beat, did not end in 40 minutes at 30 rounds of rip-up (run 09); 3 rounds end in about 2.5 minutes.
+PICTURE_CONGESTION_ITERATIONS ?= 30
+PICTURE_CONGESTION_ITERATIONS_reasm_engine ?= 3
 $(foreach level,$(LAYOUT_LEVELS),picture-grt-$(level)): picture-grt-%:
 	FLOW_DB=$(call layout_results,$*)/5_1_grt.odb FLOW_DEF=$(call layout_work,$*)/$*_grt.def \
 		$(PNR) -exit flow/write_def.tcl > $(call layout_work,$*)/write_def.log 2>&1
 	FLOW_HOME=$(FLOW_HOME) bash -c 'source $(call layout_work,$*)/objects/asap7/$*/base/vars.sh && \
 		PICTURE_LEFS="$(call picture_lefs,$*)" PICTURE_DEF=$(call layout_work,$*)/$*_grt.def \
 		PICTURE_PNG=$(LAYOUT_ROOT)/$*/$*_congestion.png QT_QPA_PLATFORM=offscreen \
+		PICTURE_CONGESTION_ITERATIONS=$(or $(PICTURE_CONGESTION_ITERATIONS_$*),$(PICTURE_CONGESTION_ITERATIONS)) \
 		openroad -no_init -exit flow/congestion_picture.tcl' > $(call layout_work,$*)/picture_grt.log 2>&1
 
 $(foreach level,$(LAYOUT_LEVELS),picture-routed-$(level)): picture-routed-%:
