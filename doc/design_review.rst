@@ -331,7 +331,7 @@ was redrawn.
      - One clean-clone ``make signoff`` run rebuilds and signs off both
        revisions, and the README keeps its opening with a column for each
        revision.
-     - the release run (run 09, at 80c2d35)
+     - the release run (run 10, at 59acd0b, release 1.0)
 
 Review of the revised floorplan
 -------------------------------

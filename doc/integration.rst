@@ -17,7 +17,7 @@ block, feed it, clock it and time it, for both. The ports and their
 behaviour are in *Interface of reasm_engine*, the floorplan and clock
 budgets in the specification (*Floorplan and clocking*). Figures name the
 run that made them; the release run is recorded in the runs folder
-(*Run 09*).
+(*Run 10*).
 
 
 Hand-off views
@@ -189,16 +189,16 @@ release run's base layout):
      - FF
      - Note
    * - ``core_clk`` arrival at the block's registers
-     - latest 438.4 ps, 31.1 ps earliest to latest
-     - latest 265.7 ps, 28.6 ps earliest to latest
+     - latest 419.6 ps, 34.7 ps earliest to latest
+     - latest 247.6 ps, 21.8 ps earliest to latest
      - earliest to latest sink, the partitions' registers included
    * - skew across the block
-     - 31.1 ps
-     - 28.6 ps
+     - 34.7 ps
+     - 21.8 ps
      - limit 100 ps
    * - ``hclk`` arrival
-     - latest 211.3 ps, 5.3 ps spread
-     - latest 133.8 ps, 4.5 ps spread
+     - latest 223.3 ps, 4.6 ps spread
+     - latest 142.0 ps, 3.8 ps spread
      - the AHB slave and the crossings
 
 A parser or inspection engine whose clock reaches its registers at the
@@ -295,45 +295,46 @@ assume, so these are estimates):
      - Power, ECO
      - Worst drop, ECO
    * - ``reasm_slice`` (each)
-     - 48.1 mW
-     - 0.475%
-     - 48.2 mW
-     - 0.475%
+     - 49.0 mW
+     - 0.498%
+     - 49.0 mW
+     - 0.488%
    * - ``reasm_delivery``
      - 12.6 mW
      - 0.326%
      - 12.6 mW
      - 0.326%
    * - ``reasm_engine`` (block)
-     - 221.7 mW, 205.2 mW of it in the 72 macros
-     - 1.66%
-     - 221.7 mW
-     - 1.66%
+     - 225.3 mW, 208.4 mW of it in the 72 macros
+     - 1.60%
+     - 225.3 mW
+     - 1.60%
 
 
 What is open
 ------------
 
 Both revisions are laid out, extracted and timed, and the hand-off views
-of both are built by ``make handoff`` (release run, run 09). What stays
+of both are built by ``make handoff`` (release run, run 10). What stays
 open, with its figures in the README and ``signoff/pending``:
 
 - Base, top: the sign-off's electrical item on the beat's wires to slices
   0 and 3. The sign-off's extraction lumps each 95 um M7 wire's coupling
-  at its far end and reads up to 102.5 ps; the layout tool's extraction,
-  which the project's electrical check times, reads at most 71.6 ps
-  (run 09 trial) against the slice pins' limits of about 78 ps. A chip team that times the block flat
-  with its own extraction should expect the lower figure.
-- ECO revision, top: 28 beat pins of slices 0 and 3 stay over 65 ps, up
-  to 72.0 ps. The revision may not move pins or add rows in the
-  channels, where a repeater would have to stand. The next stepping that
-  wants 65 ps on these pins must change the floorplan.
+  at its far end and reads up to 91.0 ps against the slice pins' limits
+  of about 79.7 ps; on the layout tool's extraction, which the project's
+  electrical check times, every pin stays at least 7.0 ps under its limit
+  (run 10). A chip team that times the block flat with its own extraction
+  should expect the lower figure.
+- ECO revision, top: one read-out pin of the delivery, ``rd_data[2113]``,
+  stays at 65.7 ps against its limit of 64.9 ps, at the end of a 95 um M7
+  wire from a far slice. The revision may not move pins or add rows in
+  the channels, where a repeater would have to stand.
 - ECO revision, delivery: the revision found nothing to repair, so its
   layout is the base's; the sign-off command's change check cannot
   compare a layout with itself ('tool:' items). Its own change count
   gives 0 changed instances.
 - Both revisions, slice: its final global route keeps one track of
-  overflow on 5 edges, with free tracks on each, and was routed with that
-  allowance; detailed routing ended with no violations.
+  overflow on one edge and was routed with an allowance; detailed routing
+  ended with no violations.
 - Every figure that rests on the SRAM's typical-only timing and power view
   is an estimate (power, static drop, and the macros' arcs at SS and FF).

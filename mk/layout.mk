@@ -202,7 +202,8 @@ $(foreach level,$(LAYOUT_LEVELS),picture-$(level)): picture-%:
 
 # Congestion map after global routing, and the routed layout
 # At the top the picture program's own route, which cannot take the flow's per-net layers for the
-# beat, did not end in 40 minutes at 30 rounds of rip-up (run 09); 3 rounds end in about 2.5 minutes.
+# beat, did not end in 40 minutes at 30 rounds of rip-up (run 09). With 3 rounds it ended in under
+# 3 minutes on a trial's top but ran 45 minutes without ending on the release run's (run 10).
 PICTURE_CONGESTION_ITERATIONS ?= 30
 PICTURE_CONGESTION_ITERATIONS_reasm_engine ?= 3
 $(foreach level,$(LAYOUT_LEVELS),picture-grt-$(level)): picture-grt-%:

@@ -279,3 +279,63 @@ without macros. A dash means the stage did not measure it.
      - -
      - 0
      - -
+   * - `10 <r10_release.rst>`_
+     - 59acd0b
+     - slice
+     - release 1.0 run: GDS, ECO, sign-off PASS
+     - +23.5 (sign-off)
+     - 0
+     - +11.7 (sign-off)
+     - 1 before repair, 1 after
+     - 0
+     - 9,242
+   * - 10
+     - 59acd0b
+     - delivery
+     - release 1.0 run: GDS, ECO, sign-off PASS
+     - +23.1 (sign-off)
+     - 0
+     - +11.5 (sign-off)
+     - 0
+     - 0
+     - 3,406
+   * - 10
+     - 59acd0b
+     - top
+     - release 1.0 run: GDS, ECO, sign-off OPEN (tool item)
+     - +101.6 (sign-off)
+     - 0
+     - +10.7 (sign-off)
+     - 0
+     - 0
+     - 3,652
+   * - 10
+     - 59acd0b
+     - slice, ECO revision
+     - release 1.0 run: sign-off PASS
+     - +23.6 (sign-off)
+     - 0
+     - +6.6 (sign-off, 10 ps uncertainty)
+     - -
+     - 0
+     - 9,250
+   * - 10
+     - 59acd0b
+     - delivery, ECO revision
+     - release 1.0 run: sign-off OPEN (tool items)
+     - +23.1 (sign-off)
+     - 0
+     - +6.5 (sign-off, 10 ps uncertainty)
+     - -
+     - 0
+     - 3,406
+   * - 10
+     - 59acd0b
+     - top, ECO revision
+     - release 1.0 run: sign-off OPEN
+     - +101.7 (sign-off)
+     - 0
+     - +5.9 (sign-off, 10 ps uncertainty)
+     - -
+     - 0
+     - -

@@ -10,29 +10,30 @@ delivery partition merges and realigns what they release, and the top holds
 the ingress registers, steering, the AHB-Lite registers and the clock-domain
 crossings.
 
-![Top level routed: four slices, the band row of T1 and the delivery between slices 1 and 2, the west strip; the beat runs on M7 over slices 1 and 2](runs/pictures/r09_reasm_engine_routed.png)
+![Top level routed: four slices, the band row of T1 and the delivery between slices 1 and 2, the west strip; the beat runs on M7 over slices 1 and 2](runs/pictures/r10_reasm_engine_routed.png)
 
 The block is delivered in two revisions: the **base**, signed off to the
 locked limits, and the **ECO revision** for the next stepping, a timing
 ECO of the base under a stricter method (10 ps of hold uncertainty at SS
 and FF, 65 ps of data transition), with the outline, pins, macros and clock
-tree frozen. The release run, one `make signoff` from a clean clone at
-commit 80c2d35, rebuilt every level of both revisions to GDS and signed
-them off (`runs/r09_release.rst`). The slice (both revisions) and the
-delivery (base) gave SIGNOFF PASS; the top's base gave SIGNOFF OPEN, 28
-checks passing and electrical open on a 'tool:' item; the delivery's ECO
-revision SIGNOFF OPEN on two items of the sign-off command's own. The
-top's base fails one of the project's checks: flat timing at SS misses
-setup by 10.1 ps on one scan output in the functional mode. The top's
-ECO revision gave SIGNOFF OPEN, 28 checks passing, electrical open on the
-listed 65 ps miss and levels on the delivery's open revision.
-**Release 1.0 is not declared**: the run is recorded, but not every level
-of both revisions is signed off, and the open items below stand.
+tree frozen. **Release 1.0 is commit 59acd0b**: one `make signoff` from a
+clean clone at that commit rebuilt every level of both revisions to GDS,
+ran the sign-off command and the project's checks on each, and is recorded
+as run 10 (`runs/r10_release.rst`). The slice (both revisions) and the
+delivery (base) gave SIGNOFF PASS. The top gave SIGNOFF OPEN in both
+revisions and the delivery's ECO revision SIGNOFF OPEN, each only on items
+listed in `signoff/pending`: in the base, the sign-off's extraction of the
+beat's far wires (a 'tool:' item); in the ECO revision, one read-out pin
+0.8 ps over 65 ps, after five attempts, and two items of the sign-off
+command's own at the delivery. Every project check passes in the base; in
+the ECO revision all pass but the top's electrical check on that pin.
+Release 1.0 is therefore not signed off at every level: it is handed off
+with those items open, as below.
 
 ## Targets and results
 
-Figures come from the release run (run 09, commit 80c2d35, `make -k -j4
-signoff THREADS=4 SIGNOFF_ARGS=--record` from a clean clone, 4 h 11 min);
+Figures come from the release run (run 10, commit 59acd0b, `make -k -j4
+signoff THREADS=4 SIGNOFF_ARGS=--record` from a clean clone, 4 h 5 min);
 the sign-off figures are in `runs/signoff.csv`. "Sign-off" marks the
 `signoff` command's own figures, "script" one of the project's checks. The
 ECO column gives the ECO revision under its own constraints.
@@ -40,28 +41,51 @@ ECO column gives the ECO revision under its own constraints.
 | target | limit | base | ECO revision |
 |---|---|---|---|
 | outline | die area 93,700 to 97,400 um2, 52% starting utilization | 235.872 x 412.560 um, 97,311 um2; cells and macros at synthesis 51.0% (script) | the same (frozen) |
-| setup at SS | 1.111 ns with 33 ps uncertainty and 5% OCV, WNS >= 0 | slice +31.9 ps, delivery +23.1 ps, top +49.5 ps (sign-off) | slice +29.5 ps, delivery +23.1 ps, top +49.6 ps (sign-off) |
-| hold at FF (and SS) | base 5 ps uncertainty, ECO 10 ps; WNS >= 0 | slice +11.8 ps, delivery +11.5 ps, top +14.0 ps (sign-off) | slice +6.8 ps, delivery +6.5 ps, top +9.0 ps (sign-off) |
-| flat timing, both modes, SS and FF | WNS >= 0 | func SS setup -10.1 ps (one end: `scan_out[129]`, from the delivery's chain tail through the top's hold buffers); func FF hold +11.7 ps, setup +246.3 ps; shift passes at SS and FF (script) | func SS setup -10.1 ps on the same path; func FF hold +6.7 ps with 10 ps uncertainty; shift passes (script) |
-| data transition | base 80 ps (Liberty's limits where lower), ECO 65 ps | slice, delivery pass; top: sign-off 237 beat pins over (up to 102.5 ps, extraction item in `signoff/pending`); the project's check on the layout tool's extraction: no pin over, least margin 5.1 ps SS, 10.8 ps FF (script) | slice, delivery pass (sign-off and script); top: 28 beat pins of slices 0 and 3 over their limits at SS, 4 at FF (script, layout tool's extraction, up to 72.0 ps); the sign-off reads 546 pins over at SS, up to 102.7 ps, on its own extraction (`signoff/pending`) |
-| clock net transition | <= 50 ps | slice 46.5 ps SS, delivery 45.0 ps, top 46.5 ps SS, 34.4 ps FF (script) | slice 46.6 ps, delivery 45.0 ps, top 46.6 ps SS, 34.4 ps FF (script) |
-| insertion inside a partition | <= 350 ps | slice 334.3 ps SS, 198.4 ps FF; delivery 208.8 ps, 121.5 ps (script) | slice 334.3 ps, 198.5 ps; delivery the same (script) |
-| skew within a partition | <= 80 ps (plan: 40 ps) | slice 28.1 ps SS, 23.2 ps FF; delivery 10.6 ps, 9.0 ps (script) | slice 28.1 ps, 23.3 ps; delivery the same (script) |
-| insertion from `core_clk`, skew across the block | <= 595 ps, <= 100 ps | 438.4 ps and 31.1 ps at SS, 265.7 ps and 28.6 ps at FF (script, flat) | 438.5 ps and 31.1 ps at SS, 265.8 ps and 28.7 ps at FF (script, flat) |
+| setup at SS | 1.111 ns with 33 ps uncertainty and 5% OCV, WNS >= 0 | slice +23.5 ps, delivery +23.1 ps, top +101.6 ps (sign-off) | slice +23.6 ps, delivery +23.1 ps, top +101.7 ps (sign-off) |
+| hold at FF (and SS) | base 5 ps uncertainty, ECO 10 ps; WNS >= 0 | slice +11.7 ps, delivery +11.5 ps, top +10.7 ps (sign-off) | slice +6.6 ps, delivery +6.5 ps, top +5.9 ps (sign-off) |
+| flat timing, both modes, SS and FF | WNS >= 0 | func SS setup +36.2 ps, hold +19.3 ps; func FF hold +5.3 ps, setup +280.8 ps; shift passes at SS and FF (script) | func SS setup +36.4 ps; func FF hold +0.1 ps with 10 ps uncertainty; shift passes (script) |
+| data transition | base 80 ps (Liberty's limits where lower), ECO 65 ps | slice, delivery pass; top: the project's check on the layout tool's extraction: no pin over, least margin 7.0 ps SS, 19.8 ps FF (script); the sign-off reads 324 beat pins over, up to 91.0 ps, on its own extraction (`signoff/pending`) | slice, delivery pass (sign-off and script); top: one pin over at SS, the delivery's `rd_data[2113]` at 65.7 ps against its view's 64.9 ps, none at FF (script, layout tool's extraction); the sign-off reads 473 pins over at SS, up to 91.0 ps, on its own extraction (`signoff/pending`) |
+| clock net transition | <= 50 ps | slice 47.2 ps SS, delivery 45.0 ps, top 47.2 ps SS, 30.9 ps FF (script) | slice 47.2 ps, delivery 45.0 ps, top 47.2 ps SS, 30.7 ps FF (script) |
+| insertion inside a partition | <= 350 ps | slice 303.8 ps SS, 181.2 ps FF; delivery 208.8 ps, 121.5 ps (script) | slice 303.8 ps, 181.3 ps; delivery the same (script) |
+| skew within a partition | <= 80 ps (plan: 40 ps) | slice 20.3 ps SS, 18.0 ps FF; delivery 10.6 ps, 9.0 ps (script) | slice 20.2 ps, 18.0 ps; delivery the same (script) |
+| insertion from `core_clk`, skew across the block | <= 595 ps, <= 100 ps | 419.6 ps and 34.7 ps at SS, 247.6 ps and 21.8 ps at FF (script, flat) | 419.6 ps and 34.6 ps at SS, 247.6 ps and 21.9 ps at FF (script, flat) |
 | starting utilization | block 52%; partitions as planned | block 51.0%; slice 56.7% (planned 56.7%); delivery 47.7% (planned 47.7%) (script) | the same |
-| SLVT share | <= 35% of cells | slice 9.8%, delivery 1.0%, top 0.9% (script) | slice 9.9%, delivery 1.0%, top 0.9% (script) |
-| hold buffers | < 10% slice, < 8% elsewhere | slice 4.7%, delivery 3.0%, top 4.6% (script) | slice 4.7%, delivery 3.0%, top 4.6% (script) |
-| ECO changes | <= 3% of a partition's instances | - | slice 201 of 65,055 (0.309%), delivery 0 of 23,711, top 22 of 23,072 (0.095%) (script; `signoff/pending` for the sign-off's count) |
+| SLVT share | <= 35% of cells | slice 11.0%, delivery 1.0%, top 0.6% (script) | slice 11.1%, delivery 1.0%, top 0.7% (script) |
+| hold buffers | < 10% slice, < 8% elsewhere | slice 6.3%, delivery 3.0%, top 3.4% (script) | slice 6.3%, delivery 3.0%, top 3.4% (script) |
+| ECO changes | <= 3% of a partition's instances | - | slice 251 of 66,964 (0.375%), delivery 0 of 23,711, top 45 of 22,440 (0.201%: 23 added, 9 resized, 13 Vt-swapped) (script; `signoff/pending` for the sign-off's count) |
 | ingress throughput | >= 460 Gb/s | 460.5 Gb/s (testbench workload, sign-off bench) | the same |
 | testbench mutants | 85% of all, 70% in control logic | top (drawn over every module) 96.7% and 90% in control logic (sign-off) | the same RTL |
 | coverage | 90% of lines and branches | 100% and 100% (sign-off) | the same RTL |
-| power | (reported) | slice 48.1 mW (37.1 mW in its 18 macros), delivery 12.6 mW, block 221.7 mW (205.2 mW in the 72 macros) (estimates: typical-only SRAM view) | slice 48.2 mW, delivery 12.6 mW, block 221.7 mW |
-| static IR drop | 2.5% top, 0.5% partition | slice 0.475%, delivery 0.326%, top 1.66% (worst rail, estimates, from the assumed bump array) | slice 0.475%, delivery 0.326%, top 1.66% |
-| scan chains | <= 512 registers, flushed | 156 chains: slice 32 of 316 to 317, delivery 16 of 252 to 253, top's own chains included, 156 chains of 91 to 383; all flushed (script) | all flushed (script) |
+| power | (reported) | slice 49.0 mW (37.1 mW in its 18 macros), delivery 12.6 mW, block 225.3 mW (208.4 mW in the 72 macros) (estimates: typical-only SRAM view) | slice 49.0 mW, delivery 12.6 mW, block 225.3 mW |
+| static IR drop | 2.5% top, 0.5% partition | slice 0.498%, delivery 0.326%, top 1.60% (worst rail, estimates, from the assumed bump array) | slice 0.488%, delivery 0.326%, top 1.60% |
+| scan chains | <= 512 registers, flushed | 156 chains: slice 32 of 316 to 317, delivery 16 of 252 to 253, top's own chains included, 156 chains of 91 to 383; all flushed (script) | all 156 chains flushed (script) |
 | four-state reset | no unknown control output | every level passes (script) | every level passes (script) |
-| size | about 119,000 cells, 72 macros | 191,000 cells at synthesis (slice 41,076 x 4, delivery 13,479, top 13,727), 72 macros; the plan's size is corrected to this | the same |
-| sign-off | SIGNOFF PASS at every level | slice PASS (27 checks), delivery PASS (26), top OPEN (28 pass; electrical open on its 'tool:' item) | slice PASS (29), delivery OPEN (26 pass; `frozen`, `goals`: tool items), top OPEN (28 pass; electrical and levels open on listed items) |
+| size | about 119,000 cells, 72 macros | 191,000 cells at synthesis (slice 41,076 x 4, delivery 13,479, top 13,688), 72 macros; the plan's size is corrected to this | the same |
+| sign-off | SIGNOFF PASS at every level | slice PASS (27 checks), delivery PASS (26), top OPEN (28 pass; electrical open on its 'tool:' item) | slice PASS (29), delivery OPEN (26 pass; `frozen`, `goals`: tool items), top OPEN (28 pass; electrical open on the listed 65 ps miss, levels on the delivery's open revision) |
 
+
+## Release notes, 1.0
+
+Release 1.0 (commit 59acd0b, run 10) is the first release. Against the
+run-09 layouts it keeps the kit's hold cells for hold repair alone at the
+top, which took three delay cells off the delivery's chain tail to
+`scan_out[129]` and closed flat timing, and it stands the slice's beat
+input buffers under their pins, so that each beat pin carries about 1 fF
+(runs/r10_release.rst).
+
+The ECO revision changes, on the base's routed databases and under its
+own constraints (10 ps of hold uncertainty at SS and FF, 65 ps of data
+transition), with the outline, pins, macros and clock tree frozen:
+
+| level | added | resized | Vt-swapped | moved | share of instances |
+|---|---|---|---|---|---|
+| `reasm_slice` | 128 | 57 | 66 | 0 | 0.375% of 66,964 |
+| `reasm_delivery` | 0 | 0 | 0 | 0 | 0 of 23,711 |
+| `reasm_engine` (the top's own) | 23 | 9 | 13 | 0 | 0.201% of 22,440 |
+
+The added cells are the transition repair's buffers; hold needed no
+buffer, since the base already met 10 ps of uncertainty. No macro moved. The counts are the project's own (`make eco-changes-LEVEL`);
+the sign-off's frozen check counts a Vt swap as a resize (`signoff/pending`).
 
 ## What is closed and what is open
 
@@ -71,29 +95,30 @@ outline, with the SRAM clock gates added for the static drop), the
 testbench, synthesis of every level, the layout of every level to GDS on
 the outline of the die-area goal, the base ECO stage, the ECO revision's
 stage and sign-off configurations, the hand-off views of both revisions
-(`make handoff`), the integration notes (`doc/integration.rst`), and the
-release run.
+(`make handoff`), the integration notes (`doc/integration.rst`), and
+release 1.0 with its recorded run.
 
 Signed off by the sign-off command in the release run: `reasm_slice`
 (SIGNOFF PASS, 27 checks), `reasm_slice` ECO revision (SIGNOFF PASS, 29
-checks) and `reasm_delivery` (SIGNOFF PASS, 26 checks). The project's own checks pass on the slice and the delivery in both revisions (targets, scan flush, reset, clock, electrical); at the top all pass but flat timing's setup at SS (-10.1 ps, above), in both revisions, and, in the ECO revision, the electrical check at 65 ps.
+checks) and `reasm_delivery` (SIGNOFF PASS, 26 checks). The project's own
+checks (targets, scan flush, reset, clock, electrical, and flat timing in
+both modes at SS and FF) pass on every level of the base, and on every
+level of the ECO revision but the top's electrical check.
 
 Open, each in `signoff/pending` with its figure, or below:
 
-- Flat timing at SS, both revisions: setup -10.1 ps at `scan_out[129]` in the
-  functional mode, on the path from the delivery's scan chain tail through
-  three hold buffers of the top's; each level's own timing passes (top
-  +49.5 ps). Found by the release run; no attempt made yet.
 - Top, base: the sign-off's electrical item on the beat's wires to slices
-  0 and 3 (237 pins, up to 102.5 ps at SS), where the sign-off's extraction
-  lumps each 95 um M7 wire's coupling at its far end; the layout tool's
-  extraction of the same wires reads at most 71.6 ps (a 'tool:' row; the
-  project's electrical check stands in).
-- Top, ECO revision: 28 beat pins of slices 0 and 3 over 65 ps, up to
-  72.0 ps, on straight 95 um M7 wires from BUFx24 drivers under their
-  pins. The revision may not move pins or add rows in the channels; three
-  attempts and their figures are in `signoff/pending` and run 09's record.
-  The top's ECO levels check also counts the delivery's open revision.
+  0 and 3 (324 pins over at SS, up to 91.0 ps), where the sign-off's
+  extraction lumps each 95 um M7 wire's coupling at its far end; the
+  layout tool's extraction of the same wires leaves every pin within its
+  limit, at least 7.0 ps under it (a 'tool:' row; the project's
+  electrical check stands in).
+- Top, ECO revision: one read-out pin of the delivery, `rd_data[2113]`,
+  at 65.7 ps against 64.9 ps, on a 95 um M7 wire from a far slice; five
+  attempts and their figures are in `signoff/pending` and the run
+  records (28 pins up to 72.0 ps before the last one). The revision may
+  not move pins or add rows in the channels. The top's ECO levels check
+  also counts the delivery's open revision.
 - Delivery, ECO revision: nothing to repair, so its layout is the base's,
   which the sign-off's change check refuses to compare ('tool:' rows
   `frozen` and `goals`; the own change count gives 0 changes).
@@ -101,13 +126,16 @@ Open, each in `signoff/pending` with its figure, or below:
   clock entries of 10 ps do not bind ahead of the locked 5 ps ('tool:'
   rows; the own count and the revision's constraints stand in).
 - Global routing of the slice: its final route keeps one track over the
-  derated capacity on 5 edges after repair (7 before), with free tracks on
-  every one, in the logic band over the bitmap macros, which global
-  placement fills to 75%; it is routed with that allowance
-  (`mk/layout.mk`) and detailed routing ends with no violations. The top
-  routes with no overflow and keeps no allowance.
+  derated capacity on one edge after repair (one before), in the lowest
+  rows of its logic band, and it is routed with an allowance of 5
+  (`mk/layout.mk`); detailed routing ends with no violations. Seven
+  placement trials moved the last 0 to 3 tracks without closing both
+  routes (run 10 record). The top routes with no overflow and keeps no
+  allowance.
 - The top's congestion map of the release run was not drawn: the picture
-  program's own global route of the top did not end within 40 minutes.
+  program's own global route of the top, cut to 3 rounds, ran 45 minutes
+  without ending (on a trial's top it ended in 3 minutes). The flow's own
+  route of the top has no overflow before or after repair.
 
 Weaknesses found and not settled: mutant survivors slice 13, delivery 106
 and 108, and top 17 and 93, whose equivalence runs gave no answer or a
@@ -123,7 +151,7 @@ testbench checks at every level with mutants and coverage at the top,
 synthesis, placement and equivalence of the slice, the early sign-off of
 every level, the floorplan and scan check of the placed slice, and the
 self-tests of the targets script and the ECO change count. It passed at
-80c2d35 in a clean clone with an empty HOME (8 of 8 steps, 22 minutes).
+c997712 in a clean clone with an empty HOME (8 of 8 steps, 20 minutes).
 
 | command | what it does |
 |---|---|
