@@ -649,6 +649,177 @@ held to it, spread along its height, and at 10.8 um global routing found
 top's 2,032 um2 of synthesized cells stand in about 9,500 um2 of rows
 (west strip, T1's rows and the east margin).
 
+Far wires
+~~~~~~~~~
+
+In release 1.0 the beat to slices 0 and 3 and their read-out cross slice 1
+or 2 as single M7 wires of 94 to 101 um, because over a partition the top
+owns only M7 and has no row for a repeater. The sign-off extracts a straight
+wire as one resistor with its whole coupling at the far node, and read up to
+91.0 ps at SS there (run 10: 324 beat pins over 80 ps in the base, 473 pins
+over 65 ps in the late change), where the layout tool's extraction of the
+same wires reads about 72 ps. The late change freezes pins and outline and
+cannot shorten a wire, so the base has to carry its 65 ps. The bar is that
+every top-level net stays at least 5 ps under the limit of the pin it
+drives, at SS and on the sign-off's own extraction. On the late change's
+views a pin's limit can be 64.9 ps, so that means 60 ps or less.
+
+We measured the sign-off's model on trial wires. ``scripts/wire_trial.py``
+draws one M7 wire from a driver to a BUFx4 input with a neighbour of the same
+length on either side and the top's M8 straps above, extracts it with the
+same command, rules and via resistances as the sign-off, and reads the slew
+at the far pin at SS. At 100.9 um of minimum wire from a BUFx24 it reads
+90.5 ps, where the sign-off read 90.2 ps on slice 3's ``in_data[478]``
+(100.9 um) in run 10, so the trial stands for the design's wires. Slew at
+the far pin from a BUFx24, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 7 7 7 7 7 7 7 20
+
+   * - M7 rule (width, neighbours)
+     - 40 um
+     - 60
+     - 80
+     - 90
+     - 100
+     - 110
+     - 120
+     - longest run at 60 ps
+   * - minimum (0.032 um, both at one pitch)
+     - 23.9
+     - 39.5
+     - 61.2
+     - 74.4
+     - 89.1
+     - 105.2
+     - 122.9
+     - 79 um
+   * - one neighbour one pitch away, one two
+     - 20.0
+     - 30.6
+     - 46.0
+     - 55.3
+     - 65.7
+     - 77.2
+     - 89.8
+     - 94 um
+   * - double spacing (both two pitches away)
+     - 16.3
+     - 22.3
+     - 31.2
+     - 36.7
+     - 42.9
+     - 49.8
+     - 57.3
+     - 123 um
+   * - double width (0.064 um, not drawable)
+     - 16.0
+     - 21.6
+     - 29.8
+     - 34.9
+     - 40.8
+     - 47.2
+     - 54.3
+     - 127 um
+   * - 0.160 um, neighbours at 0.192 um
+     - 15.3
+     - 19.7
+     - 26.3
+     - 30.4
+     - 35.0
+     - 40.3
+     - 46.0
+     - over 140 um
+
+Two things follow. The kit's RC rules hold one width a layer, so the
+sign-off gives a wire of any width the resistance of a minimum one (1,417 ohm
+for 100 um at 0.032, 0.064 and 0.160 um), and a wide wire gains only through
+the spacing that comes with it. M7's width table also allows only 0.032 um
+and then 0.160 um or more. What counts is the coupling: at 100 um a minimum
+wire has 23.8 fF to its neighbours, a double-spaced one 8.3 fF. The driver
+matters less. At 100 um with double spacing a BUFx24 gives 42.9 ps, a
+BUFx12f 45.6, a BUFx8 52.5, a BUFx6f 55.1 and a BUFx4f 66.4 ps.
+
+Every far wire of release 1.0 is one segment from its driver (T1's BUFx24
+for the beat, the far slice's output buffer, mostly a BUFx5, for the
+read-out) to the far pin, 94 to 101 um at minimum spacing against a run of
+79 um. The near segments, from T1 to slice 1 or 2 and from there to the
+delivery, are under 10 um. The top's other nets run in its own rows, where
+repair can buffer them.
+
+We compared five ways to bring every segment within its run. Tracks are
+counted on M7 slots clear of the top's straps (0.544 um of VSS and of VDD in
+every 10.8 um, with 0.112 um of clearance for a double-spaced wire), before
+the 10% that global routing keeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 14 14 14
+
+   * - Candidate
+     - Worst cut
+     - Runs against the bar
+     - Slice route, setup, drop
+     - Ports and RTL
+     - Area
+   * - (a) feedthrough lanes in the slice, a repeater halfway up slices
+       1 and 2, tied off in 0 and 3
+     - M7 as today (618 of 957 tracks over the beat, 625 of 1,722 over the
+       read-out)
+     - two runs of about 48 um at minimum spacing, 32 ps from a BUFx12f
+     - 1,243 repeaters (about 180 um2) and 2,486 inner pins with stacks
+       from M6 to M1, in a band that keeps one track over today; about
+       3 mW more switching in slices 1 and 2, with the drop at 0.498% of
+       0.5% (estimate, not run)
+     - 2,486 new slice ports, top wiring, RTL change after freeze
+     - none
+   * - (b) a wide rule on the few nets over the bar
+     - 0.160 um wires take three tracks: 1,854 for the beat against 957
+     - every far wire is over (89 ps at 100 um), so there are no few
+     - none
+     - none
+     - does not fit
+   * - (b2) double spacing on every far wire, the slice's north edge split
+       anew (beat 101.088 um, read-out 116.640 um), T1 widened and the
+       delivery narrowed with it
+     - 618 of 657 double-spaced slots over the beat (94%); 625 of 673
+       read-out pin slots three M5 tracks apart (93%), whose far wires then
+       stand two or more M7 tracks apart
+     - 94 to 101 um against 123 um, about 43 ps (beat) and 46 ps (read-out
+       from a BUFx12f)
+     - beat spread over 23 um more of the band; 625 BUFx12f read-out
+       drivers (about 164 um2) under their pins
+     - none
+     - none (97,311 um2); the delivery starts at 57.2% instead of 47.7%
+   * - (c) two columns of two slices facing one band
+     - along one band the faces of T1 and the delivery alternate, so the
+       beat to one half of T1 crosses the delivery (vertical M7 only) or
+       needs a street of about 20 um beside it
+     - all near
+     - none
+     - top only
+     - die 455.7 um wide and about 227 um tall, 103,500 um2, 6,100 over
+       the goal
+   * - (d) thinner slices, 72 um tall and 278 um wide
+     - as today
+     - 74 um at minimum spacing: 54 ps from a BUFx24, 59 ps from a BUFx12f
+     - macro row and band redrawn; band 37.4 um deep instead of 57.2, so a
+       third fewer horizontal tracks for the beat's east-bound traffic
+     - none
+     - 95,600 um2
+
+We chose (b2). It is the only candidate that keeps the RTL, the slice's
+outline and the die area, and it brings every far segment well inside its
+run (about 17 ps under the bar). Its cost is tracks. Both halves of the
+slice's north edge run at 93 to 94% of their slots, so the pins stand on
+those slots and every far wire runs straight on its own track, and the top's
+global routing keeps no reserve on M7 over the slices. The delivery gives up
+23 um of width and starts at 57.2%. Lanes (a) would put 2,486 pins and
+1,243 repeaters into the band that is already the slice's congested part,
+and would likely take its drop over the limit. (c) misses the area goal and
+(d) leaves the read-out with no margin.
+
 Clock tree
 ~~~~~~~~~~
 
