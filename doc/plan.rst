@@ -864,12 +864,20 @@ limits, name the hold uncertainty of 10 ps in their own clock entries
 passed the check, so the 10 ps rests on the revision's constraints), hold
 the layout to the base in ``[frozen]`` (ports, logic, clock tree, pins, pin
 order and outline), and bound the changed instances at 3% of the base's
-placed cells as a goal on the frozen check's figures. That check counts any
-change of cell master as a resize, so a Vt swap is counted but cannot be
-told apart from a resize. A change of place or orientation counts as a
-move, macros included, and fill is left out. A cell that is both resized
-and moved counts in both figures, so the goal errs on the high side.
-``scripts/eco_changes.py`` compares the two DEFs, counts added, removed,
+placed cells as a goal on the frozen check's figures. Those figures do not
+split every kind of change:
+
+- Any change of cell master counts as a resize, so a Vt swap is counted
+  but cannot be told from a resize. In the release run (run 10) the check
+  gave ``cells_resized`` 123 for the slice's 57 resizes and 66 Vt swaps,
+  and 22 for the top's 9 and 13.
+- A change of place or orientation counts as a move. A moved macro shows
+  only among all moved cells, so the goal cannot show that no macro moved.
+- A cell that is both resized and moved counts in both figures, and fill
+  is left out.
+
+The goal therefore errs on the high side. ``scripts/eco_changes.py``
+(``make eco-changes-LEVEL``) compares the two DEFs, counts added, removed,
 resized, Vt-swapped and moved cells and moved macros apart, counts each
 changed instance once, and fails when a macro moved or the share is over
 the limit. ``make eco-changes-selftest`` runs it on the cases in

@@ -84,8 +84,10 @@ transition), with the outline, pins, macros and clock tree frozen:
 | `reasm_engine` (the top's own) | 23 | 9 | 13 | 0 | 0.201% of 22,440 |
 
 The added cells are the transition repair's buffers; hold needed no
-buffer, since the base already met 10 ps of uncertainty. No macro moved. The counts are the project's own (`make eco-changes-LEVEL`);
-the sign-off's frozen check counts a Vt swap as a resize (`signoff/pending`).
+buffer, since the base already met 10 ps of uncertainty. No macro moved.
+The counts are the project's own (`make eco-changes-LEVEL`). The
+sign-off's frozen check counts a Vt swap as a resize and cannot show that
+no macro moved (the specification, *ECO revision*).
 
 ## What is closed and what is open
 
@@ -122,9 +124,8 @@ Open, each in `signoff/pending` with its figure, or below:
 - Delivery, ECO revision: nothing to repair, so its layout is the base's,
   which the sign-off's change check refuses to compare ('tool:' rows
   `frozen` and `goals`; the own change count gives 0 changes).
-- The sign-off's change count takes a Vt swap as a resize, and the ECO's
-  clock entries of 10 ps do not bind ahead of the locked 5 ps ('tool:'
-  rows; the own count and the revision's constraints stand in).
+- The ECO's clock entries of 10 ps do not bind ahead of the locked 5 ps
+  (a 'tool:' row; the revision's constraints stand in).
 - Global routing of the slice: its final route keeps one track over the
   derated capacity on one edge after repair (one before), in the lowest
   rows of its logic band, and it is routed with an allowance of 5
