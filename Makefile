@@ -146,7 +146,7 @@ lock-design-bench: $(foreach level,$(LEVELS),checks-$(level))
 # continuous integration: every step runs, and any failure fails the whole
 # The three levels' sign-off runs go side by side, because much of each runs one process at a time.
 CI_STEPS := lock-design-bench synth-reasm_slice place-reasm_slice equiv-reasm_slice early check-reasm_slice \
-	targets-selftest eco-changes-selftest
+	targets-selftest eco-changes-selftest eco-sdc-check eco-sdc-selftest
 
 ci:
 	failed=""; passed=0; \

@@ -814,11 +814,24 @@ ECO revision
 
 The revision's constraints (``constraints/LEVEL_eco*.sdc``) read the base's
 and add a hold uncertainty of 10 ps on every clock and a 65 ps transition
-limit on the design. Clock paths keep their 50 ps. Each level's ECO starts
-from its signed-off routed database and runs in a work folder of its own
-(``build/LEVEL/eco``), so the base flow still rebuilds the base database.
-Every step starts from what the step before saved and can be run again
-alone:
+limit on the design. Clock paths keep their 50 ps.
+
+``make eco-sdc-check`` holds every one of these files to those two values
+in CI. It reads each file in the timer on its level's synthesized netlist
+and writes the constraints back out as the timer applied them, so sourced
+files and variables count. It fails unless every clock has 10 ps of hold
+uncertainty and the design's transition limit is 65 ps. A clock
+uncertainty on a pin or between two clocks would override the clock's own
+value, so it is a form that the check does not read, and fails it. ``make
+eco-sdc-selftest`` runs the check on the bad cases in
+``tests/cases/eco_sdc`` (80 ps of transition, 5 ps or no hold uncertainty
+on one clock, 5 ps on one register's clock pin), each of which must fail
+on its own item.
+
+Each level's ECO starts from its signed-off routed database and runs in a
+work folder of its own (``build/LEVEL/eco``), so the base flow still
+rebuilds the base database. Every step starts from what the step before
+saved and can be run again alone:
 
 .. list-table::
    :header-rows: 1

@@ -158,6 +158,53 @@ eco-changes-selftest:
 	done
 	echo "eco-changes-selftest: every bad case fails"
 
+# Hold uncertainty and data transition of every ECO constraint file, as the timer applies them on its
+# level's synthesized netlist. Each file runs in a session of its own.
+ECO_SDC_FILES := $(sort $(wildcard constraints/*_eco.sdc constraints/*_eco_*.sdc))
+ECO_SDC_WORK := build/eco_sdc
+eco_sdc_level = $(firstword $(subst _eco, ,$(notdir $(1))))
+eco_sdc_name = $(basename $(notdir $(1)))
+# $(call eco_sdc_check,SDC,LEVEL,LOG_NAME)
+eco_sdc_check = ECO_SDC=$(1) ECO_SDC_TOP=$(2) ECO_SDC_NETLIST=build/$(2)/synth/$(2).v \
+	ECO_SDC_LIBS="$(call timing_libs,SS)" ECO_SDC_APPLIED=$(ECO_SDC_WORK)/$(3).applied.sdc \
+	sta -no_init -exit scripts/eco_sdc_check.tcl > $(ECO_SDC_WORK)/$(3).log 2>&1
+
+define eco_sdc_rule
+eco-sdc-$(call eco_sdc_name,$(1)): build/$(call eco_sdc_level,$(1))/synth/$(call eco_sdc_level,$(1)).v
+	mkdir -p $(ECO_SDC_WORK)
+	status=0; $$(call eco_sdc_check,$(1),$(call eco_sdc_level,$(1)),$(call eco_sdc_name,$(1))) || status=1; \
+	grep -h -e '^PASS' -e '^FAIL' -e '^Error' $(ECO_SDC_WORK)/$(call eco_sdc_name,$(1)).log; \
+	exit $$$$status
+endef
+$(foreach sdc,$(ECO_SDC_FILES),$(eval $(call eco_sdc_rule,$(sdc))))
+
+.PHONY: eco-sdc-check eco-sdc-selftest $(foreach sdc,$(ECO_SDC_FILES),eco-sdc-$(call eco_sdc_name,$(sdc)))
+eco-sdc-check: $(foreach sdc,$(ECO_SDC_FILES),eco-sdc-$(call eco_sdc_name,$(sdc)))
+	test -n "$(ECO_SDC_FILES)"
+
+# Each case under tests/cases/eco_sdc/ must fail on the kind of item that starts its name (hold,
+# transition or unparsed), on the delivery's netlist.
+ECO_SDC_CASES := $(wildcard tests/cases/eco_sdc/*.sdc)
+ECO_SDC_CASE_LEVEL := reasm_delivery
+
+eco-sdc-selftest: build/$(ECO_SDC_CASE_LEVEL)/synth/$(ECO_SDC_CASE_LEVEL).v
+	test -n "$(ECO_SDC_CASES)"
+	mkdir -p $(ECO_SDC_WORK)/selftest
+	failed=""; for case in $(ECO_SDC_CASES); do \
+	    name=$$(basename $$case .sdc); kind=$${name%%_*}; \
+	    if $(call eco_sdc_check,$$case,$(ECO_SDC_CASE_LEVEL),selftest/$$name); then \
+	        verdict="passed"; \
+	    elif grep -q "^FAIL $$case: $$kind: " $(ECO_SDC_WORK)/selftest/$$name.log; then \
+	        verdict=ok; \
+	    else \
+	        verdict="no $$kind failure"; \
+	    fi; \
+	    echo "$$name: $$verdict"; grep -h -e '^FAIL' -e '^Error' $(ECO_SDC_WORK)/selftest/$$name.log; \
+	    [ "$$verdict" = ok ] || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-sdc-selftest: wrong:$$failed"; exit 1; fi; \
+	echo "eco-sdc-selftest: every bad case fails on its item"
+
 # Sign-off of the revision on the base layout (before) and on the ECO layout (after), and the table
 # of both. The goal on the changed instances needs the placement check's count in the same run.
 ECO_BEFORE ?= $(LAYOUT_ROOT)/signoff_eco_before

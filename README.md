@@ -150,9 +150,12 @@ RTL does it).
 The test command is `make ci` (what `.ci/run` calls): lock, design and
 testbench checks at every level with mutants and coverage at the top,
 synthesis, placement and equivalence of the slice, the early sign-off of
-every level, the floorplan and scan check of the placed slice, and the
-self-tests of the targets script and the ECO change count. It passed at
-c997712 in a clean clone with an empty HOME (8 of 8 steps, 20 minutes).
+every level, the floorplan and scan check of the placed slice, the
+self-tests of the targets script and the ECO change count, and the check
+of the ECO revision's constraints with its self-test. It passed at
+c997712 in a clean clone with an empty HOME (8 of 8 steps, 20 minutes);
+the two steps of the constraint check came later and were run alone
+(about 40 s each).
 
 | command | what it does |
 |---|---|
@@ -162,6 +165,7 @@ c997712 in a clean clone with an empty HOME (8 of 8 steps, 20 minutes).
 | `make layout-LEVEL` | the layout of a level through every stage, the base ECO and its views |
 | `make eco-revision-LEVEL` | the ECO revision of a level on its base layout (the top on its partitions' ECO views) |
 | `make eco-before-LEVEL`, `eco-table-LEVEL` | the base timed by the ECO revision's method, and the table of before and after |
+| `make eco-sdc-check` | every ECO constraint file read by the timer: 10 ps of hold uncertainty on each clock, 65 ps of data transition |
 | `make handoff` | GDS, LEF, Liberty, netlist, parasitics, constraints and database of every level, both revisions, with a manifest |
 | `make signoff` | every level of both revisions from a clean checkout to GDS, the sign-off command and the project's checks |
 | `make targets-LEVEL`, `clock-check-LEVEL`, `electrical-check-LEVEL`, `scanflush-LEVEL`, `xprop-LEVEL`, `flat-timing` | the project's own checks (`REVISION=eco` for the ECO revision's layouts) |
