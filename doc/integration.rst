@@ -330,9 +330,10 @@ open, with its figures in the README and ``signoff/pending``:
   wire from a far slice. The revision may not move pins or add rows in
   the channels, where a repeater would have to stand.
 - ECO revision, delivery: the revision found nothing to repair, so its
-  layout is the base's; the sign-off command's change check cannot
-  compare a layout with itself ('tool:' items). Its own change count
-  gives 0 changed instances.
+  layout is the base's. The sign-off command's change check cannot
+  compare a layout with itself, nor read the base's routed database,
+  which the layout tool writes in a newer schema ('tool:' items). Its own
+  change count gives 0 changed instances.
 - Both revisions, slice: its final global route keeps one track of
   overflow on one edge and was routed with an allowance; detailed routing
   ended with no violations.

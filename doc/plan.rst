@@ -877,8 +877,13 @@ limits, name the hold uncertainty of 10 ps in their own clock entries
 passed the check, so the 10 ps rests on the revision's constraints), hold
 the layout to the base in ``[frozen]`` (ports, logic, clock tree, pins, pin
 order and outline), and bound the changed instances at 3% of the base's
-placed cells as a goal on the frozen check's figures. Those figures do not
-split every kind of change:
+placed cells as a goal on the frozen check's figures. The slice and the
+top start from the base's DEF. The delivery's ECO changed nothing, so its
+base DEF equals its final layout, which the check refuses as a start. Its
+start is the base's routed database instead, which the check cannot read
+because the layout tool writes a newer schema, so the delivery's frozen
+check and goal stay open and its own change count stands in. The frozen
+check's figures do not split every kind of change:
 
 - Any change of cell master counts as a resize, so a Vt swap is counted
   but cannot be told from a resize. In the release run (run 10) the check

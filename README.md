@@ -122,8 +122,11 @@ Open, each in `signoff/pending` with its figure, or below:
   not move pins or add rows in the channels. The top's ECO levels check
   also counts the delivery's open revision.
 - Delivery, ECO revision: nothing to repair, so its layout is the base's,
-  which the sign-off's change check refuses to compare ('tool:' rows
-  `frozen` and `goals`; the own change count gives 0 changes).
+  and the sign-off's change check cannot compare it ('tool:' rows
+  `frozen` and `goals`; the own change count gives 0 changes). It refuses
+  the base's DEF as a start equal to the final layout, and cannot read
+  the base's routed database, the ECO's actual start, whose schema is
+  newer than the sign-off's reader (0.139 against 0.129).
 - The ECO's clock entries of 10 ps do not bind ahead of the locked 5 ps
   (a 'tool:' row; the revision's constraints stand in).
 - Global routing of the slice: its final route keeps one track over the
