@@ -872,18 +872,22 @@ second round cleared them. The clock tree's nets and drivers are marked
 untouchable during repair.
 
 The sign-off configurations ``signoff/LEVEL_eco.toml`` include the same
-limits, name the hold uncertainty of 10 ps in their own clock entries
-(which do not bind ahead of the locked 5 ps, since an SDC with 5 ps still
-passed the check, so the 10 ps rests on the revision's constraints), hold
-the layout to the base in ``[frozen]`` (ports, logic, clock tree, pins, pin
-order and outline), and bound the changed instances at 3% of the base's
-placed cells as a goal on the frozen check's figures. The slice and the
-top start from the base's DEF. The delivery's ECO changed nothing, so its
-base DEF equals its final layout, which the check refuses as a start. Its
-start is the base's routed database instead, which the check cannot read
-because the layout tool writes a newer schema, so the delivery's frozen
-check and goal stay open and its own change count stands in. The frozen
-check's figures do not split every kind of change:
+limits, and ahead of them a file of the revision's clock entries with a
+hold uncertainty of 10 ps (``signoff/LEVEL_eco.clocks.toml``). Those
+entries do not bind ahead of the locked 5 ps, because an SDC with 5 ps
+still passed the sdc check in that order, so the 10 ps rests on the
+revision's constraints and on ``make eco-sdc-check``.
+
+The configurations also hold the layout to the base in ``[frozen]``
+(ports, logic, clock tree, pins, pin order and outline), and bound the
+changed instances at 3% of the base's placed cells as a goal on the frozen
+check's figures. The slice and the top start from the base's DEF. The
+delivery's ECO changed nothing, so its base DEF equals its final layout,
+which the check refuses as a start. Its start is the base's routed
+database instead, which the check cannot read because the layout tool
+writes a newer schema, so the delivery's frozen check and goal stay open
+and its own change count stands in. The frozen check's figures do not
+split every kind of change:
 
 - Any change of cell master counts as a resize, so a Vt swap is counted
   but cannot be told from a resize. In the release run (run 10) the check

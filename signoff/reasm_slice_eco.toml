@@ -1,5 +1,9 @@
 # reasm_slice sign-off of the ECO revision: hold uncertainty 10 ps, data transition 65 ps, on the base layout
-include = "signoff/reasm_slice.limits.toml"
+
+# The revision's clock entries are read first, so that they bind ahead of the locked 5 ps, since the
+# first entry that matches a clock binds. An SDC with 5 ps still passed the sdc check in this order
+# (signoff/pending), so the 10 ps rests on the revision's constraints, which make eco-sdc-check holds.
+include = ["signoff/reasm_slice_eco.clocks.toml", "signoff/reasm_slice.limits.toml"]
 design = "designs/reasm_slice.json"
 
 # root holds every level's build, revision names the folder of the layout that is judged (eco, or
@@ -21,20 +25,6 @@ sdc = ["$constraints/reasm_slice_eco_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["$constraints/reasm_slice_eco_shift.sdc"]
-
-# The revision's hold uncertainty. Sign-off still passed an SDC with 5 ps against these entries, so
-# the included ones bind first, and the 10 ps rests on the revision's constraints.
-[[timing.clock]]
-name = ["core_clk"]
-modes = ["func"]
-period_ns = 1.111
-uncertainty_ns = [0.010, 0.033]
-
-[[timing.clock]]
-name = ["*"]
-modes = ["shift"]
-period_ns = 10.0
-uncertainty_ns = [0.010, 0.033]
 
 # port budgets of the partition, counted from the mean clock arrival
 [[timing.port]]

@@ -127,8 +127,11 @@ Open, each in `signoff/pending` with its figure, or below:
   the base's DEF as a start equal to the final layout, and cannot read
   the base's routed database, the ECO's actual start, whose schema is
   newer than the sign-off's reader (0.139 against 0.129).
-- The ECO's clock entries of 10 ps do not bind ahead of the locked 5 ps
-  (a 'tool:' row; the revision's constraints stand in).
+- The ECO's clock entries of 10 ps do not bind ahead of the locked 5 ps,
+  even from a file of their own read ahead of the locked limits: an SDC
+  with 5 ps still passes the sign-off's sdc check (a 'tool:' row). The
+  revision's constraints stand in, and `make eco-sdc-check` holds them
+  to 10 ps.
 - Global routing of the slice: its final route keeps one track over the
   derated capacity on one edge after repair (one before), in the lowest
   rows of its logic band, and it is routed with an allowance of 5
