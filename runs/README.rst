@@ -339,3 +339,13 @@ without macros. A dash means the stage did not measure it.
      - -
      - 0
      - -
+   * - `11 <r11_eco_signoff_items.rst>`_
+     - 59acd0b (layouts)
+     - delivery, ECO revision
+     - sign-off items frozen, goals and sdc retried: OPEN (tool items)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
