@@ -985,11 +985,24 @@ ECO revision
 
 The revision's constraints (``constraints/LEVEL_eco*.sdc``) read the base's
 and add a hold uncertainty of 10 ps on every clock and a 65 ps transition
-limit on the design. Clock paths keep their 50 ps. Each level's ECO starts
-from its signed-off routed database and runs in a work folder of its own
-(``build/LEVEL/eco``), so the base flow still rebuilds the base database.
-Every step starts from what the step before saved and can be run again
-alone:
+limit on the design. Clock paths keep their 50 ps.
+
+``make eco-sdc-check`` holds every one of these files to those two values
+in CI. It reads each file in the timer on its level's synthesized netlist
+and writes the constraints back out as the timer applied them, so sourced
+files and variables count. It fails unless every clock has 10 ps of hold
+uncertainty and the design's transition limit is 65 ps. A clock
+uncertainty on a pin or between two clocks would override the clock's own
+value, so it is a form that the check does not read, and fails it. ``make
+eco-sdc-selftest`` runs the check on the bad cases in
+``tests/cases/eco_sdc`` (80 ps of transition, 5 ps or no hold uncertainty
+on one clock, 5 ps on one register's clock pin), each of which must fail
+on its own item.
+
+Each level's ECO starts from its signed-off routed database and runs in a
+work folder of its own (``build/LEVEL/eco``), so the base flow still
+rebuilds the base database. Every step starts from what the step before
+saved and can be run again alone:
 
 .. list-table::
    :header-rows: 1
@@ -1030,17 +1043,34 @@ second round cleared them. The clock tree's nets and drivers are marked
 untouchable during repair.
 
 The sign-off configurations ``signoff/LEVEL_eco.toml`` include the same
-limits, name the hold uncertainty of 10 ps in their own clock entries
-(which do not bind ahead of the locked 5 ps, since an SDC with 5 ps still
-passed the check, so the 10 ps rests on the revision's constraints), hold
-the layout to the base in ``[frozen]`` (ports, logic, clock tree, pins, pin
-order and outline), and bound the changed instances at 3% of the base's
-placed cells as a goal on the frozen check's figures. That check counts any
-change of cell master as a resize, so a Vt swap is counted but cannot be
-told apart from a resize. A change of place or orientation counts as a
-move, macros included, and fill is left out. A cell that is both resized
-and moved counts in both figures, so the goal errs on the high side.
-``scripts/eco_changes.py`` compares the two DEFs, counts added, removed,
+limits, and ahead of them a file of the revision's clock entries with a
+hold uncertainty of 10 ps (``signoff/LEVEL_eco.clocks.toml``). Those
+entries do not bind ahead of the locked 5 ps, because an SDC with 5 ps
+still passed the sdc check in that order, so the 10 ps rests on the
+revision's constraints and on ``make eco-sdc-check``.
+
+The configurations also hold the layout to the base in ``[frozen]``
+(ports, logic, clock tree, pins, pin order and outline), and bound the
+changed instances at 3% of the base's placed cells as a goal on the frozen
+check's figures. The slice and the top start from the base's DEF. The
+delivery's ECO changed nothing, so its base DEF equals its final layout,
+which the check refuses as a start. Its start is the base's routed
+database instead, which the check cannot read because the layout tool
+writes a newer schema, so the delivery's frozen check and goal stay open
+and its own change count stands in. The frozen check's figures do not
+split every kind of change:
+
+- Any change of cell master counts as a resize, so a Vt swap is counted
+  but cannot be told from a resize. In the release run (run 10) the check
+  gave ``cells_resized`` 123 for the slice's 57 resizes and 66 Vt swaps,
+  and 22 for the top's 9 and 13.
+- A change of place or orientation counts as a move. A moved macro shows
+  only among all moved cells, so the goal cannot show that no macro moved.
+- A cell that is both resized and moved counts in both figures, and fill
+  is left out.
+
+The goal therefore errs on the high side. ``scripts/eco_changes.py``
+(``make eco-changes-LEVEL``) compares the two DEFs, counts added, removed,
 resized, Vt-swapped and moved cells and moved macros apart, counts each
 changed instance once, and fails when a macro moved or the share is over
 the limit. ``make eco-changes-selftest`` runs it on the cases in

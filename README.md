@@ -84,8 +84,10 @@ transition), with the outline, pins, macros and clock tree frozen:
 | `reasm_engine` (the top's own) | 23 | 9 | 13 | 0 | 0.201% of 22,440 |
 
 The added cells are the transition repair's buffers; hold needed no
-buffer, since the base already met 10 ps of uncertainty. No macro moved. The counts are the project's own (`make eco-changes-LEVEL`);
-the sign-off's frozen check counts a Vt swap as a resize (`signoff/pending`).
+buffer, since the base already met 10 ps of uncertainty. No macro moved.
+The counts are the project's own (`make eco-changes-LEVEL`). The
+sign-off's frozen check counts a Vt swap as a resize and cannot show that
+no macro moved (the specification, *ECO revision*).
 
 ## What is closed and what is open
 
@@ -120,11 +122,16 @@ Open, each in `signoff/pending` with its figure, or below:
   not move pins or add rows in the channels. The top's ECO levels check
   also counts the delivery's open revision.
 - Delivery, ECO revision: nothing to repair, so its layout is the base's,
-  which the sign-off's change check refuses to compare ('tool:' rows
-  `frozen` and `goals`; the own change count gives 0 changes).
-- The sign-off's change count takes a Vt swap as a resize, and the ECO's
-  clock entries of 10 ps do not bind ahead of the locked 5 ps ('tool:'
-  rows; the own count and the revision's constraints stand in).
+  and the sign-off's change check cannot compare it ('tool:' rows
+  `frozen` and `goals`; the own change count gives 0 changes). It refuses
+  the base's DEF as a start equal to the final layout, and cannot read
+  the base's routed database, the ECO's actual start, whose schema is
+  newer than the sign-off's reader (0.139 against 0.129).
+- The ECO's clock entries of 10 ps do not bind ahead of the locked 5 ps,
+  even from a file of their own read ahead of the locked limits: an SDC
+  with 5 ps still passes the sign-off's sdc check (a 'tool:' row). The
+  revision's constraints stand in, and `make eco-sdc-check` holds them
+  to 10 ps.
 - Global routing of the slice: its final route keeps one track over the
   derated capacity on one edge after repair (one before), in the lowest
   rows of its logic band, and it is routed with an allowance of 5
@@ -149,9 +156,12 @@ RTL does it).
 The test command is `make ci` (what `.ci/run` calls): lock, design and
 testbench checks at every level with mutants and coverage at the top,
 synthesis, placement and equivalence of the slice, the early sign-off of
-every level, the floorplan and scan check of the placed slice, and the
-self-tests of the targets script and the ECO change count. It passed at
-c997712 in a clean clone with an empty HOME (8 of 8 steps, 20 minutes).
+every level, the floorplan and scan check of the placed slice, the
+self-tests of the targets script and the ECO change count, and the check
+of the ECO revision's constraints with its self-test. It passed at
+c997712 in a clean clone with an empty HOME (8 of 8 steps, 20 minutes);
+the two steps of the constraint check came later and were run alone
+(about 40 s each).
 
 | command | what it does |
 |---|---|
@@ -161,6 +171,7 @@ c997712 in a clean clone with an empty HOME (8 of 8 steps, 20 minutes).
 | `make layout-LEVEL` | the layout of a level through every stage, the base ECO and its views |
 | `make eco-revision-LEVEL` | the ECO revision of a level on its base layout (the top on its partitions' ECO views) |
 | `make eco-before-LEVEL`, `eco-table-LEVEL` | the base timed by the ECO revision's method, and the table of before and after |
+| `make eco-sdc-check` | every ECO constraint file read by the timer: 10 ps of hold uncertainty on each clock, 65 ps of data transition |
 | `make handoff` | GDS, LEF, Liberty, netlist, parasitics, constraints and database of every level, both revisions, with a manifest |
 | `make signoff` | every level of both revisions from a clean checkout to GDS, the sign-off command and the project's checks |
 | `make targets-LEVEL`, `clock-check-LEVEL`, `electrical-check-LEVEL`, `scanflush-LEVEL`, `xprop-LEVEL`, `flat-timing` | the project's own checks (`REVISION=eco` for the ECO revision's layouts) |
