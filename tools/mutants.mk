@@ -5,7 +5,7 @@ ifndef SIM
 include tools/tools.mk
 endif
 
-.PHONY: mutant-sim mutant-equiv
+.PHONY: mutant-sim mutant-equiv mutant-prove
 
 MUTANT_DIR ?= build/mutants
 
@@ -89,3 +89,70 @@ mutant-equiv:
 	  echo "budget_wall_s: $(MUTANT_WALL_S)"; } > $$work/job.yaml && \
 	cd $$work && $(EQUIV) --config job.yaml; status=$$?; echo "mutant-equiv exit $$status"; exit $$status
 
+
+# formal proof of a mutant under the rule it relies on
+# make -f tools/mutants.mk mutant-prove MUTANT_PROOF=top_17 [MUTANT_PROOF_DEFINES=WITHOUT_RULE]
+# The wrapper tests/cases/mutants/NAME_proof.sv holds the original unit and a patched copy, in which
+# every module takes the suffix _mutant, states the rule as assumptions and compares the two. A proof
+# without a patch compares two copies of the original unit under different inputs. The clock gates'
+# latches are turned into register enables, so every proof runs on one clock. Only exit 0 is a proof.
+MUTANT_PROOF ?= top_17
+MUTANT_PROOF_DEFINES ?=
+# each proof: the files read, those that take the patch, and the induction depth in cycles
+PROOF_DELIVERY := rtl/reasm_pkg.sv rtl/clock_gate.sv $(wildcard rtl/delivery_*.sv) rtl/reasm_delivery.sv \
+	tests/cases/mutants/clock_gate_model.sv
+PROOF_DELIVERY_UNIT := rtl/clock_gate.sv $(wildcard rtl/delivery_*.sv) rtl/reasm_delivery.sv
+
+PROOF_top_17_FILES := rtl/reasm_pkg.sv rtl/sync_cell.sv rtl/top_reset_pipe.sv rtl/top_ingress.sv rtl/top_policy_table.sv
+PROOF_top_17_MUTATED := rtl/top_policy_table.sv
+PROOF_top_17_DEPTH := 10
+
+PROOF_slice_policy_FILES := rtl/reasm_pkg.sv rtl/clock_gate.sv rtl/slice_input_queue.sv tests/cases/mutants/clock_gate_model.sv
+PROOF_slice_policy_MUTATED :=
+PROOF_slice_policy_DEPTH := 6
+
+PROOF_delivery_106_FILES := $(PROOF_DELIVERY)
+PROOF_delivery_106_MUTATED := $(PROOF_DELIVERY_UNIT)
+PROOF_delivery_106_DEPTH := 6
+
+PROOF_delivery_108_FILES := $(PROOF_DELIVERY)
+PROOF_delivery_108_MUTATED := $(PROOF_DELIVERY_UNIT)
+PROOF_delivery_108_DEPTH := 8
+
+PROOF_slice_13_FILES := $(PROOF_DELIVERY)
+PROOF_slice_13_MUTATED :=
+PROOF_slice_13_DEPTH := 6
+
+# module renaming of the patched copy
+rename_modules = import re, sys; files = sys.argv[1:]; texts = {f: open(f).read() for f in files}; \
+	names = sorted({n for t in texts.values() for n in re.findall(r"^\s*module\s+(\w+)", t, re.M)}); \
+	pattern = re.compile(r"\b(" + "|".join(names) + r")\b"); \
+	[open(f, "w").write(pattern.sub(r"\1_mutant", t)) for f, t in texts.items()]
+
+mutant-prove:
+	work=$$(realpath -m $(MUTANT_DIR)/prove_$(MUTANT_PROOF)$(if $(MUTANT_PROOF_DEFINES),_$(subst $(space),_,$(MUTANT_PROOF_DEFINES)))) && \
+	rm -rf $$work && mkdir -p $$work/mutated && \
+	mutated="" && if [ -n "$(strip $(PROOF_$(MUTANT_PROOF)_MUTATED))" ]; then \
+	    cp --parents $(PROOF_$(MUTANT_PROOF)_MUTATED) $$work/mutated/ && \
+	    patch -d $$work/mutated -p1 < tests/cases/mutants/$(MUTANT_PROOF).patch > $$work/patch.log && \
+	    mutated="$(addprefix $$work/mutated/,$(PROOF_$(MUTANT_PROOF)_MUTATED))" && \
+	    python3 -c '$(rename_modules)' $$mutated; fi && \
+	{ echo "[options]"; \
+	  echo "mode prove"; \
+	  echo "depth $(PROOF_$(MUTANT_PROOF)_DEPTH)"; \
+	  echo ""; \
+	  echo "[engines]"; \
+	  echo "smtbmc yices"; \
+	  echo ""; \
+	  echo "[script]"; \
+	  echo "read_slang $(foreach file,$(PROOF_$(MUTANT_PROOF)_FILES),$(realpath $(file))) $$mutated \
+	      $(realpath tests/cases/mutants/$(MUTANT_PROOF)_proof.sv) --top $(MUTANT_PROOF)_proof \
+	      $(foreach define,$(MUTANT_PROOF_DEFINES),-D $(define))"; \
+	  echo "prep -top $(MUTANT_PROOF)_proof"; \
+	  echo "formalff -declockgate"; \
+	  echo "memory_map"; \
+	  echo "opt -fast"; } > $$work/proof.sby && \
+	cd $$work && start=$$(date +%s) && \
+	{ timeout $(MUTANT_WALL_S) sby -f -d run proof.sby > sby.log 2>&1; status=$$?; } ; \
+	grep -E 'summary|DONE|Assert|failed assertion' sby.log | sed 's/^SBY *[0-9:]* //' | tail -12; \
+	echo "mutant-prove $(MUTANT_PROOF) exit $$status, $$(( $$(date +%s) - start )) s"; exit $$status
