@@ -137,12 +137,18 @@ Open, each in `signoff/pending` with its figure, or below:
   without ending (on a trial's top it ended in 3 minutes). The flow's own
   route of the top has no overflow before or after repair.
 
-Weaknesses found and not settled: mutant survivors slice 13, delivery 106
-and 108, and top 17 and 93, whose equivalence runs gave no answer or a
-difference under inputs the engine never produces (`runs/r07_mutant_survivors.rst`);
-slice 3 and top 100 are proved equivalent. A fin offset below the head
-loses the bytes already released above it (settled in the interface as the
-RTL does it).
+Mutant survivors of the sign-off's check: none of the five left after
+run 10 shows at the engine's ports under the interface. Top 17 and delivery
+108 are proved harmless given resets of two cycles or more, delivery 106
+given that every read carries bytes or fin, and slice 13 on its delivery
+side only; top 93 has neither test nor proof (`runs/r11_mutant_proofs.rst`).
+Slice 3 and top 100 are proved equivalent (`runs/r07_mutant_survivors.rst`).
+
+Weaknesses found and not settled: a core reset held exactly two cycles can
+reach the core as one cycle through the synchronizer, and after a
+one-cycle reset the ingress takes beats before the policy table is
+reloaded (run 11). A fin offset below the head loses the bytes already
+released above it (settled in the interface as the RTL does it).
 
 ## Use
 
