@@ -20,6 +20,9 @@ set_load 4 [all_outputs]
 # The read-out of slices 0 and 3 reaches the delivery over the next slice on the top's M7, about
 # 95 um at 0.147 fF/um, plus the delivery's input of 4 fF at most.
 set_load 18 [get_ports {notice_reads* rd_valid rd_flow* rd_seq* rd_bytes* rd_fin rd_data*}]
+# The shared beat leaves a near slice from pins inside its band, about 55 um of M7 from the far
+# slice's pins, and the top's wire carries about 15 fF.
+set_load 17 [get_ports beat_through*]
 set_max_transition 80 [current_design]
 set_max_transition -clock_path 50 [all_clocks]
 
@@ -43,6 +46,8 @@ set shift [at_mean_arrival core_clk_shift]
 #   read-out and notices to delivery     278 + 222 + 578
 #   rd_grant from delivery               278 + 172 + 628
 #   beat from the top's T1 registers     500 in the top + 578
+#   beat through a near slice            500 in the top + 178 in the near slice + 400 in the top
+#                                        and the far slice, whose own 578 stand after its pins
 #   in_ready and ev_* to the top         278 + 800 in the top
 # The 278 ps of an output hold clock-to-output and the port buffer of an edge register (about 100 ps
 # at SS) and its skew against the mean. The top's share also covers the skew between partitions.
@@ -53,6 +58,13 @@ set_input_delay {*}$core -max 500 $steering_inputs
 set_input_delay {*}$core -min 0 $steering_inputs
 set_output_delay {*}$core -max 800 [get_ports in_ready]
 set_output_delay {*}$core -min 0 [get_ports in_ready]
+
+# The shared beat repeated for the slice beyond, from pins inside the band. Its input and output
+# delays both count from the mean clock arrival, which the timer takes late at one port and early at
+# the other with no common-path credit, about 45 ps at SS and 24 ps at FF. So the repeat gets
+# 178 ps for setup, and for hold it must take at least that much at FF.
+set_output_delay {*}$core -max 400 [get_ports beat_through*]
+set_output_delay {*}$core -min 0 [get_ports beat_through*]
 
 # release notice and read-out, north edge
 set_input_delay {*}$core -max 450 [get_ports rd_grant]

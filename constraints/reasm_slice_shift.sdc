@@ -15,6 +15,7 @@ set_load 4 [all_outputs]
 # The read-out of slices 0 and 3 reaches the delivery over the next slice on the top's M7, about
 # 95 um at 0.147 fF/um, plus the delivery's input of 4 fF at most.
 set_load 18 [get_ports {notice_reads* rd_valid rd_flow* rd_seq* rd_bytes* rd_fin rd_data*}]
+set_load 17 [get_ports beat_through*]
 set_max_transition 80 [current_design]
 set_max_transition -clock_path 50 [all_clocks]
 

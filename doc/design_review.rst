@@ -401,3 +401,123 @@ areas, pins and routing, one on clocks, hold, power and hazards.
      - Re-estimated at 120 to 180 um2 (2 to 3%) against the 10% cap, with
        hold repaired at a 10 ps margin at both corners.
      - the project's hold-buffer target check (run 08)
+
+Review of the far-wire revision
+-------------------------------
+
+The far-wire study in *Floorplan and clocking* (*Far wires*) was reviewed
+twice against the requirements and the specification: once as a plan, before
+the study, and once as a choice, by a reviewer with no part in it, who ran
+the trial wires again with heavier loads and weaker drivers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R25
+     - Top rows in the channel in front of a far slice put every far pin
+       near a driver, yet the beat still crosses the near slice from T1 in
+       one 94 um M7 run, the run that reads 91 ps. The channels have no
+       rows, and every micron of height costs 236 um2 against 89 um2 left
+       in the die-area goal.
+     - serious
+     - Every top segment between two drivers, over a partition too, is held
+       to the longest run that the trial extraction allows, and each
+       candidate's area is counted against the goal.
+     - the study's trial wires; the top's electrical item (run 11 trials,
+       release run)
+   * - R26
+     - A wide or double-spaced rule for the whole beat does not fit the west
+       77.76 um of M7: 618 wires at two tracks need about 1,236 of 957
+       usable tracks, and spreading the slice's beat pins further east puts
+       the near slices' pins over the delivery, out of T1's reach.
+     - serious
+     - Width gains nothing in the sign-off's rules, so a rule could only be
+       spacing. Spread over 100.224 um with the band row rearranged, the
+       beat's feed from T1 overflowed the top's global route by 919 tracks
+       (run 11). The shared beat is repeated across the near slice instead,
+       and the spacing rule stays on the few single far wires.
+     - the top's global route (run 11)
+   * - R27
+     - Feedthrough lanes would put about 1,243 repeaters and 2,486 inner
+       pins into the slice's logic band, whose lowest rows keep one track of
+       overflow, with the drop at 0.498% against 0.5%.
+     - serious
+     - Only the shared beat is repeated (616 bits), from the slice's own
+       input buffers to pins 39 to 44 um from its north edge, above the
+       lowest 13 um; the read-out stays on the top. The slice's route and
+       drop are judged with the repeaters switching.
+     - the slice's global route and drop (run 11, release run)
+   * - R28
+     - A count of nets over 60 ps does not bound the late change: run 10's
+       slice spent about 4.5 changes a pin over 65 ps, so 450 such pins
+       would take about 3% before hold repair.
+     - serious
+     - A trial of the late change on the chosen base, transition and hold
+       repair together, changes at most 1.5% of each level's instances.
+     - the ECO trial (run 11)
+   * - R29
+     - The top's late change is judged on the partitions' late-change
+       views, where a pin can allow 64.9 ps, and the 65 ps rests on the
+       revision's constraints alone, since every locked file binds 80 ps.
+     - serious
+     - Every top net stays 5 ps under its own pin's limit on those views,
+       and a check in CI holds every late-change constraint file to 65 ps
+       of transition and 10 ps of hold uncertainty on every clock, seen to
+       fail on one with 80 ps.
+     - the late change's electrical item; the ECO constraints check in CI
+   * - R30
+     - The trial's far pin is a BUFx4 input of 0.53 fF, while the design's
+       far pins carry up to 2.7 fF (beat) and 2.4 fF (read-out), and a
+       heavy pin of 6 fF at 101 um reads about 62 ps from a BUFx24 against a
+       bar of 52 to 59 ps.
+     - serious
+     - The study adds the heaviest far pins' load to its figures (2.7 fF on
+       the beat, 2.4 fF on the read-out, about 4 ps at 55 um and 7 ps at
+       100 um), which the beat's input buffers under their pins keep small
+       since run 10.
+     - the electrical item of both revisions
+   * - R31
+     - ``rd_grant`` to slices 0 and 3 and ``in_ready`` back from them are
+       far nets with no named driver. From a BUFx5 they read 62 to 65 ps at
+       97 to 101 um on a 1 fF pin.
+     - moderate
+     - Output buffers under the pins drive ``in_ready`` in the slice
+       (BUFx10) and each ``rd_grant`` in the delivery (BUFx12f), and both
+       carry the far wires' spacing rule.
+     - the layouts of run 11; the electrical item
+   * - R32
+     - Narrowed to the read-out's width, the delivery starts at 57.2%, and
+       with the growth seen so far it would be about 82% at global route.
+     - moderate
+     - Confirmed by a trial (80.0% at placement), and (b2) was dropped. The
+       chosen revision keeps the delivery's outline of release 1.0.
+     - the floorplan check of run 11
+   * - R33
+     - The delivery's outline was set at RTL freeze, and the outline tables
+       and the floorplan script still gave the old figures (and 625 beat
+       nets for 618).
+     - moderate
+     - With (b2) dropped, no outline changes. The beat count in the
+       floorplan script is corrected to 618.
+     - this specification; the floorplan check
+   * - R34
+     - Some figures of the study were off: 661 read-out slots where it gave
+       673, far read-out wires that jog round the straps where it said
+       every wire runs straight, and a read-out margin of 14 ps where it
+       gave 17 ps.
+     - minor
+     - Corrected for (b2) before it was dropped.
+     - this specification
+   * - R35
+     - Thinner slices (d) were rejected for their slew, which double
+       spacing would fix. Their real cost is the band: 10,408 um2 of rows
+       against 12,463 um2, about 86% at global route.
+     - minor
+     - The reason is corrected; the choice stands.
+     - this specification

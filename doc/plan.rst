@@ -748,7 +748,7 @@ read-out) to the far pin, 94 to 101 um at minimum spacing against a run of
 delivery, are under 10 um. The top's other nets run in its own rows, where
 repair can buffer them.
 
-We compared five ways to bring every segment within its run. Tracks are
+We compared six ways to bring every segment within its run. Tracks are
 counted on M7 slots clear of the top's straps (0.544 um of VSS and of VDD in
 every 10.8 um, with 0.112 um of clearance for a double-spaced wire), before
 the 10% that global routing keeps.
@@ -763,16 +763,28 @@ the 10% that global routing keeps.
      - Slice route, setup, drop
      - Ports and RTL
      - Area
-   * - (a) feedthrough lanes in the slice, a repeater halfway up slices
-       1 and 2, tied off in 0 and 3
-     - M7 as today (618 of 957 tracks over the beat, 625 of 1,722 over the
-       read-out)
+   * - (a) feedthrough lanes for every far wire, a repeater halfway up
+       slices 1 and 2
+     - M7 as in release 1.0 (618 of 957 tracks over the beat, 625 of
+       1,722 over the read-out)
      - two runs of about 48 um at minimum spacing, 32 ps from a BUFx12f
-     - 1,243 repeaters (about 180 um2) and 2,486 inner pins with stacks
-       from M6 to M1, in a band that keeps one track over today; about
-       3 mW more switching in slices 1 and 2, with the drop at 0.498% of
-       0.5% (estimate, not run)
+     - 1,243 repeaters (about 180 um2) and 2,486 inner pins, in a band that
+       keeps one track over; about 3 mW more switching in slices 1 and 2,
+       with the drop at 0.498% of 0.5% (estimate, not run)
      - 2,486 new slice ports, top wiring, RTL change after freeze
+     - none
+   * - (a2) the shared beat only repeated across slices 1 and 2, from the
+       slice's own input buffers to 616 pins inside its band; the single
+       far wires double-spaced
+     - beat as in release 1.0 (618 of 957 tracks); read-out 625 wires at
+       two tracks each, 1,250 of 1,722 tracks (73%)
+     - beat: at most 50 um from T1 and 55 um on to the far slice at
+       minimum spacing, about 31 and 42 ps; single far wires 94 to 101 um
+       double-spaced from a BUFx12f, 49 to 53 ps
+     - 616 AND gates and 616 BUFx12f (about 215 um2), above the band's
+       lowest 13 um; slices 0 and 3 hold theirs at 0
+     - 617 new slice ports (616 outputs and an enable), top wiring, RTL
+       change after freeze
      - none
    * - (b) a wide rule on the few nets over the bar
      - 0.160 um wires take three tracks: 1,854 for the beat against 957
@@ -781,17 +793,13 @@ the 10% that global routing keeps.
      - none
      - does not fit
    * - (b2) double spacing on every far wire, the slice's north edge split
-       anew (beat 101.088 um, read-out 116.640 um), T1 widened and the
-       delivery narrowed with it
-     - 618 of 657 double-spaced slots over the beat (94%); 625 of 673
-       read-out pin slots three M5 tracks apart (93%), whose far wires then
-       stand two or more M7 tracks apart
-     - 94 to 101 um against 123 um, about 43 ps (beat) and 46 ps (read-out
-       from a BUFx12f)
-     - beat spread over 23 um more of the band; 625 BUFx12f read-out
-       drivers (about 164 um2) under their pins
+       anew (beat 100.224 um, read-out 117.504 um)
+     - 618 of 653 double-spaced slots over the beat (95%); 625 of 656
+       read-out pin slots (95%)
+     - 94 to 101 um against 119 um from a BUFx12f, 49 to 53 ps
+     - beat spread over 22 um more of the band
      - none
-     - none (97,311 um2); the delivery starts at 57.2% instead of 47.7%
+     - none, but see below: it did not fit the band row
    * - (c) two columns of two slices facing one band
      - along one band the faces of T1 and the delivery alternate, so the
        beat to one half of T1 crosses the delivery (vertical M7 only) or
@@ -802,23 +810,58 @@ the 10% that global routing keeps.
      - die 455.7 um wide and about 227 um tall, 103,500 um2, 6,100 over
        the goal
    * - (d) thinner slices, 72 um tall and 278 um wide
-     - as today
-     - 74 um at minimum spacing: 54 ps from a BUFx24, 59 ps from a BUFx12f
-     - macro row and band redrawn; band 37.4 um deep instead of 57.2, so a
-       third fewer horizontal tracks for the beat's east-bound traffic
+     - as in release 1.0
+     - 74 um: 54 ps from a BUFx24 at minimum spacing, about 28 ps double
+       spaced
+     - macro row and band redrawn; the band 278 x 37.44 um (10,408 um2)
+       instead of 12,463 um2, so the band's 72% at global route becomes
+       about 86%
      - none
      - 95,600 um2
 
-We chose (b2). It is the only candidate that keeps the RTL, the slice's
-outline and the die area, and it brings every far segment well inside its
-run (about 17 ps under the bar). Its cost is tracks. Both halves of the
-slice's north edge run at 93 to 94% of their slots, so the pins stand on
-those slots and every far wire runs straight on its own track, and the top's
-global routing keeps no reserve on M7 over the slices. The delivery gives up
-23 um of width and starts at 57.2%. Lanes (a) would put 2,486 pins and
-1,243 repeaters into the band that is already the slice's congested part,
-and would likely take its drop over the limit. (c) misses the area goal and
-(d) leaves the read-out with no margin.
+(b2) was chosen first, as the only candidate that kept the RTL, and two
+trials of it failed (run 11). With T1 under the wider beat, the delivery
+under the read-out alone is 117.5 um wide and placed at 80%, over the 70%
+that the floorplan check allows. With the band row rearranged, T1's
+registers in its west 30 um and a wide, low delivery between two strips of
+T1's rows that hold the beat's buffers under their pins, the delivery placed
+at 60% and routed, but the top's global route ran 919 tracks over on M2, M4
+and M6 where the beat leaves T1's registers for those strips: east of the
+registers the top has only the strips for horizontal wires, since it owns
+only M7 over the delivery.
+
+We therefore chose (a2). The shared beat (flow, sequence, data, keep and the
+four flags, 616 bits) is the only wide group of far wires, and it is the
+same for every slice, so slices 1 and 2 pass it on from their own input
+buffers. Each bit leaves the near slice from an M6 pin inside its band,
+39 to 44 um from its north edge. The pins stand evenly over the top's M7
+tracks across the beat's width, clear of its straps and in the order of the
+beat's pins, so the top's wire runs straight over the rest of the near slice
+and jogs to the far slice's pin in the channel in front of it. Placed on the
+tracks nearest the beat's pins, they crowded the columns beside the straps,
+where the top has no other layer to step aside on (run 11 trial). Both
+halves stay well within the run at minimum spacing, and the top's M7 use
+over the slices does not change. The top keeps no global-route reserve on
+M7 over the slices, where it routes only straight wires between pins that
+its own scripts place. A slice with no slice beyond holds its
+copy at 0 through an enable on its west edge. The far slices' own
+``in_valid`` and ``in_ready``, the read-out and the grants stay single wires
+with a free M7 track on either side (``far_m7``), each driven by a BUFx12f
+under its pin: T1's buffer for ``in_valid``, the slice's output buffers for
+the read-out and ``in_ready``, and the delivery's for the grants. The
+read-out's pins are already three M5 tracks apart, so their spacing costs no
+new room.
+
+The trial's far pin is a BUFx4 input (0.5 fF). The design's far pins carry
+more: the slice's beat pins up to 2.7 fF and the delivery's read-out pins up
+to 2.4 fF in the release's views, which adds about 4 ps at 55 um and 7 ps at
+100 um. That is in the figures above.
+
+Lanes for every far wire (a) would put 2,486 pins and 1,243 repeaters into
+the band that is already the slice's congested part; (a2) takes half of that
+and keeps the read-out, whose tracks have room, out of the slice. (c) misses
+the area goal. (d) would work on the wires with double spacing, but its
+shorter band would run at about 86% at global route.
 
 Clock tree
 ~~~~~~~~~~
@@ -920,6 +963,11 @@ share, the top's wire and the receiver's share add up to the period less the
      - 500 ps in the top
      -
      - 578 ps (input delay 500)
+   * - shared beat, T1 through slice 1 or 2 to slice 0 or 3
+     - 500 ps in the top, of which 178 ps in the near slice (output delay
+       400)
+     -
+     - 578 ps (input delay 500)
    * - ``in_ready`` and ``ev_*``, slice to top
      - 278 ps (output delay 800)
      - 800 ps in the top
@@ -933,7 +981,13 @@ share, the top's wire and the receiver's share add up to the period less the
      - 94 ps
      - 428 ps (input delay 650)
 
-The 278 ps of a partition output hold the clock-to-output of its edge flop
+The shared beat's 500 ps in the top now cover both halves of its wire and
+the near slice's buffers. The near slice times the repeat between two ports,
+both counted from the mean clock arrival, which the timer takes late at one
+and early at the other with no common-path credit (about 45 ps at SS and
+24 ps at FF), so the repeat has 178 ps for setup and must take at least
+24 ps, plus the hold margin, at FF. The 278 ps of a
+partition output hold the clock-to-output of its edge flop
 and the port buffer (about 100 ps at SS) and its skew against the mean. The
 top's share also covers the skew between partitions. ``rd_grant`` gets the
 smaller input delay because the slice moves ``tail`` and addresses the

@@ -101,6 +101,8 @@ set slice_pins {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == reasm_slice" *]] {
   dict set slice_pins [string map {\\ {}} [get_full_name $pin]] $pin
 }
+# The shared beat reaches slices 0 and 3 from slices 1 and 2 (beat_through), so only the top's own
+# nets into the slices are split here.
 set beat {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "reasm_slice"} continue
@@ -109,6 +111,13 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || ![$iterm isInputSignal] || ![string match in_* [[$iterm getMTerm] getName]]} continue
+    set from_partition 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [[[$other getInst] getMaster] isBlock]} {
+        set from_partition 1
+      }
+    }
+    if {$from_partition} continue
     dict lappend beat [$net getName] $side [$iterm getInst] [[$iterm getMTerm] getName]
   }
 }

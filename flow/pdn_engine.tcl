@@ -25,19 +25,9 @@ set m7_offset [expr {fmod(double($slice_x - $core_x) / $dbu + 0.32, 10.8)}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset $m7_offset
 
 # Rows that end at a partition's edge can be 10 um from the nearest strap pair, and their last cells
-# then dropped 4 to 5 mV more than the slices. Each such edge gets a pair of its own, 1.7 um out from
-# the edge and moved away until it keeps 0.072 um from the regular straps, unless another edge's pair
-# already stands there.
-proc m7_gap {x offset} {
-  set gap 10.8
-  foreach mine [list $x [expr {$x + 1.088}]] {
-    foreach theirs [list $offset [expr {$offset + 1.088}]] {
-      set distance [expr {fmod(fmod($mine - $theirs, 10.8) + 10.8, 10.8)}]
-      set gap [expr {min($gap, $distance, 10.8 - $distance)}]
-    }
-  }
-  return $gap
-}
+# then dropped 4 to 5 mV more than the slices. Each such edge gets a pair of its own (plan::edge_pair),
+# unless another edge's pair already stands there.
+source [file join [file dirname [info script]] plan.tcl]
 set core_width [expr {double([[$block getCoreArea] xMax] - $core_x) / $dbu}]
 set edge_pairs {}
 foreach inst [$block getInsts] {
@@ -45,11 +35,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  foreach {x step} [list [expr {double([$box xMin] - $core_x) / $dbu - 2.8}] -0.064 \
-                      [expr {double([$box xMax] - $core_x) / $dbu + 1.712}] 0.064] {
-    while {[m7_gap $x $m7_offset] < 0.616} {
-      set x [expr {$x + $step}]
-    }
+  foreach edge {west east} edge_x [list [$box xMin] [$box xMax]] {
+    set x [plan::edge_pair $edge [expr {double($edge_x - $core_x) / $dbu}]]
     set near 0
     foreach placed $edge_pairs {
       if {abs($x - $placed) < 2.2} {

@@ -63,8 +63,10 @@ proc pins::tracks {layer_name axis low high} {
   return $slots
 }
 
-# the free slot nearest a coordinate, which is then taken; taken_name names a dict of coordinates
-proc pins::nearest_free {slots taken_name coordinate} {
+# the free slot nearest a coordinate, which is then taken; taken_name names a dict of coordinates,
+# so slots on two layers at one coordinate count as one. With a reach, no slot farther away than
+# that is taken, and the result is empty.
+proc pins::nearest_free {slots taken_name coordinate {reach ""}} {
   upvar $taken_name taken
   set best ""
   foreach slot $slots {
@@ -74,11 +76,27 @@ proc pins::nearest_free {slots taken_name coordinate} {
       set best $slot
     }
   }
+  if {$reach ne "" && ($best eq "" || abs([lindex $best 0] - $coordinate) > $reach)} {
+    return ""
+  }
   if {$best eq ""} {
     error "pins: no free slot near $coordinate"
   }
   dict set taken [lindex $best 0] 1
   return $best
+}
+
+# slots {coordinate M7} every pitch from first, across [low, high] um
+proc pins::even_tracks {first pitch low high} {
+  set slots {}
+  set index [expr {int(ceil(($low - $first) / $pitch - 1e-9))}]
+  while {1} {
+    set coordinate [expr {round(($first + $index * $pitch) * 10000) / 10000.0}]
+    if {$coordinate > $high + 1e-9} break
+    lappend slots [list $coordinate M7]
+    incr index
+  }
+  return $slots
 }
 
 # count slots spread evenly over the sorted slots
@@ -123,30 +141,23 @@ proc pins::slice_beat_ports {} {
   }
 }
 
-# The beat's pins take M3 and M5 alike: on M5 alone, its slots every 2.6 tracks left global routing
-# one track short on four edges of the band's north row over them (run 08). None stands under the
-# top's M7 straps, where the beat's M7 wire could not come down and would jog along the channel,
-# nor within 3.5 um of the delivery's west edge, where the top's grid adds a strap pair of its own.
-proc pins::slice_beat_slots {count} {
-  set high [expr {$::plan::beat_width - 3.5}]
-  set slots [clear_of [tracks M5 x 0.5 $high] [slice_m5_straps] 0]
-  # M3 pins too keep clear of the M5 straps, whose via stacks down to the edge rail cross M3: next to
-  # such pins the grid left the north edge's VSS rail without stacks under the beat, and 53 cell pins
-  # there dropped 1.2% (run 08).
-  lappend slots {*}[clear_of [tracks M3 x 0.5 $high] [slice_m5_straps] 0 0.25]
-  set slots [clear_of $slots [top_m7_straps] $::plan::west_strip]
-  return [spread $slots $count]
-}
 
-# The top's M7 straps, as {low high} in the top's frame, with a track of spacing on each side
+# The top's M7 strap pairs over the slices, as {low high} in the top's frame, with a track of
+# spacing on each side: the regular pairs and the pair beside the delivery's west edge
 proc pins::top_m7_straps {} {
   lassign $::plan::top_m7_straps width spacing pitch offset
-  set spans {}
+  set starts {}
   for {set x $offset} {$x < $::plan::west_strip + $::plan::slice_width} {set x [expr {$x + $pitch}]} {
+    lappend starts $x
+  }
+  lappend starts [plan::edge_pair west [lindex [plan::delivery_origin] 0]]
+  set spans {}
+  foreach x $starts {
     lappend spans [list [expr {$x - 0.064}] [expr {$x + 2 * $width + $spacing + 0.064}]]
   }
   return $spans
 }
+
 
 # M5 straps of a partition, as {low high} in its own frame: the slice has two pairs over each macro,
 # the delivery one pair every 5.4 um

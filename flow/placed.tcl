@@ -10,7 +10,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
-if {[info exists ::env(PORT_BUFFER_PINS)]} {
+if {[info exists ::env(PORT_BUFFER_PINS)] || [info exists ::env(PORT_BUFFER_OUTPUT_PINS)]} {
   source [file join [file dirname [info script]] port_buffers.tcl]
 }
 

@@ -48,10 +48,23 @@ namespace eval plan {
 
   # The slice's north edge is split in two. Its west part, the beat's width of the top's M7 over a
   # slice, takes the beat; the rest takes the read-out, in the order of the read words.
-  # The beat (in_* and in_ready, 625 nets) runs north and south from T1 on the top's M7 over the
+  # The beat (in_* and in_ready, 618 nets) runs north and south from T1 on the top's M7 over the
   # slices' west ends. M7 has 15.6 tracks a micron, the top's straps take 12% and global routing
   # keeps 10%, so 62% use needs 77.76 um (180 x 0.432 um).
   variable beat_width 77.760
+
+  # Far wires: the top's M7 track grid, {offset pitch} in the top's frame, and the spacing that the
+  # far slices' own in_valid and in_ready keep to every other wire. On the 0.064 um grid 0.064 um of
+  # spacing keeps the next track free on either side.
+  variable m7_tracks {0.016 0.064}
+  variable far_spacing 0.064
+
+  # The shared beat to slices 0 and 3 leaves slices 1 and 2 from pins inside the band, between 39
+  # and 44 um from the north edge: the top's wire from T1 to such a pin is then at most 50 um long
+  # and the one on to the far slice at most 55 um, where one wire of 100 um read 90 ps at SS in the
+  # sign-off's extraction (Far wires in the specification). They stay above the band's lowest 13 um,
+  # where its global route is tightest.
+  variable through_depth {39.0 44.0}
 
   # Band row, between slices 1 and 2: T1 under the beat's width, then the delivery partition under
   # the read-out. The delivery is 324 x 0.432 um wide and 128 rows tall: 2,305 um2 / 4,837 um2
@@ -86,6 +99,40 @@ namespace eval plan {
   # Partition grid straps: {width spacing pitch offset}, VDD then VSS in each pitch
   variable m5_straps {0.120 0.072 5.400 0.300}
   variable m6_straps {0.288 0.096 5.400 0.513}
+}
+
+# Distance from a strap pair at x (VSS start, um) to the nearest regular M7 pair of the top's grid,
+# counted between the starts of their straps
+proc plan::m7_gap {x} {
+  variable top_m7_straps
+  lassign $top_m7_straps width spacing pitch offset
+  set step [expr {$width + $spacing}]
+  set gap $pitch
+  foreach mine [list $x [expr {$x + $step}]] {
+    foreach theirs [list $offset [expr {$offset + $step}]] {
+      set distance [expr {fmod(fmod($mine - $theirs, $pitch) + $pitch, $pitch)}]
+      set gap [expr {min($gap, $distance, $pitch - $distance)}]
+    }
+  }
+  return $gap
+}
+
+# The top's own M7 pair beside a partition's west or east edge (x in um): rows that end there can be
+# 10 um from the nearest regular pair, so the pair stands 1.7 um out from the edge (its VSS strap
+# starts 2.8 um west of a west edge, 1.712 um east of an east edge), moved outwards until it keeps
+# 0.072 um from the regular straps
+proc plan::edge_pair {edge x} {
+  if {$edge eq "west"} {
+    set x [expr {$x - 2.8}]
+    set step -0.064
+  } else {
+    set x [expr {$x + 1.712}]
+    set step 0.064
+  }
+  while {[m7_gap $x] < 0.616} {
+    set x [expr {$x + $step}]
+  }
+  return $x
 }
 
 # west edge of the macro in lane place p

@@ -1,4 +1,4 @@
-# Input buffers under their pins
+# Port buffers under their pins
 #
 # The global placer draws a port's input buffer towards its loads. In the slice that left beat pins
 # with up to 30 um of the slice's own wire (6.6 fF on in_data[478]), so the slice's view limited that
@@ -6,34 +6,26 @@
 # row under its pin, and the pin's net is kept from repair, so that no repair removes the buffer or
 # puts one of its own on that net away from the pin. Repair may still size the buffer, and detailed
 # placement legalizes it.
+#
+# The read-out's output buffers drive the top's 95 um wires from a far slice to the delivery. Sized
+# by repair for the constraints' load, most were BUFx5, and the sign-off read up to 82.5 ps at the
+# delivery's pins (release 1.0). They stand under their pins in the same way, at the size named in
+# PORT_BUFFER_OUTPUT_CELL, and so do the delivery's grants to the slices.
 
 set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set rows [$block getRows]
-set moved 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT"} continue
-  set name [$bterm getName]
-  set wanted 0
-  foreach pattern $::env(PORT_BUFFER_PINS) {
+
+proc wanted_port {name patterns} {
+  foreach pattern $patterns {
     if {[string match $pattern $name]} {
-      set wanted 1
+      return 1
     }
   }
-  if {!$wanted} continue
-  set net [$bterm getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] != 1} {
-    error "port buffers: $name drives [llength $loads] pins, not one buffer"
-  }
-  set buffer [[lindex $loads 0] getInst]
-  if {![string match BUF* [[$buffer getMaster] getName]]} {
-    error "port buffers: $name drives [$buffer getName], not a buffer"
-  }
-  $buffer swapMaster $buffer_master
+  return 0
+}
 
-  # nearest row to the pin
+proc place_under_pin {buffer bterm master rows site_width} {
   set pin [$bterm getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
@@ -48,13 +40,51 @@ foreach bterm [$block getBTerms] {
     }
   }
   set box [$best getBBox]
-  set x [expr {$pin_x - [$buffer_master getWidth] / 2}]
-  set x [expr {max([$box xMin], min([$box xMax] - [$buffer_master getWidth], $x))}]
+  set x [expr {$pin_x - [$master getWidth] / 2}]
+  set x [expr {max([$box xMin], min([$box xMax] - [$master getWidth], $x))}]
   set x [expr {[$box xMin] + ($x - [$box xMin]) / $site_width * $site_width}]
   $buffer setOrient [$best getOrient]
   $buffer setLocation $x [$box yMin]
   $buffer setPlacementStatus PLACED
-  set_dont_touch [get_nets [$net getName]]
-  incr moved
 }
-puts "port buffers: $moved input buffers under their pins as $::env(PORT_BUFFER_CELL)"
+
+set directions {}
+if {[info exists ::env(PORT_BUFFER_PINS)]} {
+  lappend directions INPUT $::env(PORT_BUFFER_PINS) $::env(PORT_BUFFER_CELL)
+}
+if {[info exists ::env(PORT_BUFFER_OUTPUT_PINS)]} {
+  lappend directions OUTPUT $::env(PORT_BUFFER_OUTPUT_PINS) $::env(PORT_BUFFER_OUTPUT_CELL)
+}
+if {[info exists ::env(PORT_BUFFER_THROUGH_PINS)]} {
+  lappend directions OUTPUT $::env(PORT_BUFFER_THROUGH_PINS) $::env(PORT_BUFFER_THROUGH_CELL)
+}
+foreach {direction patterns cell} $directions {
+  set master [[ord::get_db] findMaster $cell]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne $direction} continue
+    set name [$bterm getName]
+    if {![wanted_port $name $patterns]} continue
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      error "port buffers: $name meets [llength $iterms] pins, not one buffer"
+    }
+    set buffer [[lindex $iterms 0] getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
+      $buffer swapMaster $master
+    } else {
+      # Timing-driven placement can leave an inverter of its own on a port: a buffer goes next to
+      # the port.
+      set plain [string map {[ _ ] {}} $name]
+      set inserted [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+        -buffer_name port_$plain -net_name port_$plain]
+      set buffer [$block findInst [get_full_name $inserted]]
+      set net [$bterm getNet]
+    }
+    place_under_pin $buffer $bterm $master $rows $site_width
+    set_dont_touch [get_nets [$net getName]]
+    incr moved
+  }
+  puts "port buffers: $moved [string tolower $direction] buffers under their pins as $cell"
+}

@@ -133,20 +133,31 @@ module reasm_engine
   );
 
   // slices
+  // Seen from T1, slices 0 and 3 lie beyond slices 1 and 2, and take the shared beat through them.
+  // Their own beat_through outputs drive nothing.
+  logic [THROUGH_W-1:0] beat_through [SLICES];
+
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    localparam bit BEYOND = (s == 0) || (s == SLICES - 1);
+    localparam int CARRIER = (s == 0) ? 1 : SLICES - 2;
+    logic [THROUGH_W-1:0] shared;
+
+    assign shared = BEYOND ? beat_through[CARRIER] : {in_flow, in_seq, in_data, in_keep, in_sop, in_syn, in_fin, in_policy};
+
     reasm_slice u_slice (
       .core_clk           (core_clk),
       .core_rst_n         (copy_rst_n[s]),
       .in_valid           (in_valid[s]),
-      .in_flow            (in_flow),
-      .in_seq             (in_seq),
-      .in_data            (in_data),
-      .in_keep            (in_keep),
-      .in_sop             (in_sop),
-      .in_syn             (in_syn),
-      .in_fin             (in_fin),
-      .in_policy          (in_policy),
+      .in_flow            (shared[THROUGH_W-1 -: FLOW_W]),
+      .in_seq             (shared[THROUGH_W-1-FLOW_W -: 32]),
+      .in_data            (shared[THROUGH_W-1-FLOW_W-32 -: DATA_W]),
+      .in_keep            (shared[KEEP_W+3 -: KEEP_W]),
+      .in_sop             (shared[3]),
+      .in_syn             (shared[2]),
+      .in_fin             (shared[1]),
+      .in_policy          (shared[0]),
       .in_ready           (in_ready[s]),
+      .beat_through       (beat_through[s]),
       .notice_reads       (notice_reads[s*NOTICE_W +: NOTICE_W]),
       .rd_grant           (rd_grant[s]),
       .rd_valid           (rd_valid[s]),

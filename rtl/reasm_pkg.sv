@@ -11,6 +11,8 @@ package reasm_pkg;
   localparam int DATA_W = 512;
   localparam int KEEP_W = 64;
   localparam int LANE_W = 6;
+  // the beat that all slices share: {flow, seq, data, keep, sop, syn, fin, policy}
+  localparam int THROUGH_W = FLOW_W + 32 + DATA_W + KEEP_W + 4;
   localparam int COUNT_W = 7;
   localparam int RING_ROWS = 8;
   localparam int ROW_W = $clog2(RING_ROWS);

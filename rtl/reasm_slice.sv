@@ -21,6 +21,9 @@ module reasm_slice
   input  logic                     in_policy,
   output logic                     in_ready,
 
+  // shared beat repeated for the slice beyond this one
+  output logic [THROUGH_W-1:0]     beat_through,
+
   // release notice and read-out
   output logic [NOTICE_W-1:0]      notice_reads,
   input  logic                     rd_grant,
@@ -503,5 +506,9 @@ module reasm_slice
 
   // The scan chains are stitched after placement.
   assign scan_out = '0;
+
+  // Over a slice the top owns only M7, with no room for a repeater, so the beat to the slice beyond
+  // leaves this one from pins inside its logic band, about halfway across.
+  assign beat_through = {in_flow, in_seq, in_data, in_keep, in_sop, in_syn, in_fin, in_policy};
 
 endmodule

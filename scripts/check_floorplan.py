@@ -22,6 +22,7 @@ TOLERANCE = 0.002
 # Edge of every port, by name, for each level
 PIN_EDGES = {
     "reasm_slice": [
+        (r"^beat_through\[", "inside"),  # pins in the band for the slice beyond
         (r"^(in_|notice_reads|rd_)", "north"),
         (r"^(core_clk$|core_rst_n$|ev_|scan_)", "west"),
     ],

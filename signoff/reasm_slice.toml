@@ -27,6 +27,11 @@ name = ["rd_grant"]
 modes = ["func"]
 input_ns = [0.0, 0.45]
 
+[[timing.port]]                     # the shared beat for the slice beyond, 178 ps after the beat's pins
+name = ["beat_through*"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

@@ -7,6 +7,10 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 
 # placement and routing
 export PLACE_DENSITY = 0.55
+# The grants' output buffers stand under their pins (flow/port_buffers.tcl), so that each drives
+# its far slice's 100 um wire from a BUFx12f.
+export PORT_BUFFER_OUTPUT_PINS = rd_grant*
+export PORT_BUFFER_OUTPUT_CELL = BUFx12f_ASAP7_75t_L
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/delivery_route.tcl

@@ -23,9 +23,19 @@ export MACRO_PLACE_HALO = 0 0
 
 # placement and routing
 export PLACE_DENSITY = 0.65
-# The beat's input buffers stand under their pins (flow/port_buffers.tcl).
+# The beat's input buffers and the output buffers of the read-out and in_ready stand under their
+# pins (flow/port_buffers.tcl). A BUFx10 drives the top's 100 um wire from a far slice, with a free
+# M7 track on either side, at 48.7 ps of slew in the sign-off's extraction into 0.5 fF, a BUFx12f at
+# 45.6 ps and a BUFx5 at about 59 ps (trial wires, Far wires in the specification).
 export PORT_BUFFER_PINS = in_*
 export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L
+export PORT_BUFFER_OUTPUT_PINS = rd_* notice_reads* in_ready
+export PORT_BUFFER_OUTPUT_CELL = BUFx10_ASAP7_75t_L
+# The shared beat for the slice beyond drives at most 55 um of the top's M7 from inside the band: a
+# BUFx8 reads 46.3 ps there into 0.5 fF. With BUFx12f on both groups the slice placed at 70.6% of
+# its rows, with BUFx8 here 70.1%, over the floorplan check's 70% (run 11 trials).
+export PORT_BUFFER_THROUGH_PINS = beat_through*
+export PORT_BUFFER_THROUGH_CELL = BUFx8_ASAP7_75t_L
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_route.tcl
