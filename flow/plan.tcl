@@ -49,8 +49,9 @@ namespace eval plan {
   # The slice's north edge is split in two. Its west part, the beat's width of the top's M7 over a
   # slice, takes the beat; the rest takes the read-out, in the order of the read words.
   # The beat (in_* and in_ready, 618 nets) runs north and south from T1 on the top's M7 over the
-  # slices' west ends. M7 has 15.6 tracks a micron, the top's straps take 12% and global routing
-  # keeps 10%, so 62% use needs 77.76 um (180 x 0.432 um).
+  # slices' west ends. M7 has 15.6 tracks a micron, and over 77.76 um (180 x 0.432 um) 784 tracks
+  # keep 0.3 um clear of the top's straps and of the slice's M5 straps: each beat pin has one of
+  # them to itself, 79% used (slice_pins.tcl).
   variable beat_width 77.760
 
   # Far wires: the top's M7 track grid, {offset pitch} in the top's frame, and the spacing that the
@@ -60,10 +61,10 @@ namespace eval plan {
   variable far_spacing 0.064
 
   # The shared beat to slices 0 and 3 leaves slices 1 and 2 from pins inside the band, between 39
-  # and 44 um from the north edge: the top's wire from T1 to such a pin is then at most 50 um long
-  # and the one on to the far slice at most 55 um, where one wire of 100 um read 90 ps at SS in the
-  # sign-off's extraction (Far wires in the specification). They stay above the band's lowest 13 um,
-  # where its global route is tightest.
+  # and 44 um from the north edge: the top's wire on to the far slice is then at most 55 um long,
+  # where one wire of 100 um read 90 ps at SS in the sign-off's extraction (Far wires in the
+  # specification), and the slice's own wire from its beat pin to the repeat at most 44 um. The pins
+  # stay above the band's lowest 13 um, where its global route is tightest.
   variable through_depth {39.0 44.0}
 
   # Band row, between slices 1 and 2: T1 under the beat's width, then the delivery partition under

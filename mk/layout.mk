@@ -99,14 +99,10 @@ $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,detailplace cts grt route final
 # figure follows the buffers that the repairs add and moved from 2 to 18 tracks on one placement
 # where the first route stayed at 0 or 1 (run 07).
 ROUTE_OVERFLOW_MAX ?= 0
-# Open: the slice's last route keeps one track over on one edge after its repairs (one before),
-# in the lowest rows of the logic band, which carry the east-bound write data of the merge and the
-# read data into the read-out (run 10 trials; 5 edges in run 09). Placement limits over the bitmap
-# macros and shared tie cells moved the last 0 to 3 tracks about without closing both routes.
-# Detailed routing ends with no violations there. The allowance stands until the route closes.
-# The top routes with no overflow before and after repair since its beat buffers stand under their
-# pins (run 09), and has none.
-ROUTE_OVERFLOW_MAX_reasm_slice ?= 5
+# Every level routes with no allowance. The slice's last route had kept one track over in the
+# lowest rows of its logic band (runs 09 and 10, with an allowance of 5); with the beat's pins on
+# tracks of their own and its output buffers under their pins it ends with none, after one track
+# over in its first route, at four and at six threads (run 11).
 ROUTE_SETUP_FLOOR_PS ?= -30
 route_overflow_max = $(or $(ROUTE_OVERFLOW_MAX_$(1)),$(ROUTE_OVERFLOW_MAX))
 grt_log = $(call layout_work,$(1))/logs/asap7/$(1)/base/5_1_grt.log
