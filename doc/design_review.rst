@@ -441,7 +441,7 @@ the trial wires again with heavier loads and weaker drivers.
        spacing. Spread over 100.224 um with the band row rearranged, the
        beat's feed from T1 overflowed the top's global route by 919 tracks
        (run 11). The shared beat is repeated across the near slice instead,
-       and the spacing rule stays on the few single far wires.
+       and the spacing rule stays on the far slices' single beat wires.
      - the top's global route (run 11)
    * - R27
      - Feedthrough lanes would put about 1,243 repeaters and 2,486 inner
@@ -488,8 +488,9 @@ the trial wires again with heavier loads and weaker drivers.
        97 to 101 um on a 1 fF pin.
      - moderate
      - Output buffers under the pins drive ``in_ready`` in the slice
-       (BUFx10) and each ``rd_grant`` in the delivery (BUFx12f), and both
-       carry the far wires' spacing rule.
+       (BUFx10) and each ``rd_grant`` in the delivery (BUFx12f).
+       ``in_ready`` carries the far wires' spacing rule; the grants, like
+       the read-out, do not yet (run 11).
      - the layouts of run 11; the electrical item
    * - R32
      - Narrowed to the read-out's width, the delivery starts at 57.2%, and

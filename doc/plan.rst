@@ -509,9 +509,12 @@ The logic band runs from 34.56 um, just above the macros, to the north edge.
 Its north edge takes all the pins that the slice exchanges with the rest of
 the block: the beat from T1 (618 pins) in its west 77.76 um, and the read-out (625 pins), notice
 and grant in the rest, in the order of the read words. Counter events,
-clock, reset and test pins are on the west edge. The input queue and P1
-therefore sit in the north-west of the band, the merge logic above the
-bitmap macros, and the read-out register along the north edge.
+clock, reset and test pins are on the west edge. The shared beat's repeats
+for the slice beyond (``beat_through``, 616 bits) leave from M6 pins inside
+the band, 39 to 44 um from the north edge, each on the top's M7 track of
+its beat pin (*Far wires*). The input queue and P1 therefore sit in the
+north-west of the band, the merge logic above the bitmap macros, and the
+read-out register along the north edge.
 
 The slice's height is a planned figure: 340 rows, 91.800 um, so that the
 slice starts at 56.6% (56.7% with the SRAM clock gates added since) and its
@@ -585,10 +588,13 @@ top's tracks in either orientation.
 The beat and the read-out never cross a channel lengthwise. Each bit of the
 beat leaves T1 through two BUFx24 buffers, one for the north pair of slices
 and one for the south pair, fixed under the bit's pins in the rows next to
-the near slice. Each drives one vertical wire: a few microns into slice 1 or
-2, and on straight M7 over it into the channel in front of slice 0 or 3
-(about 97 um in all). Where the far slice's pin takes 4 fF or more (36 bits),
-the far pin has a buffer of its own beside the near pin's. As one wire for
+the near slice. Each drives one vertical wire a few microns into slice 1 or
+2; slices 0 and 3 take the shared beat from the repeats of slices 1 and 2,
+and only their own ``in_valid`` runs on straight M7 over the near slice
+into the channel in front of them (about 97 um in all). Where the far
+slice's pin took 4 fF or more (36 bits in run 09), the far pin had a buffer
+of its own beside the near pin's; none does since the slice's input buffers
+stand under their pins. As one wire for
 all four slices, a bit carried 97 fF and reached slice 0 with 1.3 ns of slew
 (run 08); with the buffers left to the placer their wires wandered up to
 80 um along the band row and the channels, and reached 281 ps (run 08).
@@ -776,15 +782,15 @@ the 10% that global routing keeps.
    * - (a2) the shared beat only repeated across slices 1 and 2, from the
        slice's own input buffers to 616 pins inside its band; the single
        far wires double-spaced
-     - beat as in release 1.0 (618 of 957 tracks); read-out 625 wires at
-       two tracks each, 1,250 of 1,722 tracks (73%)
-     - beat: at most 50 um from T1 and 55 um on to the far slice at
-       minimum spacing, about 31 and 42 ps; single far wires 94 to 101 um
-       double-spaced from a BUFx12f, 49 to 53 ps
-     - 616 AND gates and 616 BUFx12f (about 215 um2), above the band's
-       lowest 13 um; slices 0 and 3 hold theirs at 0
-     - 617 new slice ports (616 outputs and an enable), top wiring, RTL
-       change after freeze
+     - beat: 618 tracks of 784 that keep clear of both grids' straps (79%);
+       read-out as in release 1.0 (625 of 1,722 tracks)
+     - beat: a few um from T1, and at most 55 um from the repeat to the
+       far slice at minimum spacing, about 50 ps from a BUFx8; the far
+       slices' in_valid and in_ready 94 to 101 um double-spaced, about
+       50 ps; their read-out at one pitch from a BUFx10, up to 78.9 ps
+       (run 11)
+     - 616 BUFx8 repeats (about 108 um2), above the band's lowest 13 um
+     - 616 new slice outputs, top wiring, RTL change after freeze
      - none
    * - (b) a wide rule on the few nets over the bar
      - 0.160 um wires take three tracks: 1,854 for the beat against 957
@@ -833,24 +839,25 @@ only M7 over the delivery.
 We therefore chose (a2). The shared beat (flow, sequence, data, keep and the
 four flags, 616 bits) is the only wide group of far wires, and it is the
 same for every slice, so slices 1 and 2 pass it on from their own input
-buffers. Each bit leaves the near slice from an M6 pin inside its band,
-39 to 44 um from its north edge. The pins stand evenly over the top's M7
-tracks across the beat's width, clear of its straps and in the order of the
-beat's pins, so the top's wire runs straight over the rest of the near slice
-and jogs to the far slice's pin in the channel in front of it. Placed on the
-tracks nearest the beat's pins, they crowded the columns beside the straps,
-where the top has no other layer to step aside on (run 11 trial). Both
-halves stay well within the run at minimum spacing, and the top's M7 use
-over the slices does not change. The top keeps no global-route reserve on
-M7 over the slices, where it routes only straight wires between pins that
-its own scripts place. A slice with no slice beyond holds its
-copy at 0 through an enable on its west edge. The far slices' own
-``in_valid`` and ``in_ready``, the read-out and the grants stay single wires
-with a free M7 track on either side (``far_m7``), each driven by a BUFx12f
-under its pin: T1's buffer for ``in_valid``, the slice's output buffers for
-the read-out and ``in_ready``, and the delivery's for the grants. The
-read-out's pins are already three M5 tracks apart, so their spacing costs no
-new room.
+buffers. Each bit has an M7 track of the top's to itself, spread evenly over
+the tracks that keep 0.3 um clear of the top's straps and of the slice's own
+M5 straps (616 bits and the two single wires on 79% of them), with its pin
+on the north edge beside the track and its repeat on an M6 pin inside the
+band, 39 to 44 um from the north edge, on the same track. The top's wire
+from the repeat then runs straight over the rest of the near slice onto the
+far slice's pin of the same input, and both halves stay well within the run
+at minimum spacing. The far slices' copies of the repeat drive nothing.
+
+The far slices' own ``in_valid`` and ``in_ready`` stay single wires with a
+free M7 track on either side (``far_m7``), driven by T1's split buffer and by
+a BUFx10 under the slice's pin. So do the far slices' read-out and grants,
+from BUFx10 output buffers in the slice and BUFx12f buffers in the delivery,
+but on their 1,250 wires the spacing is not held yet (run 11): as a
+non-default rule it overflowed the top's first global route on 87,000 gcell
+edges and the router dropped it from more than 1,000 nets, and with every
+other M7 track blocked over the near slices' read-out, 83 wires went round
+through the channels, up to 160 um long and 172 ps at SS. Those wires are
+routed as in release 1.0, with stronger drivers.
 
 The trial's far pin is a BUFx4 input (0.5 fF). The design's far pins carry
 more: the slice's beat pins up to 2.7 fF and the delivery's read-out pins up
@@ -859,7 +866,7 @@ to 2.4 fF in the release's views, which adds about 4 ps at 55 um and 7 ps at
 
 Lanes for every far wire (a) would put 2,486 pins and 1,243 repeaters into
 the band that is already the slice's congested part; (a2) takes half of that
-and keeps the read-out, whose tracks have room, out of the slice. (c) misses
+and leaves the read-out, whose tracks have room, on the top. (c) misses
 the area goal. (d) would work on the wires with double spacing, but its
 shorter band would run at about 86% at global route.
 
