@@ -359,3 +359,33 @@ without macros. A dash means the stage did not measure it.
      - -
      - -
      - -
+   * - `11 <r11_far_wires.rst>`_
+     - 1a482a8
+     - slice (beat repeated for the far slice)
+     - trial to GDS and the late change
+     - +12.6
+     - 0
+     - +10.6
+     - 1 first route, 0 final
+     - 0
+     - 9,304
+   * - 11
+     - 1a482a8
+     - delivery
+     - trial to GDS and the late change
+     - +32.8
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 3,412
+   * - 11
+     - 1a482a8
+     - top
+     - trial to GDS; sign-off electrical PASS (base), 36 pins over 65 ps (ECO)
+     - +105.9 (sign-off)
+     - 0
+     - +11.7 (sign-off)
+     - 0
+     - 0
+     - 3,687

@@ -89,6 +89,45 @@ The counts are the project's own (`make eco-changes-LEVEL`). The
 sign-off's frozen check counts a Vt swap as a resize and cannot show that
 no macro moved (the specification, *ECO revision*).
 
+## Since release 1.0: the far wires (not released)
+
+Release 1.0's top misses on the sign-off's own extraction of its M7 wires to
+slices 0 and 3, which it reads as one resistor with all the coupling at the
+far end (324 beat pins over 80 ps, 473 over 65 ps). The specification's
+*Far wires* section measures that model on trial wires
+(`scripts/wire_trial.py`): only spacing helps, and a minimum-spaced wire
+stays under 60 ps up to 79 um, against the 94 to 101 um of the far wires.
+Of six candidates, double spacing with the slice's edge split anew failed
+its trials (the delivery at 80% of its rows, then the top's global route
+919 tracks over), and the chosen one repeats the shared beat across the near
+slice: the slice has 616 new outputs, `beat_through`, driven from its own
+beat inputs to M6 pins inside its band (an RTL change after freeze, for the
+sign-off's electrical report of release 1.0), and slices 0 and 3 take their
+beat from slices 1 and 2. The far slices' single beat wires keep a free M7
+track on either side, and the read-out's and `in_ready`'s output buffers,
+and the delivery's grant buffers, stand under their pins. The testbench
+passes on the changed RTL (`make sim`, 12 runs, 460.5 Gb/s).
+
+Trials of this base on every level (run 11, `runs/r11_far_wires.rst`, with
+the layout files of commit 1a482a8; layout flow's figures unless marked):
+
+| figure | slice | delivery | top |
+|---|---|---|---|
+| setup at SS | +12.6 ps | +32.8 ps | +105.9 ps (sign-off) |
+| hold at FF | +10.6 ps | +11.3 ps | +11.7 ps (sign-off) |
+| global route, before and after repair | 1, 0 tracks | 0, 0 | 0, 0 |
+| SLVT, hold buffers | 10.5%, 5.97% | 1.0%, 2.86% | - |
+| electrical on the sign-off's extraction | - | - | base PASS; ECO revision 36 read-out pins over 65 ps, worst 78.9 ps |
+| late change's trial | 113 of 67,322 (0.168%) | 1 of 23,547 (0.004%) | 24 of 22,749 (0.105%) |
+
+The slice now routes with no allowance. No whole sign-off and no release
+run of this base has been made; release 1.1 waits for one `make signoff`
+from a clean clone. Still open there: the far slices' read-out keeps
+neighbours at one pitch on its 95 um wires, so the ECO revision's top reads
+36 pins over 65 ps on the sign-off's extraction (`signoff/pending`, with
+the attempts), and the top's ECO `levels` row waits for the delivery's
+revision in that run.
+
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the reference model and its tests,
@@ -107,38 +146,30 @@ checks (targets, scan flush, reset, clock, electrical, and flat timing in
 both modes at SS and FF) pass on every level of the base, and on every
 level of the ECO revision but the top's electrical check.
 
-Open, each in `signoff/pending` with its figure, or below:
+Open in release 1.0 (run 10); the first three are closed in run 11's
+trials of the new base above, whose `signoff/pending` no longer lists them:
 
 - Top, base: the sign-off's electrical item on the beat's wires to slices
   0 and 3 (324 pins over at SS, up to 91.0 ps), where the sign-off's
-  extraction lumps each 95 um M7 wire's coupling at its far end; the
-  layout tool's extraction of the same wires leaves every pin within its
-  limit, at least 7.0 ps under it (a 'tool:' row; the project's
-  electrical check stands in).
-- Top, ECO revision: one read-out pin of the delivery, `rd_data[2113]`,
-  at 65.7 ps against 64.9 ps, on a 95 um M7 wire from a far slice; five
-  attempts and their figures are in `signoff/pending` and the run
-  records (28 pins up to 72.0 ps before the last one). The revision may
-  not move pins or add rows in the channels. The top's ECO levels check
-  also counts the delivery's open revision.
-- Delivery, ECO revision: nothing to repair, so its layout is the base's,
-  and the sign-off's change check cannot compare it ('tool:' rows
-  `frozen` and `goals`; the own change count gives 0 changes). It refuses
-  the base's DEF as a start equal to the final layout, and cannot read
-  the base's routed database, the ECO's actual start, whose schema is
-  newer than the sign-off's reader (0.139 against 0.129).
+  extraction lumps each 95 um M7 wire's coupling at its far end (a
+  'tool:' row in release 1.0; passed on the new base).
+- Top, ECO revision: one read-out pin at 65.7 ps against 64.9 ps on the
+  layout tool's extraction, 473 pins over on the sign-off's (on the new
+  base 36 read-out pins, still open).
+- Delivery, ECO revision: nothing to repair, so its layout was the
+  base's, and the sign-off's change check could not compare it ('tool:'
+  rows `frozen` and `goals`). On the new base the revision changes one
+  cell, and both items pass with the base's DEF as the start (run 11).
+
+Open on main, each in `signoff/pending` with its figure, or below:
+
+- The far slices' read-out in the ECO revision (above), and the top's ECO
+  `levels` item until the delivery's revision signs off.
 - The ECO's clock entries of 10 ps do not bind ahead of the locked 5 ps,
   even from a file of their own read ahead of the locked limits: an SDC
   with 5 ps still passes the sign-off's sdc check (a 'tool:' row). The
   revision's constraints stand in, and `make eco-sdc-check` holds them
   to 10 ps.
-- Global routing of the slice: its final route keeps one track over the
-  derated capacity on one edge after repair (one before), in the lowest
-  rows of its logic band, and it is routed with an allowance of 5
-  (`mk/layout.mk`); detailed routing ends with no violations. Seven
-  placement trials moved the last 0 to 3 tracks without closing both
-  routes (run 10 record). The top routes with no overflow and keeps no
-  allowance.
 - The top's congestion map of the release run was not drawn: the picture
   program's own global route of the top, cut to 3 rounds, ran 45 minutes
   without ending (on a trial's top it ended in 3 minutes). The flow's own
