@@ -100,14 +100,16 @@ MUTANT_PROOF ?= top_17
 MUTANT_PROOF_DEFINES ?=
 # each proof: the files read, those that take the patch, and the induction depth in cycles
 PROOF_DELIVERY := rtl/reasm_pkg.sv rtl/clock_gate.sv $(wildcard rtl/delivery_*.sv) rtl/reasm_delivery.sv \
-	tests/cases/mutants/clock_gate_model.sv
+	tests/cases/mutants/clock_gate_model.sv tests/cases/mutants/proof_start.sv tests/cases/mutants/delivery_proof_pkg.sv \
+	tests/cases/mutants/delivery_pair.sv
 PROOF_DELIVERY_UNIT := rtl/clock_gate.sv $(wildcard rtl/delivery_*.sv) rtl/reasm_delivery.sv
 
 PROOF_top_17_FILES := rtl/reasm_pkg.sv rtl/sync_cell.sv rtl/top_reset_pipe.sv rtl/top_ingress.sv rtl/top_policy_table.sv
 PROOF_top_17_MUTATED := rtl/top_policy_table.sv
 PROOF_top_17_DEPTH := 10
 
-PROOF_slice_policy_FILES := rtl/reasm_pkg.sv rtl/clock_gate.sv rtl/slice_input_queue.sv tests/cases/mutants/clock_gate_model.sv
+PROOF_slice_policy_FILES := rtl/reasm_pkg.sv rtl/clock_gate.sv rtl/slice_input_queue.sv tests/cases/mutants/clock_gate_model.sv \
+	tests/cases/mutants/proof_start.sv
 PROOF_slice_policy_MUTATED :=
 PROOF_slice_policy_DEPTH := 6
 
