@@ -5,151 +5,42 @@
 // grants only reads that the notices show).
 module delivery_106_proof
   import reasm_pkg::*;
+  import delivery_proof_pkg::*;
 (
-  input  logic                         core_clk,
-  input  logic                         core_rst_n,
-  input  logic [SLICES*NOTICE_W-1:0]   notice_reads,
-  input  logic [SLICES-1:0]            rd_valid,
-  input  logic [SLICES*FLOW_W-1:0]     rd_flow,
-  input  logic [SLICES*32-1:0]         rd_seq,
-  input  logic [SLICES*COUNT_W-1:0]    rd_bytes,
-  input  logic [SLICES-1:0]            rd_fin,
-  input  logic [SLICES*READ_W-1:0]     rd_data,
-  input  logic                         m_axis_tready
+  input  logic              core_clk,
+  input  logic              core_rst_n,
+  input  delivery_inputs_t  inputs
 );
 
-  logic [SLICES-1:0]          grant_original;
-  logic [SLICES-1:0]          grant_mutant;
-  logic                       valid_original;
-  logic                       valid_mutant;
-  logic [DATA_W-1:0]          data_original;
-  logic [DATA_W-1:0]          data_mutant;
-  logic [KEEP_W-1:0]          keep_original;
-  logic [KEEP_W-1:0]          keep_mutant;
-  logic                       last_original;
-  logic                       last_mutant;
-  logic [M_TUSER_W-1:0]       user_original;
-  logic [M_TUSER_W-1:0]       user_mutant;
+  logic                 first;
+  delivery_registers_t  agree;
 
-  reasm_delivery u_original (
-    .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
-    .notice_reads  (notice_reads),
-    .rd_grant      (grant_original),
-    .rd_valid      (rd_valid),
-    .rd_flow       (rd_flow),
-    .rd_seq        (rd_seq),
-    .rd_bytes      (rd_bytes),
-    .rd_fin        (rd_fin),
-    .rd_data       (rd_data),
-    .m_axis_tvalid (valid_original),
-    .m_axis_tready (m_axis_tready),
-    .m_axis_tdata  (data_original),
-    .m_axis_tkeep  (keep_original),
-    .m_axis_tlast  (last_original),
-    .m_axis_tuser  (user_original),
-    .scan_en       (1'b0),
-    .scan_mode     (1'b0),
-    .scan_in       ('0),
-    .scan_out      ()
+  delivery_pair u_pair (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .copy_inputs ('{inputs, inputs}),
+    .may_differ  ('0),
+    .first       (first),
+    .agree       (agree)
   );
-
-  reasm_delivery_mutant u_mutant (
-    .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
-    .notice_reads  (notice_reads),
-    .rd_grant      (grant_mutant),
-    .rd_valid      (rd_valid),
-    .rd_flow       (rd_flow),
-    .rd_seq        (rd_seq),
-    .rd_bytes      (rd_bytes),
-    .rd_fin        (rd_fin),
-    .rd_data       (rd_data),
-    .m_axis_tvalid (valid_mutant),
-    .m_axis_tready (m_axis_tready),
-    .m_axis_tdata  (data_mutant),
-    .m_axis_tkeep  (keep_mutant),
-    .m_axis_tlast  (last_mutant),
-    .m_axis_tuser  (user_mutant),
-    .scan_en       (1'b0),
-    .scan_mode     (1'b0),
-    .scan_in       ('0),
-    .scan_out      ()
-  );
-
-  logic first = 1'b1;
-
-  always_ff @(posedge core_clk) begin
-    first <= 1'b0;
-  end
-
-  // Both copies power up alike and are reset at the first edge.
-  always_comb begin
-    if (first) begin
-      assume (!core_rst_n);
-      assume (u_original.u_arbiter.rd_grant == u_mutant.u_arbiter.rd_grant);
-      assume (u_original.u_arbiter.last == u_mutant.u_arbiter.last);
-      assume (u_original.u_merge.read_valid == u_mutant.u_merge.read_valid);
-      assume (u_original.u_merge.read_flow == u_mutant.u_merge.read_flow);
-      assume (u_original.u_merge.read_seq == u_mutant.u_merge.read_seq);
-      assume (u_original.u_merge.read_bytes == u_mutant.u_merge.read_bytes);
-      assume (u_original.u_merge.read_fin == u_mutant.u_merge.read_fin);
-      assume (u_original.u_merge.read_data == u_mutant.u_merge.read_data);
-      for (int i = 0; i < 5; i++) begin
-        assume (u_original.u_skid.fifo[i] == u_mutant.u_skid.fifo[i]);
-      end
-      assume (u_original.u_skid.write_pointer == u_mutant.u_skid.write_pointer);
-      assume (u_original.u_skid.read_pointer == u_mutant.u_skid.read_pointer);
-      assume (u_original.u_skid.fill == u_mutant.u_skid.fill);
-      assume (u_original.u_skid.outstanding == u_mutant.u_skid.outstanding);
-      assume (valid_original == valid_mutant);
-      assume (data_original == data_mutant);
-      assume (keep_original == keep_mutant);
-      assume (user_original == user_mutant);
-    end
-  end
 
   // the rule: every read returns bytes or fin
 `ifndef WITHOUT_RULE
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      assume (!rd_valid[s] || (rd_bytes[s*COUNT_W +: COUNT_W] != '0) || rd_fin[s]);
+      assume (!inputs.rd_valid[s] || (inputs.rd_bytes[s*COUNT_W +: COUNT_W] != '0) || inputs.rd_fin[s]);
     end
-  end
-`endif
-
-  // ports
-  always_comb begin
-    assert (grant_original == grant_mutant);
-    assert (valid_original == valid_mutant);
-    assert (data_original == data_mutant);
-    assert (keep_original == keep_mutant);
-    assert (last_original == last_mutant);
-    assert (user_original == user_mutant);
   end
 
   // Strengthening: the registered read has bytes or fin, so neither copy
-  // discards, and the copies agree in every register.
+  // discards.
   always_comb begin
     if (!first) begin
-`ifndef WITHOUT_RULE
-      assert (!u_original.u_merge.read_valid || (u_original.u_merge.read_bytes != '0) || u_original.u_merge.read_fin);
-`endif
-      assert (u_original.u_merge.read_valid == u_mutant.u_merge.read_valid);
-      assert (u_original.u_arbiter.last == u_mutant.u_arbiter.last);
-      assert (u_original.u_merge.read_flow == u_mutant.u_merge.read_flow);
-      assert (u_original.u_merge.read_seq == u_mutant.u_merge.read_seq);
-      assert (u_original.u_merge.read_bytes == u_mutant.u_merge.read_bytes);
-      assert (u_original.u_merge.read_fin == u_mutant.u_merge.read_fin);
-      assert (u_original.u_merge.read_data == u_mutant.u_merge.read_data);
-      assert (u_original.u_skid.write_pointer == u_mutant.u_skid.write_pointer);
-      assert (u_original.u_skid.read_pointer == u_mutant.u_skid.read_pointer);
-      assert (u_original.u_skid.fill == u_mutant.u_skid.fill);
-      assert (u_original.u_skid.outstanding == u_mutant.u_skid.outstanding);
-      for (int i = 0; i < 5; i++) begin
-        assert (u_original.u_skid.fifo[i] == u_mutant.u_skid.fifo[i]);
-      end
+      assert (!u_pair.g_copy[0].g_unit.u_delivery.u_merge.read_valid
+              || (u_pair.g_copy[0].g_unit.u_delivery.u_merge.read_bytes != '0)
+              || u_pair.g_copy[0].g_unit.u_delivery.u_merge.read_fin);
     end
   end
+`endif
 
 endmodule
