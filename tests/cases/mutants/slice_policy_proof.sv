@@ -5,103 +5,70 @@
 module slice_policy_proof
   import reasm_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 in_valid,
+  input  logic                 clk, rst_n,
+  input  logic                 in_valid, in_sop, in_syn, in_fin, take,
+  input  logic                 in_policy, in_policy_other,
   input  logic [FLOW_W-1:0]    in_flow,
   input  logic [31:0]          in_seq,
   input  logic [DATA_W-1:0]    in_data,
-  input  logic [KEEP_W-1:0]    in_keep,
-  input  logic                 in_sop,
-  input  logic                 in_syn,
-  input  logic                 in_fin,
-  input  logic                 in_policy,
-  input  logic                 in_policy_other,
-  input  logic                 take
+  input  logic [KEEP_W-1:0]    in_keep
 );
 
   localparam int OUT_W = 2 + FLOW_W + FLOW_W + 32 + DATA_W + KEEP_W + COUNT_W + 4;
 
-  logic [OUT_W-1:0] out_original;
-  logic [OUT_W-1:0] out_other;
+  // Copy 0 takes in_policy and copy 1 in_policy_other. The other inputs
+  // connect by name.
+  logic             policy [2];
+  logic [OUT_W-1:0] out [2];
 
-  slice_input_queue u_original (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (1'b0),
-    .in_valid    (in_valid),
-    .in_flow     (in_flow),
-    .in_seq      (in_seq),
-    .in_data     (in_data),
-    .in_keep     (in_keep),
-    .in_sop      (in_sop),
-    .in_syn      (in_syn),
-    .in_fin      (in_fin),
-    .in_policy   (in_policy),
-    .in_ready    (out_original[0]),
-    .take        (take),
-    .load_flow   (out_original[1 +: FLOW_W]),
-    .p1_valid    (out_original[1 + FLOW_W]),
-    .p1_flow     (out_original[2 + FLOW_W +: FLOW_W]),
-    .p1_seq      (out_original[2 + 2*FLOW_W +: 32]),
-    .p1_data     (out_original[34 + 2*FLOW_W +: DATA_W]),
-    .p1_keep     (out_original[34 + 2*FLOW_W + DATA_W +: KEEP_W]),
-    .p1_keep_end (out_original[34 + 2*FLOW_W + DATA_W + KEEP_W +: COUNT_W]),
-    .p1_sop      (out_original[OUT_W-4]),
-    .p1_syn      (out_original[OUT_W-3]),
-    .p1_fin      (out_original[OUT_W-2]),
-    .p1_policy   (out_original[OUT_W-1])
-  );
+  assign policy[0] = in_policy;
+  assign policy[1] = in_policy_other;
 
-  slice_input_queue u_other (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (1'b0),
-    .in_valid    (in_valid),
-    .in_flow     (in_flow),
-    .in_seq      (in_seq),
-    .in_data     (in_data),
-    .in_keep     (in_keep),
-    .in_sop      (in_sop),
-    .in_syn      (in_syn),
-    .in_fin      (in_fin),
-    .in_policy   (in_policy_other),
-    .in_ready    (out_other[0]),
-    .take        (take),
-    .load_flow   (out_other[1 +: FLOW_W]),
-    .p1_valid    (out_other[1 + FLOW_W]),
-    .p1_flow     (out_other[2 + FLOW_W +: FLOW_W]),
-    .p1_seq      (out_other[2 + 2*FLOW_W +: 32]),
-    .p1_data     (out_other[34 + 2*FLOW_W +: DATA_W]),
-    .p1_keep     (out_other[34 + 2*FLOW_W + DATA_W +: KEEP_W]),
-    .p1_keep_end (out_other[34 + 2*FLOW_W + DATA_W + KEEP_W +: COUNT_W]),
-    .p1_sop      (out_other[OUT_W-4]),
-    .p1_syn      (out_other[OUT_W-3]),
-    .p1_fin      (out_other[OUT_W-2]),
-    .p1_policy   (out_other[OUT_W-1])
-  );
-
-  // Both copies power up alike and are reset at the first edge.
-  logic first = 1'b1;
-
-  always_ff @(posedge clk) begin
-    first <= 1'b0;
+  for (genvar c = 0; c < 2; c++) begin : g_copy
+    slice_input_queue u_queue (
+      .*,
+      .scan_en     (1'b0),
+      .in_policy   (policy[c]),
+      .in_ready    (out[c][0]),
+      .load_flow   (out[c][1 +: FLOW_W]),
+      .p1_valid    (out[c][1 + FLOW_W]),
+      .p1_flow     (out[c][2 + FLOW_W +: FLOW_W]),
+      .p1_seq      (out[c][2 + 2*FLOW_W +: 32]),
+      .p1_data     (out[c][34 + 2*FLOW_W +: DATA_W]),
+      .p1_keep     (out[c][34 + 2*FLOW_W + DATA_W +: KEEP_W]),
+      .p1_keep_end (out[c][34 + 2*FLOW_W + DATA_W + KEEP_W +: COUNT_W]),
+      .p1_sop      (out[c][OUT_W-4]),
+      .p1_syn      (out[c][OUT_W-3]),
+      .p1_fin      (out[c][OUT_W-2]),
+      .p1_policy   (out[c][OUT_W-1])
+    );
   end
+
+  // register agreement, the six queue entries last
+  logic [11:0] agree;
 
   always_comb begin
-    if (first) begin
-      assume (!rst_n);
-      assume (u_original.write_ptr == u_other.write_ptr);
-      assume (u_original.read_ptr == u_other.read_ptr);
-      assume (u_original.waiting == u_other.waiting);
-      assume (u_original.in_ready == u_other.in_ready);
-      assume (u_original.p1_valid == u_other.p1_valid);
-      assume (u_original.p1_ctrl == u_other.p1_ctrl);
-      for (int e = 0; e < 6; e++) begin
-        assume (u_original.entry[e] == u_other.entry[e]);
-      end
+    agree[0] = g_copy[0].u_queue.write_ptr == g_copy[1].u_queue.write_ptr;
+    agree[1] = g_copy[0].u_queue.read_ptr == g_copy[1].u_queue.read_ptr;
+    agree[2] = g_copy[0].u_queue.waiting == g_copy[1].u_queue.waiting;
+    agree[3] = g_copy[0].u_queue.in_ready == g_copy[1].u_queue.in_ready;
+    agree[4] = g_copy[0].u_queue.p1_valid == g_copy[1].u_queue.p1_valid;
+    agree[5] = g_copy[0].u_queue.p1_ctrl == g_copy[1].u_queue.p1_ctrl;
+    for (int e = 0; e < 6; e++) begin
+      agree[6 + e] = g_copy[0].u_queue.entry[e] == g_copy[1].u_queue.entry[e];
     end
   end
+
+  logic first;
+
+  proof_start #(
+    .WIDTH (12)
+  ) u_start (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .agree (agree),
+    .first (first)
+  );
 
   // in_policy differs only without in_valid
 `ifndef WITHOUT_RULE
@@ -114,14 +81,10 @@ module slice_policy_proof
 
   // ports, and strengthening: the copies agree in every register
   always_comb begin
-    assert (out_original == out_other);
+    assert (out[0] == out[1]);
     if (!first) begin
-      assert (u_original.write_ptr == u_other.write_ptr);
-      assert (u_original.read_ptr == u_other.read_ptr);
-      assert (u_original.waiting == u_other.waiting);
-      assert (u_original.p1_ctrl == u_other.p1_ctrl);
-      for (int e = 0; e < 6; e++) begin
-        assert (u_original.entry[e] == u_other.entry[e]);
+      for (int i = 0; i < 12; i++) begin
+        assert (agree[i]);
       end
     end
   end

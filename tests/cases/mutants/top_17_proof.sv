@@ -58,71 +58,60 @@ module top_17_proof
     .table_loaded      (loaded_mutant)
   );
 
-  // one ingress behind each table
-  logic                 ready_original;
-  logic                 ready_mutant;
-  logic [SLICES-1:0]    valid_original;
-  logic [SLICES-1:0]    valid_mutant;
-  logic [FLOW_W-1:0]    flow_original;
-  logic [FLOW_W-1:0]    flow_mutant;
-  logic [31:0]          seq_original;
-  logic [31:0]          seq_mutant;
-  logic [DATA_W-1:0]    data_original;
-  logic [DATA_W-1:0]    data_mutant;
-  logic [KEEP_W-1:0]    keep_original;
-  logic [KEEP_W-1:0]    keep_mutant;
-  logic [2:0]           flags_original;
-  logic [2:0]           flags_mutant;
-  logic                 policy_original;
-  logic                 policy_mutant;
+  // one ingress behind each table, copy 0 behind the original
+  logic [SLICES*FLOWS-1:0] table_copy [2];
+  logic                    loaded_copy [2];
+  logic                    ready [2];
+  logic [SLICES-1:0]       valid [2];
+  logic [FLOW_W-1:0]       flow [2];
+  logic [31:0]             seq [2];
+  logic [DATA_W-1:0]       data [2];
+  logic [KEEP_W-1:0]       keep [2];
+  logic [2:0]              flags [2];
+  logic                    policy [2];
 
-  top_ingress u_ingress_original (
-    .core_clk      (core_clk),
-    .core_rst_n    (copy_rst_n[0]),
-    .ready_rst_n   (early_rst_n),
-    .s_axis_tvalid (s_axis_tvalid),
-    .s_axis_tready (ready_original),
-    .s_axis_tdata  (s_axis_tdata),
-    .s_axis_tkeep  (s_axis_tkeep),
-    .s_axis_tlast  (s_axis_tlast),
-    .s_axis_tuser  (s_axis_tuser),
-    .policy_table  (table_original),
-    .table_loaded  (loaded_original),
-    .in_ready      (in_ready),
-    .in_valid      (valid_original),
-    .in_flow       (flow_original),
-    .in_seq        (seq_original),
-    .in_data       (data_original),
-    .in_keep       (keep_original),
-    .in_sop        (flags_original[0]),
-    .in_syn        (flags_original[1]),
-    .in_fin        (flags_original[2]),
-    .in_policy     (policy_original)
-  );
+  assign table_copy[0] = table_original;
+  assign table_copy[1] = table_mutant;
+  assign loaded_copy[0] = loaded_original;
+  assign loaded_copy[1] = loaded_mutant;
 
-  top_ingress u_ingress_mutant (
-    .core_clk      (core_clk),
-    .core_rst_n    (copy_rst_n[0]),
-    .ready_rst_n   (early_rst_n),
-    .s_axis_tvalid (s_axis_tvalid),
-    .s_axis_tready (ready_mutant),
-    .s_axis_tdata  (s_axis_tdata),
-    .s_axis_tkeep  (s_axis_tkeep),
-    .s_axis_tlast  (s_axis_tlast),
-    .s_axis_tuser  (s_axis_tuser),
-    .policy_table  (table_mutant),
-    .table_loaded  (loaded_mutant),
-    .in_ready      (in_ready),
-    .in_valid      (valid_mutant),
-    .in_flow       (flow_mutant),
-    .in_seq        (seq_mutant),
-    .in_data       (data_mutant),
-    .in_keep       (keep_mutant),
-    .in_sop        (flags_mutant[0]),
-    .in_syn        (flags_mutant[1]),
-    .in_fin        (flags_mutant[2]),
-    .in_policy     (policy_mutant)
-  );
+  for (genvar c = 0; c < 2; c++) begin : g_copy
+    top_ingress u_ingress (
+      .core_clk      (core_clk),
+      .core_rst_n    (copy_rst_n[0]),
+      .ready_rst_n   (early_rst_n),
+      .s_axis_tvalid (s_axis_tvalid),
+      .s_axis_tready (ready[c]),
+      .s_axis_tdata  (s_axis_tdata),
+      .s_axis_tkeep  (s_axis_tkeep),
+      .s_axis_tlast  (s_axis_tlast),
+      .s_axis_tuser  (s_axis_tuser),
+      .policy_table  (table_copy[c]),
+      .table_loaded  (loaded_copy[c]),
+      .in_ready      (in_ready),
+      .in_valid      (valid[c]),
+      .in_flow       (flow[c]),
+      .in_seq        (seq[c]),
+      .in_data       (data[c]),
+      .in_keep       (keep[c]),
+      .in_sop        (flags[c][0]),
+      .in_syn        (flags[c][1]),
+      .in_fin        (flags[c][2]),
+      .in_policy     (policy[c])
+    );
+  end
+
+  // ingress register agreement
+  logic [5:0] ingress_agree;
+
+  always_comb begin
+    ingress_agree[0] = g_copy[0].u_ingress.t0_valid == g_copy[1].u_ingress.t0_valid;
+    ingress_agree[1] = g_copy[0].u_ingress.t0_user == g_copy[1].u_ingress.t0_user;
+    ingress_agree[2] = g_copy[0].u_ingress.t0_last == g_copy[1].u_ingress.t0_last;
+    ingress_agree[3] = g_copy[0].u_ingress.in_segment == g_copy[1].u_ingress.in_segment;
+    ingress_agree[4] = g_copy[0].u_ingress.segment_fin == g_copy[1].u_ingress.segment_fin;
+    ingress_agree[5] = g_copy[0].u_ingress.segment_flow == g_copy[1].u_ingress.segment_flow;
+  end
 
   // reset history
   logic first = 1'b1;
@@ -149,21 +138,16 @@ module top_17_proof
       assume (acknowledge_original == acknowledge_mutant);
       assume (loaded_original == loaded_mutant);
       assume (table_original == table_mutant);
-      assume (u_ingress_original.t0_valid == u_ingress_mutant.t0_valid);
-      assume (u_ingress_original.t0_data == u_ingress_mutant.t0_data);
-      assume (u_ingress_original.t0_keep == u_ingress_mutant.t0_keep);
-      assume (u_ingress_original.t0_last == u_ingress_mutant.t0_last);
-      assume (u_ingress_original.t0_user == u_ingress_mutant.t0_user);
-      assume (ready_original == ready_mutant);
-      assume (u_ingress_original.in_segment == u_ingress_mutant.in_segment);
-      assume (u_ingress_original.segment_fin == u_ingress_mutant.segment_fin);
-      assume (u_ingress_original.segment_flow == u_ingress_mutant.segment_flow);
-      assume (seq_original == seq_mutant);
-      assume (valid_original == valid_mutant);
-      assume (data_original == data_mutant);
-      assume (keep_original == keep_mutant);
-      assume (flags_original == flags_mutant);
-      assume (policy_original == policy_mutant);
+      assume (ingress_agree == '1);
+      assume (g_copy[0].u_ingress.t0_data == g_copy[1].u_ingress.t0_data);
+      assume (g_copy[0].u_ingress.t0_keep == g_copy[1].u_ingress.t0_keep);
+      assume (ready[0] == ready[1]);
+      assume (seq[0] == seq[1]);
+      assume (valid[0] == valid[1]);
+      assume (data[0] == data[1]);
+      assume (keep[0] == keep[1]);
+      assume (flags[0] == flags[1]);
+      assume (policy[0] == policy[1]);
     end
   end
 
@@ -180,15 +164,15 @@ module top_17_proof
   always_comb begin
     assert (acknowledge_original == acknowledge_mutant);
     assert (loaded_original == loaded_mutant);
-    assert (ready_original == ready_mutant);
-    assert (valid_original == valid_mutant);
-    assert (flow_original == flow_mutant);
-    assert (seq_original == seq_mutant);
-    assert (data_original == data_mutant);
-    assert (keep_original == keep_mutant);
-    assert (flags_original == flags_mutant);
-    if (valid_original != '0) begin
-      assert (policy_original == policy_mutant);
+    assert (ready[0] == ready[1]);
+    assert (valid[0] == valid[1]);
+    assert (flow[0] == flow[1]);
+    assert (seq[0] == seq[1]);
+    assert (data[0] == data[1]);
+    assert (keep[0] == keep[1]);
+    assert (flags[0] == flags[1]);
+    if (valid[0] != '0) begin
+      assert (policy[0] == policy[1]);
     end
   end
 
@@ -199,12 +183,9 @@ module top_17_proof
     end
     assert (u_table_original.u_request_sync.stage1 == u_table_mutant.u_request_sync.stage1);
     assert (u_table_original.u_request_sync.stage2 == u_table_mutant.u_request_sync.stage2);
-    assert (u_ingress_original.t0_valid == u_ingress_mutant.t0_valid);
-    assert (u_ingress_original.t0_user == u_ingress_mutant.t0_user);
-    assert (u_ingress_original.t0_last == u_ingress_mutant.t0_last);
-    assert (u_ingress_original.in_segment == u_ingress_mutant.in_segment);
-    assert (u_ingress_original.segment_fin == u_ingress_mutant.segment_fin);
-    assert (u_ingress_original.segment_flow == u_ingress_mutant.segment_flow);
+    for (int i = 0; i < 6; i++) begin
+      assert (ingress_agree[i]);
+    end
   end
 
 endmodule
