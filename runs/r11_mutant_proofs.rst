@@ -30,6 +30,15 @@ matters. A proof without a patch (slice 13, and the slice side of top 17)
 compares two copies of the original unit whose inputs differ only where the
 rule allows.
 
+The three delivery proofs share ``delivery_pair.sv``, which holds both
+deliveries, their power-up state, the port comparison and the register
+strengthening, with a ``may_differ`` input for the registers that a proof
+lets part. Each of their wrappers keeps only its rule and its own
+strengthening. Without the rule the pair compares the ports alone, so the
+failing trace always ends in a difference at the delivery's outputs.
+``proof_start.sv`` holds the first-cycle assumptions for these proofs and
+for ``slice_policy``.
+
 The command is::
 
     make -f tools/mutants.mk mutant-prove MUTANT_PROOF=NAME [MUTANT_PROOF_DEFINES=WITHOUT_RULE]
@@ -152,25 +161,25 @@ Results
      - one-cycle core reset, then a syn for flow 6
      - *Resets*, two cycles; slices read ``in_policy`` with ``in_valid``
      - ``top_17``, ``slice_policy``
-     - exit 0, 2 s; exit 0, 688 s
+     - exit 0, 3 s; exit 0, 946 s
      - exit 2 at cycle 7; exit 2 at cycle 1
    * - delivery 106
      - a read with no bytes and no fin
      - every grant finds a read (plan, *Delivery*)
      - ``delivery_106``
-     - exit 0, 285 s
+     - exit 0, 324 s
      - exit 2 at cycle 3
    * - delivery 108
      - one-cycle core reset during read-out
      - *Resets*, two cycles; ``rd_valid`` reset with delivery
      - ``delivery_108``
-     - exit 0, 220 s
+     - exit 0, 342 s
      - exit 2 at cycle 2
    * - slice 13
      - a full ring of flows 0 to 8 with no grant
      - delivery reads ``rd_seq`` only with ``rd_valid``
      - ``slice_13`` (delivery side)
-     - exit 0, 785 s
+     - exit 0, 1,317 s
      - exit 2 at cycle 2
    * - top 93
      - grants while ``notice_reads`` is 0
@@ -181,21 +190,26 @@ Results
 
 The make rule's own result lines::
 
-    mutant-prove top_17 exit 0, 2 s
-    mutant-prove slice_policy exit 0, 688 s
-    mutant-prove delivery_106 exit 0, 285 s
-    mutant-prove delivery_108 exit 0, 220 s
-    mutant-prove slice_13 exit 0, 785 s
+    mutant-prove top_17 exit 0, 3 s
+    mutant-prove slice_policy exit 0, 946 s
+    mutant-prove delivery_106 exit 0, 324 s
+    mutant-prove delivery_108 exit 0, 342 s
+    mutant-prove slice_13 exit 0, 1317 s
 
 and with ``MUTANT_PROOF_DEFINES=WITHOUT_RULE``::
 
     mutant-prove top_17 exit 2, 2 s
-    mutant-prove slice_policy exit 2, 201 s
-    mutant-prove delivery_106 exit 2, 70 s
-    mutant-prove delivery_108 exit 2, 34 s
-    mutant-prove slice_13 exit 2, 510 s
+    mutant-prove slice_policy exit 2, 179 s
+    mutant-prove delivery_106 exit 2, 32 s
+    mutant-prove delivery_108 exit 2, 20 s
+    mutant-prove slice_13 exit 2, 32 s
 
-The proofs ran one at a time or up to four side by side on one core each.
+These are the runs of the wrappers on the shared files, made with at most
+three side by side, each pinned to one core. On one core the proof tool runs
+the base case and the induction one after the other, which is why the proofs
+take longer than the first runs of this record (slice 13 took 785 s then).
+The delivery proofs fail sooner without their rule because only the ports
+are checked.
 The sign-off's mutant check was not run again, so its figures stay those
 of run 10.
 
