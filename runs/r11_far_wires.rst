@@ -132,6 +132,15 @@ Every one of the 36 is a read-out pin of the delivery from slice 0 or 3; no
 beat pin is over in either revision, where release 1.0 had 324 over 80 ps
 and 473 over 65 ps.
 
+One more trial after this record's figures put every far read-out bit on a
+track of its own, two apart, with the slice's pin a track east of it and the
+delivery's far pin on it, and blocked every other track over the near
+slices' read-out. The slice and the delivery routed with no global overflow
+(0 and 0 tracks) and the top's global route with none, but the top's detailed
+route kept 280 M7 shorts through 17 iterations, most over slice 1's west part
+between its repeats and its back edge, and was stopped. It is not in the
+committed flow.
+
 Figures
 -------
 

@@ -125,7 +125,8 @@ run of this base has been made; release 1.1 waits for one `make signoff`
 from a clean clone. Still open there: the far slices' read-out keeps
 neighbours at one pitch on its 95 um wires, so the ECO revision's top reads
 36 pins over 65 ps on the sign-off's extraction (`signoff/pending`, with
-the attempts), and the top's ECO `levels` row waits for the delivery's
+three attempts: a spacing rule, blocked tracks, and tracks of their own,
+whose top kept 280 shorts in detailed routing), and the top's ECO `levels` row waits for the delivery's
 revision in that run.
 
 ## What is closed and what is open
