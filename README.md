@@ -196,10 +196,8 @@ testbench checks at every level with mutants and coverage at the top,
 synthesis, placement and equivalence of the slice, the early sign-off of
 every level, the floorplan and scan check of the placed slice, the
 self-tests of the targets script and the ECO change count, and the check
-of the ECO revision's constraints with its self-test. It passed at
-c997712 in a clean clone with an empty HOME (8 of 8 steps, 20 minutes);
-the two steps of the constraint check came later and were run alone
-(about 40 s each).
+of the ECO revision's constraints with its self-test. It passed at d22a7af in a clean clone with an empty HOME (10 of 10 steps,
+1,168 s; the later commits change only documents and records).
 
 | command | what it does |
 |---|---|
