@@ -37,3 +37,7 @@ set_input_delay {*}$shift -max 5000 $inputs
 set_input_delay {*}$shift -min 0 $inputs
 set_output_delay {*}$shift -max 5000 [all_outputs]
 set_output_delay {*}$shift -min 0 [all_outputs]
+
+# The shared beat only passes through on its repeats. Half the period at both its ends would leave
+# the repeat nothing, so its output keeps the functional mode's 400 ps.
+set_output_delay {*}$shift -max 400 [get_ports beat_through*]

@@ -24,6 +24,10 @@ if {$sram_count} {
     set offset [expr {$::plan::macro_first + $inset}]
     add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $::plan::macro_pitch -offset $offset
   }
+  # The first macro's straps stand 5 um in from the west edge, where the root clock buffer sits by
+  # its pin: fed over the rails alone, it dropped 0.54% on VSS against 0.5% (run 12).
+  add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $::plan::macro_pitch \
+    -offset $::plan::slice_west_strap -number_of_straps 1
 } else {
   add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 }

@@ -171,7 +171,7 @@ proc pins::strap_spans {width spacing pitch offset end} {
 
 proc pins::slice_m5_straps {} {
   lassign $::plan::m5_straps width spacing
-  set spans {}
+  set spans [list [list $::plan::slice_west_strap [expr {$::plan::slice_west_strap + 2 * $width + $spacing}]]]
   foreach inset {1.5 5.5} {
     lappend spans {*}[strap_spans $width $spacing $::plan::macro_pitch \
       [expr {$::plan::macro_first + $inset}] $::plan::slice_width]

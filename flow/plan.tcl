@@ -99,6 +99,8 @@ namespace eval plan {
 
   # Partition grid straps: {width spacing pitch offset}, VDD then VSS in each pitch
   variable m5_straps {0.120 0.072 5.400 0.300}
+  # a slice's west edge strap pair, left of the first macro's
+  variable slice_west_strap 1.500
   variable m6_straps {0.288 0.096 5.400 0.513}
 }
 

@@ -38,6 +38,11 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.8]
 
+[[timing.port]]                     # the shared beat's repeats, as in func
+name = ["beat_through*"]
+modes = ["shift"]
+output_ns = [0.0, 0.4]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
