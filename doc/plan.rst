@@ -928,7 +928,10 @@ Power grid
 ~~~~~~~~~~
 
 Partitions have M1 and M2 rails and M5 and M6 straps, with their supply pins
-on M6. The top has M7 straps and an M8 and M9 mesh, fed from the flip-chip
+on M6. In a slice the M5 straps stand in pairs over each macro column, the
+first pair 5 um in from the west edge, and one more pair at 1.5 um feeds that
+edge, where the root clock buffer sits beside the clock pin. Fed over the
+rails alone, it dropped 0.54% on VSS (run 12). The top has M7 straps and an M8 and M9 mesh, fed from the flip-chip
 bump array that the chip places over the block, at a pitch of 45 um or less
 for each rail. The 18 macros of a slice draw 27 mW at 1.5 mW each.
 
