@@ -91,14 +91,20 @@ mutant-equiv:
 
 
 # formal proof of a mutant under the rule it relies on
-# make -f tools/mutants.mk mutant-prove MUTANT_PROOF=top_17 [MUTANT_PROOF_DEFINES=WITHOUT_RULE]
+# make -f tools/mutants.mk mutant-prove MUTANT_PROOF=top_17 [MUTANT_PROOF_DEFINES=WITHOUT_RULE] \
+#     [MUTANT_PROOF_DEPTH=N] [MUTANT_PROOF_SKIP=N]
 # The wrapper tests/cases/mutants/NAME_proof.sv holds the original unit and a patched copy, in which
 # every module takes the suffix _mutant, states the rule as assumptions and compares the two. A proof
 # without a patch compares two copies of the original unit under different inputs. The clock gates'
 # latches are turned into register enables, so every proof runs on one clock. Only exit 0 is a proof.
 MUTANT_PROOF ?= top_17
 MUTANT_PROOF_DEFINES ?=
-# each proof: the files read, those that take the patch, and the induction depth in cycles
+# a depth for this run only, such as a deeper base case for a run without the rule, and a number
+# of first cycles in which the base case checks nothing, to reach that depth sooner
+MUTANT_PROOF_DEPTH ?=
+MUTANT_PROOF_SKIP ?=
+# each proof: the files read, those that take the patch (from NAME.patch or PATCH.patch), the
+# induction depth in cycles and any commands after prep
 PROOF_DELIVERY := rtl/reasm_pkg.sv rtl/clock_gate.sv $(wildcard rtl/delivery_*.sv) rtl/reasm_delivery.sv \
 	tests/cases/mutants/clock_gate_model.sv tests/cases/mutants/proof_start.sv tests/cases/mutants/delivery_proof_pkg.sv \
 	tests/cases/mutants/delivery_pair.sv
@@ -125,6 +131,33 @@ PROOF_slice_13_FILES := $(PROOF_DELIVERY)
 PROOF_slice_13_MUTATED :=
 PROOF_slice_13_DEPTH := 6
 
+# The slice proofs read the kit's macro as an empty box and cut it, so that its read data are free.
+PROOF_SLICE := rtl/reasm_pkg.sv rtl/clock_gate.sv rtl/sram_1r1w_128x64.sv \
+	$(filter-out rtl/reasm_slice.sv,$(wildcard rtl/slice_*.sv)) rtl/reasm_slice.sv \
+	tests/cases/mutants/clock_gate_model.sv tests/cases/mutants/proof_start.sv tests/cases/mutants/macro_free.sv
+
+PROOF_slice_13_window_FILES := $(PROOF_SLICE) tests/cases/mutants/release_window.sv
+PROOF_slice_13_window_MUTATED := rtl/slice_readout.sv
+PROOF_slice_13_window_PATCH := slice_13
+PROOF_slice_13_window_DEPTH := 1
+# The window holds whatever P3 writes into the row summaries, whatever lanes P4 writes, whatever fin
+# state P4 finds and whatever P1 decides to hold for a beat that opens no flow, so these are cut too
+# (the design is flat by then). The count of reads ready is cut as well, as both read-outs take it.
+# P4's own window check (release_window) is assumed there and proved on the release alone.
+PROOF_slice_13_window_SCRIPT := cutpoint -blackbox; cutpoint $(addprefix slice_13_window_proof/u_slice., \
+	row_a_write row_b_write row_a_lead row_b_lead p3_head_near p4_below_lanes new_fin_due new_fin_below \
+	total_idle total_read u_admit.fast u_admit.wait_tail)
+
+PROOF_release_window_FILES := rtl/reasm_pkg.sv rtl/slice_release.sv tests/cases/mutants/release_window.sv
+PROOF_release_window_MUTATED :=
+PROOF_release_window_DEPTH := 1
+
+PROOF_top_93_FILES := $(PROOF_SLICE)
+PROOF_top_93_MUTATED := rtl/slice_release.sv
+# Top mutant 93 fails under its rules too, at cycle 8 of the base case, which therefore runs to 10.
+PROOF_top_93_DEPTH := 10
+PROOF_top_93_SCRIPT := cutpoint -blackbox
+
 # module renaming of the patched copy
 rename_modules = import re, sys; files = sys.argv[1:]; texts = {f: open(f).read() for f in files}; \
 	names = sorted({n for t in texts.values() for n in re.findall(r"^\s*module\s+(\w+)", t, re.M)}); \
@@ -136,12 +169,14 @@ mutant-prove:
 	rm -rf $$work && mkdir -p $$work/mutated && \
 	mutated="" && if [ -n "$(strip $(PROOF_$(MUTANT_PROOF)_MUTATED))" ]; then \
 	    cp --parents $(PROOF_$(MUTANT_PROOF)_MUTATED) $$work/mutated/ && \
-	    patch -d $$work/mutated -p1 < tests/cases/mutants/$(MUTANT_PROOF).patch > $$work/patch.log && \
+	    patch -d $$work/mutated -p1 < tests/cases/mutants/$(or $(PROOF_$(MUTANT_PROOF)_PATCH),$(MUTANT_PROOF)).patch \
+	        > $$work/patch.log && \
 	    mutated="$(addprefix $$work/mutated/,$(PROOF_$(MUTANT_PROOF)_MUTATED))" && \
 	    python3 -c '$(rename_modules)' $$mutated; fi && \
 	{ echo "[options]"; \
 	  echo "mode prove"; \
-	  echo "depth $(PROOF_$(MUTANT_PROOF)_DEPTH)"; \
+	  echo "depth $(or $(MUTANT_PROOF_DEPTH),$(PROOF_$(MUTANT_PROOF)_DEPTH))"; \
+	  $(if $(MUTANT_PROOF_SKIP),echo "skip $(MUTANT_PROOF_SKIP)";) \
 	  echo ""; \
 	  echo "[engines]"; \
 	  echo "smtbmc yices"; \
@@ -151,6 +186,7 @@ mutant-prove:
 	      $(realpath tests/cases/mutants/$(MUTANT_PROOF)_proof.sv) --top $(MUTANT_PROOF)_proof \
 	      $(foreach define,$(MUTANT_PROOF_DEFINES),-D $(define))"; \
 	  echo "prep -top $(MUTANT_PROOF)_proof"; \
+	  $(if $(PROOF_$(MUTANT_PROOF)_SCRIPT),echo "$(PROOF_$(MUTANT_PROOF)_SCRIPT)" | tr ';' '\n';) \
 	  echo "formalff -declockgate"; \
 	  echo "memory_map"; \
 	  echo "opt -fast"; } > $$work/proof.sby && \
