@@ -352,7 +352,7 @@ without macros. A dash means the stage did not measure it.
    * - `11 <r11_mutant_proofs.rst>`_
      - dbecc8e
      - slice, delivery, top
-     - mutant proofs: top 17, delivery 106 and 108 proved under their rules, slice 13 in part, top 93 open
+     - mutant proofs: top 17, delivery 106 and 108 proved under their rules, slice 13 for every read with bytes, top 93 shown only where the RTL departs from the interface
      - -
      - -
      - -

@@ -176,18 +176,25 @@ Open on main, each in `signoff/pending` with its figure, or below:
   without ending (on a trial's top it ended in 3 minutes). The flow's own
   route of the top has no overflow before or after repair.
 
-Mutant survivors of the sign-off's check: none of the five left after
-run 10 shows at the engine's ports under the interface. Top 17 and delivery
-108 are proved harmless given resets of two cycles or more, delivery 106
-given that every read carries bytes or fin, and slice 13 on its delivery
-side only; top 93 has neither test nor proof (`runs/r11_mutant_proofs.rst`).
+Mutant survivors of the sign-off's check: four of the five left after run
+10 do not show at the engine's ports under the interface. Top 17 and
+delivery 108 are proved harmless given resets of two cycles or more,
+delivery 106 given that every read carries bytes or fin, and slice 13 on
+its delivery side and, for every read that takes bytes, on its slice side.
+Top 93 shows at the ports only with a fin offset just under 2^31 ahead of
+the head, where the RTL itself departs from the interface, so it has
+neither test nor proof (`runs/r11_mutant_proofs.rst`).
 Slice 3 and top 100 are proved equivalent (`runs/r07_mutant_survivors.rst`).
 
 Weaknesses found and not settled: a core reset held exactly two cycles can
 reach the core as one cycle through the synchronizer, and after a
 one-cycle reset the ingress takes beats before the policy table is
 reloaded (run 11). A fin offset below the head loses the bytes already
-released above it (settled in the interface as the RTL does it).
+released above it (settled in the interface as the RTL does it). A fin
+offset between 2^31 - l and 2^31 - 1 bytes ahead of a head at lane l is
+taken as below the head, so the flow closes at its next read, against the
+interface (run 11, `tests/cases/fin_offset_boundary.txt`, which is not in
+the testbench's runs).
 
 ## Use
 
