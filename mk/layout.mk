@@ -118,6 +118,31 @@ route-gate-%:
 		END { if (!found) { print "global route: no figures"; exit 1 } }' \
 		$(call layout_reports,$*)/5_1_grt_figures.rpt
 
+# Far read-out spacing, a trial on the top's routed database that is not yet a stage of the flow:
+# the crowded far read-out wires are routed again with far_m7 spacing, into a folder of its own
+# (run 12). READOUT_SPACING_LIMIT is the length in um beside a wire at one pitch that a far wire may
+# keep.
+READOUT_SPACING_LIMIT ?= 20
+READOUT_SPACING_ITERATIONS ?= 10
+READOUT_SPACING_PASSES ?= 3
+spacing_work = $(LAYOUT_ROOT)/reasm_engine/spacing
+.PHONY: spacing-trial-reasm_engine
+spacing-trial-reasm_engine:
+	test -s $(call layout_results,reasm_engine)/5_route.odb
+	mkdir -p $(spacing_work)/results $(spacing_work)/reports
+	ln -sf $(call layout_results,reasm_engine)/5_route.odb $(call layout_results,reasm_engine)/5_route.sdc \
+		$(spacing_work)/results/
+	FLOW_HOME=$(FLOW_HOME) bash -c 'source $(call layout_work,reasm_engine)/objects/asap7/reasm_engine/base/vars.sh && \
+		SCRIPTS_DIR=$(FLOW_HOME)/scripts RESULTS_DIR=$(spacing_work)/results REPORTS_DIR=$(spacing_work)/reports \
+		NUM_CORES=$(LAYOUT_THREADS) SPACING_IN_DB=5_route.odb SPACING_IN_SDC=5_route.sdc \
+		SPACING_OUT_DB=$(spacing_work)/results/5_route_spaced.odb READOUT_SPACING_LIMIT=$(READOUT_SPACING_LIMIT) \
+		READOUT_SPACING_ITERATIONS=$(READOUT_SPACING_ITERATIONS) READOUT_SPACING_PASSES=$(READOUT_SPACING_PASSES) \
+		$(PNR) -exit flow/readout_spacing.tcl' > $(spacing_work)/spacing.log 2>&1 \
+		|| { tail -20 $(spacing_work)/spacing.log; exit 1; }
+	FLOW_DB=$(spacing_work)/results/5_route_spaced.odb FLOW_DEF=$(spacing_work)/final.def \
+		$(PNR) -exit flow/write_def.tcl > $(spacing_work)/write_def.log 2>&1
+	grep '^readout spacing' $(spacing_work)/spacing.log
+
 # The routed layout for sign-off
 stage_after_final = cp $(call layout_results,$(1))/6_final.def $(call layout_work,$(1))/final.def && \
 	cp $(call layout_results,$(1))/6_final.gds $(call layout_work,$(1))/final.gds && \
