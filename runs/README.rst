@@ -389,3 +389,63 @@ without macros. A dash means the stage did not measure it.
      - 0
      - 0
      - 3,687
+   * - `12 <r12_release.rst>`_
+     - 2cff5b0
+     - slice
+     - release run, stopped at the slice: sign-off FAIL (ir 0.543%, shift slack -149 ps on beat_through)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 12
+     - f0bbee6
+     - slice
+     - release 1.1 run: GDS, ECO, sign-off PASS
+     - +22.8 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 0 before repair, 0 after
+     - 0
+     - 9,264
+   * - 12
+     - f0bbee6
+     - delivery
+     - release 1.1 run: GDS, ECO, sign-off PASS
+     - +52.5 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 0
+     - 0
+     - 3,412
+   * - 12
+     - f0bbee6
+     - top
+     - release 1.1 run: sign-off OPEN (electrical, 1 pin)
+     - +100.8 (sign-off)
+     - 0
+     - +10.7 (sign-off)
+     - 0
+     - 0
+     - 3,611
+   * - 12
+     - f0bbee6
+     - top, ECO revision
+     - release 1.1 run: sign-off OPEN (electrical, 49 pins)
+     - +100.7 (sign-off)
+     - 0
+     - +5.1 (sign-off, 10 ps uncertainty)
+     - -
+     - 0
+     - 3,612
+   * - 12
+     - ded9541
+     - top (spacing trial)
+     - far read-out spaced after detailed route: sign-off electrical PASS (base), 4 pins over 65 ps (ECO constraints)
+     - +100.3 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - -
+     - 0
+     - -
