@@ -283,6 +283,111 @@ commit f0bbee6 "with uncommitted changes", the run's own update of
 ``runs/signoff.csv`` (``--record``), which is committed after it.
 
 
+Before and after the ECO
+------------------------
+
+Each table is ``scripts/eco_table.py`` (``make eco-table-LEVEL``) on two
+sign-off runs of the revision's configuration: "before" is the base layout
+timed by the revision's method (``make eco-before-LEVEL``, the timing checks
+only, run in the release checkout after the release run), "after" is the
+ECO layout's whole sign-off in the release run. Hold is judged with 10 ps
+of uncertainty at SS and FF, transition against 65 ps. The functional
+mode's rows and the changes follow; the shift mode's rows agree with them
+on transition and hold.
+
+Slice:
+
+.. code-block:: text
+
+    reasm_slice: before (base under the revision's constraints) and after the ECO
+                                                           before                    after
+    hold WNS func SS (ps)                                    23.6                     23.6
+    hold TNS func SS (ps)                                     0.0                      0.0
+    hold failing ends func SS                                   0                        0
+    hold ends under 5 ps func SS                                0                        0
+    hold WNS func FF (ps)                                     6.3                      6.3
+    hold TNS func FF (ps)                                     0.0                      0.0
+    hold failing ends func FF                                   0                        0
+    hold ends under 5 ps func FF                                0                        0
+    setup WNS func SS (ps)                                   22.8                     22.8
+    setup TNS func SS (ps)                                    0.0                      0.0
+    worst transition func (ps)                73.8 at hold33272/Y  62.9 at rebuffer11038/A
+    pins over the transition limit func                        50                        0
+    insertion, latest sink func SS (ps)                     298.3                    298.3
+    clock pin transition TT (ps)                             28.8                     28.8
+    SLVT share (%)                                            5.1                      5.2
+    hold-buffer area share (%)                               5.43                     5.43
+    verdict                                                  FAIL                     PASS
+    added                                                       0                       88
+    resized                                                     0                       26
+    vt swapped                                                  0                       54
+    moved                                                       0                        0
+    changed instances (%)                              0 of 66769               168 (0.25)
+
+Delivery:
+
+.. code-block:: text
+
+    reasm_delivery: before (base under the revision's constraints) and after the ECO
+                                                      before               after
+    hold WNS func SS (ps)                               23.2                23.2
+    hold TNS func SS (ps)                                0.0                 0.0
+    hold failing ends func SS                              0                   0
+    hold ends under 5 ps func SS                           0                   0
+    hold WNS func FF (ps)                                6.1                 6.1
+    hold TNS func FF (ps)                                0.0                 0.0
+    hold failing ends func FF                              0                   0
+    hold ends under 5 ps func FF                           0                   0
+    setup WNS func SS (ps)                              52.5                52.3
+    setup TNS func SS (ps)                               0.0                 0.0
+    worst transition func (ps)            56.4 at _15843_/B2  56.3 at _15843_/B2
+    pins over the transition limit func                    0                   0
+    insertion, latest sink func SS (ps)                195.1               195.0
+    clock pin transition TT (ps)                        33.4                33.4
+    SLVT share (%)                                       1.0                 1.0
+    hold-buffer area share (%)                          2.86                2.86
+    verdict                                          PARTIAL                PASS
+    added                                                  0                   0
+    resized                                                0                   0
+    vt swapped                                             0                   1
+    moved                                                  0                   0
+    changed instances (%)                         0 of 23547            1 (0.00)
+
+Top (the partitions as their ECO views in both columns):
+
+.. code-block:: text
+
+    reasm_engine: before (base under the revision's constraints) and after the ECO
+                                                                    before                             after
+    hold WNS func SS (ps)                                             22.4                              22.4
+    hold TNS func SS (ps)                                              0.0                               0.0
+    hold failing ends func SS                                            0                                 0
+    hold ends under 5 ps func SS                                         0                                 0
+    hold WNS func FF (ps)                                              5.7                               5.1
+    hold TNS func FF (ps)                                              0.0                               0.0
+    hold failing ends func FF                                            0                                 0
+    hold ends under 5 ps func FF                                         0                                 0
+    setup WNS func SS (ps)                                           100.8                             100.7
+    setup TNS func SS (ps)                                             0.0                               0.0
+    worst transition func (ps)            99.9 at u_delivery/rd_data[2296]  99.9 at u_delivery/rd_data[2296]
+    pins over the transition limit func                                 51                                49
+    insertion, latest sink func SS (ps)                              416.2                             416.2
+    clock pin transition TT (ps)                                      17.8                              17.8
+    SLVT share (%)                                                     0.9                               0.9
+    hold-buffer area share (%)                                        3.30                              3.30
+    verdict                                                        PARTIAL                              OPEN
+    added                                                                0                                10
+    resized                                                              0                                 4
+    vt swapped                                                           0                                 7
+    moved                                                                0                                 0
+    changed instances (%)                                       0 of 21917                         21 (0.10)
+
+The slice's revision repairs the 50 pins that the base breaks at 65 ps,
+with the hold margin at FF unchanged at +6.3 ps. The delivery's base
+already meets the revision's limits. At the top the repairs leave the far
+read-out wires as they are, since the revision may not move a wire's
+pins, and 49 pins stay over (51 before).
+
 Figures
 -------
 

@@ -88,13 +88,16 @@ No beat pin is over 80 ps in the base now, and the ECO revision reads 49
 pins over 65 ps where release 1.0 read 473. What stays open is the far
 read-out (below). The ECO revision changes, on the base's routed databases
 and under its own constraints, with the outline, pins, macros and clock
-tree frozen (the sign-off's count, which takes a Vt swap as a resize):
+tree frozen (the project's count, `make eco-changes-LEVEL`; the sign-off's
+count takes a Vt swap as a resize and gives the same shares):
 
-| level | added | resized | moved | share of instances |
-|---|---|---|---|---|
-| `reasm_slice` | 88 | 80 | 0 | 0.252% |
-| `reasm_delivery` | 0 | 1 | 0 | 0.004% |
-| `reasm_engine` (the top's own) | 10 | 11 | 0 | 0.096% |
+| level | added | resized | Vt-swapped | moved | share of instances |
+|---|---|---|---|---|---|
+| `reasm_slice` | 88 | 26 | 54 | 0 | 0.252% of 66,769 |
+| `reasm_delivery` | 0 | 0 | 1 | 0 | 0.004% of 23,547 |
+| `reasm_engine` (the top's own) | 10 | 4 | 7 | 0 | 0.096% of 21,917 |
+
+The added cells are the transition repair's buffers. No macro moved.
 
 ## Release notes, 1.0
 
@@ -198,8 +201,9 @@ testbench checks at every level with mutants and coverage at the top,
 synthesis, placement and equivalence of the slice, the early sign-off of
 every level, the floorplan and scan check of the placed slice, the
 self-tests of the targets script and the ECO change count, and the check
-of the ECO revision's constraints with its self-test. It passed at d22a7af in a clean clone with an empty HOME (10 of 10 steps,
-1,168 s; the later commits change only documents and records).
+of the ECO revision's constraints with its self-test. It passed at 89dbb9d
+in a clean clone with an empty HOME (10 of 10 steps, 848 s at four
+threads; the later commits change only documents and records).
 
 | command | what it does |
 |---|---|
