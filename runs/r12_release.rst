@@ -156,6 +156,17 @@ the clock tree sized the repeats' BUFx8 down as it did the read-out's
 BUFx10 (of the 616 ``beat_through`` drivers, 502 are BUFx6f, 74 BUFx5 and
 9 BUFx4).
 
+The same script was then tried as a step of the top's flow, sourced after
+the detailed route of the release run's top (its global route kept), and
+not kept. In that session the third pass found 3 more crowded wires, which
+stayed short with their neighbours and lost the rule, and one of them,
+``rd_data[1816]``, ended between two neighbours: the sign-off read it at
+106.8 ps against 80 ps, the only pin over in the base. The base's own ECO
+stage after it also left the top at 21,510 instances where the release run
+has 21,917, so the ECO revision on it changed 3.07% and failed the count;
+that difference was not traced. A wire that loses the rule needs its
+neighbours moved rather than itself routed plainly.
+
 A second trial laid the slice out again with the output port buffers kept
 from repair as well as their nets (``set_dont_touch`` on the buffer, a
 line in ``flow/port_buffers.tcl`` that is not committed), to its final
