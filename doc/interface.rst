@@ -803,14 +803,15 @@ whole table has been loaded again from the AHB copy, ``s_axis_tready`` and
 offered on ``m_axis`` when the reset came is withdrawn. The AHB registers,
 the held snapshot and the AHB copy of the table are not touched.
 
-The reset passes a synchronizer and a pipeline, so it reaches the core logic
-about four ``core_clk`` cycles after ``core_rst_n`` falls.
-``s_axis_tready`` falls one cycle before that. Beats taken in the cycles
-between the fall of ``core_rst_n`` and the fall of ``s_axis_tready`` are
-lost with the reset and counted nowhere. A beat offered on ``s_axis`` in the
-first cycle after ``core_rst_n`` rises is not taken, since
-``s_axis_tready`` is still low. After ``s_axis_tready`` rises, beats up to
-the first ``sop`` beat are discarded.
+The reset passes a two-flop synchronizer and a pipeline. ``s_axis_tready`` is
+low from the fourth ``core_clk`` rise after ``core_rst_n`` falls (the fifth if
+the synchronizer resolves late), and the core logic takes the reset at the
+next rise. Every beat taken from the first rise after ``core_rst_n`` falls up
+to and including the rise at which ``s_axis_tready`` falls is lost with the
+reset and counted nowhere. A beat offered on ``s_axis`` in the first cycle
+after ``core_rst_n`` rises is not taken, since ``s_axis_tready`` is still
+low. After ``s_axis_tready`` rises, beats up to the first ``sop`` beat are
+discarded.
 
 On the AHB side, reads of ``FLAGS`` and ``COUNT`` and writes of ``CONTROL``
 get ERROR while the core is in reset. Other registers are served as usual,
@@ -839,11 +840,14 @@ the live counters and flags in the core keep counting. A syn that arrives
 between the AHB reset and the end of the reload may take its old or its new
 policy.
 
-The registers leave reset two ``hclk`` cycles after ``hresetn`` rises. A
-NONSEQ or SEQ transfer while ``hresetn`` is low, or whose address phase falls
-in the first or the second ``hclk`` cycle after ``hresetn`` rises, gets
-ERROR. From the third cycle on, transfers are served. IDLE and BUSY
-transfers get OKAY throughout.
+``hresetn`` reaches the registers through a two-flop synchronizer, which
+delays both of its edges. While ``hresetn`` is low the master drives IDLE, as
+AHB-Lite requires. A NONSEQ or SEQ transfer gets ERROR when its address phase
+is sampled from the third ``hclk`` rise after ``hresetn`` falls (the fourth if
+the synchronizer resolves late) to the second rise that samples ``hresetn``
+high. A transfer sampled at the first or second rise after the fall may
+still be served, and from the third rise that samples ``hresetn`` high every
+transfer is served. IDLE and BUSY transfers get OKAY throughout.
 
 Reset during a policy write or a snapshot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -388,12 +388,13 @@ reset and a ``hclk`` synchronizer, about four ``core_clk`` plus two ``hclk``
 cycles after the port in both directions. ``CORE_READY`` comes back from the
 core once the table has landed, through the same kind of synchronizer.
 
-The register flops leave reset through the ``hresetn`` synchronizer, two
-``hclk`` cycles after the port. The flops that form the AHB response take no
-reset, and the decode answers ERROR to every NONSEQ or SEQ transfer while
-the synchronized reset is low. That covers the time ``hresetn`` is low and
-the first two cycles after it rises, so no transfer is accepted by
-registers that are still in reset.
+The register flops enter and leave reset through the ``hresetn``
+synchronizer, two ``hclk`` cycles after the port. The flops that form the AHB
+response take no reset, and the decode answers ERROR to every NONSEQ or SEQ
+transfer while the synchronized reset is low, so no transfer is accepted by
+registers in reset. The synchronizer delays the fall of ``hresetn`` too, so a
+transfer in the first two cycles after it falls meets registers not yet in
+reset and may be served. The master drives IDLE then, as AHB-Lite requires.
 
 
 Clocks and resets
