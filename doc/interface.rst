@@ -324,9 +324,15 @@ arrives behind it. That beat stops the whole ingress, so beats of every
 flow and slice then wait.
 
 A stream of beats of one flow in sequence order, one beat a cycle, is never
-held while ``m_axis_tready`` stays high, whatever the alignment of its
-``seq``. The engine sustains one beat a cycle (460 Gb/s) on such traffic,
-including back-to-back beats of one flow.
+held while ``m_axis_tready`` stays high and no other flow has released bytes
+waiting for ``m_axis``, whatever the alignment of its ``seq``. Otherwise the
+stream can be held until delivery has caught up. The engine sustains one
+beat a cycle (460 Gb/s) on such traffic, including back-to-back beats of one
+flow.
+
+On an idle engine with ``m_axis_tready`` high, the first packet of the bytes
+that a beat releases is taken on ``m_axis`` at the 12th ``core_clk`` rise
+after the one that accepted the beat on ``s_axis``.
 
 
 Flows
@@ -392,12 +398,14 @@ F can also land below the head, that is with (head - F) mod 2^32 between 1
 and 2^31 - 1. This happens with a fin segment that retransmits bytes which
 were already released, or with a sender that sent bytes past its own fin.
 The fin segment's bytes are then duplicates or beyond the window, like those
-of any beat, and from then on the flow takes no byte. Its next read closes
-it. That read takes up to 64 released bytes from the read position and
-carries ``fin``, and every released byte that it leaves behind is discarded
-and never delivered. When no released byte is left, the fin leaves as a
-packet without bytes whose ``seq`` is the read position. The close counts
-once in the flows-closed counter, and the flow is then closed like any other.
+of any beat. From then on the flow releases no byte, and each of its bytes
+is classified by the table in *Window, duplicates and drops*. Its next read
+closes it. That read takes up to 64 released bytes from the read position
+and carries ``fin``, and every released byte that it leaves behind is
+discarded and never delivered. When no released byte is left, the fin
+leaves as a packet without bytes whose ``seq`` is the read position. The
+close counts once in the flows-closed counter, and the flow is then closed
+like any other.
 
 Reads made before the slice has applied the fin segment are ordinary reads,
 so how much of the released data leaves depends on how far read-out had got.
