@@ -6,8 +6,10 @@ arrive as beats of 64 byte lanes on the ingress stream (``s_axis``). Each
 payload byte is placed by its sequence number in a 512-byte window of its
 flow, and every flow's contiguous prefix is released in order and sent on the
 delivery stream (``m_axis``). The engine holds 64 flows, 16 in each of four
-slices. Overlap policies, counters and flags are reached through an AHB-Lite
-slave on its own clock.
+slices. The number of flows in a slice (``FLOWS``) is a build parameter that
+may also be 32 or 48, and the few widths and addresses that follow it are
+given for every value. Overlap policies, counters and flags are reached
+through an AHB-Lite slave on its own clock.
 
 This document gives what is seen at the block's ports and registers. It is
 written so that a testbench can be built from it without the RTL. The
@@ -89,7 +91,7 @@ The core ports run on ``core_clk`` (1.111 ns). The AHB-Lite ports run on
      - Last beat of a segment.
    * - ``s_axis_tuser``
      - in
-     - 41
+     - 35 + W
      - ``core_clk``
      - Segment header, see below.
 
@@ -130,7 +132,7 @@ The core ports run on ``core_clk`` (1.111 ns). The AHB-Lite ports run on
      - Always 1 while ``m_axis_tvalid`` is high. Every beat is a packet.
    * - ``m_axis_tuser``
      - out
-     - 39
+     - 33 + W
      - ``core_clk``
      - Packet header, see below.
 
@@ -260,7 +262,10 @@ Segments and beats
 A segment is one or more beats, from a beat with ``sop`` to a beat with
 ``s_axis_tlast``. The header in ``s_axis_tuser`` is read only on the ``sop``
 beat. Later beats of the segment reuse it, and their TUSER is ignored apart
-from ``sop``.
+from ``sop``. The flow index takes the low W bits, with W = 6, 7 or 8 for
+16, 32 or 48 flows in a slice. The table gives the bit places for W = 6, and
+at 32 or 48 flows the fields above the flow index keep their order and move
+up by W - 6.
 
 .. list-table:: ``s_axis_tuser``
    :header-rows: 1
@@ -285,7 +290,8 @@ from ``sop``.
        number.
    * - 5:0
      - ``flow``
-     - Flow index. Bits 1:0 select the slice, bits 5:2 the flow within it.
+     - Flow index (bits W-1:0). Bits 1:0 select the slice, and the bits above
+       them the flow within it.
 
 Beat k of a segment (k = 0 on the ``sop`` beat) starts at sequence number
 ``seq + 64k`` modulo 2^32, and lane j of that beat carries byte
@@ -612,7 +618,8 @@ no bytes and ``fin``.
        flow's read position (the fin offset F for a consistent sender).
    * - 5:0
      - ``flow``
-     - Flow index, as on ``s_axis``.
+     - Flow index, as on ``s_axis``. At 32 or 48 flows it takes bits W-1:0
+       and the fields above it move up by W - 6.
 
 ``m_axis_tkeep`` has lanes 0 to n-1 set for n bytes. The contents of lanes
 beyond n are not specified. For each flow, packets leave in sequence order
@@ -696,11 +703,12 @@ first with ``ahb_hreadyout`` low. Unlisted bits read 0 and ignore writes.
        slice s. Bit 4+s: rejected syn seen. Bit 8+s: rejected closed-flow
        segment seen.
    * - 0x010 + 4k
-     - ``POLICY0``, ``POLICY1``
+     - ``POLICYk``
      - RW
      - 0
-     - Bit i is the policy of flow 32k + i, k = 0 or 1. 0 first copy wins, 1
-       last copy wins.
+     - Bit i is the policy of flow 32k + i, for k = 0 to FLOWS/8 - 1 (two
+       registers at 16 flows, four at 32 and six at 48). 0 first copy wins,
+       1 last copy wins.
    * - 0x100 + 0x40s + 4c
      - ``COUNT``
      - RO
@@ -708,9 +716,8 @@ first with ``ahb_hreadyout`` low. Unlisted bits read 0 and ignore writes.
      - Counter c of slice s from the last snapshot, s = 0 to 3, c = 0 to 8.
 
 The ``COUNT`` addresses are 0x100 to 0x120 for slice 0, 0x140 to 0x160 for
-slice 1, 0x180 to 0x1A0 for slice 2 and 0x1C0 to 0x1E0 for slice 3. The
-addresses 0x018 and 0x01C, and every other address from 0x020 up, are
-unmapped.
+slice 1, 0x180 to 0x1A0 for slice 2 and 0x1C0 to 0x1E0 for slice 3. Every
+other address from 0x010 + FLOWS/2 up (0x018 at 16 flows) is unmapped.
 
 .. list-table:: Counters of one slice
    :header-rows: 1
@@ -780,14 +787,15 @@ the core is in reset.
 Policy table
 ~~~~~~~~~~~~
 
-The ``POLICY`` registers are the AHB copy of the 64-bit table. A write
-updates the copy at once (a read right after it returns the new value), and
-the whole table is then sent to the core copy. ``TABLE_BUSY`` reads 1 in
-every ``STATUS`` read after the write until the core copy holds the written
-value, starting with a read whose address phase falls in the write's data
-phase. It also reads 1 during the reload that follows a reset of either
-domain. A write while a transfer is under way is sent by a second transfer
-after it, and ``TABLE_BUSY`` stays 1 until that one is done.
+The ``POLICY`` registers are the AHB copy of the table, one bit for each
+flow. A write updates the copy at once (a read right after it returns the
+new value), and the whole table is then sent to the core copy, also when the
+written value equals the old one. ``TABLE_BUSY`` reads 1 in every ``STATUS``
+read after the write until that transfer has landed, starting with a read
+whose address phase falls in the write's data phase. It also reads 1 during
+the reload that follows a reset of either domain. A write while a transfer
+is under way is sent by a second transfer after it, and ``TABLE_BUSY`` stays
+1 until that one is done.
 
 A flow takes its policy from the core copy when its syn beat passes the
 ingress. A syn that arrives while a transfer is under way may take the old
