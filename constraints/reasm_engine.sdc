@@ -25,16 +25,15 @@ set_clock_groups -physically_exclusive -group {core_clk hclk} -group {core_clk_s
 # clock-domain crossings
 # core_clk and hclk are asynchronous. Every crossing is a synchronizer or held data behind one, so each
 # register-to-register path gets one period of its capturing clock, counted without clock latency, and
-# no hold check. Ports keep their own budgets.
+# no hold check. Ports keep their own budgets. The hold exception names the clocks, not the registers,
+# because the shift clocks reach the same registers and keep their hold check.
 set_max_delay -ignore_clock_latency 2500 -from [all_registers -clock core_clk] -to [all_registers -clock hclk]
 set_max_delay -ignore_clock_latency 1111 -from [all_registers -clock hclk] -to [all_registers -clock core_clk]
-set_false_path -hold -from [all_registers -clock core_clk] -to [all_registers -clock hclk]
-set_false_path -hold -from [all_registers -clock hclk] -to [all_registers -clock core_clk]
-# The same crossings under the shift clocks, which are asynchronous too.
-set_max_delay -ignore_clock_latency 2500 -from [all_registers -clock core_clk_shift] -to [all_registers -clock hclk_shift]
-set_max_delay -ignore_clock_latency 1111 -from [all_registers -clock hclk_shift] -to [all_registers -clock core_clk_shift]
-set_false_path -hold -from [all_registers -clock core_clk_shift] -to [all_registers -clock hclk_shift]
-set_false_path -hold -from [all_registers -clock hclk_shift] -to [all_registers -clock core_clk_shift]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+# In test both clock ports carry the one shift clock, so the shift clocks are synchronous and their
+# crossings are timed as plain paths, hold included. A capture that pulses both domains on one edge
+# must not let hclk data race into core_clk registers, whose tree is the longer.
 
 # drivers, loads and transitions
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

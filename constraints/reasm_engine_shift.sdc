@@ -13,13 +13,9 @@ set_clock_uncertainty -hold 5 [get_clocks hclk]
 set_case_analysis 1 [get_ports scan_mode]
 
 # clock-domain crossings
-# core_clk and hclk stay asynchronous in shift mode. Every crossing is a synchronizer or held data
-# behind one, so each register-to-register path gets one functional period of its capturing clock,
-# counted without clock latency, and no hold check. Ports keep their own budgets.
-set_max_delay -ignore_clock_latency 2500 -from [all_registers -clock core_clk] -to [all_registers -clock hclk]
-set_max_delay -ignore_clock_latency 1111 -from [all_registers -clock hclk] -to [all_registers -clock core_clk]
-set_false_path -hold -from [all_registers -clock core_clk] -to [all_registers -clock hclk]
-set_false_path -hold -from [all_registers -clock hclk] -to [all_registers -clock core_clk]
+# In test both clock ports carry the one shift clock, so core_clk and hclk are synchronous in this mode
+# and every crossing is timed as a plain path, hold included. A capture that pulses both domains on one
+# edge must not let hclk data race into core_clk registers, whose tree is the longer.
 
 # drivers, loads and transitions
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
