@@ -230,11 +230,12 @@ Release and read-out
 
 A flow is ready when ``head`` is ahead of ``tail``, when its fin is due
 (``head`` equals the fin offset), or when its fin offset lies below
-``head``. With A bytes available it needs ceil(A / 64) reads, plus one read
-without bytes when the fin is due and nothing is left. ``notice_reads``
-gives the sum of these over all the slice's flows, saturated at 7, after
-every grant that the slice has seen up to the previous cycle. The notice
-names no flow. The slice picks the flow for the next grant one cycle ahead,
+``head``. P4 decides both fin states from the exact byte distance between
+the fin offset and the new ``head``. With A bytes available it needs
+ceil(A / 64) reads, plus one read without bytes when the fin is due and
+nothing is left. ``notice_reads`` gives the sum of these over all the
+slice's flows, saturated at 7, after every grant that the slice has seen up
+to the previous cycle. The notice names no flow. The slice picks the flow for the next grant one cycle ahead,
 round-robin over its ready flows, so a change of flow between two grants
 loses nothing.
 

@@ -281,6 +281,8 @@ module slice_admit
   logic               tail_none;
   logic               fin_all;
   logic               fin_none;
+  logic               fin_wrap;
+  logic [COUNT_W-1:0] fin_low;
   logic [COUNT_W-1:0] below_head;
   logic [COUNT_W-1:0] below_tail_end;
   logic [COUNT_W-1:0] below_head_end;
@@ -308,16 +310,21 @@ module slice_admit
   assign tail_all = far_below || (near && !tail_near[12] && (tail_near[11:6] != '0));
   assign tail_none = far_above || (near && tail_near[12]);
 
+  // The lanes short of the fin are those below F. A beat that starts up to
+  // 63 bytes before F + 2^31 (fin_wrap) has it the other way round: its lanes
+  // below F + 2^31 are past the fin, and the rest are not.
   assign fin_ahead = fin_seq_now - p1_seq;
   assign fin_all = !fin_known_now || opening || (!fin_ahead[31] && (fin_ahead[30:6] != '0));
-  assign fin_none = fin_ahead[31];
+  assign fin_none = fin_ahead[31] && (fin_ahead[30:6] != '0);
+  assign fin_wrap = fin_known_now && !opening && fin_ahead[31] && (fin_ahead[30:6] == '0);
+  assign fin_low = fin_wrap ? {1'b0, fin_ahead[5:0]} : '0;
 
   assign below_head = bound_lanes(head_all, head_none, head_near[5:0]);
   assign below_head_end = bound_lanes(window_all, window_none, window_near[5:0]);
   assign below_tail_end = bound_lanes(tail_all, tail_none, tail_near[5:0]);
-  assign below_fin = bound_lanes(fin_all, fin_none, fin_ahead[5:0]);
+  assign below_fin = bound_lanes(fin_all || fin_wrap, fin_none, fin_ahead[5:0]);
 
-  // A beat that starts up to 63 bytes past head + 2^31 holds the byte at
+  // A beat that starts up to 63 bytes before head + 2^31 holds the byte at
   // exactly head + 2^31, which is a duplicate, as are the lanes above it. Its
   // lanes below that byte are far ahead and beyond the window.
   logic              wrap_case;
@@ -329,11 +336,14 @@ module slice_admit
   // Bytes at or beyond floor64(tail) + 512 wait for the read-out. Those at or
   // beyond the window end are dropped instead, which is only decided once no
   // earlier beat of the flow can still move the head. The candidates run from
-  // the larger of the head and tail bounds to the smaller of the fin bound and
-  // the last kept lane; the bounds are compared pairwise to keep this short.
+  // the larger of the head, tail and low fin bounds to the smaller of the fin
+  // bound and the last kept lane; the bounds are compared pairwise to keep
+  // this short.
   assign fast = (below_fin <= below_head) || (p1_keep_end <= below_head)
-             || (below_fin <= below_tail_end) || (p1_keep_end <= below_tail_end);
-  assign wait_tail = !(fast || (below_head_end <= below_head) || (below_head_end <= below_tail_end));
+             || (below_fin <= below_tail_end) || (p1_keep_end <= below_tail_end)
+             || (p1_keep_end <= fin_low);
+  assign wait_tail = !(fast || (below_head_end <= below_head) || (below_head_end <= below_tail_end)
+                       || (below_head_end <= fin_low));
   assign hold = active && (opening ? in_flight : (!fast && (in_flight || wait_tail)));
   assign take = p1_valid && !hold;
 
@@ -398,7 +408,7 @@ module slice_admit
   logic [KEEP_W-1:0] wrapped;
 
   assign kept = rotate_mask(p1_keep, offset);
-  assign in_window = rotated_below(fin_all, fin_none, fin_ahead[5:0], offset)
+  assign in_window = (rotated_below(fin_all, fin_none, fin_ahead[5:0], offset) ^ {KEEP_W{fin_wrap}})
                    & rotated_below(window_all, window_none, window_near[5:0], offset);
   assign cand = kept & in_window & ~rotated_below(head_all, head_none, head_near[5:0], offset);
   assign wrapped = wrap_case ? (kept & ~rotated_below(1'b0, 1'b0, wrap_lane, offset)) : '0;

@@ -295,29 +295,43 @@ module slice_release
   assign new_gap = (read_touch && picked_p4) ? gap_read : gap_kept;
 
   // Fin state against the new head, measured from the head's row start. The
+  // new head lies less than 1,024 bytes past that start, so bit 31 of the
+  // distance decides alone except in two bands. Near the row start (fin_near)
+  // F is below when it lies under the new head, and near 2^31 past it
+  // (fin_turn) F is below when it lies more than 2^31 past the new head. The
   // fin's lane is compared with the leading run of every row ahead of time,
   // so that the row found only picks a result.
-  logic [31:0] fin_ahead;
-  logic        fin_near;
-  logic        below_reach;
-  logic        at_reach;
+  logic [31:0]          fin_ahead;
+  logic                 fin_near;
+  logic                 fin_turn;
+  logic                 fin_far;
+  logic                 fin_over_lane;
+  logic [RING_ROWS:0]   fin_below_at;
+  logic                 below_reach;
+  logic                 at_reach;
 
   assign fin_ahead = snap_fin_seq - {snap_head[31:6], 6'd0};
   assign fin_near = (fin_ahead[31:10] == '0);
+  assign fin_turn = fin_ahead[31] && (fin_ahead[30:10] == '0);
+  assign fin_far = fin_ahead[31] && !fin_turn;
+  assign fin_over_lane = (fin_ahead[9:0] > 10'(head_lane));
 
   always_comb begin
     below_reach = 1'b0;
     at_reach = 1'b0;
     for (int k = 0; k <= RING_ROWS; k++) begin
-      below_reach = below_reach || (first[k] && ((fin_ahead[9:6] < 4'(k))
-                                              || ((fin_ahead[9:6] == 4'(k)) && (fin_ahead[5:0] < lead_ahead[k]))));
+      fin_below_at[k] = (fin_near && ((fin_ahead[9:6] < 4'(k))
+                                  || ((fin_ahead[9:6] == 4'(k)) && (fin_ahead[5:0] < lead_ahead[k]))))
+                 || (fin_turn && fin_over_lane && ((fin_ahead[9:6] > 4'(k))
+                                                   || ((fin_ahead[9:6] == 4'(k)) && (fin_ahead[5:0] > lead_ahead[k]))));
+      below_reach = below_reach || (first[k] && fin_below_at[k]);
       at_reach = at_reach || (first[k] && (fin_ahead[9:6] == 4'(k)) && (fin_ahead[5:0] == lead_ahead[k]));
     end
   end
 
   assign new_fin_due = snap_fin_known && fin_near && (moves ? at_reach : (fin_ahead[9:0] == 10'(head_lane)));
   assign new_fin_below = snap_fin_known
-                      && (fin_ahead[31] || (fin_near && (below_reach || (fin_ahead[9:0] < 10'(head_lane)))));
+                      && (fin_far || below_reach || (fin_near && (fin_ahead[9:0] < 10'(head_lane))));
 
   // Running count of the reads ready, without and with a grant in this
   // cycle. The flow's old reads come off and its new ones go on; a read of
@@ -354,7 +368,8 @@ module slice_release
 
   // fin state when the head stays, and when it moves
   assign due_still = snap_fin_known && fin_near && (fin_ahead[9:0] == 10'(head_lane));
-  assign below_still = snap_fin_known && (fin_ahead[31] || (fin_near && (fin_ahead[9:0] < 10'(head_lane))));
+  assign below_still = snap_fin_known && (fin_far || (fin_near && (fin_ahead[9:0] < 10'(head_lane)))
+                                           || (fin_turn && fin_over_lane));
   assign below_moved_fin = new_fin_below;
 
   function automatic logic [SUM_W-1:0] count_after(input logic [SUM_W-1:0] base, input logic open,
