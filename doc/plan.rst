@@ -145,9 +145,12 @@ read-out has moved ``tail`` far enough. The window end that decides which
 bytes are accepted is floor64(head) + 512, taken from the head after every
 earlier beat of the flow. P1 does not yet see the heads that P2 to P4 will
 write, so a beat with a byte at or beyond floor64(tail) + 512 also waits
-while an earlier beat of the same flow is still in P2 to P4. Neither wait
-occurs on a stream in sequence order at line rate, and the outcome of every
-byte is the same with or without them.
+while an earlier beat of the same flow is still in P2 to P4. For the same
+reason a beat with bytes that starts within 1,024 bytes of head + 2^31
+waits for those beats, at most three cycles, because their head moves can
+shift the point that divides its duplicates from its bytes beyond the
+window. None of these waits occurs on a stream in sequence order at line
+rate, and the outcome of every byte is the same with or without them.
 
 Merge pipeline
 ~~~~~~~~~~~~~~

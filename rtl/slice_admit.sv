@@ -2,7 +2,8 @@
 // hold decision, first rotator levels, bitmap read rows and the forwarding
 // selects that P2 will use. A beat is held while it has bytes at or beyond
 // floor64(tail) + 512; where the window end is not yet exact (earlier beats
-// of the flow still in P2 to P4) it waits for them first.
+// of the flow still in P2 to P4) it waits for them first, and so does a beat
+// near head + 2^31.
 module slice_admit
   import reasm_pkg::*;
 (
@@ -283,6 +284,7 @@ module slice_admit
   logic               fin_none;
   logic               fin_wrap;
   logic [COUNT_W-1:0] fin_low;
+  logic               far_turn;
   logic [COUNT_W-1:0] below_head;
   logic [COUNT_W-1:0] below_tail_end;
   logic [COUNT_W-1:0] below_head_end;
@@ -333,6 +335,13 @@ module slice_admit
   assign wrap_case = head_ahead[31] && (head_ahead[30:6] == '0);
   assign wrap_lane = head_ahead[5:0];
 
+  // Earlier beats of the flow in P2 to P4 can still move the head, and with
+  // it the point head + 2^31 that divides duplicates from bytes beyond the
+  // window. A beat with bytes within 1,024 bytes of that point (more than
+  // three beats can move the head) waits for them, so that its far lanes are
+  // judged on the exact head.
+  assign far_turn = (head_ahead[30:10] == {21{!head_ahead[31]}}) && (p1_keep_end != '0);
+
   // Bytes at or beyond floor64(tail) + 512 wait for the read-out. Those at or
   // beyond the window end are dropped instead, which is only decided once no
   // earlier beat of the flow can still move the head. The candidates run from
@@ -344,7 +353,7 @@ module slice_admit
              || (p1_keep_end <= fin_low);
   assign wait_tail = !(fast || (below_head_end <= below_head) || (below_head_end <= below_tail_end)
                        || (below_head_end <= fin_low));
-  assign hold = active && (opening ? in_flight : (!fast && (in_flight || wait_tail)));
+  assign hold = active && ((opening || far_turn) ? in_flight : (!fast && (in_flight || wait_tail)));
   assign take = p1_valid && !hold;
 
   // context writes
