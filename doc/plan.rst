@@ -150,7 +150,10 @@ reason a beat with bytes that starts within 1,024 bytes of head + 2^31
 waits for those beats, at most three cycles, because their head moves can
 shift the point that divides its duplicates from its bytes beyond the
 window. None of these waits occurs on a stream in sequence order at line
-rate, and the outcome of every byte is the same with or without them.
+rate while delivery keeps up with the releases, and the outcome of every
+byte is the same with or without them. When other flows' released bytes
+are still waiting for ``m_axis``, read-out moves ``tail`` late and the
+first wait can hold such a stream until delivery has caught up.
 
 Merge pipeline
 ~~~~~~~~~~~~~~
