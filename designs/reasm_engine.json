@@ -56,7 +56,8 @@
       "+test=ahb_reset +seed=9",
       "+test=registers +seed=10",
       "+test=line_rate +seed=11",
-      "+test=cases"
+      "+test=cases",
+      "+test=policy_reset +seed=12"
     ],
     "data": [
       "tests/cases"

@@ -665,7 +665,7 @@ package reasm_tb_pkg;
         gen_state[g] = G_CLOSED;
     endtask
 
-    task start_up();
+    function void idle_ports();
       vif.core_rst_n <= 0;
       vif.hresetn <= 0;
       vif.s_axis_tvalid <= 0;
@@ -676,6 +676,10 @@ package reasm_tb_pkg;
       vif.ahb_hsize <= 3'd2;
       vif.ahb_haddr <= 0;
       vif.ahb_hwdata <= 0;
+    endfunction
+
+    task start_up();
+      idle_ports();
       repeat (24)
         @(posedge vif.core_clk);
       vif.core_rst_n <= 1;
@@ -1028,7 +1032,9 @@ package reasm_tb_pkg;
 
     task run_test();
       $display("test %s seed %0d", test_name, seed);
-      start_up();
+      // this test brings the engine up in its own order
+      if (test_name != "policy_reset")
+        start_up();
       case (test_name)
         "workload": test_workload();
         "reorder": test_reorder();
@@ -1042,6 +1048,7 @@ package reasm_tb_pkg;
         "registers": test_registers();
         "line_rate": test_line_rate();
         "cases": test_cases();
+        "policy_reset": test_policy_reset();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_test();
@@ -2754,6 +2761,92 @@ package reasm_tb_pkg;
       if (checks == 0)
         fail($sformatf("cases: %s has no check", path));
       $display("cases: %0d lines, %0d checks", line_number, checks);
+    endtask
+
+    // ------------------------------------------------------------------
+    // 13. POLICY writes while the core is in reset
+
+    // Eight flows of every policy word, the flows of the last word first when
+    // reversed, so that their syns come right after the rise.
+    function void policy_probe_flows(ref int flows[$], input bit reversed);
+      flows.delete();
+      for (int k = 0; k < POLICY_WORDS; k++)
+        for (int i = 0; i < 8; i++)
+          if (reversed)
+            flows.push_front(32 * k + i);
+          else
+            flows.push_back(32 * k + i);
+    endfunction
+
+    // Every syn back to back, then for each flow two copies of five bytes
+    // ahead of a one-byte hole, the hole and a bare FIN. Under last copy wins
+    // the flow delivers the second copy.
+    function void push_policy_probes(int flows[$]);
+      bit [31:0] start[ALL_FLOWS];
+      foreach (flows[i]) begin
+        start[flows[i]] = random_seq(rng.below(58));
+        push_segment(flows[i], start[flows[i]], 0, 1, 0, 0);
+      end
+      foreach (flows[i]) begin
+        int g;
+        g = flows[i];
+        push_segment(g, start[g] + 32'd1, 5, 0, 0, ++data_version);
+        push_segment(g, start[g] + 32'd1, 5, 0, 0, ++data_version);
+        push_segment(g, start[g], 1, 0, 0, 0);
+        push_segment(g, start[g] + 32'd6, 0, 0, 1, 0);
+      end
+    endfunction
+
+    // The model takes every flow's policy from the AHB copy, so a syn taken
+    // before the core holds the writes delivers the first copy.
+    function void policy_all_ones();
+      foreach (model.policy_table[g]) begin
+        model.policy_table[g] = 1;
+        model.policy_unsure[g] = 0;
+      end
+    endfunction
+
+    task test_policy_reset();
+      int flows[$];
+
+      // power-up: hresetn rises first, POLICY is written while core_rst_n is still low
+      idle_ports();
+      core_reset_active = 1;
+      core_reset_cycles = 0;
+      repeat (24)
+        @(posedge vif.core_clk);
+      hresetn_release = 1;
+      repeat (4)
+        @(posedge vif.hclk);
+      for (int k = 0; k < POLICY_WORDS; k++)
+        expect_write_ok(A_POLICY + 12'(4 * k), 32'hFFFF_FFFF, "power-up: POLICY write in core reset");
+      for (int k = 0; k < POLICY_WORDS; k++)
+        expect_read(A_POLICY + 12'(4 * k), 32'hFFFF_FFFF, 32'hFFFF_FFFF, "power-up: POLICY in core reset");
+      policy_all_ones();
+      policy_probe_flows(flows, 0);
+      push_policy_probes(flows);
+      core_reset_release();
+      core_live = 1;
+      wait_core_ready(1, 400, "power-up with POLICY written in core reset");
+      wait_all_closed(flows, 4000, "power-up policy probes");
+      check_counters(1, "power-up with POLICY written in core reset");
+
+      // back to first copy wins in service
+      for (int k = 0; k < POLICY_WORDS; k++)
+        set_policy(k, 0);
+
+      // core reset in service: POLICY written once CORE_READY reads 0, syns offered from the rise
+      core_reset_assert();
+      wait_core_ready(0, 50, "POLICY write in core reset");
+      for (int k = 0; k < POLICY_WORDS; k++)
+        expect_write_ok(A_POLICY + 12'(4 * k), 32'hFFFF_FFFF, "POLICY write in core reset");
+      policy_all_ones();
+      policy_probe_flows(flows, 1);
+      push_policy_probes(flows);
+      core_reset_release();
+      wait_core_ready(1, 400, "POLICY written in core reset");
+      wait_all_closed(flows, 4000, "policy probes after core reset");
+      check_counters(1, "POLICY written in core reset");
     endtask
   endclass
 
