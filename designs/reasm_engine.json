@@ -57,7 +57,8 @@
       "+test=registers +seed=10",
       "+test=line_rate +seed=11",
       "+test=cases",
-      "+test=policy_reset +seed=12"
+      "+test=policy_reset +seed=12",
+      "+test=reset_pulse +seed=13"
     ],
     "data": [
       "tests/cases"

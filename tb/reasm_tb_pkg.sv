@@ -91,6 +91,11 @@ package reasm_tb_pkg;
     int core_reset_cycles;
     int core_release_cycles;
 
+    // a core reset pulse shorter than the pipeline: the model resets where s_axis_tready first falls
+    bit reset_at_ready_fall;
+    string ready_trace;
+    int ready_trace_left;
+
     // delivery beat waiting for m_axis_tready
     bit held_valid;
     logic [DATA_W-1:0] held_data;
@@ -152,6 +157,9 @@ package reasm_tb_pkg;
       core_reset_active = 0;
       core_reset_cycles = 0;
       core_release_cycles = 0;
+      reset_at_ready_fall = 0;
+      ready_trace = "";
+      ready_trace_left = 0;
       held_valid = 0;
       turns_on = 0;
       ahb_go = 0;
@@ -207,6 +215,15 @@ package reasm_tb_pkg;
     function void core_step();
       bit in_reset;
       in_reset = core_reset_active && core_reset_cycles > RESET_SETTLE;
+
+      if (reset_at_ready_fall && vif.s_axis_tready === 1'b0) begin
+        reset_at_ready_fall = 0;
+        model.core_reset();
+      end
+      if (ready_trace_left > 0) begin
+        ready_trace = {ready_trace, (vif.s_axis_tready === 1'b1) ? "1" : "0"};
+        ready_trace_left--;
+      end
 
       // ingress handshake
       if (vif.s_axis_tvalid && vif.s_axis_tready === 1'b1) begin
@@ -1049,6 +1066,7 @@ package reasm_tb_pkg;
         "line_rate": test_line_rate();
         "cases": test_cases();
         "policy_reset": test_policy_reset();
+        "reset_pulse": test_reset_pulse();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_test();
@@ -2847,6 +2865,71 @@ package reasm_tb_pkg;
       wait_core_ready(1, 400, "POLICY written in core reset");
       wait_all_closed(flows, 4000, "policy probes after core reset");
       check_counters(1, "POLICY written in core reset");
+    endtask
+
+    // ------------------------------------------------------------------
+    // 14. core reset seen at one core_clk rise
+
+    // A late synchronizer sample can shorten the shortest allowed pulse to one
+    // rise, so we drive exactly that, with a bare SYN offered every cycle.
+    // Beats taken before s_axis_tready falls are lost with the reset; every
+    // syn taken after it must meet the reloaded table (last copy wins).
+    task test_reset_pulse();
+      int flows[$];
+      int opened[$];
+      bit [31:0] start[ALL_FLOWS];
+      longint accepted;
+
+      for (int k = 0; k < POLICY_WORDS; k++)
+        set_policy(k, 32'hFFFF_FFFF);
+      for (int s = 0; s < SLICE_COUNT; s++)
+        for (int i = 0; i < 6; i++)
+          flows.push_back(slice_flow(s, 2 + 2 * i));
+      foreach (flows[i])
+        start[flows[i]] = random_seq(rng.below(58));
+      repeat (5)
+        foreach (flows[i])
+          push_segment(flows[i], start[flows[i]], 0, 1, 0, 0);
+
+      accepted = beats_accepted;
+      while (beats_accepted < accepted + 16)
+        @(posedge vif.core_clk);
+      vif.core_rst_n <= 0;
+      reset_at_ready_fall = 1;
+      ready_trace = "";
+      ready_trace_left = 40;
+      @(posedge vif.core_clk);
+      vif.core_rst_n <= 1;
+      foreach (gen_state[g])
+        gen_state[g] = G_CLOSED;
+
+      wait_core(40);
+      $display("reset pulse: s_axis_tready by cycle from the pulse %s", ready_trace);
+      if (reset_at_ready_fall) begin
+        fail("reset pulse: s_axis_tready never fell after a core reset seen at one rise");
+        reset_at_ready_fall = 0;
+      end
+      wait_core_ready(1, 400, "reset pulse");
+      wait_quiet(4000, "reset pulse");
+
+      // The syns taken before s_axis_tready fell must have left no count behind.
+      check_counters(1, "reset pulse, syns across the pulse");
+
+      // the flows that the syns after the reset opened, each with an overlap probe
+      foreach (model.flows[g])
+        if (model.flows[g].open) begin
+          gen_state[g] = G_OPEN;
+          gen_next[g] = model.flows[g].head;
+          copy_end[g] = gen_next[g];
+          opened.push_back(g);
+        end
+      if (opened.size() == 0)
+        fail("reset pulse: no syn opened a flow after the reset");
+      foreach (opened[i])
+        push_overlap_probe(opened[i]);
+      push_closes(opened);
+      wait_all_closed(opened, 4000, "reset pulse probes");
+      check_counters(1, "reset pulse, policy probes");
     endtask
   endclass
 
