@@ -5,7 +5,7 @@ LEVELS := reasm_slice reasm_delivery reasm_engine
 
 include tools/tools.mk
 
-.PHONY: all ci sim model signoff early lock-design-bench equiv-reasm_slice \
+.PHONY: all ci sim sim-sizes model signoff early lock-design-bench equiv-reasm_slice \
         $(foreach level,$(LEVELS),synth-$(level) signoff-$(level) early-$(level) checks-$(level))
 
 all: $(foreach level,$(LEVELS),synth-$(level))
@@ -52,6 +52,28 @@ sim:
 	    grep -q 'BENCH PASS' build/sim/run.log && ! grep -q 'BENCH FAIL' build/sim/run.log \
 	        || failed="$$failed $${plusargs:-default}"; \
 	done < build/sim/runs.txt; \
+	if [ -n "$$failed" ]; then echo "failed runs:$$failed"; exit 1; fi
+
+# The same testbench with FLOWS at 32 and 48 flows a slice: a copy of the RTL package with FLOWS
+# changed takes the package's place in the file list, and only the runs that FLOWS changes are made.
+SIZES_FLOWS := 32 48
+SIZES_RUNS := +test=policy_map +seed=14;+test=registers +seed=10;+test=backpressure +seed=6 +rounds=1
+sim-sizes:
+	failed=""; for flows in $(SIZES_FLOWS); do \
+	    dir=build/sim_flows$$flows; mkdir -p $$dir; \
+	    sed -E "s/(localparam int FLOWS = )[0-9]+;/\1$$flows;/" rtl/reasm_pkg.sv > $$dir/reasm_pkg.sv; \
+	    grep -q "localparam int FLOWS = $$flows;" $$dir/reasm_pkg.sv || { echo "no FLOWS in rtl/reasm_pkg.sv"; exit 1; }; \
+	    printf '%s\n' $(call design_files,reasm_engine,files) sim/fakeregfile_128x64.sv \
+	        $(call design_files,reasm_engine,bench) | sed "s|^rtl/reasm_pkg.sv$$|$$dir/reasm_pkg.sv|" > $$dir/files.f; \
+	    while read -r plusargs; do \
+	        echo "== run FLOWS=$$flows $$plusargs"; \
+	        name=$${plusargs%% *}; log=$$dir/$${name#+test=}.log; \
+	        $(call simulate,$$dir/files.f,reasm_engine_tb,$(SIM_SEED),$$plusargs +period_ns=1.111) > $$log 2>&1; \
+	        tail -3 $$log; \
+	        grep -q 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
+	            || failed="$$failed FLOWS=$$flows:$${plusargs// /,}"; \
+	    done < <(tr ';' '\n' <<< "$(SIZES_RUNS)"); \
+	done; \
 	if [ -n "$$failed" ]; then echo "failed runs:$$failed"; exit 1; fi
 
 # protocol models

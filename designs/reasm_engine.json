@@ -58,7 +58,8 @@
       "+test=line_rate +seed=11",
       "+test=cases",
       "+test=policy_reset +seed=12",
-      "+test=reset_pulse +seed=13"
+      "+test=reset_pulse +seed=13",
+      "+test=policy_map +seed=14"
     ],
     "data": [
       "tests/cases"

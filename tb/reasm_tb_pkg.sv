@@ -1067,6 +1067,7 @@ package reasm_tb_pkg;
         "cases": test_cases();
         "policy_reset": test_policy_reset();
         "reset_pulse": test_reset_pulse();
+        "policy_map": test_policy_map();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_test();
@@ -2930,6 +2931,61 @@ package reasm_tb_pkg;
       push_closes(opened);
       wait_all_closed(opened, 4000, "reset pulse probes");
       check_counters(1, "reset pulse, policy probes");
+    endtask
+
+    // ------------------------------------------------------------------
+    // 15. POLICY registers and the table at any FLOWS
+
+    task test_policy_map();
+      bit [31:0] value[POLICY_WORDS];
+      bit [11:0] past;
+      int flows[$];
+      int picks[8] = '{0, 3, 6, 13, 17, 24, 29, 31};
+      bit [7:0] codes[8] = '{8'h55, 8'hAA, 8'h33, 8'hCC, 8'h0F, 8'hF0, 8'h69, 8'h96};
+
+      // back to back, then read back: no word may alias onto another
+      ahb_ops.delete();
+      for (int k = 0; k < POLICY_WORDS; k++)
+        ahb_add(1, A_POLICY + 12'(4 * k), 32'h1111_1111 * (k + 1));
+      for (int k = 0; k < POLICY_WORDS; k++)
+        ahb_add(0, A_POLICY + 12'(4 * k), 0);
+      ahb_run();
+      for (int k = 0; k < POLICY_WORDS; k++) begin
+        if (ahb_ops[k].error)
+          fail($sformatf("policy map: write of POLICY%0d at %h got ERROR", k, A_POLICY + 12'(4 * k)));
+        if (ahb_ops[POLICY_WORDS + k].error || ahb_ops[POLICY_WORDS + k].rdata != 32'h1111_1111 * (k + 1))
+          fail($sformatf("policy map: POLICY%0d at %h reads %h, error %0d, expected %h", k, A_POLICY + 12'(4 * k),
+                         ahb_ops[POLICY_WORDS + k].rdata, ahb_ops[POLICY_WORDS + k].error, 32'h1111_1111 * (k + 1)));
+      end
+      wait_status_clear(32'h4, 200, "policy map");
+
+      // the address past the last word is unmapped, and refusing it changes no word
+      past = A_POLICY + 12'(4 * POLICY_WORDS);
+      expect_error(1, past, 3'd2, "policy map, past the last POLICY word");
+      expect_error(0, past, 3'd2, "policy map, past the last POLICY word");
+      for (int k = 0; k < POLICY_WORDS; k++)
+        expect_read(A_POLICY + 12'(4 * k), 32'h1111_1111 * (k + 1), 32'hFFFF_FFFF, "policy map after the refused write");
+
+      // a pattern of its own in every word, and a code of its own on the probed flows
+      for (int k = 0; k < POLICY_WORDS; k++) begin
+        value[k] = rng.next();
+        foreach (picks[j])
+          value[k][picks[j]] = codes[k % 8][j];
+        set_policy(k, value[k]);
+      end
+      for (int k = 0; k < POLICY_WORDS; k++)
+        expect_read(A_POLICY + 12'(4 * k), value[k], 32'hFFFF_FFFF, "policy map, own pattern");
+
+      for (int k = 0; k < POLICY_WORDS; k++)
+        foreach (picks[j])
+          flows.push_back(32 * k + picks[j]);
+      foreach (flows[i])
+        open_random(flows[i], rng.below(64), 0);
+      foreach (flows[i])
+        push_overlap_probe(flows[i]);
+      push_closes(flows);
+      wait_all_closed(flows, 8000, "policy map probes");
+      check_counters(1, "policy map");
     endtask
   endclass
 
