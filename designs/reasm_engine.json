@@ -59,7 +59,8 @@
       "+test=cases",
       "+test=policy_reset +seed=12",
       "+test=reset_pulse +seed=13",
-      "+test=policy_map +seed=14"
+      "+test=policy_map +seed=14",
+      "+test=head_move +seed=15"
     ],
     "data": [
       "tests/cases"
