@@ -187,12 +187,12 @@ reloaded (run 11). A fin offset below the head loses the bytes already
 released above it (settled in the interface as the RTL does it). A fin
 offset between 2^31 - l and 2^31 - 1 bytes ahead of a head at lane l is
 taken as below the head, so the flow closes at its next read, against the
-interface. It is a listed miss: on `tests/cases/fin_offset_boundary.txt`
-the testbench gives 12 errors against the reference model, and the case
-stays out of the regression's index until the RTL is mended (run 11). A fin
-offset about 2^31 behind a beat's start may also drop all 64 lanes where
-the interface's rule for each byte accepts 63 of them; that was not checked
-against the model.
+interface. It is a listed miss: `tests/cases/fin_offset_boundary.txt` is in
+the regression's index and fails against the reference model until the RTL
+is mended (run 11). A beat whose start lies 2^31 to 2^31 + 63 bytes below
+F (modulo 2^32) has every lane dropped, also the lanes from the head on
+that the interface's rule for each byte accepts, and
+`tests/cases/fin_offset_above_head.txt` fails on it.
 
 ## Use
 
@@ -208,6 +208,7 @@ threads; the later commits change only documents and records).
 | command | what it does |
 |---|---|
 | `make sim` | the testbench's runs on the RTL |
+| `make sim-sizes` | the testbench's runs that depend on FLOWS, at 32 and 48 flows a slice |
 | `make model` | the two protocol models (needs the Debian package `rumur`) |
 | `make synth-LEVEL` | synthesis of `reasm_slice`, `reasm_delivery` or `reasm_engine` |
 | `make layout-LEVEL` | the layout of a level through every stage, the base ECO and its views |
