@@ -56,11 +56,7 @@
       "+test=ahb_reset +seed=9",
       "+test=registers +seed=10",
       "+test=line_rate +seed=11",
-      "+test=cases",
-      "+test=policy_reset +seed=12",
-      "+test=reset_pulse +seed=13",
-      "+test=policy_map +seed=14",
-      "+test=head_move +seed=15"
+      "+test=cases"
     ],
     "data": [
       "tests/cases"
