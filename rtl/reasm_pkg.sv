@@ -22,9 +22,11 @@ package reasm_pkg;
   localparam int MACRO_ADDR_W = 7;
   localparam int MACRO_W = 64;
 
-  // read-out: nine 8-byte words from the word that holds the read position
-  localparam int READ_WORDS = 9;
-  localparam int READ_W = READ_WORDS * 64;
+  // Read-out: 71 bytes from the start of the ring word that holds the read
+  // position. Delivery shifts by at most seven bytes and keeps 64, which ends
+  // at byte 70, so the top byte of the ninth word is not carried.
+  localparam int READ_BYTES = 71;
+  localparam int READ_W = READ_BYTES * 8;
   localparam int NOTICE_W = 3;
 
   // ingress user field: {sop, fin, syn, seq, flow}

@@ -1,10 +1,10 @@
 // Read-out of released bytes. The flow for the next grant is picked one
 // cycle ahead, round-robin over the flows with reads ready; on a grant the
 // slice reads up to 64 bytes from its tail, moves the tail at once and
-// returns nine 8-byte words two cycles later. notice_reads comes from a
-// running count of the reads ready over all flows, which P4 and the reads
-// adjust in the cycle they change a flow, so a release reaches delivery one
-// cycle after P4.
+// returns 71 bytes from the start of the tail's ring word two cycles later.
+// notice_reads comes from a running count of the reads ready over all flows,
+// which P4 and the reads adjust in the cycle they change a flow, so a release
+// reaches delivery one cycle after P4.
 module slice_readout
   import reasm_pkg::*;
 (

@@ -52,6 +52,5 @@ reason = "scan chains are stitched after placement; the RTL ties the scan output
 
 [[allow]]
 what = "unread_input"
-# byte 71 of each slice's read and the scan mode
-names = ["rd_data[568]", "rd_data[569]", "rd_data[570]", "rd_data[571]", "rd_data[572]", "rd_data[573]", "rd_data[574]", "rd_data[575]", "rd_data[1144]", "rd_data[1145]", "rd_data[1146]", "rd_data[1147]", "rd_data[1148]", "rd_data[1149]", "rd_data[1150]", "rd_data[1151]", "rd_data[1720]", "rd_data[1721]", "rd_data[1722]", "rd_data[1723]", "rd_data[1724]", "rd_data[1725]", "rd_data[1726]", "rd_data[1727]", "rd_data[2296]", "rd_data[2297]", "rd_data[2298]", "rd_data[2299]", "rd_data[2300]", "rd_data[2301]", "rd_data[2302]", "rd_data[2303]", "scan_mode"]
-reason = "The realigner shifts a read by at most seven bytes, so the last byte of the 72 read is never used; scan_mode drives nothing inside the partition, whose flops need only scan_en"
+names = ["scan_mode"]
+reason = "scan_mode drives nothing inside the partition, whose flops need only scan_en"
