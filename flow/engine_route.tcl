@@ -13,8 +13,8 @@ source [file join [file dirname [info script]] hold_cells.tcl]
 # The far slices' own in_valid and in_ready keep a free M7 track on either side: at one pitch the
 # sign-off's extraction puts 24 fF of coupling at the far end of a 100 um wire and reads 89 ps, at
 # two pitches 43 ps (Far wires in the specification). The shared beat reaches the far slices in two
-# halves through slices 1 and 2 and needs no such room. Their read-out is open: given to its 1,250
-# nets as a non-default spacing, the rule overflowed the first global route on 87,000 gcell edges
+# halves through slices 1 and 2 and needs no such room. Their read-out is open: given to its nets
+# as a non-default spacing, the rule overflowed the first global route on 87,000 gcell edges
 # and the router dropped it from more than 1,000 nets, and with every other M7 track blocked over
 # the near slices' read-out, 83 wires went round through the channels, up to 160 um long and
 # 172 ps at SS (run 11 trials).

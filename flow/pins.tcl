@@ -204,18 +204,20 @@ proc pins::clear_of {slots spans shift {margin 0.1}} {
   return $kept
 }
 
-# Slice read-out pins, north edge east of the beat, west to east: half the read words, the notice,
-# grant and header, the other half. Words stand in the order of the lanes that delivery sends.
+# Slice read-out pins, north edge east of the beat, west to east: the read's first 36 bytes, the
+# notice, grant and header, its last 35 bytes. Bytes stand in the order of the lanes that delivery
+# sends.
 proc pins::slice_readout_ports {} {
   return {
-    {rd_data 0 287} notice_reads rd_grant rd_valid rd_fin rd_flow rd_bytes rd_seq {rd_data 288 575}
+    {rd_data 0 287} notice_reads rd_grant rd_valid rd_fin rd_flow rd_bytes rd_seq {rd_data 288 567}
   }
 }
 
 # The delivery takes the read-out of the slice beside it straight across, and that of the slice
 # beyond, which arrives on the top's M7, two M5 tracks further east. Both must miss the M5 straps of
-# the slice and of the delivery. Kept clear of the top's M7 straps as well, only 620 slots three
-# tracks apart remained for 625 pins, so a far slice's wire may jog round a strap in its channel.
+# the slice and of the delivery. The slots are not kept clear of the top's M7 straps, so a far
+# slice's wire may jog round a strap in its channel. Kept clear of those as well, 620 slots three
+# tracks apart would remain for the 617 pins.
 variable ::pins::far_shift 0.096
 
 proc pins::slice_readout_slots {count} {
