@@ -274,12 +274,13 @@ from flops beside its read-out pins on the north edge:
      - 1
      - The read ends the flow.
    * - ``rd_data``
-     - 576
-     - Nine consecutive 8-byte ring words from the word that holds
-       ``rd_seq``. Word i is at bits 64i+63 to 64i, byte j of a word at
-       bits 8j+7 to 8j.
+     - 568
+     - 71 consecutive ring bytes from the start of the 8-byte word that
+       holds ``rd_seq``. Byte j is at bits 8j+7 to 8j.
 
-Nine words cover any 64 bytes that start inside the first word. Each word
+A read of 64 bytes that starts inside the first word ends by byte 70, so
+the slice reads nine words and registers their first 71 bytes. The top byte
+of the ninth word can never be delivered and is not carried. Each word
 comes from row p div 64 or the next row, which are in different banks, so
 every payload macro is read at most once. A read carries ``rd_fin`` when the
 fin is due and it leaves no byte available, or when the fin offset lies
@@ -340,10 +341,10 @@ therefore grant one slice on consecutive cycles without ever granting a
 read that finds nothing.
 
 The read data of the four slices are ANDed with their ``rd_valid`` and
-merged by OR lane by lane. The slices' read words arrive on the delivery's
+merged by OR lane by lane. The slices' read bytes arrive on the delivery's
 north and south edges in the order of the lanes they carry, so the merge
 and the realigner stay local to each lane.
-The realigner takes 64 bytes from byte ``rd_seq[2:0]`` of the 72 received, a
+The realigner takes 64 bytes from byte ``rd_seq[2:0]`` of the 71 received, a
 shift of at most seven bytes, so the first byte lands on lane 0. It sets
 TKEEP to ``rd_bytes`` lanes, TLAST on every beat, and TUSER to
 {``rd_fin``, ``rd_seq``, ``rd_flow``, slice index}. Every read is one output
@@ -515,9 +516,10 @@ about 150 nets leave each of them, and at 3.448 um their mouths overflowed.
 
 The logic band runs from 34.56 um, just above the macros, to the north edge.
 Its north edge takes all the pins that the slice exchanges with the rest of
-the block: the beat from T1 (618 pins) in its west 77.76 um, and the read-out (625 pins), notice
-and grant in the rest, in the order of the read words. Counter events,
-clock, reset and test pins are on the west edge. The shared beat's repeats
+the block: the beat from T1 (618 pins) in its west 77.76 um, and the
+read-out with its notice and grant (617 pins) in the rest, in the order of
+the read bytes. Counter events, clock, reset and test pins are on the west
+edge. The shared beat's repeats
 for the slice beyond (``beat_through``, 616 bits) leave from M6 pins inside
 the band, 39 to 44 um from the north edge, each on the top's M7 track of
 its beat pin (*Far wires*). The input queue and P1 therefore sit in the
@@ -640,13 +642,13 @@ a further 10%. Each busiest cut, counted once:
      - 65%, the beat to slices 0 and 3 (M7 at 15.6 tracks a micron, less
        straps and reserve)
    * - M7 over the other 139.97 um of slices 1 and 2
-     - 625
+     - 617
      - 1,722
      - 36%, the read-out of slices 0 and 3
    * - North or south edge of the delivery, M5
-     - 1,250
+     - 1,234
      - 2,916
-     - 43%, on slots clear of the partitions' M5 straps
+     - 42%, on slots clear of the partitions' M5 straps
    * - Delivery, east end, M4, M6 and half of M2
      - 619
      - about 1,650
@@ -860,7 +862,7 @@ The far slices' own ``in_valid`` and ``in_ready`` stay single wires with a
 free M7 track on either side (``far_m7``), driven by T1's split buffer and by
 a BUFx10 under the slice's pin. So do the far slices' read-out and grants,
 from BUFx10 output buffers in the slice and BUFx12f buffers in the delivery,
-but on their 1,250 wires the spacing is not held yet (run 11): as a
+but on their 1,234 wires the spacing is not held yet (run 11): as a
 non-default rule it overflowed the top's first global route on 87,000 gcell
 edges and the router dropped it from more than 1,000 nets, and with every
 other M7 track blocked over the near slices' read-out, 83 wires went round
