@@ -378,9 +378,11 @@ count the slices' registered event outputs in the core domain. Two crossings
 join the domains, each a four-phase request and acknowledge pair through
 ``sync_cell`` with held data:
 
-- the policy table, sent whole after every ``POLICY`` write and whenever the
-  core is out of reset without it, with a second transfer for a write that
-  comes during one,
+- the policy table, sent whole after every ``POLICY`` write (also one of
+  the value already held) and whenever the core is out of reset without it,
+  with a second transfer for a write that comes during one. No transfer
+  starts in the data phase of a write, so the capture holds every write
+  already made.
 - the counter snapshot, taken in one core cycle on request. A ``SNAPSHOT``
   write during a snapshot leaves one more pending, whose ``CLEAR`` is the OR
   of the writes that wait for it.
@@ -393,8 +395,12 @@ new snapshot. Every crossing is listed for the sign-off check.
 
 The AHB side learns of a core reset through the status copy of the core
 reset and a ``hclk`` synchronizer, about four ``core_clk`` plus two ``hclk``
-cycles after the port in both directions. ``CORE_READY`` comes back from the
-core once the table has landed, through the same kind of synchronizer.
+cycles after the port in both directions. The core counts the table as
+loaded only from a request that it has seen rise after its reset. A request
+still high when the reset ends was raised before it and is acknowledged
+without being taken, and the reload after it carries every write made before
+or during the reset. ``CORE_READY`` comes back from the core once that table
+has landed, through the same kind of synchronizer.
 
 The register flops enter and leave reset through the ``hresetn``
 synchronizer, two ``hclk`` cycles after the port. The flops that form the AHB

@@ -235,9 +235,11 @@ module top_ahb_slave
     end
   end
 
-  // table transfer, also whenever the core is up without the table
+  // Table transfer, also whenever the core is up without the table. No
+  // transfer starts in the data phase of a POLICY write, whose value reaches
+  // the register only at the next edge and would be missing from the capture.
   assign table_reload = core_up_synced && !core_ready_synced;
-  assign table_start = (table_pending || table_reload) && !table_request && !table_acknowledged;
+  assign table_start = (table_pending || table_reload) && !table_request && !table_acknowledged && !(|write_policy);
   assign table_busy = (|write_policy) || table_pending || table_reload || table_request || table_acknowledged;
 
   always_ff @(posedge hclk) begin

@@ -14,6 +14,7 @@ module top_policy_table
 );
 
   logic request;
+  logic armed;
   logic take;
 
   sync_cell u_request_sync (
@@ -22,8 +23,20 @@ module top_policy_table
     .q   (request)
   );
 
+  // A request still high as the core leaves reset was raised before the
+  // reset ended and may hold a table without the writes made during it. We
+  // acknowledge it without taking it, so the table is loaded only from a
+  // request raised after the core has seen the line low.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      armed <= 1'b0;
+    end else if (!request) begin
+      armed <= 1'b1;
+    end
+  end
+
   // four-phase: take the held table once per request, acknowledge until it drops
-  assign take = request && !table_acknowledge;
+  assign take = request && !table_acknowledge && armed;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
