@@ -364,7 +364,10 @@ T0 registers the ``s_axis`` ports at the west edge. ``s_axis_tready`` is a
 flop, high only when the core is out of reset, the policy table has been
 loaded since that reset, and every slice's ``in_ready`` was high in the
 previous cycle. It takes the core reset one cycle ahead of T0, so that no
-beat is accepted at the edge that clears T0. T1 keeps the segment framing:
+beat is accepted at the edge that clears T0, and it stays low while the
+ingress's own reset copy is low. That copy moves with the one that clears
+the loaded flag, so a reset seen at a single edge cannot raise
+``s_axis_tready`` on the flag from before it. T1 keeps the segment framing:
 it takes the header from the ``sop`` beat, counts the beats of the segment
 to form ``in_seq``, discards beats that come without a segment, reads the
 flow's policy bit from the core copy of the table, and drives one copy of

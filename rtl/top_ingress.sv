@@ -68,9 +68,11 @@ module top_ingress
   end
 
   // Ready takes the reset a cycle ahead of T0, so that no beat is accepted
-  // at the edge that clears T0.
+  // at the edge that clears T0. It also stays low while the ingress copy of
+  // the reset is low, which moves with the copy that clears table_loaded, so
+  // a reset seen at one edge only cannot raise ready on a stale table_loaded.
   always_ff @(posedge core_clk) begin
-    if (!ready_rst_n) begin
+    if (!ready_rst_n || !core_rst_n) begin
       s_axis_tready <= 1'b0;
     end else begin
       s_axis_tready <= table_loaded && (&in_ready);
