@@ -375,8 +375,11 @@ the beat to all four slices with a valid for each. ``in_syn`` is set only on
 the ``sop`` beat of a syn segment and ``in_fin`` only on the TLAST beat of a
 fin segment.
 
-The AHB-Lite slave, the AHB copy of the 64-bit policy table and the held
-counter snapshot run on ``hclk``. The nine counters of each slice (32 bits)
+The AHB-Lite slave, the AHB copy of the policy table and the held counter
+snapshot run on ``hclk``. The table holds one bit a flow in ``FLOWS``/8
+``POLICY`` registers at 0x010 + 4k (two at 16 flows, six at 48), each
+decoded from its whole word address, so the addresses from 0x010 + ``FLOWS``/2
+up to ``COUNT`` are unmapped. The nine counters of each slice (32 bits)
 count the slices' registered event outputs in the core domain. Two crossings
 join the domains, each a four-phase request and acknowledge pair through
 ``sync_cell`` with held data:

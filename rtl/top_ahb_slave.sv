@@ -39,7 +39,7 @@ module top_ahb_slave
 
   localparam logic [31:0] ID_VALUE = 32'h5245_0100;
   localparam int POLICY_WORDS = SLICES * FLOWS / 32;
-  localparam int POLICY_SELECT_W = POLICY_WORDS > 1 ? $clog2(POLICY_WORDS) : 1;
+  localparam int POLICY_BASE = 'h010 / 4;
 
   logic        rst_n;
   logic        core_up_synced;
@@ -140,6 +140,7 @@ module top_ahb_slave
     logic        hit_status;
     logic        hit_flags;
     logic        hit_policy;
+    logic [POLICY_WORDS-1:0] select_policy;
     logic        hit_count;
     logic        core_blocked;
     logic        error;
@@ -152,7 +153,10 @@ module top_ahb_slave
     hit_control = ahb_haddr[11:2] == 10'h001;
     hit_status = ahb_haddr[11:2] == 10'h002;
     hit_flags = ahb_haddr[11:2] == 10'h003;
-    hit_policy = ahb_haddr[11:4] == 8'h01 && int'(ahb_haddr[3:2]) < POLICY_WORDS;
+    for (int k = 0; k < POLICY_WORDS; k++) begin
+      select_policy[k] = ahb_haddr[11:2] == 10'(POLICY_BASE + k);
+    end
+    hit_policy = |select_policy;
     hit_count = ahb_haddr[11:8] == 4'h1 && ahb_haddr[5:2] < 4'(COUNTERS);
 
     // core registers answer ERROR while the core is in reset
@@ -166,14 +170,16 @@ module top_ahb_slave
     if (hit_control) read_value = {30'd0, clear_seen, 1'b0};
     if (hit_status) read_value = {29'd0, table_busy, snapshot_busy, core_ready_synced};
     if (hit_flags && snapshot_readable) read_value = 32'(snapshot_flags);
-    if (hit_policy) read_value = policy_seen[ahb_haddr[POLICY_SELECT_W+1:2]];
+    for (int k = 0; k < POLICY_WORDS; k++) begin
+      if (select_policy[k]) read_value = policy_seen[k];
+    end
     if (hit_count && snapshot_readable) read_value = count_value;
 
     error_first <= error;
     error_second <= error_first;
     write_control <= transfer && !error && ahb_hwrite && hit_control;
     for (int k = 0; k < POLICY_WORDS; k++) begin
-      write_policy[k] <= transfer && !error && ahb_hwrite && hit_policy && ahb_haddr[3:2] == 2'(k);
+      write_policy[k] <= transfer && !error && ahb_hwrite && select_policy[k];
     end
     ahb_hrdata <= served_read ? read_value : '0;
   end
