@@ -9,6 +9,7 @@ module top_reset_pipe #(
 );
 
   logic synced_rst_n;
+  logic synced_last_rst_n;
 
   sync_cell u_sync (
     .clk (core_clk),
@@ -16,8 +17,12 @@ module top_reset_pipe #(
     .q   (synced_rst_n)
   );
 
+  // A pulse that the synchronizer sees at one edge only is stretched to two
+  // cycles, the shortest reset that the core is built for. Every copy then
+  // overlaps every other, so no partition leaves reset before the counters.
   always_ff @(posedge core_clk) begin
-    early_rst_n <= synced_rst_n;
+    synced_last_rst_n <= synced_rst_n;
+    early_rst_n <= synced_rst_n & synced_last_rst_n;
   end
 
   // The copies are equal registers on purpose. Each is placed next to its
