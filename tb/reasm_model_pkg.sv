@@ -246,7 +246,7 @@ package reasm_model_pkg;
     function bit closing(int g);
       flow_state f;
       f = flows[g];
-      return f.open && f.fin_known && (f.head == f.fin || (f.fin - f.head) >= 32'h8000_0000);
+      return f.open && f.fin_known && (f.head == f.fin || below_head(f));
     endfunction
 
     // one accepted s_axis beat, in arrival order
@@ -262,7 +262,6 @@ package reasm_model_pkg;
       flow_state f;
       bit [31:0] head_before;
       int window_span;
-      bit [31:0] fin_span;
       int accepted;
       int duplicate;
       int beyond;
@@ -342,7 +341,6 @@ package reasm_model_pkg;
       // classify the bytes against the head before this beat
       head_before = f.head;
       window_span = RING_BYTES - int'(head_before[5:0]);
-      fin_span = f.fin - head_before;
       accepted = 0;
       duplicate = 0;
       beyond = 0;
@@ -351,15 +349,17 @@ package reasm_model_pkg;
       for (int lane = 0; lane < 64; lane++) begin
         bit [31:0] b;
         bit [31:0] distance;
+        bit [31:0] past_fin;
         int position;
         if (!tkeep[lane])
           continue;
         b = in_seq + 32'(lane);
         distance = b - head_before;
+        past_fin = b - f.fin;
         position = int'(b % RING_BYTES);
         if (distance[31]) begin
           duplicate++;
-        end else if (distance >= 32'(window_span) || (f.fin_known && (fin_span[31] || distance >= fin_span))) begin
+        end else if (distance >= 32'(window_span) || (f.fin_known && !past_fin[31])) begin
           beyond++;
         end else begin
           accepted++;
