@@ -2,12 +2,28 @@
 
 from __future__ import annotations
 
+import os
+import re
 import sys
 from dataclasses import dataclass, field
+from pathlib import Path
+
+RTL_PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "reasm_pkg.sv"
+
+
+def package_flows() -> int:
+    """Flows a slice: REASM_FLOWS if set, else FLOWS of the RTL package."""
+    if os.environ.get("REASM_FLOWS"):
+        return int(os.environ["REASM_FLOWS"])
+    found = re.search(r"localparam int FLOWS = (\d+);", RTL_PACKAGE.read_text())
+    if not found:
+        raise RuntimeError(f"no FLOWS in {RTL_PACKAGE}")
+    return int(found.group(1))
+
 
 # sizing, as in the RTL package
 SLICES = 4
-FLOWS = 16
+FLOWS = package_flows()
 SLICE_BITS = (SLICES - 1).bit_length()
 FLOW_BITS = SLICE_BITS + (FLOWS - 1).bit_length()
 ALL_FLOWS = SLICES * FLOWS

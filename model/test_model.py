@@ -6,6 +6,7 @@ from reasm_model import (
     ALL_FLOWS,
     ERROR,
     FLOW_BITS,
+    FLOWS,
     ID_VALUE,
     M_TUSER_BITS,
     MODULO,
@@ -398,13 +399,14 @@ def test_later_beats_reuse_the_sop_header():
 
 
 def test_user_field_layout():
-    assert (ALL_FLOWS, FLOW_BITS, POLICY_WORDS) == (64, 6, 2)
-    assert (S_TUSER_BITS, M_TUSER_BITS) == (41, 39)
-    assert make_tuser(0, 0, sop=True) == 1 << 40
-    assert make_tuser(0, 0, sop=False, fin=True) == 1 << 39
-    assert make_tuser(0, 0, sop=False, syn=True) == 1 << 38
-    assert make_tuser(0, 0xFFFF_FFFF, sop=False) == 0xFFFF_FFFF << 6
-    assert make_tuser(63, 0, sop=False) == 0x3F
+    width = {16: 6, 32: 7, 48: 8}[FLOWS]
+    assert (ALL_FLOWS, FLOW_BITS, POLICY_WORDS) == (4 * FLOWS, width, FLOWS // 8)
+    assert (S_TUSER_BITS, M_TUSER_BITS) == (width + 35, width + 33)
+    assert make_tuser(0, 0, sop=True) == 1 << (width + 34)
+    assert make_tuser(0, 0, sop=False, fin=True) == 1 << (width + 33)
+    assert make_tuser(0, 0, sop=False, syn=True) == 1 << (width + 32)
+    assert make_tuser(0, 0xFFFF_FFFF, sop=False) == 0xFFFF_FFFF << width
+    assert make_tuser(ALL_FLOWS - 1, 0, sop=False) == ALL_FLOWS - 1
 
 
 def test_flow_index_steers_to_slice():
@@ -417,15 +419,18 @@ def test_flow_index_steers_to_slice():
 
 
 def test_every_flow_index_is_its_own_flow():
+    def length(flow):
+        return 10 + flow % 64 // 2
+
     engine = Engine()
     for flow in range(ALL_FLOWS):
-        engine.send(flow, 1000 * flow, stream(1000 * flow, 10 + flow // 2, salt=flow), syn=True)
+        engine.send(flow, 1000 * flow, stream(1000 * flow, length(flow), salt=flow), syn=True)
     packets = engine.drain()
     assert sorted(packet.flow for packet in packets) == list(range(ALL_FLOWS))
     for packet in packets:
         assert packet.seq == 1000 * packet.flow
-        assert packet.data == stream(1000 * packet.flow, 10 + packet.flow // 2, salt=packet.flow)
-    assert [engine.counter(index, "opened") for index in range(4)] == [16] * 4
+        assert packet.data == stream(1000 * packet.flow, length(packet.flow), salt=packet.flow)
+    assert [engine.counter(index, "opened") for index in range(4)] == [FLOWS] * 4
 
 
 # read-out
@@ -458,7 +463,7 @@ def test_packet_fields_on_m_axis():
     engine.send(0x25, 0x1234_5678, stream(0x1234_5678, 3), fin=True)
     packet = engine.drain()[0]
     assert packet.tkeep == 0b111
-    assert packet.tuser == (1 << 38) | (0x1234_5678 << 6) | 0x25
+    assert packet.tuser == (1 << (FLOW_BITS + 32)) | (0x1234_5678 << FLOW_BITS) | 0x25
     assert packet.tdata == int.from_bytes(stream(0x1234_5678, 3), "little")
 
 
@@ -472,11 +477,12 @@ def test_counters_wrap_at_32_bits():
 
 
 def test_register_access_rules():
+    unmapped = 0x010 + 4 * POLICY_WORDS
     engine = Engine()
     assert engine.ahb_read(0x000) == (OKAY, ID_VALUE)
     assert engine.ahb_read(0x000, size=1)[0] == ERROR
     assert engine.ahb_read(0x002)[0] == ERROR
-    assert engine.ahb_read(0x020)[0] == ERROR
+    assert engine.ahb_read(unmapped + 8)[0] == ERROR
     assert engine.ahb_read(0x124)[0] == ERROR
     assert engine.ahb_read(0x200)[0] == ERROR
     assert engine.ahb_read(0x1E0)[0] == OKAY
@@ -487,7 +493,7 @@ def test_register_access_rules():
     assert engine.ahb_write(0x014, 0xDEAD_BEEF) == OKAY
     assert engine.ahb_read(0x014) == (OKAY, 0xDEAD_BEEF)
     assert engine.ahb_read(0x010) == (OKAY, 0)
-    for address in (0x018, 0x01C):
+    for address in (unmapped, unmapped + 4):
         assert engine.ahb_write(address, 1) == ERROR
         assert engine.ahb_read(address)[0] == ERROR
     assert engine.ahb_write(0x004, 3) == OKAY
@@ -592,11 +598,11 @@ def test_trace_runner():
         "drain",
         "write 4 1",
         "read 140",
-        "read 20",
+        "read 200",
     ]
     out = io.StringIO()
     run_trace(lines, out)
     text = out.getvalue().splitlines()
     assert text[0].startswith("packet 01 00000040 03 1 ")
-    assert text[1:4] == ["write 004 0", "read 140 0 00000003", "read 020 1 xxxxxxxx"]
+    assert text[1:4] == ["write 004 0", "read 140 0 00000003", "read 200 1 xxxxxxxx"]
     assert text[4] == "stream 01 00000040 3 1 616263"
