@@ -205,7 +205,9 @@ The model leaves out P0, P5, the notice and delivery (read-out takes bytes
 in any cycle instead), the counters, reuse of a flow index (stale state
 comes from power-up instead), sequence numbers modulo 2^32, beats wholly
 below the head flop or wholly past the window end, and in the open runs
-starts and sizes of odd bytes.
+starts and sizes of odd bytes. Without the modulo there is no head + 2^31,
+so the P1 wait of a beat that starts within 1,024 bytes of that point is
+left out too.
 
 Decisions
 ---------
