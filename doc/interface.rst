@@ -291,7 +291,9 @@ up by W - 6.
    * - 5:0
      - ``flow``
      - Flow index (bits W-1:0). Bits 1:0 select the slice, and the bits above
-       them the flow within it.
+       them the flow within it. At 48 flows the parser must not send a flow
+       within a slice of 48 to 63, and the engine's response to one is not
+       specified.
 
 Beat k of a segment (k = 0 on the ``sop`` beat) starts at sequence number
 ``seq + 64k`` modulo 2^32, and lane j of that beat carries byte
