@@ -444,9 +444,9 @@ closed flow when the slice read the fin packet out before it applied that
 beat.
 
 - A segment that meets the open flow is taken if it has no ``syn``. Since F
-  is known and lies at or below the head, each of its bytes is a duplicate or
-  beyond the window, so nothing is written, released or delivered. A syn is
-  rejected (rejected syn counter).
+  is known and lies at or below the head, each of its bytes is classified
+  by the table in *Window, duplicates and drops* and nothing is released or
+  delivered. A syn is rejected (rejected syn counter).
 - A segment that meets the closed flow is rejected if it has no ``syn``
   (rejected closed-flow counter), and a syn opens the flow.
 
