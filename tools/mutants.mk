@@ -152,6 +152,10 @@ PROOF_release_window_FILES := rtl/reasm_pkg.sv rtl/slice_release.sv tests/cases/
 PROOF_release_window_MUTATED :=
 PROOF_release_window_DEPTH := 1
 
+PROOF_release_fin_lap_FILES := rtl/reasm_pkg.sv rtl/slice_release.sv tests/cases/mutants/proof_start.sv
+PROOF_release_fin_lap_MUTATED := rtl/slice_release.sv
+PROOF_release_fin_lap_DEPTH := 2
+
 PROOF_top_93_FILES := $(PROOF_SLICE)
 PROOF_top_93_MUTATED := rtl/slice_release.sv
 # Top mutant 93 fails under its rules too, at cycle 8 of the base case, which therefore runs to 10.
