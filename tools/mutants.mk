@@ -10,7 +10,7 @@ endif
 MUTANT_DIR ?= build/mutants
 
 # testbench with one mutant switched on
-# make -f tools/mutants.mk mutant-sim MUTANT_LEVEL=reasm_slice MUTANT_NETLIST=FILE MUTANT=3 [MUTANT_RUNS='+test=cases']
+# make -f tools/mutants.mk mutant-sim MUTANT_LEVEL=reasm_engine MUTANT_NETLIST=FILE MUTANT=1 [MUTANT_RUNS='+test=cases']
 # MUTANT_NETLIST is the flat netlist that sign-off's mutant check writes (mutants/mutated.v), in which
 # +signoff_mutant=N selects the mutant; a number past the last one runs it unmutated.
 MUTANT_LEVEL ?= reasm_slice
@@ -152,13 +152,15 @@ PROOF_release_window_FILES := rtl/reasm_pkg.sv rtl/slice_release.sv tests/cases/
 PROOF_release_window_MUTATED :=
 PROOF_release_window_DEPTH := 1
 
+# mutant 97 of run 13
 PROOF_release_fin_lap_FILES := rtl/reasm_pkg.sv rtl/slice_release.sv tests/cases/mutants/proof_start.sv
 PROOF_release_fin_lap_MUTATED := rtl/slice_release.sv
 PROOF_release_fin_lap_DEPTH := 2
 
 PROOF_top_93_FILES := $(PROOF_SLICE)
 PROOF_top_93_MUTATED := rtl/slice_release.sv
-# Top mutant 93 fails under its rules too, at cycle 8 of the base case, which therefore runs to 10.
+# The snap_open mutant (top 93 of run 07, 94 of run 13) fails under its rules too, at cycle 8 of the
+# base case, which therefore runs to 10.
 PROOF_top_93_DEPTH := 10
 PROOF_top_93_SCRIPT := cutpoint -blackbox
 
