@@ -3,8 +3,7 @@
 // read data are free. The rules assumed are those of the slice's neighbours
 // in the engine: the top sends whole segments, each starting with its sop
 // beat, and delivery grants only the reads that the notices show. The check
-// fails under these rules too, on a fin offset just under 2^31 ahead of the
-// head, which the original takes as below the head.
+// fails under these rules too, at cycle 8 of the base case.
 module top_93_proof
   import reasm_pkg::*;
 (
