@@ -449,3 +449,13 @@ without macros. A dash means the stage did not measure it.
      - -
      - 0
      - -
+   * - `13 <r13_mutant_survivors.rst>`_
+     - 1630c0c
+     - top
+     - mutant survivors: 1 caught by a new case, 97 proved under P1's byte rule, 102 (top 100) equivalent again, 94 (top 93) open
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
