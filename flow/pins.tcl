@@ -215,9 +215,11 @@ proc pins::slice_readout_ports {} {
 
 # The delivery takes the read-out of the slice beside it straight across, and that of the slice
 # beyond, which arrives on the top's M7, two M5 tracks further east. Both must miss the M5 straps of
-# the slice and of the delivery. The slots are not kept clear of the top's M7 straps, so a far
-# slice's wire may jog round a strap in its channel. Kept clear of those as well, 620 slots three
-# tracks apart would remain for the 617 pins.
+# the slice and of the delivery, and the far wire must miss the top's M7 straps: where it did not,
+# the router set the far wires that met a strap on the tracks beside it, next to their neighbours at
+# one pitch for the whole 94 um, and those read 67 to 100 ps in the sign-off (release 1.1). Clear of
+# every strap, 620 slots three M5 tracks apart remain for the 617 pins, so each far wire has its own
+# M7 track with a free track on either side.
 variable ::pins::far_shift 0.096
 
 proc pins::slice_readout_slots {count} {
@@ -225,6 +227,7 @@ proc pins::slice_readout_slots {count} {
   set slots [clear_of $slots [slice_m5_straps] 0]
   set slots [clear_of $slots [delivery_m5_straps] [expr {-$::plan::beat_width}]]
   set slots [clear_of $slots [delivery_m5_straps] [expr {$::pins::far_shift - $::plan::beat_width}]]
+  set slots [clear_of $slots [top_m7_straps] [expr {$::pins::far_shift + $::plan::west_strip}]]
   # Slots at least three tracks apart, so that the far slice's pin fits between two near ones
   set apart {}
   set previous -1
