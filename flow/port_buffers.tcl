@@ -10,7 +10,10 @@
 # The read-out's output buffers drive the top's 95 um wires from a far slice to the delivery. Sized
 # by repair for the constraints' load, most were BUFx5, and the sign-off read up to 82.5 ps at the
 # delivery's pins (release 1.0). They stand under their pins in the same way, at the size named in
-# PORT_BUFFER_OUTPUT_CELL, and so do the delivery's grants to the slices.
+# PORT_BUFFER_OUTPUT_CELL, and so do the delivery's grants to the slices. The groups named in
+# PORT_BUFFER_KEEP_SIZE (input, output, through) keep that size, because the constraints' load does
+# not see the top's wire: repair after the clock tree sized 530 of the slice's 576 read-out buffers
+# down to BUFx5 and BUFx6f (release 1.1).
 
 set block [ord::get_db_block]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -48,17 +51,19 @@ proc place_under_pin {buffer bterm master rows site_width} {
   $buffer setPlacementStatus PLACED
 }
 
+# groups: direction, pins, cell, and whether repair may size the buffer
+set kept_sizes [expr {[info exists ::env(PORT_BUFFER_KEEP_SIZE)] ? $::env(PORT_BUFFER_KEEP_SIZE) : {}}]
 set directions {}
 if {[info exists ::env(PORT_BUFFER_PINS)]} {
-  lappend directions INPUT $::env(PORT_BUFFER_PINS) $::env(PORT_BUFFER_CELL)
+  lappend directions INPUT $::env(PORT_BUFFER_PINS) $::env(PORT_BUFFER_CELL) [expr {"input" in $kept_sizes}]
 }
 if {[info exists ::env(PORT_BUFFER_OUTPUT_PINS)]} {
-  lappend directions OUTPUT $::env(PORT_BUFFER_OUTPUT_PINS) $::env(PORT_BUFFER_OUTPUT_CELL)
+  lappend directions OUTPUT $::env(PORT_BUFFER_OUTPUT_PINS) $::env(PORT_BUFFER_OUTPUT_CELL) [expr {"output" in $kept_sizes}]
 }
 if {[info exists ::env(PORT_BUFFER_THROUGH_PINS)]} {
-  lappend directions OUTPUT $::env(PORT_BUFFER_THROUGH_PINS) $::env(PORT_BUFFER_THROUGH_CELL)
+  lappend directions OUTPUT $::env(PORT_BUFFER_THROUGH_PINS) $::env(PORT_BUFFER_THROUGH_CELL) [expr {"through" in $kept_sizes}]
 }
-foreach {direction patterns cell} $directions {
+foreach {direction patterns cell keep} $directions {
   set master [[ord::get_db] findMaster $cell]
   set moved 0
   foreach bterm [$block getBTerms] {
@@ -84,7 +89,10 @@ foreach {direction patterns cell} $directions {
     }
     place_under_pin $buffer $bterm $master $rows $site_width
     set_dont_touch [get_nets [$net getName]]
+    if {$keep} {
+      set_dont_touch [get_cells [$buffer getName]]
+    }
     incr moved
   }
-  puts "port buffers: $moved [string tolower $direction] buffers under their pins as $cell"
+  puts "port buffers: $moved [string tolower $direction] buffers under their pins as $cell[expr {$keep ? ", kept at that size" : ""}]"
 }

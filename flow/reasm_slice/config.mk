@@ -36,6 +36,9 @@ export PORT_BUFFER_OUTPUT_CELL = BUFx10_ASAP7_75t_L
 # its rows, with BUFx8 here 70.1%, over the floorplan check's 70% (run 11 trials).
 export PORT_BUFFER_THROUGH_PINS = beat_through*
 export PORT_BUFFER_THROUGH_CELL = BUFx8_ASAP7_75t_L
+# Repair after the clock tree sizes these outputs for the constraints' load alone, which is not the
+# top's wire, so they keep their size (release 1.1 read up to 99.9 ps on a far read-out pin).
+export PORT_BUFFER_KEEP_SIZE ?= output through
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_route.tcl
