@@ -39,6 +39,10 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 source [file join [file dirname [info script]] hold_cells.tcl]
 with_hold_cells { repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap }
+# Hold buffers come after the slew repair and can drive long wires of their own: at the top one
+# net from a repair buffer to a hold buffer read 78 ps in extraction and 83 ps in the sign-off's, so
+# slew and load are repaired once more.
+repair_design -slew_margin 10 -cap_margin 10
 
 # worst slew at the slow corner over a net's loads, in ps
 proc worst_load_slew {net} {

@@ -59,6 +59,8 @@ if {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < $::e
       -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
   }
 }
+# Hold buffers can drive long wires of their own, so slew and load are repaired once more.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 # Hold buffers can take setup slack; setup is repaired only where it now fails.
 if {[worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_last_gasp -skip_gate_cloning \
