@@ -66,9 +66,22 @@ $(foreach level,$(ECO_LEVELS),eco-repair-$(level)): eco-repair-%:
 	$(call eco_step,$*,repair)
 	grep -h '^\(before\|repaired\) ' $(call eco_reports,$*)/eco_figures.rpt
 
+# At the top the far read-out wires that still run beside another M7 wire at one pitch are routed
+# again with far_m7 spacing (flow/readout_spacing.tcl). On the base layout of the release trial that
+# left 2 of 47 far read-out pins over 65 ps in the sign-off's extraction.
+eco_spacing = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(LAYOUT_THREADS) bash -c 'source $(call eco_vars,$(1)) && \
+	SCRIPTS_DIR=$(FLOW_HOME)/scripts SPACING_IN_DB=eco_2_route.odb SPACING_IN_SDC=eco_1_repair.sdc \
+	SPACING_OUT_DB=$(call eco_results,$(1))/eco_2_route.odb READOUT_SPACING_LIMIT=$(READOUT_SPACING_LIMIT) \
+	READOUT_SPACING_ITERATIONS=$(READOUT_SPACING_ITERATIONS) READOUT_SPACING_PASSES=$(READOUT_SPACING_PASSES) \
+	$(PNR) -exit flow/readout_spacing.tcl' > $(call eco_work,$(1))/spacing.log 2>&1 \
+	|| { tail -30 $(call eco_work,$(1))/spacing.log; exit 1; }; \
+	grep '^readout spacing' $(call eco_work,$(1))/spacing.log | grep -v 'routed without' ; \
+	echo "readout spacing: $$(grep -c 'routed without spacing' $(call eco_work,$(1))/spacing.log) nets lost the rule"
+
 $(foreach level,$(ECO_LEVELS),eco-route-$(level)): eco-route-%:
 	test -s $(call eco_results,$*)/eco_1_repair.odb
 	$(call eco_step,$*,route)
+	$(if $(filter reasm_engine,$*),$(call eco_spacing,$*))
 
 # fill, then the flow's final report (extraction and figures) and GDS
 $(foreach level,$(ECO_LEVELS),eco-fill-$(level)): eco-fill-%:

@@ -118,10 +118,10 @@ route-gate-%:
 		END { if (!found) { print "global route: no figures"; exit 1 } }' \
 		$(call layout_reports,$*)/5_1_grt_figures.rpt
 
-# Far read-out spacing, a trial on the top's routed database that is not yet a stage of the flow:
-# the crowded far read-out wires are routed again with far_m7 spacing, into a folder of its own
-# (run 12). READOUT_SPACING_LIMIT is the length in um beside a wire at one pitch that a far wire may
-# keep.
+# Far read-out spacing on the top's base routed database, into a folder of its own: the crowded far
+# read-out wires are routed again with far_m7 spacing (run 12). The ECO revision runs the same script
+# as a step of its route (mk/eco.mk); the base's far read-out stays under 80 ps without it.
+# READOUT_SPACING_LIMIT is the length in um beside a wire at one pitch that a far wire may keep.
 READOUT_SPACING_LIMIT ?= 20
 READOUT_SPACING_ITERATIONS ?= 10
 READOUT_SPACING_PASSES ?= 3
