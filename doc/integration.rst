@@ -220,7 +220,11 @@ slice, 16 through the delivery partition, 10 in the top's ``core_clk``
 domain and 2 in its ``hclk`` domain (``scan_in`` and ``scan_out`` bits, in
 that order). Test mode holds ``scan_mode`` at 1 for the whole test; the
 chains shift while ``scan_en`` is 1, at 10 ns on both clock ports, on the
-rising edge, and capture with ``scan_en`` at 0. Flops with no scan twin
+rising edge, and capture with ``scan_en`` at 0. Both clock ports take the
+same shift clock, so a capture pulse may clock both domains on one edge:
+the shift-mode constraints time every path between ``core_clk`` and
+``hclk`` registers, hold included, and the layout meets them (flat shift
+timing below). Flops with no scan twin
 are not used, so every register is on a chain. The chains are stitched by
 location, so their lengths are set by the layout; the release run's scan
 flush lists each chain's length and flushed every chain of both revisions

@@ -872,14 +872,17 @@ at minimum spacing. The far slices' copies of the repeat drive nothing.
 
 The far slices' own ``in_valid`` and ``in_ready`` stay single wires with a
 free M7 track on either side (``far_m7``), driven by T1's split buffer and by
-a BUFx10 under the slice's pin. So do the far slices' read-out and grants,
-from BUFx10 output buffers in the slice and BUFx12f buffers in the delivery,
-but on their 1,234 wires the spacing is not held yet (run 11): as a
-non-default rule it overflowed the top's first global route on 87,000 gcell
-edges and the router dropped it from more than 1,000 nets, and with every
-other M7 track blocked over the near slices' read-out, 83 wires went round
-through the channels, up to 160 um long and 172 ps at SS. Those wires are
-routed as in release 1.0, with stronger drivers.
+a BUFx10 under the slice's pin. The far slices' read-out and grants come
+from BUFx10 output buffers in the slice and BUFx12f buffers in the
+delivery, which repair may not size down. Their 1,234 wires take no rule in
+the base: as a non-default rule it overflowed the top's first global route
+on 87,000 gcell edges (run 11). Instead the read-out pins stand on slots
+three M5 tracks apart that keep every far wire clear of the top's M7
+straps, so the far wires run straight on their own M7 tracks, mostly two
+pitches apart. Where the router still set two of them at one pitch, the
+sign-off's extraction reads up to 72 ps at SS, under the base's 80 ps. The
+ECO revision routes those wires again with ``far_m7`` spacing, which leaves
+a free track on either side (run 14).
 
 The trial's far pin is a BUFx4 input (0.5 fF). The design's far pins carry
 more: the slice's beat pins up to 2.7 fF and the delivery's read-out pins up
