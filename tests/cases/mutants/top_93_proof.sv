@@ -1,9 +1,12 @@
 // Top mutant 93, in the slice: the mutated P4 release, fed from the original
 // slice, agrees with the slice's own release in every output. The macros'
 // read data are free. The rules assumed are those of the slice's neighbours
-// in the engine: the top sends whole segments, each starting with its sop
-// beat, and delivery grants only the reads that the notices show. The check
-// fails under these rules too, at cycle 8 of the base case.
+// in the engine (the top sends whole segments, each starting with its sop
+// beat, and delivery grants only the reads that the notices show) and three
+// facts of the slice about a beat whose flow is closed when P4 takes its
+// snapshot, argued below. The bad inputs are WITHOUT_RULE, which drops every
+// rule, and FIN_RULE_ONE_BYTE, which lets a head move with F 2^31 - 1 bytes
+// below it.
 module top_93_proof
   import reasm_pkg::*;
 (
@@ -211,6 +214,44 @@ module top_93_proof
     if (!first && rd_grant) begin
       assume (!reset_last);
       assume ((notice_last[NOTICE_W-1:1] != '0) || (notice_last[0] && !grant_last));
+    end
+  end
+`endif
+
+  // The slice's facts, which the free macros and the free power-up state of
+  // the contexts would break. P4 moves a head H only over the byte at H, which
+  // the beat in P4 brought in, and P1 accepts that byte only when F is unknown
+  // or (H - F) mod 2^32 >= 2^31 (Interface of reasm_engine, Window, duplicates
+  // and drops). A flow closes only at a read that finds fin due (H = F) or fin
+  // below (H - F between 1 and 2^31 - 1), both set by P4 from the head and F.
+  // Until the next opening F stays, so the head stays too, and every later P4
+  // pass finds the same fin state again. The read-out picks only open flows,
+  // and the read that closes a flow leaves it out of the next pick, so a
+  // closed flow is never picked. Without these facts the proof fails at cycle
+  // 8, where free bitmap rows let a closed flow's head move with F 2^31 - 27
+  // bytes below it.
+  logic [31:0] head_past_fin;
+  logic        closed_in_p4;
+
+  assign head_past_fin = u_slice.u_release.snap_head - u_slice.u_release.snap_fin_seq;
+  assign closed_in_p4 = u_slice.p4_valid && !u_slice.u_release.snap_open;
+
+`ifndef WITHOUT_RULE
+  always_comb begin
+`ifdef FIN_RULE_ONE_BYTE
+    if (u_slice.p4_valid && u_slice.u_release.snap_fin_known && u_slice.head_moves) begin
+      assume (head_past_fin >= 32'h7fff_ffff);
+    end
+`else
+    if (u_slice.p4_valid && u_slice.u_release.snap_fin_known && u_slice.head_moves) begin
+      assume (head_past_fin[31]);
+    end
+`endif
+    if (closed_in_p4) begin
+      assume (u_slice.u_release.snap_fin_known && !head_past_fin[31]);
+      assume (u_slice.u_release.snap_fin_due == (head_past_fin == '0));
+      assume (u_slice.u_release.snap_fin_below == ((head_past_fin != '0) && !head_past_fin[31]));
+      assume (!u_slice.picked_p4);
     end
   end
 `endif
