@@ -32,7 +32,7 @@ same netlist with no mutant on passes ``+test=cases``.
    * - 94
      - ``slice_release.sv:220``, slice 2: ``snap_open`` stuck at 1
      - top 93
-     - open (below)
+     - proof ``top_93`` under the slice's facts on closed flows
    * - 97
      - ``slice_release.sv:325``, slice 1: the fin test of candidate 8 (a
        whole lap of full rows) inverted
@@ -83,24 +83,70 @@ would be needed. A probe on every release, added for this run only, found
 it held at each of the 364 head moves with F known in the twelve runs
 (one of them a whole lap), on the RTL.
 
-Mutants 94 and 102
-------------------
+Mutant 102
+----------
 
-Both have the same change text as run 07's top 93 and top 100, and their
-patches (``top_93.patch``, ``top_100.patch``) still apply to the new RTL,
-the latter at line 118. Top 100 was run again in its run-07 form and is
-still equivalent::
+It has the same change text as run 07's top 100, and ``top_100.patch``
+still applies to the new RTL, at line 118. It was run again in its run-07
+form and is still equivalent::
 
     [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
     with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
 
-Top 93's proof was run again on the new RTL and still fails at cycle 8 of
-its base case, on ``total_idle`` and ``total_read``. Run 11 traced that
-failure to a fin offset just under 2^31 ahead of a head at a lane above 0,
-which the old P4 took as below the head. That band is mended, and
-``fin_offset_boundary.txt`` now passes, with mutant 94 on too, so the new
-failing trace is a different one. It was not read in this run, so 94 has
-neither test nor proof.
+Mutant 94
+---------
+
+This is run 07's top 93, and ``top_93.patch`` still applies. The old proof
+failed on the new RTL at cycle 8 of its base case, on ``total_idle`` and
+``total_read``. Its trace, read this time, describes no state that the
+slice can reach. Flow 11 of slice 2 opens at H0 = 0x80024B55 with a syn
+beat whose lane 3 is not kept, so the head stops at H = 0x80024B58. A bare
+FIN at 0x00024B73 sets F, which lies 2^31 - 27 bytes below H, and P4 sets
+fin below. A grant in cycle 7 reads the fin packet (3 bytes) and closes the
+flow while a 64-byte fin segment at 0x80024B70 is in P3. In cycle 8 that
+beat moves the closed flow's head to 0x80024BC0, and the mutated release
+counts one read for the closed flow (``total_idle`` 1 against 0).
+
+The move is where the trace leaves the design. Under *Window, duplicates
+and drops* the bytes H to F + 2^31 - 1 (0x80024B58 to 0x80024B72) are
+beyond the window, because F is known and lies ahead of them, so the hole at
+H can never fill. P1 takes lanes 3 to 63 of the beat and drops lanes 0 to 2,
+as it should. The head moves only because the proof reads the bitmap macros
+as free, and they returned rows 0x80024B40 and 0x80024B80 as full, while the
+real bitmap holds holes at 0x80024B58, 0x80024B5F, 0x80024B8A and from
+0x80024BB0 on. The trace also keeps TKEEP gaps on last beats, which
+*Segments and beats* does not allow.
+
+The mutant changes the count only for a beat in P4 whose flow is closed at
+the snapshot, and only if the head then moves, the fin state that P4 works
+out differs from the stored one, or the read-out picks that flow. The
+wrapper now assumes three facts of the slice that rule all three out, each
+argued from the RTL:
+
+- A head H moves with F known only when (H - F) mod 2^32 >= 2^31. This is
+  run 13's rule for mutant 97. P4 moves the head only over the byte at H,
+  which the beat in P4 brought in, and P1 accepts that byte only then.
+- A beat in P4 whose flow is closed sees F known with fin due exactly when
+  H = F and fin below exactly when (H - F) mod 2^32 lies between 1 and
+  2^31 - 1. A flow closes only at a read that finds one of these two
+  states, which P4 set from H and F. F stays until the next opening, so by
+  the first fact H stays too, and every later P4 pass recomputes the same
+  state.
+- A closed flow is never picked. The read-out picks only open flows, and a
+  read that closes its flow leaves it out of the next pick, since ``more``
+  and ``close`` exclude each other.
+
+With them ``top_93`` passes by k-induction at depth 2 (the make rule's depth
+is now 2). It fails on two bad inputs at depth 10: ``WITHOUT_RULE``, which
+drops every rule, at cycle 5, and ``FIN_RULE_ONE_BYTE``, which lets a head
+move with F 2^31 - 1 bytes below it, at cycle 8, with a trace of the same
+kind as above. The facts are not proved on the slice, where the macros'
+contents would be needed. A probe in ``slice_release``, added for this run
+only, checked them at every P4 pass in the twelve runs on the RTL. It found
+no violation in 364 head moves with F known and 156 passes of a closed flow.
+All 156 of those were fin-due closes of the ``open_close`` and ``cases``
+runs (H = F, no pick, no move), so the fin-below state of a closed flow was
+never reached by the testbench.
 
 Results
 -------
@@ -136,9 +182,27 @@ Results
    * - mutant-equiv ``top_100`` (``slice_banks``, macro model as RTL)
      - exit 0
      - about 3 min
-   * - mutant-prove ``top_93``
-     - exit 2 at cycle 8 (not equivalent)
+   * - mutant-prove ``top_93``, old rules, depth 10
+     - exit 2 at cycle 8 (trace not reachable)
      - 261 s
+   * - mutant-prove ``top_93`` with the slice's facts, depth 2
+     - exit 0 (k-induction)
+     - 26 s
+   * - the same, ``WITHOUT_RULE``, depth 10
+     - exit 2 at cycle 5
+     - 18 s
+   * - the same, ``FIN_RULE_ONE_BYTE``, depth 2
+     - exit 4 (induction fails, base case passes)
+     - 20 s
+   * - the same, ``FIN_RULE_ONE_BYTE``, depth 10
+     - exit 2 at cycle 8
+     - 164 s
+   * - mutant-prove ``top_93`` with the facts, depth 10
+     - base case clean to cycle 8, stopped in cycle 9
+     - 6 min
+   * - twelve runs with the probe of the slice's facts
+     - 12 of 12 BENCH PASS, no violation
+     -
    * - ``make sim``, twelve runs
      - 12 of 12 BENCH PASS
      -
@@ -146,9 +210,11 @@ Results
 Not done
 --------
 
-- Mutant 94 (top 93) is open: the new failing trace of its proof was not
-  analysed, and no sequence at the ports is known.
-- The rule of ``release_fin_lap`` is argued from P1 and checked by the
-  probe, not proved on the slice.
-- ``top_93`` was not run without its rules, and the sign-off's mutant check
-  was not run again, so its figures stay those above.
+- The rule of ``release_fin_lap`` and the three facts that ``top_93``
+  assumes are argued from the RTL and checked by the probes, not proved on
+  the slice. No run of the testbench reaches a closed flow with fin below.
+- Mutant 94 was not run through mutant-sim again, since no test was added
+  for it. The run of ``top_93`` with the facts at depth 10 was stopped
+  before its induction step, so depth 2 is the only proof.
+- The sign-off's mutant check was not run again, so its figures stay those
+  above.
