@@ -118,15 +118,17 @@ route-gate-%:
 		END { if (!found) { print "global route: no figures"; exit 1 } }' \
 		$(call layout_reports,$*)/5_1_grt_figures.rpt
 
-# Far read-out spacing on the top's base routed database, into a folder of its own: the crowded far
-# read-out wires are routed again with far_m7 spacing (run 12). The ECO revision runs the same script
-# as a step of its route (mk/eco.mk); the base's far read-out stays under 80 ps without it.
-# READOUT_SPACING_LIMIT is the length in um beside a wire at one pitch that a far wire may keep.
+# Far read-out spacing: the top's far read-out wires that run beside another M7 wire at one pitch are
+# routed again with far_m7 spacing (flow/readout_spacing.tcl), as a stage between route and final,
+# and again in the ECO revision's route (mk/eco.mk). Without it the first release run of run 14 read
+# one far pin at 90.0 ps, between two neighbours at one pitch. The trial rule below runs the script
+# on the base's routed database into a folder of its own (run 12). READOUT_SPACING_LIMIT is the
+# length in um beside a wire at one pitch that a far wire may keep.
 READOUT_SPACING_LIMIT ?= 20
 READOUT_SPACING_ITERATIONS ?= 10
 READOUT_SPACING_PASSES ?= 3
 spacing_work = $(LAYOUT_ROOT)/reasm_engine/spacing
-.PHONY: spacing-trial-reasm_engine
+.PHONY: spacing-trial-reasm_engine spacing-reasm_engine
 spacing-trial-reasm_engine:
 	test -s $(call layout_results,reasm_engine)/5_route.odb
 	mkdir -p $(spacing_work)/results $(spacing_work)/reports
@@ -142,6 +144,17 @@ spacing-trial-reasm_engine:
 	FLOW_DB=$(spacing_work)/results/5_route_spaced.odb FLOW_DEF=$(spacing_work)/final.def \
 		$(PNR) -exit flow/write_def.tcl > $(spacing_work)/write_def.log 2>&1
 	grep '^readout spacing' $(spacing_work)/spacing.log
+
+spacing-reasm_engine:
+	test -s $(call layout_results,reasm_engine)/5_route.odb
+	FLOW_HOME=$(FLOW_HOME) bash -c 'source $(call layout_work,reasm_engine)/objects/asap7/reasm_engine/base/vars.sh && \
+		SCRIPTS_DIR=$(FLOW_HOME)/scripts NUM_CORES=$(LAYOUT_THREADS) SPACING_IN_DB=5_route.odb SPACING_IN_SDC=5_route.sdc \
+		SPACING_OUT_DB=$(call layout_results,reasm_engine)/5_route.odb READOUT_SPACING_LIMIT=$(READOUT_SPACING_LIMIT) \
+		READOUT_SPACING_ITERATIONS=$(READOUT_SPACING_ITERATIONS) READOUT_SPACING_PASSES=$(READOUT_SPACING_PASSES) \
+		$(PNR) -exit flow/readout_spacing.tcl' > $(call layout_work,reasm_engine)/spacing.log 2>&1 \
+		|| { tail -20 $(call layout_work,reasm_engine)/spacing.log; exit 1; }
+	grep '^readout spacing' $(call layout_work,reasm_engine)/spacing.log | grep -v 'routed without'
+	echo "readout spacing: $$(grep -c 'routed without spacing' $(call layout_work,reasm_engine)/spacing.log) nets lost the rule"
 
 # The routed layout for sign-off
 stage_after_final = cp $(call layout_results,$(1))/6_final.def $(call layout_work,$(1))/final.def && \
@@ -209,6 +222,7 @@ $(foreach level,$(LAYOUT_LEVELS),layout-$(level)): layout-%:
 	$(MAKE) --no-print-directory cts-$*
 	$(MAKE) --no-print-directory grt-$*
 	$(MAKE) --no-print-directory route-$*
+	$(if $(filter reasm_engine,$*),$(MAKE) --no-print-directory spacing-$*)
 	$(MAKE) --no-print-directory final-$*
 	$(MAKE) --no-print-directory eco-$*
 	$(if $(filter $*,$(LAYOUT_PARTITIONS)),$(MAKE) --no-print-directory views-$*)
