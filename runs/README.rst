@@ -452,10 +452,80 @@ without macros. A dash means the stage did not measure it.
    * - `13 <r13_mutant_survivors.rst>`_
      - 1630c0c
      - top
-     - mutant survivors: 1 caught by a new case, 97 proved under P1's byte rule, 102 (top 100) equivalent again, 94 (top 93) open
+     - mutant survivors: 1 caught by a new case, 97 proved under P1's byte rule, 102 (top 100) equivalent again, 94 (top 93) proved under the slice's facts on closed flows
      - -
      - -
      - -
      - -
      - -
      - -
+   * - `14 <r14_release.rst>`_
+     - f0bbee6's RTL, 38b79f0's constraints
+     - top (release 1.1 rebuilt, four threads)
+     - shift-mode hold across the domains restored: flat shift hold -129.1 ps FF, -200.1 ps SS before, +11.1 ps FF after repair
+     - +102.7
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 3,642
+   * - 14
+     - working tree before 22fe551
+     - top (trial A)
+     - new RTL, read-out pins clear of the straps, kept output buffers, six threads: GDS; sign-off electrical 2 pins over 80 ps (one net)
+     - +76.3 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - 0
+     - 0
+     - 3,712
+   * - 14
+     - a00fcec
+     - top
+     - first release run: sign-off FAIL (electrical, far read-out pin 90.0 ps); stopped
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+   * - 14
+     - 6b233e3
+     - slice
+     - release 1.2 run: GDS, ECO, sign-off PASS
+     - +8.9 (sign-off)
+     - 0
+     - +10.5 (sign-off)
+     - 1 before repair, 0 after
+     - 0
+     - 9,436
+   * - 14
+     - 6b233e3
+     - delivery
+     - release 1.2 run: GDS, ECO, sign-off PASS
+     - +50.6 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 3,404
+   * - 14
+     - 6b233e3
+     - top
+     - release 1.2 run: sign-off PASS
+     - +70.6 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 0
+     - 0
+     - 3,637
+   * - 14
+     - 6b233e3
+     - top, ECO revision
+     - release 1.2 run: sign-off OPEN (electrical, 1 pin)
+     - +70.9 (sign-off)
+     - 0
+     - +4.5 (sign-off, 10 ps uncertainty)
+     - -
+     - 0
+     - 3,639
