@@ -17,7 +17,7 @@ block, feed it, clock it and time it, for both. The ports and their
 behaviour are in *Interface of reasm_engine*, the floorplan and clock
 budgets in the specification (*Floorplan and clocking*). Figures name the
 run that made them; the release run is recorded in the runs folder
-(*Run 10*).
+(*Run 14*, release 1.2).
 
 
 Hand-off views
@@ -189,16 +189,16 @@ release run's base layout):
      - FF
      - Note
    * - ``core_clk`` arrival at the block's registers
-     - latest 419.6 ps, 34.7 ps earliest to latest
-     - latest 247.6 ps, 21.8 ps earliest to latest
+     - latest 464.2 ps, 27.8 ps earliest to latest
+     - latest 283.9 ps, 27.9 ps earliest to latest
      - earliest to latest sink, the partitions' registers included
    * - skew across the block
-     - 34.7 ps
-     - 21.8 ps
+     - 27.8 ps
+     - 27.9 ps
      - limit 100 ps
    * - ``hclk`` arrival
-     - latest 223.3 ps, 4.6 ps spread
-     - latest 142.0 ps, 3.8 ps spread
+     - latest 194.1 ps, 4.2 ps spread
+     - latest 123.1 ps, 5.5 ps spread
      - the AHB slave and the crossings
 
 A parser or inspection engine whose clock reaches its registers at the
@@ -299,47 +299,38 @@ assume, so these are estimates):
      - Power, ECO
      - Worst drop, ECO
    * - ``reasm_slice`` (each)
-     - 49.0 mW
-     - 0.498%
-     - 49.0 mW
-     - 0.488%
+     - 50.9 mW
+     - 0.456%
+     - 50.9 mW
+     - 0.456%
    * - ``reasm_delivery``
      - 12.6 mW
-     - 0.326%
+     - 0.331%
      - 12.6 mW
-     - 0.326%
+     - 0.331%
    * - ``reasm_engine`` (block)
-     - 225.3 mW, 208.4 mW of it in the 72 macros
-     - 1.60%
-     - 225.3 mW
-     - 1.60%
+     - 230.3 mW, 216.4 mW of it in the 72 macros
+     - 1.70%
+     - 230.4 mW
+     - 1.70%
 
 
 What is open
 ------------
 
 Both revisions are laid out, extracted and timed, and the hand-off views
-of both are built by ``make handoff`` (release run, run 10). What stays
-open, with its figures in the README and ``signoff/pending``:
+of both are built by ``make handoff``. The figures here are those of
+release 1.2 (run 14). The base passes the sign-off at every level. What
+stays open, with its figures in the README and ``signoff/pending``:
 
-- Base, top: the sign-off's electrical item on the beat's wires to slices
-  0 and 3. The sign-off's extraction lumps each 95 um M7 wire's coupling
-  at its far end and reads up to 91.0 ps against the slice pins' limits
-  of about 79.7 ps; on the layout tool's extraction, which the project's
-  electrical check times, every pin stays at least 7.0 ps under its limit
-  (run 10). A chip team that times the block flat with its own extraction
-  should expect the lower figure.
-- ECO revision, top: one read-out pin of the delivery, ``rd_data[2113]``,
-  stays at 65.7 ps against its limit of 64.9 ps, at the end of a 95 um M7
-  wire from a far slice. The revision may not move pins or add rows in
-  the channels, where a repeater would have to stand.
-- ECO revision, delivery: the revision found nothing to repair, so its
-  layout is the base's. The sign-off command's change check cannot
-  compare a layout with itself, nor read the base's routed database,
-  which the layout tool writes in a newer schema ('tool:' items). Its own
-  change count gives 0 changed instances.
-- Both revisions, slice: its final global route keeps one track of
-  overflow on one edge and was routed with an allowance; detailed routing
-  ended with no violations.
+- ECO revision, top: one read-out pin of the delivery, ``rd_data[291]``,
+  reads 66.6 ps against its limit of 64.9 ps at SS in the sign-off's
+  extraction, at the end of a 95 um M7 wire from slice 0 that keeps a free
+  track on either side. The revision may not move pins or add rows in the
+  channels, where a repeater would have to stand. A chip team that times
+  the block with its own extraction should check that pin.
+- The slice's setup slack is +8.9 ps at SS, and flat timing of the whole
+  block +3.2 ps, so a chip-level extraction that is more pessimistic than
+  the sign-off's may show setup misses inside the block first there.
 - Every figure that rests on the SRAM's typical-only timing and power view
   is an estimate (power, static drop, and the macros' arcs at SS and FF).
